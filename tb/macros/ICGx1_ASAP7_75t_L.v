@@ -1,0 +1,26 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_L (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  // Pass the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

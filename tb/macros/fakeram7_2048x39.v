@@ -1,0 +1,42 @@
+// Single-port memory model 2048 x 39
+
+module fakeram7_2048x39 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [38:0] rd_out;
+  input      [10:0] addr_in;
+  input             we_in;
+  input      [38:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [38:0] memory [0:2047];
+  integer i;
+
+  // Read or replace one word a cycle
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {39{1'bx}};
+    end else if (ce_in === 1'b1 && ^{we_in, addr_in} !== 1'bx) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      // Lose the whole array when an unknown enable or address may write
+      if (we_in !== 1'b0) begin
+        for (i = 0; i < 2048; i = i + 1) begin
+          memory[i] <= {39{1'bx}};
+        end
+      end
+      rd_out <= {39{1'bx}};
+    end
+  end
+
+endmodule

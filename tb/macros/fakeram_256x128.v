@@ -1,0 +1,42 @@
+// Single-port memory model 256 x 128
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] memory [0:255];
+  integer i;
+
+  // Read or replace one word a cycle
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {128{1'bx}};
+    end else if (ce_in === 1'b1 && ^{we_in, addr_in} !== 1'bx) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      // Lose the whole array when an unknown enable or address may write
+      if (we_in !== 1'b0) begin
+        for (i = 0; i < 256; i = i + 1) begin
+          memory[i] <= {128{1'bx}};
+        end
+      end
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
