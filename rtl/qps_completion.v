@@ -1,0 +1,676 @@
+// Completion return
+
+module qps_completion (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         core_ready,
+  input  wire         bist_busy,
+  input  wire [7:0]   cpl_valid,
+  input  wire [191:0] cpl_data,
+  output wire         cr_valid,
+  output wire [10:0]  cr_conn,
+  input  wire         cr_ready,
+  output wire         tag_avail,
+  output wire [7:0]   tag_next,
+  input  wire         tag_take,
+  input  wire [10:0]  tag_take_conn,
+  input  wire [2:0]   tag_take_port,
+  input  wire [15:0]  tag_take_pi,
+  output wire [8:0]   free_tags,
+  output wire         ev_cpl_drop,
+  output reg  [3:0]   ev_cpl_overrun,
+  output reg  [3:0]   ev_cpl_ignored,
+  output wire         idle,
+  input  wire         bist_en,
+  input  wire         bist_ce,
+  input  wire         bist_we,
+  input  wire [10:0]  bist_addr,
+  input  wire         bist_data,
+  input  wire         bist_cmp,
+  input  wire         bist_clear,
+  output wire [1:0]   bist_fail
+);
+
+  // Input registers
+  reg  [7:0]   input_full;
+  reg  [191:0] input_data;
+  reg  [7:0]   overrun_seen;
+  reg  [7:0]   ignored_seen;
+  reg  [7:0]   input_stale;
+  wire [7:0]   take_hit_pins;
+  wire [7:0]   take_hit_held;
+  wire         ignoring;
+  wire [7:0]   accept;
+
+  // Port arbiter
+  reg  [7:0]   priority_mask;
+  wire [7:0]   requests;
+  wire [7:0]   masked;
+  wire [7:0]   grant;
+  reg  [2:0]   winner_port;
+  reg  [23:0]  winner_cpl;
+  wire         winner_valid;
+  wire         winner_stale;
+  wire         direct;
+
+  // Pending-map stage
+  reg          mark_valid;
+  reg          mark_direct;
+  reg          mark_stale;
+  reg  [2:0]   mark_port;
+  reg  [23:0]  mark_cpl;
+  reg  [255:0] pending_map;
+  reg  [255:0] pass_map;
+  wire         mark_dup;
+  wire         mark_push;
+  wire         mark_taken;
+
+  // Completion queue
+  reg  [2:0]   pair_count;
+  reg          pair_head;
+  reg  [7:0]   word_count;
+  reg  [6:0]   write_address;
+  reg  [6:0]   read_address;
+  reg          read_pending;
+  reg  [2:0]   front_count;
+  reg  [1:0]   front_head;
+  reg  [1:0]   front_tail;
+  reg  [8:0]   fifo_fill;
+  reg          fifo_empty;
+  reg          arbiter_enable;
+  wire [8:0]   fifo_fill_next;
+  wire [28:0]  push_entry;
+  wire [115:0] pair_entries;
+  wire [1:0]   pair_slot;
+  wire [28:0]  pair_old_first;
+  wire [28:0]  pair_old_second;
+  wire [115:0] front_entries;
+  wire [28:0]  front_first;
+  wire [28:0]  front_second;
+  wire [1:0]   front_writes;
+  wire [1:0]   front_tail_next;
+  wire [28:0]  head_entry;
+  wire         memory_empty;
+  wire         front_room_one;
+  wire         front_room_two;
+  wire         pair_sealed;
+  wire         push_front;
+  wire         push_pair;
+  wire         move_pair;
+  wire         move_single;
+  wire         want_write;
+  wire         want_read;
+  wire         do_read;
+  wire         do_write;
+  wire         pair_leaves;
+  wire         fifo_ce;
+  wire         fifo_we;
+  wire [6:0]   fifo_addr;
+  wire [63:0]  fifo_wdata;
+  wire [63:0]  fifo_rdata;
+  wire         front_read;
+
+  // In-flight table
+  reg          write_pending;
+  reg  [7:0]   write_tag;
+  reg  [10:0]  write_conn;
+  reg  [2:0]   write_port;
+  reg  [15:0]  write_pi;
+  reg  [15:0]  write_time;
+  reg  [15:0]  issue_time;
+  wire         inflight_ce;
+  wire [7:0]   inflight_addr;
+  wire [63:0]  inflight_wdata;
+  wire [63:0]  inflight_rdata;
+
+  // Check stage
+  reg          check_valid;
+  reg          check_direct;
+  reg          check_dup;
+  reg          check_stale;
+  reg  [10:0]  check_conn;
+  reg  [7:0]   check_tag;
+  reg  [2:0]   check_port;
+  wire         check_allocated;
+  wire         check_dup_now;
+  wire         first_passed;
+  wire         done_record;
+  wire         check_match;
+  wire         pass;
+
+  // Done stage
+  reg          done_valid;
+  reg          done_free;
+  reg          done_dup;
+  reg  [7:0]   done_tag;
+  reg          drop_event;
+
+  // Credit queue
+  reg  [2:0]   credit_slots;
+  reg  [32:0]  credit_entries;
+  wire         credit_room;
+  wire         credit_pop;
+  wire [2:0]   credit_kept;
+  wire [32:0]  credit_shifted;
+  wire [2:0]   credit_push_at;
+
+  // Tag map
+  reg  [255:0] tag_map;
+  reg          tag_avail_q;
+  reg  [7:0]   tag_next_q;
+  reg  [8:0]   free_count;
+  reg  [15:0]  group_free;
+  reg  [63:0]  group_index;
+  wire [255:0] tag_busy;
+  wire [3:0]   first_group;
+  wire [3:0]   first_index;
+  wire         take_now;
+
+  integer n;
+  genvar i;
+
+  function [3:0] lowest_index;
+    input [15:0] bits;
+    integer b;
+    begin
+      lowest_index = 4'd0;
+      for (b = 15; b >= 0; b = b - 1) begin
+        if (bits[b]) begin
+          lowest_index = b[3:0];
+        end
+      end
+    end
+  endfunction
+
+  function [3:0] count_ones;
+    input [7:0] bits;
+    integer b;
+    begin
+      count_ones = 4'd0;
+      for (b = 0; b < 8; b = b + 1) begin
+        count_ones = count_ones + {3'd0, bits[b]};
+      end
+    end
+  endfunction
+
+  // Drop completions during the reset sweep and BIST
+  assign ignoring = ~core_ready | bist_busy;
+
+  // Capture at the pins, reusing a register drained this cycle
+  assign accept = cpl_valid & ~{8{ignoring}} & (~input_full | grant);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      input_full <= 8'd0;
+      overrun_seen <= 8'd0;
+      ignored_seen <= 8'd0;
+    end else begin
+      input_full <= accept | (input_full & ~grant);
+      overrun_seen <= cpl_valid & ~{8{ignoring}} & input_full & ~grant;
+      ignored_seen <= cpl_valid & {8{ignoring}};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < 8; n = n + 1) begin
+      if (cpl_valid[n] & (~input_full[n] | grant[n])) begin
+        input_data[n*24 +: 24] <= cpl_data[n*24 +: 24];
+      end
+    end
+  end
+
+  // Mark completions whose tag is taken again before they are checked. The
+  // table then holds the new owner's entry, while the completion belongs to an
+  // earlier grant, so it must not return credit.
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_stale
+      assign take_hit_pins[i] = take_now & (cpl_data[i*24 +: 8] == tag_next_q);
+      assign take_hit_held[i] = take_now & (input_data[i*24 +: 8] == tag_next_q);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    for (n = 0; n < 8; n = n + 1) begin
+      if (~input_full[n] | grant[n]) begin
+        input_stale[n] <= take_hit_pins[n];
+      end else begin
+        input_stale[n] <= input_stale[n] | take_hit_held[n];
+      end
+    end
+  end
+
+  // Count overruns and ignored completions
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ev_cpl_overrun <= 4'd0;
+      ev_cpl_ignored <= 4'd0;
+    end else begin
+      ev_cpl_overrun <= count_ones(overrun_seen);
+      ev_cpl_ignored <= count_ones(ignored_seen);
+    end
+  end
+
+  // Pick one port a cycle in round-robin order
+  assign requests = input_full & {8{arbiter_enable}};
+  assign masked = requests & priority_mask;
+  assign grant = (masked != 8'd0) ? (masked & (~masked + 8'd1)) : (requests & (~requests + 8'd1));
+  assign winner_valid = (requests != 8'd0);
+  assign winner_stale = ((input_stale | take_hit_held) & grant) != 8'd0;
+
+  always @(*) begin
+    winner_port = 3'd0;
+    winner_cpl = 24'd0;
+    for (n = 0; n < 8; n = n + 1) begin
+      winner_port = winner_port | ({3{grant[n]}} & n[2:0]);
+      winner_cpl = winner_cpl | ({24{grant[n]}} & input_data[n*24 +: 24]);
+    end
+  end
+
+  // Restart the order at port 0 whenever all registers are empty
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= 8'hff;
+    end else if (winner_valid) begin
+      priority_mask <= ~(grant | (grant - 8'd1));
+    end else begin
+      priority_mask <= 8'hff;
+    end
+  end
+
+  // Read the in-flight entry at once when nothing waits ahead
+  assign mark_push = mark_valid & ~mark_direct;
+  assign direct = winner_valid & fifo_empty & ~mark_push & ~write_pending & credit_room;
+
+  // Look up the pending map one cycle after arbitration
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+      mark_direct <= 1'b0;
+    end else begin
+      mark_valid <= winner_valid;
+      mark_direct <= direct;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (winner_valid) begin
+      mark_port <= winner_port;
+      mark_cpl <= winner_cpl;
+      mark_stale <= winner_stale;
+    end
+  end
+
+  assign mark_dup = pending_map[mark_cpl[7:0]];
+  assign mark_taken = take_now & (mark_cpl[7:0] == tag_next_q);
+
+  // Set at arrival and clear once the check is done
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_map <= 256'd0;
+    end else begin
+      for (n = 0; n < 256; n = n + 1) begin
+        if (mark_valid & ~mark_dup & (mark_cpl[7:0] == n[7:0])) begin
+          pending_map[n] <= 1'b1;
+        end else if (done_valid & ~done_dup & (done_tag == n[7:0])) begin
+          pending_map[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Queue entries that cannot be read at once
+  assign push_entry = {mark_stale | mark_taken, mark_dup, mark_port, mark_cpl};
+  assign memory_empty = (word_count == 8'd0) & ~read_pending;
+  assign front_room_one = (front_count != 3'd4);
+  assign front_room_two = (front_count < 3'd3);
+  assign pair_sealed = (pair_count >= 3'd2);
+  assign push_front = mark_push & memory_empty & (pair_count == 3'd0) & front_room_one;
+  assign push_pair = mark_push & ~push_front;
+  assign move_pair = memory_empty & pair_sealed & front_room_two;
+  assign move_single = memory_empty & (pair_count == 3'd1) & ~mark_push & front_room_one;
+
+  // Share the single port. A write that yields to a read goes first in the
+  // next cycle, so neither side waits more than one cycle.
+  assign want_write = pair_sealed & ~move_pair;
+  assign want_read = (word_count != 8'd0) & (read_pending ? (front_count == 3'd0) : (front_count < 3'd3));
+  assign do_read = want_read & ~(want_write & read_pending);
+  assign do_write = want_write & ~do_read;
+  assign pair_leaves = move_pair | do_write | move_single;
+
+  // Fill the write pairs
+  assign pair_slot = {pair_head, 1'b0} + pair_count[1:0];
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_pair
+      wire        entry_clk;
+      reg  [28:0] data;
+
+      qps_clock_gate u_gate (
+        .clk     (clk),
+        .en      (push_pair & (pair_slot == i)),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= push_entry;
+      end
+
+      assign pair_entries[i*29 +: 29] = data;
+    end
+  endgenerate
+
+  assign pair_old_first = pair_head ? pair_entries[58 +: 29] : pair_entries[0 +: 29];
+  assign pair_old_second = pair_head ? pair_entries[87 +: 29] : pair_entries[29 +: 29];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pair_count <= 3'd0;
+      pair_head <= 1'b0;
+    end else begin
+      pair_count <= pair_count + {2'd0, push_pair} - {1'b0, move_pair | do_write, move_single};
+      pair_head <= pair_head ^ pair_leaves;
+    end
+  end
+
+  // Access the queue memory
+  assign fifo_ce = do_read | do_write;
+  assign fifo_we = do_write;
+  assign fifo_addr = do_write ? write_address : read_address;
+  assign fifo_wdata = {6'd0, pair_old_second, pair_old_first};
+
+  qps_sram_128x64 u_cpl_fifo_ram (
+    .clk        (clk),
+    .ce         (fifo_ce),
+    .we         (fifo_we),
+    .addr       (fifo_addr),
+    .wdata      (fifo_wdata),
+    .rdata      (fifo_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_cmp   (bist_cmp),
+    .bist_clear (bist_clear),
+    .bist_fail  (bist_fail[1])
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= 8'd0;
+      write_address <= 7'd0;
+      read_address <= 7'd0;
+      read_pending <= 1'b0;
+    end else begin
+      word_count <= word_count + {7'd0, do_write} - {7'd0, do_read};
+      if (do_write) begin
+        write_address <= write_address + 7'd1;
+      end
+      if (do_read) begin
+        read_address <= read_address + 7'd1;
+      end
+      read_pending <= do_read;
+    end
+  end
+
+  // Fill the front buffer from one source a cycle
+  assign front_writes = (read_pending | move_pair) ? 2'd2 : {1'b0, push_front | move_single};
+  assign front_first = read_pending ? fifo_rdata[28:0] : (push_front ? push_entry : pair_old_first);
+  assign front_second = read_pending ? fifo_rdata[57:29] : pair_old_second;
+  assign front_tail_next = front_tail + 2'd1;
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_front
+      wire        entry_clk;
+      wire        take_first;
+      wire        take_second;
+      reg  [28:0] data;
+
+      assign take_first = (front_tail == i);
+      assign take_second = front_writes[1] & (front_tail_next == i);
+
+      qps_clock_gate u_gate (
+        .clk     (clk),
+        .en      (((front_writes != 2'd0) & take_first) | take_second),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= take_first ? front_first : front_second;
+      end
+
+      assign front_entries[i*29 +: 29] = data;
+    end
+  endgenerate
+
+  assign head_entry = front_entries[front_head*29 +: 29];
+  assign front_read = (front_count != 3'd0) & ~write_pending & credit_room;
+
+  // Keep the queue's empty and room flags in registers for the arbiter
+  assign fifo_fill_next = fifo_fill + {8'd0, mark_push} - {8'd0, front_read};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      front_count <= 3'd0;
+      front_head <= 2'd0;
+      front_tail <= 2'd0;
+      fifo_fill <= 9'd0;
+      fifo_empty <= 1'b1;
+      arbiter_enable <= 1'b1;
+    end else begin
+      front_count <= front_count + {1'b0, front_writes} - {2'd0, front_read};
+      front_head <= front_head + {1'b0, front_read};
+      front_tail <= front_tail + front_writes;
+      fifo_fill <= fifo_fill_next;
+      fifo_empty <= (fifo_fill_next == 9'd0);
+      arbiter_enable <= (fifo_fill_next < 9'd255);
+    end
+  end
+
+  // Write the in-flight entry the cycle after the tag is taken
+  assign take_now = tag_take & tag_avail_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      issue_time <= 16'd0;
+    end else begin
+      write_pending <= take_now;
+      issue_time <= issue_time + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_now) begin
+      write_tag <= tag_next_q;
+      write_conn <= tag_take_conn;
+      write_port <= tag_take_port;
+      write_pi <= tag_take_pi;
+      write_time <= issue_time;
+    end
+  end
+
+  // Give the write priority over reads
+  assign inflight_ce = write_pending | direct | front_read;
+  assign inflight_addr = write_pending ? write_tag : (front_read ? head_entry[7:0] : winner_cpl[7:0]);
+  assign inflight_wdata = {18'd0, write_time, write_pi, write_port, write_conn};
+
+  qps_sram_256x64 u_inflight (
+    .clk        (clk),
+    .ce         (inflight_ce),
+    .we         (write_pending),
+    .addr       (inflight_addr),
+    .wdata      (inflight_wdata),
+    .rdata      (inflight_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_cmp   (bist_cmp),
+    .bist_clear (bist_clear),
+    .bist_fail  (bist_fail[0])
+  );
+
+  // Load the check stage from the arbiter or the queue
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_direct <= 1'b0;
+    end else begin
+      check_valid <= direct | front_read;
+      check_direct <= direct;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (front_read) begin
+      check_stale <= head_entry[28];
+      check_dup <= head_entry[27];
+      check_port <= head_entry[26:24];
+      check_conn <= head_entry[18:8];
+      check_tag <= head_entry[7:0];
+    end else if (direct) begin
+      check_stale <= winner_stale;
+      check_dup <= 1'b0;
+      check_port <= winner_port;
+      check_conn <= winner_cpl[18:8];
+      check_tag <= winner_cpl[7:0];
+    end
+  end
+
+  // Check the tag, connection and port against the table. A duplicate read at
+  // once can only follow a completion now in the done stage, whose free the
+  // allocation bypass already shows, so only queued duplicates use their flag.
+  assign check_allocated = tag_map[check_tag] & ~(done_free & (done_tag == check_tag));
+  assign check_dup_now = check_direct ? mark_dup : check_dup;
+  assign check_match = (inflight_rdata[10:0] == check_conn) & (inflight_rdata[13:11] == check_port);
+
+  // Drop a queued duplicate only when the completion it followed returned credit
+  assign done_record = done_valid & (~done_dup | done_free);
+  assign first_passed = (done_record & (done_tag == check_tag)) ? done_free : pass_map[check_tag];
+  assign pass = check_valid & check_allocated & check_match & ~check_stale & ~(check_dup & first_passed);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_free <= 1'b0;
+      done_dup <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      done_valid <= check_valid;
+      done_free <= pass;
+      done_dup <= check_valid & check_dup_now;
+      drop_event <= check_valid & ~pass;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_valid) begin
+      done_tag <= check_tag;
+    end
+  end
+
+  // Record the outcome for duplicates still queued behind it
+  always @(posedge clk) begin
+    for (n = 0; n < 256; n = n + 1) begin
+      if (done_record & (done_tag == n[7:0])) begin
+        pass_map[n] <= done_free;
+      end
+    end
+  end
+
+  assign ev_cpl_drop = drop_event;
+
+  // Queue credits for the scheduler
+  assign credit_room = ~credit_slots[2] & ~(credit_slots[1] & check_valid);
+  assign credit_pop = credit_slots[0] & cr_ready;
+  assign credit_kept = credit_pop ? {1'b0, credit_slots[2:1]} : credit_slots;
+  assign credit_shifted = credit_pop ? {credit_entries[32:22], credit_entries[32:11]} : credit_entries;
+  assign credit_push_at = {credit_kept[1] & ~credit_kept[2], credit_kept[0] & ~credit_kept[1], ~credit_kept[0]} & {3{pass}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_slots <= 3'd0;
+    end else begin
+      credit_slots <= credit_kept | credit_push_at;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < 3; n = n + 1) begin
+      if (credit_pop | credit_push_at[n]) begin
+        credit_entries[n*11 +: 11] <= credit_push_at[n] ? check_conn : credit_shifted[n*11 +: 11];
+      end
+    end
+  end
+
+  assign cr_valid = credit_slots[0];
+  assign cr_conn = credit_entries[10:0];
+
+  // Find the lowest free tag in two steps of sixteen. Tags with a completion
+  // still queued are held back, so no queued completion meets a new owner.
+  assign tag_busy = tag_map | pending_map;
+
+  always @(*) begin
+    for (n = 0; n < 16; n = n + 1) begin
+      group_free[n] = ~(&tag_busy[n*16 +: 16]);
+      group_index[n*4 +: 4] = lowest_index(~tag_busy[n*16 +: 16]);
+    end
+  end
+
+  assign first_group = lowest_index(group_free);
+  assign first_index = group_index[first_group*4 +: 4];
+
+  // Hold the offered tag until it is taken, or withdraw it once a completion
+  // for it reaches the pending map
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tag_avail_q <= 1'b0;
+      tag_next_q <= 8'd0;
+    end else if (tag_avail_q) begin
+      if (take_now | (mark_valid & (mark_cpl[7:0] == tag_next_q))) begin
+        tag_avail_q <= 1'b0;
+      end
+    end else begin
+      tag_avail_q <= (group_free != 16'd0) & ~(mark_valid & ({first_group, first_index} == mark_cpl[7:0]));
+      tag_next_q <= {first_group, first_index};
+    end
+  end
+
+  assign tag_avail = tag_avail_q;
+  assign tag_next = tag_next_q;
+
+  // Mark taken tags and free the checked ones
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tag_map <= 256'd0;
+    end else begin
+      for (n = 0; n < 256; n = n + 1) begin
+        if (take_now & (tag_next_q == n[7:0])) begin
+          tag_map[n] <= 1'b1;
+        end else if (done_free & (done_tag == n[7:0])) begin
+          tag_map[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 9'd256;
+    end else if (take_now & ~done_free) begin
+      free_count <= free_count - 9'd1;
+    end else if (done_free & ~take_now) begin
+      free_count <= free_count + 9'd1;
+    end
+  end
+
+  assign free_tags = free_count;
+
+  assign idle = (input_full == 8'd0) & ~mark_valid & fifo_empty & ~check_valid & ~done_valid & (credit_slots == 3'd0) & ~write_pending & (free_count == 9'd256);
+
+endmodule
