@@ -1,0 +1,2728 @@
+// Queue-pair scheduler testbench
+
+`timescale 1ns/1ps
+
+module jorunna_qps_tb;
+
+  import qps_ref_pkg::*;
+
+  // clocks
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  bit axi_phase = 1'b0;
+
+  // Raise axi_clk with every other clk rising edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_phase = ~axi_phase;
+      axi_clk = axi_phase;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // design ports
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic db_valid = 1'b0;
+  wire db_ready;
+  logic [10:0] db_conn = '0;
+  logic [111:0] db_desc = '0;
+  wire [7:0] gnt_valid;
+  logic [7:0] gnt_ready = '0;
+  wire [130:0] gnt_data [0:7];
+  logic [7:0] cpl_valid = '0;
+  logic [23:0] cpl_data [0:7];
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  initial begin
+    for (int e = 0; e < 8; e++)
+      cpl_data[e] = '0;
+  end
+
+  jorunna_qps dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .db_valid(db_valid),
+    .db_ready(db_ready),
+    .db_conn(db_conn),
+    .db_desc(db_desc),
+    .gnt0_valid(gnt_valid[0]),
+    .gnt0_ready(gnt_ready[0]),
+    .gnt0_data(gnt_data[0]),
+    .cpl0_valid(cpl_valid[0]),
+    .cpl0_data(cpl_data[0]),
+    .gnt1_valid(gnt_valid[1]),
+    .gnt1_ready(gnt_ready[1]),
+    .gnt1_data(gnt_data[1]),
+    .cpl1_valid(cpl_valid[1]),
+    .cpl1_data(cpl_data[1]),
+    .gnt2_valid(gnt_valid[2]),
+    .gnt2_ready(gnt_ready[2]),
+    .gnt2_data(gnt_data[2]),
+    .cpl2_valid(cpl_valid[2]),
+    .cpl2_data(cpl_data[2]),
+    .gnt3_valid(gnt_valid[3]),
+    .gnt3_ready(gnt_ready[3]),
+    .gnt3_data(gnt_data[3]),
+    .cpl3_valid(cpl_valid[3]),
+    .cpl3_data(cpl_data[3]),
+    .gnt4_valid(gnt_valid[4]),
+    .gnt4_ready(gnt_ready[4]),
+    .gnt4_data(gnt_data[4]),
+    .cpl4_valid(cpl_valid[4]),
+    .cpl4_data(cpl_data[4]),
+    .gnt5_valid(gnt_valid[5]),
+    .gnt5_ready(gnt_ready[5]),
+    .gnt5_data(gnt_data[5]),
+    .cpl5_valid(cpl_valid[5]),
+    .cpl5_data(cpl_data[5]),
+    .gnt6_valid(gnt_valid[6]),
+    .gnt6_ready(gnt_ready[6]),
+    .gnt6_data(gnt_data[6]),
+    .cpl6_valid(cpl_valid[6]),
+    .cpl6_data(cpl_data[6]),
+    .gnt7_valid(gnt_valid[7]),
+    .gnt7_ready(gnt_ready[7]),
+    .gnt7_data(gnt_data[7]),
+    .cpl7_valid(cpl_valid[7]),
+    .cpl7_data(cpl_data[7]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  QpsRefModel model;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint max_cycles = 60000;
+  int bench_errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 60)
+      $display("ERROR [cycle %0d] %s", cycle, text);
+  endfunction
+
+  function automatic void phase(string text);
+    $display("PHASE [cycle %0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    if (finished)
+      return;
+    finished = 1'b1;
+    total = bench_errors + model.errors;
+    $display("SUMMARY test %s: %0d cycles, %0d grants, %0d descriptors accepted, %0d errors",
+             test_name, cycle, grant_total, accepted_total, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  // cycle count and the expected reset synchronizers (two flops each)
+  bit core_sync1 = 1'b0;
+  bit core_sync2 = 1'b0;
+  longint core_release_edge = 0;
+  longint sweep_guard_until = 0;
+  int core_reset_count = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_sync1 <= rst_n;
+    core_sync2 <= core_sync1;
+  end
+
+  // Record where the logic behind the clk ports leaves reset
+  always @(posedge clk) begin
+    if (core_sync2 == 1'b0 && core_sync1 == 1'b1) begin
+      core_release_edge = cycle + 1;
+      sweep_guard_until = cycle + 1 + 2048;
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > max_cycles && !finished) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // port checks at the clk edges
+  bit grant_guard = 1'b0;
+  bit bist_guard = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_sync2 == 1'b0) begin
+      if (db_valid && db_ready === 1'b1)
+        fail("doorbell transfer at an edge where the core is in reset");
+    end
+    if (core_sync2 && cycle < sweep_guard_until && db_ready === 1'b1)
+      fail($sformatf("db_ready high %0d cycles after core reset release, inside the 2048-cycle sweep", cycle - core_release_edge));
+    if (bist_guard && db_ready === 1'b1)
+      fail("db_ready high while BIST runs");
+    if (core_sync2 && core_sync1 && cycle > core_release_edge + 2) begin
+      if ($isunknown(db_ready))
+        fail("db_ready unknown after reset");
+      if ($isunknown(gnt_valid))
+        fail($sformatf("gnt_valid unknown after reset: %b", gnt_valid));
+    end
+  end
+
+  // expected reset synchronizers of axi_clk
+  bit axi_sync1 = 1'b0;
+  bit axi_sync2 = 1'b0;
+  int axi_epoch = 0;
+  longint axi_release_edge = 0;
+  bit axi_bvalid_hold = 1'b0;
+  bit axi_rvalid_hold = 1'b0;
+  logic [1:0] axi_bresp_hold;
+  logic [33:0] axi_r_hold;
+
+  always @(posedge axi_clk) begin
+    if (axi_sync2 == 1'b0) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        fail("AW handshake at an edge where the register block is in reset");
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        fail("W handshake at an edge where the register block is in reset");
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        fail("AR handshake at an edge where the register block is in reset");
+      if (s_axi_bvalid === 1'b1 && s_axi_bready)
+        fail("B handshake at an edge where the register block is in reset");
+      if (s_axi_rvalid === 1'b1 && s_axi_rready)
+        fail("R handshake at an edge where the register block is in reset");
+    end
+    if (axi_sync2 == 1'b1 && axi_sync1 == 1'b0)
+      axi_epoch++;
+    if (axi_sync2 == 1'b0 && axi_sync1 == 1'b1)
+      axi_release_edge = cycle;
+
+    // Check that a response holds until it is taken
+    if (axi_sync2 && axi_sync1) begin
+      if (axi_bvalid_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_bresp_hold))
+        fail("B response changed or dropped before its handshake");
+      if (axi_rvalid_hold && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== axi_r_hold))
+        fail("R response changed or dropped before its handshake");
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("AXI ready or valid unknown after reset");
+    end
+    axi_bvalid_hold = (s_axi_bvalid === 1'b1) && !s_axi_bready && axi_sync2 && axi_sync1;
+    axi_bresp_hold = s_axi_bresp;
+    axi_rvalid_hold = (s_axi_rvalid === 1'b1) && !s_axi_rready && axi_sync2 && axi_sync1;
+    axi_r_hold = {s_axi_rresp, s_axi_rdata};
+
+    axi_sync1 <= axi_rst_n;
+    axi_sync2 <= axi_sync1;
+  end
+
+  // host
+
+  typedef struct {
+    bit [10:0] conn;
+    bit [111:0] desc;
+  } host_item_t;
+
+  host_item_t host_q [$];
+  int host_gap_pct = 0;
+  bit host_presenting = 1'b0;
+  longint accepted_total = 0;
+  int host_inflight [CONNECTIONS];
+  bit [15:0] host_pi [CONNECTIONS];
+  longint last_db_edge [CONNECTIONS];
+  longint db_ready_low_since = 0;
+
+  initial begin
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      host_inflight[c] = 0;
+      host_pi[c] = 16'(c * 977 + 16'h1F00);
+      last_db_edge[c] = -1;
+    end
+  end
+
+  // Post a descriptor with an explicit producer index
+  function automatic void post_raw(int conn, bit [15:0] pi);
+    host_item_t item;
+    item.conn = 11'(conn);
+    item.desc = {$urandom, $urandom, $urandom, pi};
+    host_q.push_back(item);
+    host_inflight[conn]++;
+  endfunction
+
+  // Post descriptors with the next producer indexes
+  function automatic void post(int conn, int count);
+    for (int i = 0; i < count; i++) begin
+      post_raw(conn, host_pi[conn]);
+      host_pi[conn]++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    model.now = cycle;
+    if (db_ready !== 1'b1)
+      db_ready_low_since = (db_ready_low_since == 0) ? cycle : db_ready_low_since;
+    else
+      db_ready_low_since = 0;
+
+    if (host_presenting && db_ready === 1'b1) begin
+      if (core_sync2) begin
+        void'(model.doorbell(db_conn, db_desc));
+        accepted_total++;
+        last_db_edge[db_conn] = cycle;
+      end
+      host_inflight[db_conn]--;
+      void'(host_q.pop_front());
+      host_presenting = 1'b0;
+    end
+
+    if (!host_presenting) begin
+      if (host_q.size() > 0 && ($urandom % 100) >= host_gap_pct) begin
+        db_valid <= 1'b1;
+        db_conn <= host_q[0].conn;
+        db_desc <= host_q[0].desc;
+        host_presenting = 1'b1;
+      end else begin
+        db_valid <= 1'b0;
+      end
+    end
+  end
+
+  // engines
+
+  typedef struct {
+    bit [23:0] word;
+    longint due;
+    int kind;
+    bit ignore_rate;
+  } cpl_item_t;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STALL = 3;
+
+  cpl_item_t cpl_pending [8][$];
+  cpl_item_t cpl_inject [8][$];
+  bit [23:0] held [8][$];
+  cpl_item_t stale_cpl [$];
+  bit keep_stale = 1'b0;
+  int ready_mode [8];
+  int ready_pct = 75;
+  bit hold_mode [8];
+  bit cpl_stop = 1'b0;
+  int cpl_delay_min = 8;
+  int cpl_delay_max = 40;
+  longint last_cpl_edge [8];
+  longint cpl_present_edge [8];
+  longint gnt_seen_edge [8];
+  bit gnt_valid_prev [8];
+  bit gnt_wait_prev [8];
+  bit [130:0] gnt_data_prev [8];
+  longint grant_total = 0;
+  longint grant_port_count [8];
+  int grants_seen [CONNECTIONS];
+  longint cpl_presented_total = 0;
+  int cpl_outcome_count [4];
+  bit engine_in_reset = 1'b0;
+  bit [15:0] port_grant_conn_mask = '0;
+
+  // grant log
+  int grant_log_conn [$];
+  int grant_log_port [$];
+  longint grant_log_edge [$];
+
+  initial begin
+    for (int e = 0; e < 8; e++) begin
+      ready_mode[e] = READY_HIGH;
+      hold_mode[e] = 1'b0;
+      last_cpl_edge[e] = -100;
+      cpl_present_edge[e] = -1;
+      gnt_seen_edge[e] = -1;
+      gnt_valid_prev[e] = 1'b0;
+      gnt_wait_prev[e] = 1'b0;
+      grant_port_count[e] = 0;
+    end
+    for (int c = 0; c < CONNECTIONS; c++)
+      grants_seen[c] = 0;
+    for (int k = 0; k < 4; k++)
+      cpl_outcome_count[k] = 0;
+  end
+
+  function automatic int pick_delay();
+    return cpl_delay_min + ($urandom % (cpl_delay_max - cpl_delay_min + 1));
+  endfunction
+
+  function automatic void present(int e, cpl_item_t item);
+    int outcome;
+    cpl_valid[e] <= 1'b1;
+    cpl_data[e] <= item.word;
+    outcome = model.completion(e, item.word, item.kind);
+    cpl_outcome_count[outcome]++;
+    cpl_presented_total++;
+    last_cpl_edge[e] = cycle;
+    cpl_present_edge[e] = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    bit ready_next;
+    bit presented;
+    bit [130:0] word;
+    bit [23:0] cpl_word;
+    int conn;
+    int pick;
+    cpl_item_t item;
+
+    model.now = cycle;
+
+    // Reset the engines with the core, keeping stale completions on request
+    if (!core_sync2 && !engine_in_reset) begin
+      engine_in_reset = 1'b1;
+      core_reset_count++;
+      for (int e = 0; e < 8; e++) begin
+        if (keep_stale) begin
+          foreach (cpl_pending[e][i])
+            stale_cpl.push_back(cpl_pending[e][i]);
+          foreach (held[e][i]) begin
+            item.word = held[e][i];
+            item.due = 0;
+            item.kind = KIND_NORMAL;
+            item.ignore_rate = 1'b0;
+            stale_cpl.push_back(item);
+          end
+        end
+        cpl_pending[e].delete();
+        held[e].delete();
+        cpl_inject[e].delete();
+      end
+      model.core_reset();
+    end
+    if (core_sync2)
+      engine_in_reset = 1'b0;
+
+    for (int e = 0; e < 8; e++) begin
+      // Take a grant
+      if (gnt_valid[e] === 1'b1 && gnt_ready[e]) begin
+        word = gnt_data[e];
+        if (!core_sync2) begin
+          fail($sformatf("grant transfer on port %0d at an edge where the core is in reset", e));
+        end else begin
+          model.grant(e, word);
+          conn = word[122:112];
+          grant_total++;
+          grant_port_count[e]++;
+          grants_seen[conn]++;
+          gnt_seen_edge[e] = cycle;
+          grant_log_conn.push_back(conn);
+          grant_log_port.push_back(e);
+          grant_log_edge.push_back(cycle);
+          cpl_word = {5'($urandom), word[122:112], word[130:123]};
+          if (hold_mode[e]) begin
+            held[e].push_back(cpl_word);
+          end else begin
+            item.word = cpl_word;
+            item.due = cycle + pick_delay();
+            item.kind = KIND_NORMAL;
+            item.ignore_rate = 1'b0;
+            cpl_pending[e].push_back(item);
+          end
+        end
+      end
+
+      // Check that a waiting grant holds its data
+      if (gnt_wait_prev[e] && core_sync2 && core_sync1) begin
+        if (gnt_valid[e] !== 1'b1)
+          fail($sformatf("gnt%0d_valid dropped before its transfer", e));
+        else if (gnt_data[e] !== gnt_data_prev[e])
+          fail($sformatf("gnt%0d_data changed before its transfer", e));
+      end
+      gnt_wait_prev[e] = (gnt_valid[e] === 1'b1) && !gnt_ready[e];
+      gnt_data_prev[e] = gnt_data[e];
+      gnt_valid_prev[e] = (gnt_valid[e] === 1'b1);
+
+      // Drive ready
+      case (ready_mode[e])
+        READY_HIGH: ready_next = 1'b1;
+        READY_TOGGLE: ready_next = cycle[0];
+        READY_RANDOM: ready_next = ($urandom % 100) < ready_pct;
+        default: ready_next = 1'b0;
+      endcase
+      gnt_ready[e] <= ready_next;
+
+      // Present a completion
+      presented = 1'b0;
+      cpl_valid[e] <= 1'b0;
+      if (core_sync2 && core_sync1) begin
+        if (cpl_inject[e].size() > 0 && cpl_inject[e][0].due <= cycle
+            && (cpl_inject[e][0].ignore_rate || cycle - last_cpl_edge[e] >= 8)) begin
+          item = cpl_inject[e].pop_front();
+          present(e, item);
+          presented = 1'b1;
+        end
+        if (!presented && !cpl_stop && cycle - last_cpl_edge[e] >= 8) begin
+          pick = -1;
+          for (int i = 0; i < 4 && i < cpl_pending[e].size(); i++)
+            if (pick < 0 && cpl_pending[e][i].due <= cycle)
+              pick = i;
+          if (pick >= 0) begin
+            item = cpl_pending[e][pick];
+            cpl_pending[e].delete(pick);
+            present(e, item);
+          end
+        end
+      end
+    end
+  end
+
+  // Release held completions to the engines' normal schedule
+  function automatic void release_held(int e);
+    cpl_item_t item;
+    while (held[e].size() > 0) begin
+      item.word = held[e].pop_front();
+      item.due = cycle;
+      item.kind = KIND_NORMAL;
+      item.ignore_rate = 1'b0;
+      cpl_pending[e].push_back(item);
+    end
+  endfunction
+
+  // Release the oldest held completion of a connection
+  function automatic bit release_conn(int conn, longint due);
+    cpl_item_t item;
+    int e;
+    e = conn % 8;
+    foreach (held[e][i]) begin
+      if (held[e][i][18:8] == conn) begin
+        item.word = held[e][i];
+        item.due = due;
+        item.kind = KIND_NORMAL;
+        item.ignore_rate = 1'b0;
+        held[e].delete(i);
+        cpl_inject[e].push_back(item);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void inject(int e, bit [23:0] word, longint due, int kind, bit ignore_rate);
+    cpl_item_t item;
+    item.word = word;
+    item.due = due;
+    item.kind = kind;
+    item.ignore_rate = ignore_rate;
+    cpl_inject[e].push_back(item);
+  endfunction
+
+  function automatic int engine_backlog();
+    int total;
+    total = 0;
+    for (int e = 0; e < 8; e++)
+      total += cpl_pending[e].size() + cpl_inject[e].size() + held[e].size();
+    return total;
+  endfunction
+
+  function automatic void set_ready_all(int mode);
+    for (int e = 0; e < 8; e++)
+      ready_mode[e] = mode;
+  endfunction
+
+  // AXI master
+
+  localparam bit [1:0] RESP_ABORTED = 2'b11;
+
+  // Drive task outputs a quarter period after the edge. In Verilator a nonblocking
+  // write from a task at a clock edge can reach the design at that same edge.
+  real drive_delay = 0.294;
+  localparam int AXI_TIMEOUT = 3000;
+
+  typedef struct {
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [3:0] strb;
+  } axi_request_t;
+
+  // Two master processes, one a channel, take requests in order
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int write_issued = 0;
+  int write_completed = 0;
+  int read_issued = 0;
+  int read_completed = 0;
+  bit [1:0] write_resps [int];
+  bit [1:0] read_resps [int];
+  bit [31:0] read_datas [int];
+  bit write_busy = 1'b0;
+  bit read_busy = 1'b0;
+  bit axi_probe = 1'b0;
+  bit limit_lock = 1'b0;
+
+  initial begin
+    axi_request_t request;
+    bit aw_done;
+    bit w_done;
+    bit b_taken;
+    bit [1:0] resp;
+    int waited;
+    int epoch;
+    forever begin
+      @(posedge axi_clk);
+      if (write_requests.size() == 0 || axi_probe)
+        continue;
+      write_busy = 1'b1;
+      request = write_requests.pop_front();
+      #(drive_delay);
+      epoch = axi_epoch;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = request.addr;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = request.data;
+      s_axi_wstrb = request.strb;
+      s_axi_bready = 1'b1;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      waited = 0;
+      resp = RESP_ABORTED;
+      forever begin
+        @(posedge axi_clk);
+        waited++;
+        b_taken = 1'b0;
+        if (!aw_done && s_axi_awvalid && s_axi_awready === 1'b1)
+          aw_done = 1'b1;
+        if (!w_done && s_axi_wvalid && s_axi_wready === 1'b1)
+          w_done = 1'b1;
+        if (aw_done && w_done && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+          resp = s_axi_bresp;
+          b_taken = 1'b1;
+        end
+        #(drive_delay);
+        if (aw_done)
+          s_axi_awvalid = 1'b0;
+        if (w_done)
+          s_axi_wvalid = 1'b0;
+        if (b_taken)
+          break;
+        if (axi_epoch != epoch) begin
+          resp = RESP_ABORTED;
+          break;
+        end
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("AXI write to %04h timed out", request.addr));
+          break;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      write_resps[write_completed] = resp;
+      write_completed++;
+      write_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    bit ar_done;
+    bit r_taken;
+    bit [1:0] resp;
+    bit [31:0] data;
+    int waited;
+    int epoch;
+    forever begin
+      @(posedge axi_clk);
+      if (read_requests.size() == 0 || axi_probe)
+        continue;
+      read_busy = 1'b1;
+      request = read_requests.pop_front();
+      #(drive_delay);
+      epoch = axi_epoch;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = request.addr;
+      s_axi_rready = 1'b1;
+      ar_done = 1'b0;
+      waited = 0;
+      resp = RESP_ABORTED;
+      data = '0;
+      forever begin
+        @(posedge axi_clk);
+        waited++;
+        r_taken = 1'b0;
+        if (!ar_done && s_axi_arvalid && s_axi_arready === 1'b1)
+          ar_done = 1'b1;
+        if (ar_done && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+          resp = s_axi_rresp;
+          data = s_axi_rdata;
+          r_taken = 1'b1;
+        end
+        #(drive_delay);
+        if (ar_done)
+          s_axi_arvalid = 1'b0;
+        if (r_taken)
+          break;
+        if (axi_epoch != epoch) begin
+          resp = RESP_ABORTED;
+          break;
+        end
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("AXI read of %04h timed out", request.addr));
+          break;
+        end
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      read_resps[read_completed] = resp;
+      read_datas[read_completed] = data;
+      read_completed++;
+      read_busy = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb, output bit [1:0] resp);
+    axi_request_t request;
+    int id;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    id = write_issued;
+    write_issued++;
+    write_requests.push_back(request);
+    while (write_completed <= id)
+      @(posedge axi_clk);
+    resp = write_resps[id];
+    write_resps.delete(id);
+  endtask
+
+  task automatic axi_read(input bit [15:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    axi_request_t request;
+    int id;
+    request.addr = addr;
+    request.data = 0;
+    request.strb = 0;
+    id = read_issued;
+    read_issued++;
+    read_requests.push_back(request);
+    while (read_completed <= id)
+      @(posedge axi_clk);
+    resp = read_resps[id];
+    data = read_datas[id];
+    read_resps.delete(id);
+    read_datas.delete(id);
+  endtask
+
+  function automatic string resp_name(bit [1:0] resp);
+    case (resp)
+      RESP_OKAY: return "OKAY";
+      RESP_SLVERR: return "SLVERR";
+      RESP_ABORTED: return "no response (reset)";
+      default: return "EXOKAY";
+    endcase
+  endfunction
+
+  task automatic csr_write(input bit [15:0] addr, input bit [31:0] data, input bit [1:0] expected, input string what);
+    bit [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != expected)
+      fail($sformatf("%s: write %08h to %04h answered %s, expected %s", what, data, addr, resp_name(resp), resp_name(expected)));
+  endtask
+
+  task automatic csr_read_check(input bit [15:0] addr, input bit [31:0] expected, input bit [31:0] mask,
+                                input bit [1:0] expected_resp, input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != expected_resp)
+      fail($sformatf("%s: read of %04h answered %s, expected %s", what, addr, resp_name(resp), resp_name(expected_resp)));
+    else if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: read of %04h gave %08h, expected %08h (mask %08h)", what, addr, data, expected, mask));
+  endtask
+
+  task automatic read_reg(input bit [15:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of %04h answered %s", addr, resp_name(resp)));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    read_reg(REG_STATUS, status);
+  endtask
+
+  // Write a connection's limit through LIMIT_SEL and LIMIT
+  task automatic set_limit(input int conn, input int value, input bit update_model, output bit [1:0] resp);
+    while (limit_lock)
+      @(posedge axi_clk);
+    limit_lock = 1'b1;
+    axi_write(REG_LIMIT_SEL, 32'(conn), 4'hF, resp);
+    if (resp == RESP_OKAY) begin
+      model.limit_sel = 11'(conn);
+      if (update_model)
+        model.limit_write_begin(conn, value);
+      axi_write(REG_LIMIT, 32'(value), 4'hF, resp);
+      if (update_model)
+        model.limit_write_end(conn, value, resp == RESP_OKAY);
+    end else begin
+      fail($sformatf("LIMIT_SEL write answered %s", resp_name(resp)));
+    end
+    limit_lock = 1'b0;
+  endtask
+
+  task automatic limit(input int conn, input int value);
+    bit [1:0] resp;
+    set_limit(conn, value, 1'b1, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("limit %0d for connection %0d answered %s", value, conn, resp_name(resp)));
+  endtask
+
+  task automatic read_limit(input int conn, output bit [31:0] data, output bit [1:0] resp);
+    while (limit_lock)
+      @(posedge axi_clk);
+    limit_lock = 1'b1;
+    axi_write(REG_LIMIT_SEL, 32'(conn), 4'hF, resp);
+    if (resp == RESP_OKAY) begin
+      model.limit_sel = 11'(conn);
+      axi_read(REG_LIMIT, data, resp);
+    end
+    limit_lock = 1'b0;
+  endtask
+
+  // Check a connection at rest: state, outstanding and limit
+  task automatic check_conn_rest(input int conn, input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int state;
+    read_limit(conn, data, resp);
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("%s: LIMIT read of connection %0d answered %s", what, conn, resp_name(resp)));
+      return;
+    end
+    if (data[5:0] != 6'(model.limit_of[conn]))
+      fail($sformatf("%s: connection %0d limit reads %0d, expected %0d", what, conn, data[5:0], model.limit_of[conn]));
+    if (data[13:8] != 6'(model.outstanding[conn]))
+      fail($sformatf("%s: connection %0d outstanding reads %0d, expected %0d", what, conn, data[13:8], model.outstanding[conn]));
+    state = model.rest_state(conn);
+    if (state >= 0 && data[17:16] != 2'(state))
+      fail($sformatf("%s: connection %0d state reads %0d, expected %0d (depth %0d, outstanding %0d, limit %0d)",
+                     what, conn, data[17:16], state, model.depth(conn), model.outstanding[conn], model.limit_of[conn]));
+    if (state < 0 && data[17:16] != 2'(STATE_PENDING) && data[17:16] != 2'(STATE_RING))
+      fail($sformatf("%s: connection %0d state reads %0d, expected pending or ring", what, conn, data[17:16]));
+  endtask
+
+  task automatic check_counters(input string what);
+    bit [31:0] data;
+    read_reg(REG_DB_ACCEPTED, data);
+    if (data != model.db_accepted)
+      fail($sformatf("%s: DB_ACCEPTED %0d, expected %0d", what, data, model.db_accepted));
+    read_reg(REG_DB_PI_DROPPED, data);
+    if (data != model.db_pi_dropped)
+      fail($sformatf("%s: DB_PI_DROPPED %0d, expected %0d", what, data, model.db_pi_dropped));
+    read_reg(REG_GRANTS, data);
+    if (data != model.grants)
+      fail($sformatf("%s: GRANTS %0d, expected %0d", what, data, model.grants));
+    read_reg(REG_CPL_CREDITED, data);
+    if (data != model.cpl_credited)
+      fail($sformatf("%s: CPL_CREDITED %0d, expected %0d", what, data, model.cpl_credited));
+    read_reg(REG_CPL_DROPPED, data);
+    if (data != model.cpl_dropped)
+      fail($sformatf("%s: CPL_DROPPED %0d, expected %0d", what, data, model.cpl_dropped));
+    read_reg(REG_CPL_OVERRUN, data);
+    if (data != model.cpl_overrun)
+      fail($sformatf("%s: CPL_OVERRUN %0d, expected %0d", what, data, model.cpl_overrun));
+    read_reg(REG_CPL_IGNORED, data);
+    if (data != model.cpl_ignored)
+      fail($sformatf("%s: CPL_IGNORED %0d, expected %0d", what, data, model.cpl_ignored));
+    $display("COUNTERS [cycle %0d] %s: accepted %0d, pi dropped %0d, grants %0d, credited %0d, dropped %0d, overrun %0d, ignored %0d",
+             cycle, what, model.db_accepted, model.db_pi_dropped, model.grants, model.cpl_credited,
+             model.cpl_dropped, model.cpl_overrun, model.cpl_ignored);
+  endtask
+
+  task automatic clear_counters();
+    bit [1:0] resp;
+    for (int a = REG_DB_ACCEPTED; a <= REG_CPL_IGNORED; a += 4) begin
+      axi_write(16'(a), 32'h0, 4'hF, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("counter clear at %04h answered %s", a, resp_name(resp)));
+    end
+    model.clear_counters();
+  endtask
+
+  task automatic check_free(input string what);
+    bit [31:0] data;
+    read_reg(REG_FREE_SLOTS, data);
+    if (data[10:0] != 11'(POOL_SLOTS - model.queued_total))
+      fail($sformatf("%s: FREE_SLOTS %0d, expected %0d", what, data[10:0], POOL_SLOTS - model.queued_total));
+    read_reg(REG_FREE_TAGS, data);
+    if (data[8:0] != 9'(TAGS - model.busy_tags))
+      fail($sformatf("%s: FREE_TAGS %0d, expected %0d", what, data[8:0], TAGS - model.busy_tags));
+  endtask
+
+  // sequences
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    bit [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[0])
+        break;
+      if (cycle - start > 30000) begin
+        fail($sformatf("%s: STATUS.core_ready still 0 after %0d cycles", what, cycle - start));
+        finish_run();
+      end
+      wait_cycles(32);
+    end
+    phase($sformatf("%s: core ready %0d cycles after reset release", what, cycle - core_release_edge));
+  endtask
+
+  // Reset both domains and wait for the sweep
+  task automatic start_system();
+    phase("reset both domains");
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    @(posedge axi_clk);
+    #(drive_delay);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    model.reset_axi();
+    model.core_reset();
+    csr_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID after reset");
+    wait_core_ready("initial sweep");
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    #(drive_delay);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_pulse(input int axi_cycles);
+    @(negedge clk);
+    @(posedge axi_clk);
+    #(drive_delay);
+    axi_rst_n = 1'b0;
+    repeat (axi_cycles)
+      @(posedge axi_clk);
+    #(drive_delay);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Wait until every posted descriptor is granted and completed
+  task automatic drain(input int timeout, input string what);
+    longint start;
+    int shown;
+    start = cycle;
+    for (int e = 0; e < 8; e++) begin
+      hold_mode[e] = 1'b0;
+      release_held(e);
+    end
+    forever begin
+      if (host_q.size() == 0 && !host_presenting && model.queued_total == 0 && model.busy_tags == 0 && engine_backlog() == 0)
+        break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: not drained after %0d cycles: %0d posted, %0d queued, %0d tags held, %0d completions at engines",
+                       what, timeout, host_q.size(), model.queued_total, model.busy_tags, engine_backlog()));
+        shown = 0;
+        for (int c = 0; c < CONNECTIONS; c++)
+          if ((model.depth(c) > 0 || model.outstanding[c] > 0) && shown < 12) begin
+            shown++;
+            $display("  connection %0d: depth %0d, outstanding %0d, limit %0d, grants %0d",
+                     c, model.depth(c), model.outstanding[c], model.limit_of[c], grants_seen[c]);
+          end
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_idle(what);
+  endtask
+
+  // Wait until the design reports every queue, tag and pipeline empty
+  task automatic wait_idle(input string what);
+    bit [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[1])
+        break;
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS.core_idle still 0 %0d cycles after the last completion", what, cycle - start));
+        break;
+      end
+      wait_cycles(16);
+    end
+    wait_cycles(16);
+  endtask
+
+  // traffic generator
+
+  int traffic_deep [$];
+  int traffic_single [$];
+  int traffic_limit1 [$];
+  int deep_target = 12;
+  bit traffic_run = 1'b0;
+  int traffic_turn = 0;
+
+  task automatic generator();
+    int c;
+    while (traffic_run) begin
+      @(posedge clk);
+      if (host_q.size() < 6) begin
+        traffic_turn++;
+        case (traffic_turn % 3)
+          0: if (traffic_deep.size() > 0) begin
+               c = traffic_deep[$urandom % traffic_deep.size()];
+               if (model.depth(c) + host_inflight[c] < deep_target)
+                 post(c, 1 + $urandom % 3);
+             end
+          1: if (traffic_single.size() > 0) begin
+               c = traffic_single[$urandom % traffic_single.size()];
+               if (model.depth(c) == 0 && host_inflight[c] == 0)
+                 post(c, 1);
+             end
+          default: if (traffic_limit1.size() > 0) begin
+               c = traffic_limit1[$urandom % traffic_limit1.size()];
+               if (model.depth(c) == 0 && host_inflight[c] == 0)
+                 post(c, 1);
+             end
+        endcase
+      end
+    end
+  endtask
+
+  // Pick connections of the three traffic kinds and set their limits
+  task automatic setup_mixed_traffic(input int deep_per_port, input int single_per_port, input int limit1_per_port);
+    int c;
+    traffic_deep.delete();
+    traffic_single.delete();
+    traffic_limit1.delete();
+    for (int e = 0; e < 8; e++) begin
+      for (int k = 0; k < deep_per_port; k++) begin
+        c = 8 * (1 + k) + e;
+        traffic_deep.push_back(c);
+        limit(c, 4 + $urandom % 29);
+      end
+      for (int k = 0; k < single_per_port; k++) begin
+        c = 8 * (40 + 7 * k) + e;
+        traffic_single.push_back(c);
+        limit(c, 1 + $urandom % 32);
+      end
+      for (int k = 0; k < limit1_per_port; k++) begin
+        c = 8 * (200 + 3 * k) + e;
+        traffic_limit1.push_back(c);
+        limit(c, 1);
+      end
+    end
+  endtask
+
+  // Change limits of busy connections while traffic runs
+  bit limit_churn_run = 1'b0;
+  int limit_churn_count = 0;
+  longint limit_write_worst = 0;
+
+  task automatic limit_churn();
+    int c;
+    int value;
+    bit [31:0] data;
+    bit [1:0] resp;
+    longint started;
+    while (limit_churn_run) begin
+      wait_cycles(150 + $urandom % 200);
+      if (!limit_churn_run)
+        break;
+      if ($urandom % 2 == 0 && traffic_deep.size() > 0)
+        c = traffic_deep[$urandom % traffic_deep.size()];
+      else if (traffic_single.size() > 0)
+        c = traffic_single[$urandom % traffic_single.size()];
+      else
+        continue;
+      value = 1 + $urandom % 32;
+      started = cycle;
+      limit(c, value);
+      limit_churn_count++;
+      if (cycle - started > limit_write_worst)
+        limit_write_worst = cycle - started;
+      if (cycle - started > 200)
+        fail($sformatf("limit write priority: limit write to connection %0d under load took %0d cycles", c, cycle - started));
+      read_limit(c, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("LIMIT read of connection %0d answered %s", c, resp_name(resp)));
+      else if (data[5:0] != 6'(value))
+        fail($sformatf("LIMIT read of connection %0d gave limit %0d after writing %0d", c, data[5:0], value));
+    end
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_cycles;
+    longint accepted_start;
+    longint grants_start;
+    real enqueue_cycles;
+    real grant_cycles;
+    longint burst_start;
+    longint presented_start;
+    int expected_burst;
+
+    max_cycles = 40000;
+    start_system();
+
+    phase("set limits 1 to 32 on deep, single-descriptor and limit-1 connections");
+    setup_mixed_traffic(2, 3, 1);
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    ready_mode[2] = READY_HIGH;
+    ready_mode[3] = READY_TOGGLE;
+    ready_mode[4] = READY_TOGGLE;
+    ready_mode[5] = READY_RANDOM;
+    ready_mode[6] = READY_RANDOM;
+    ready_mode[7] = READY_HIGH;
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
+
+    phase("start traffic");
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1000);
+
+    phase("measure window with limit writes");
+    limit_churn_run = 1'b1;
+    fork
+      limit_churn();
+    join_none
+    window_start = cycle;
+    accepted_start = accepted_total;
+    grants_start = grant_total;
+    wait_cycles(8000);
+    window_cycles = cycle - window_start;
+    limit_churn_run = 1'b0;
+    enqueue_cycles = real'(window_cycles) / real'(accepted_total - accepted_start + 1e-9);
+    grant_cycles = real'(window_cycles) / real'(grant_total - grants_start + 1e-9);
+    $display("FIGURE enqueue_cycles %0.3f", enqueue_cycles);
+    $display("FIGURE grant_cycles %0.3f", grant_cycles);
+    phase($sformatf("window of %0d cycles: %0d descriptors accepted, %0d grants, %0d limit writes (longest %0d cycles)",
+                    window_cycles, accepted_total - accepted_start, grant_total - grants_start, limit_churn_count, limit_write_worst));
+    if (grant_total - grants_start < window_cycles / 5 - 1)
+      fail($sformatf("sustained grant rate below one per 5 cycles: %0.3f cycles per grant", grant_cycles));
+    if (accepted_total - accepted_start < window_cycles / 5 - 1)
+      fail($sformatf("sustained enqueue rate below one per 5 cycles: %0.3f cycles per descriptor", enqueue_cycles));
+
+    phase("hold completions, then all eight engines complete at one per 8 cycles");
+    for (int e = 0; e < 8; e++) begin
+      ready_mode[e] = READY_HIGH;
+      hold_mode[e] = 1'b1;
+    end
+    wait_cycles(600);
+    expected_burst = 0;
+    for (int e = 0; e < 8; e++) begin
+      expected_burst += (held[e].size() < 40) ? held[e].size() : 40;
+      hold_mode[e] = 1'b0;
+      release_held(e);
+    end
+    burst_start = cycle;
+    presented_start = cpl_presented_total;
+    wait_cycles(320);
+    phase($sformatf("burst: %0d completions in %0d cycles, %0d expected at one per 8 cycles on each port",
+                    cpl_presented_total - presented_start, cycle - burst_start, expected_burst));
+    if (cpl_presented_total - presented_start < expected_burst - 8)
+      fail($sformatf("burst did not keep the engines at the highest completion rate (%0d completions)",
+                     cpl_presented_total - presented_start));
+
+    phase("drain");
+    traffic_run = 1'b0;
+    wait_cycles(500);
+    drain(20000, "workload drain");
+    check_counters("workload end");
+    check_free("workload end");
+    for (int i = 0; i < 6; i++) begin
+      check_conn_rest(traffic_deep[i], "workload end");
+      check_conn_rest(traffic_single[i], "workload end");
+    end
+    check_conn_rest(traffic_limit1[0], "workload end");
+  endtask
+
+  // latency
+
+  task automatic test_latency();
+    int conn;
+    int worst;
+    int latency;
+    longint start;
+    max_cycles = 20000;
+    start_system();
+    worst = 0;
+    for (int e = 0; e < 8; e++) begin
+      ready_mode[e] = READY_HIGH;
+      hold_mode[e] = 1'b1;
+    end
+    for (int e = 0; e < 8; e++) begin
+      conn = 8 * (11 + 5 * e) + e;
+      limit(conn, 1);
+      phase($sformatf("connection %0d on port %0d, limit 1, three descriptors", conn, e));
+      post(conn, 3);
+      start = cycle;
+      while (grants_seen[conn] < 1 && cycle - start < 2000)
+        @(posedge clk);
+      if (grants_seen[conn] < 1) begin
+        fail($sformatf("no first grant for connection %0d", conn));
+        continue;
+      end
+      for (int k = 1; k < 3; k++) begin
+        wait_cycles(60);
+        if (grants_seen[conn] != k)
+          fail($sformatf("connection %0d at limit 1 got grant %0d before its completion", conn, grants_seen[conn]));
+        void'(release_conn(conn, cycle));
+        start = cycle;
+        while (grants_seen[conn] < k + 1 && cycle - start < 500)
+          @(posedge clk);
+        if (grants_seen[conn] < k + 1) begin
+          fail($sformatf("no grant %0d for connection %0d after its completion", k + 1, conn));
+          break;
+        end
+        latency = int'(gnt_seen_edge[e] - 1 - cpl_present_edge[e]);
+        $display("LATENCY connection %0d port %0d: completion in cycle %0d, next grant valid in cycle %0d: %0d cycles",
+                 conn, e, cpl_present_edge[e], gnt_seen_edge[e] - 1, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > 12)
+          fail($sformatf("completion to grant latency %0d cycles exceeds 12 (connection %0d)", latency, conn));
+      end
+    end
+    $display("FIGURE completion_grant_cycles %0d", worst);
+    phase("drain");
+    drain(3000, "latency drain");
+    check_counters("latency end");
+    check_free("latency end");
+  endtask
+
+  // resets
+
+  // Present stale completions inside the sweep and check they are counted as ignored
+  task automatic stale_during_sweep(input string what);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int count;
+    int e;
+    cpl_item_t item;
+    wait_cycles(60);
+    read_reg(REG_CPL_IGNORED, count_before);
+    count = 0;
+    model.ignoring = 1'b1;
+    for (int e2 = 0; e2 < 8; e2++)
+      inject(e2, {5'd3, 11'(e2 + 8), 8'(e2)}, cycle, KIND_NORMAL, 1'b0);
+    count = 8;
+    while (stale_cpl.size() > 0 && count < 40) begin
+      item = stale_cpl.pop_front();
+      e = item.word[18:8] % 8;
+      inject(e, item.word, cycle, KIND_NORMAL, 1'b0);
+      count++;
+    end
+    stale_cpl.delete();
+    while (engine_backlog() > 0)
+      @(posedge clk);
+    if (cycle > core_release_edge + 1800)
+      fail($sformatf("%s: stale completions ran past the sweep window", what));
+    model.ignoring = 1'b0;
+    wait_cycles(16);
+    read_reg(REG_CPL_IGNORED, count_after);
+    if (count_after - count_before != 32'(count))
+      fail($sformatf("%s: CPL_IGNORED rose by %0d for %0d completions during the sweep", what, count_after - count_before, count));
+    phase($sformatf("%s: %0d completions during the sweep counted as ignored", what, count_after - count_before));
+  endtask
+
+  // Check register accesses that need the core during the sweep
+  task automatic core_access_in_sweep(input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit [31:0] status;
+    read_status(status);
+    if (status[0])
+      fail($sformatf("%s: STATUS.core_ready is 1 during the sweep", what));
+    axi_write(REG_LIMIT_SEL, 32'd9, 4'hF, resp);
+    axi_read(REG_LIMIT, data, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s: LIMIT read during the sweep answered %s", what, resp_name(resp)));
+    axi_write(REG_LIMIT, 32'd3, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s: LIMIT write during the sweep answered %s", what, resp_name(resp)));
+    axi_write(REG_BIST_CTRL, 32'd1, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s: BIST start during the sweep answered %s", what, resp_name(resp)));
+  endtask
+
+  task automatic core_reset_case(input int align, input string what);
+    bit [1:0] resp;
+    phase($sformatf("%s: stall port 2 so a grant waits, keep a doorbell and a limit write in flight", what));
+    ready_mode[2] = READY_STALL;
+    post(8 * 33 + 5, 24);
+    wait_cycles(60);
+    set_ready_all(READY_HIGH);
+    ready_mode[2] = READY_STALL;
+    keep_stale = 1'b1;
+    fork
+      begin
+        wait (core_sync2 == 1'b0);
+        ready_mode[2] = READY_HIGH;
+      end
+    join_none
+    axi_write(REG_LIMIT_SEL, 32'(traffic_deep[1]), 4'hF, resp);
+    fork
+      begin
+        bit [1:0] r;
+        axi_write(REG_LIMIT, 32'd5, 4'hF, r);
+        phase($sformatf("%s: limit write in flight answered %s", what, resp_name(r)));
+      end
+    join_none
+    wait_cycles(2 + 3 * align);
+    phase($sformatf("%s: reset with db_valid %0d, gnt2_valid %0d, awvalid %0d", what, db_valid, gnt_valid[2], s_axi_awvalid));
+    core_reset_pulse(6);
+    phase($sformatf("%s: core reset released", what));
+    wait_cycles(4);
+    keep_stale = 1'b0;
+    core_access_in_sweep(what);
+    stale_during_sweep(what);
+    clear_counters();
+    if (cycle > core_release_edge + 2000)
+      fail($sformatf("%s: counters cleared too late in the sweep", what));
+    wait_core_ready(what);
+  endtask
+
+  task automatic test_reset_core();
+    max_cycles = 30000;
+    start_system();
+    setup_mixed_traffic(1, 1, 1);
+    set_ready_all(READY_RANDOM);
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1500);
+    core_reset_case(0, "core reset 1");
+    phase("traffic after core reset 1");
+    set_ready_all(READY_RANDOM);
+    wait_cycles(1500);
+    core_reset_case(1, "core reset 2");
+    phase("traffic after core reset 2");
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    wait_cycles(100);
+    drain(8000, "reset_core drain");
+    check_counters("reset_core end");
+    check_free("reset_core end");
+  endtask
+
+  // Present an access while the register block is in reset and let it complete at the first allowed edge
+  task automatic probe_across_axi_reset(input string what);
+    longint ar_edge;
+    longint aw_edge;
+    bit ar_done;
+    bit aw_done;
+    bit w_done;
+    bit r_done;
+    bit b_done;
+    bit r_taken;
+    bit b_taken;
+    int waited;
+    axi_probe = 1'b1;
+    while (read_busy || write_busy)
+      @(posedge axi_clk);
+    @(negedge clk);
+    @(posedge axi_clk);
+    #(drive_delay);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    s_axi_rready = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_LIMIT_SEL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd55;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    ar_done = 0;
+    aw_done = 0;
+    w_done = 0;
+    r_done = 0;
+    b_done = 0;
+    waited = 0;
+    ar_edge = -1;
+    aw_edge = -1;
+    while (!(r_done && b_done) && waited < 400) begin
+      @(posedge axi_clk);
+      waited++;
+      r_taken = 0;
+      b_taken = 0;
+      if (!ar_done && s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done = 1;
+        ar_edge = cycle;
+      end
+      if (!aw_done && s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_done = 1;
+        aw_edge = cycle;
+      end
+      if (!w_done && s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1;
+      if (ar_done && !r_done && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        r_taken = 1;
+        if (s_axi_rresp != RESP_OKAY || s_axi_rdata != ID_VALUE)
+          fail($sformatf("%s: ID read across the reset gave %08h %s", what, s_axi_rdata, resp_name(s_axi_rresp)));
+      end
+      if (aw_done && w_done && !b_done && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        b_taken = 1;
+        if (s_axi_bresp != RESP_OKAY)
+          fail($sformatf("%s: LIMIT_SEL write across the reset answered %s", what, resp_name(s_axi_bresp)));
+      end
+      #(drive_delay);
+      if (ar_done)
+        s_axi_arvalid = 1'b0;
+      if (aw_done)
+        s_axi_awvalid = 1'b0;
+      if (w_done)
+        s_axi_wvalid = 1'b0;
+      if (r_taken) begin
+        r_done = 1;
+        s_axi_rready = 1'b0;
+      end
+      if (b_taken) begin
+        b_done = 1;
+        s_axi_bready = 1'b0;
+      end
+    end
+    if (!(r_done && b_done))
+      fail($sformatf("%s: accesses held across the reset never completed", what));
+    phase($sformatf("%s: read taken %0d cycles and write %0d cycles after the reset's release edge",
+                    what, ar_edge - axi_release_edge, aw_edge - axi_release_edge));
+    axi_probe = 1'b0;
+  endtask
+
+  task automatic test_reset_axi();
+    bit [31:0] accepted_before;
+    bit [31:0] data;
+    bit [1:0] resp;
+    longint accepted_at_reset;
+    longint grants_at_reset;
+    int conn;
+    int old_limit;
+    max_cycles = 30000;
+    start_system();
+    setup_mixed_traffic(1, 1, 1);
+    set_ready_all(READY_HIGH);
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1200);
+
+    phase("change registers away from their reset values");
+    csr_write(REG_DEFAULT_LIMIT, 32'd7, RESP_OKAY, "DEFAULT_LIMIT");
+    model.default_limit = 7;
+    csr_write(REG_LIMIT_SEL, 32'd300, RESP_OKAY, "LIMIT_SEL");
+    read_reg(REG_DB_ACCEPTED, accepted_before);
+    if (accepted_before == 0)
+      fail("DB_ACCEPTED is 0 under traffic");
+
+    phase("axi reset 1 with a read and a write held across it");
+    accepted_at_reset = accepted_total;
+    grants_at_reset = grant_total;
+    fork
+      axi_reset_pulse(6);
+      begin
+        wait (axi_sync2 == 1'b0);
+        @(posedge axi_clk);
+        probe_across_axi_reset("axi reset 1");
+      end
+    join
+    if (grant_total == grants_at_reset)
+      fail("no grant during the axi reset: traffic stopped");
+    phase($sformatf("axi reset 1: %0d grants and %0d doorbells while the register block was reset",
+                    grant_total - grants_at_reset, accepted_total - accepted_at_reset));
+    model.reset_axi();
+    model.default_limit = 32;
+    csr_read_check(REG_LIMIT_SEL, 32'd55, 32'h7FF, RESP_OKAY, "LIMIT_SEL after axi reset and held write");
+    csr_read_check(REG_CTRL, 32'h3, 32'h3, RESP_OKAY, "CTRL after axi reset");
+    csr_read_check(REG_DEFAULT_LIMIT, 32'd32, 32'h3F, RESP_OKAY, "DEFAULT_LIMIT after axi reset");
+    read_reg(REG_DB_ACCEPTED, data);
+    if (data >= accepted_before || data > 32'(accepted_total - accepted_at_reset + 4))
+      fail($sformatf("DB_ACCEPTED after axi reset reads %0d (before %0d, %0d doorbells since the reset)",
+                     data, accepted_before, accepted_total - accepted_at_reset));
+    csr_read_check(REG_BIST_FAIL, 32'h0, 32'h1FF, RESP_OKAY, "BIST_FAIL after axi reset");
+
+    phase("axi reset 2 while a limit write is in flight to the core");
+    conn = traffic_deep[2];
+    old_limit = model.limit_of[conn];
+    model.limit_write_begin(conn, 3);
+    fork
+      begin
+        bit [1:0] r;
+        while (limit_lock)
+          @(posedge axi_clk);
+        limit_lock = 1'b1;
+        axi_write(REG_LIMIT_SEL, 32'(conn), 4'hF, r);
+        axi_write(REG_LIMIT, 32'd3, 4'hF, r);
+        phase($sformatf("axi reset 2: limit write answered %s", resp_name(r)));
+        limit_lock = 1'b0;
+      end
+      begin
+        wait (s_axi_awvalid && s_axi_awaddr == REG_LIMIT && s_axi_awready === 1'b1);
+        @(posedge axi_clk);
+        axi_reset_pulse(4);
+      end
+    join
+    wait_cycles(20);
+    model.reset_axi();
+    read_limit(conn, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("LIMIT read after axi reset 2 answered %s", resp_name(resp)));
+    else if (data[5:0] != 6'(old_limit) && data[5:0] != 6'd3)
+      fail($sformatf("limit write cut by axi reset left limit %0d (old %0d, written 3)", data[5:0], old_limit));
+    else begin
+      phase($sformatf("axi reset 2: limit of connection %0d is %0d (old %0d, written 3)", conn, data[5:0], old_limit));
+      model.limit_write_end(conn, data[5:0], 1'b1);
+    end
+
+    phase("traffic goes on, then drain and count a second burst exactly");
+    wait_cycles(800);
+    traffic_run = 1'b0;
+    drain(8000, "reset_axi drain 1");
+    check_free("reset_axi after drain");
+    clear_counters();
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    drain(8000, "reset_axi drain 2");
+    check_counters("reset_axi end");
+    check_free("reset_axi end");
+    check_conn_rest(conn, "reset_axi end");
+  endtask
+
+  // errors
+
+  task automatic wait_grants(input int conn, input int count, input int timeout, input string what);
+    longint start;
+    start = cycle;
+    while (grants_seen[conn] < count && cycle - start < timeout)
+      @(posedge clk);
+    if (grants_seen[conn] < count)
+      fail($sformatf("%s: connection %0d has %0d grants, expected %0d within %0d cycles", what, conn, grants_seen[conn], count, timeout));
+  endtask
+
+  task automatic expect_no_grant(input int conn, input int cycles, input string what);
+    int count_before;
+    count_before = grants_seen[conn];
+    wait_cycles(cycles);
+    if (grants_seen[conn] != count_before)
+      fail($sformatf("%s: connection %0d got %0d unexpected grants", what, conn, grants_seen[conn] - count_before));
+  endtask
+
+  task automatic check_registers(input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    csr_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID");
+    csr_read_check(REG_CTRL, 32'h3, 32'h3, RESP_OKAY, "CTRL reset value");
+    csr_read_check(REG_DEFAULT_LIMIT, 32'd32, 32'h3F, RESP_OKAY, "DEFAULT_LIMIT reset value");
+    csr_read_check(REG_LIMIT_SEL, 32'd0, 32'h7FF, RESP_OKAY, "LIMIT_SEL reset value");
+    csr_read_check(REG_BIST_FAIL, 32'd0, 32'h1FF, RESP_OKAY, "BIST_FAIL reset value");
+
+    phase("unmapped addresses return SLVERR and read data 0");
+    for (int i = 0; i < 6; i++) begin
+      bit [15:0] addr;
+      case (i)
+        0: addr = 16'h0044;
+        1: addr = 16'h0048;
+        2: addr = 16'h0080;
+        3: addr = 16'h0100;
+        4: addr = 16'h1000;
+        default: addr = 16'hFFFC;
+      endcase
+      csr_read_check(addr, 32'h0, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped read");
+      csr_write(addr, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped write");
+    end
+
+    phase("DEFAULT_LIMIT and LIMIT refuse 0 and values above 32");
+    csr_write(REG_DEFAULT_LIMIT, 32'd0, RESP_SLVERR, "DEFAULT_LIMIT 0");
+    csr_write(REG_DEFAULT_LIMIT, 32'd33, RESP_SLVERR, "DEFAULT_LIMIT 33");
+    csr_read_check(REG_DEFAULT_LIMIT, 32'd32, 32'h3F, RESP_OKAY, "DEFAULT_LIMIT unchanged");
+    csr_write(REG_DEFAULT_LIMIT, 32'd1, RESP_OKAY, "DEFAULT_LIMIT 1");
+    csr_read_check(REG_DEFAULT_LIMIT, 32'd1, 32'h3F, RESP_OKAY, "DEFAULT_LIMIT 1");
+    csr_write(REG_DEFAULT_LIMIT, 32'd32, RESP_OKAY, "DEFAULT_LIMIT 32");
+    csr_write(REG_LIMIT_SEL, 32'd21, RESP_OKAY, "LIMIT_SEL");
+    csr_write(REG_LIMIT, 32'd0, RESP_SLVERR, "LIMIT 0");
+    csr_write(REG_LIMIT, 32'd33, RESP_SLVERR, "LIMIT 33");
+    read_limit(21, data, resp);
+    if (resp != RESP_OKAY || data[5:0] != 6'd32 || data[17:8] != 0)
+      fail($sformatf("LIMIT of an idle connection reads %08h %s, expected limit 32, idle", data, resp_name(resp)));
+
+    phase("write strobes select bytes");
+    csr_write(REG_LIMIT_SEL, 32'd0, RESP_OKAY, "LIMIT_SEL 0");
+    axi_write(REG_LIMIT_SEL, 32'h0000_07FF, 4'b0001, resp);
+    csr_read_check(REG_LIMIT_SEL, 32'h0FF, 32'h7FF, RESP_OKAY, "LIMIT_SEL after byte 0 write");
+    axi_write(REG_LIMIT_SEL, 32'h0000_0500, 4'b0010, resp);
+    csr_read_check(REG_LIMIT_SEL, 32'h5FF, 32'h7FF, RESP_OKAY, "LIMIT_SEL after byte 1 write");
+    axi_write(REG_CTRL, 32'h0000_0000, 4'b0000, resp);
+    csr_read_check(REG_CTRL, 32'h3, 32'h3, RESP_OKAY, "CTRL after a write with no strobes");
+    csr_read_check(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "BIST_CTRL reads 0");
+  endtask
+
+  task automatic errors_producer_index();
+    int a;
+    int b;
+    int c;
+    phase("producer index: baseline, gaps, repeats and wrap");
+    a = 100;
+    b = 101;
+    c = 102;
+    post_raw(a, 16'h1234);
+    post_raw(a, 16'h1236);
+    post_raw(a, 16'h1235);
+    post_raw(a, 16'h1235);
+    post_raw(a, 16'h1236);
+    post_raw(b, 16'hFFFE);
+    post_raw(b, 16'hFFFF);
+    post_raw(b, 16'h0000);
+    post_raw(b, 16'h0001);
+    post_raw(b, 16'h0003);
+    post_raw(c, 16'h0000);
+    post_raw(c, 16'h0000);
+    post_raw(c, 16'hFFFF);
+    post_raw(c, 16'h0001);
+    host_pi[a] = 16'h1237;
+    host_pi[b] = 16'h0002;
+    host_pi[c] = 16'h0002;
+    post(a, 2);
+    post(b, 2);
+    post(c, 2);
+    wait_cycles(400);
+    if (model.db_pi_dropped != 5)
+      fail($sformatf("model counted %0d producer-index drops, the sequence has 5", model.db_pi_dropped));
+    drain(3000, "producer index drain");
+    if (grants_seen[a] != 5 || grants_seen[b] != 6 || grants_seen[c] != 4)
+      fail($sformatf("producer index: grants %0d %0d %0d, expected 5 6 4", grants_seen[a], grants_seen[b], grants_seen[c]));
+    check_counters("producer index");
+  endtask
+
+  task automatic errors_bad_completions();
+    int l;
+    int tag;
+    int other_tag;
+    bit [23:0] good;
+    int dropped_before;
+    int credited_before;
+    bit [31:0] data;
+    bit [1:0] resp;
+    phase("DR-9: wrong tag, wrong connection, wrong port, duplicate");
+    l = 8 * 30 + 4;
+    limit(l, 1);
+    hold_mode[4] = 1'b1;
+    post(l, 3);
+    wait_grants(l, 1, 1000, "DR-9 first grant");
+    wait_cycles(40);
+    good = held[4][0];
+    tag = good[7:0];
+    other_tag = (tag + 77) % 256;
+    credited_before = model.cpl_credited;
+    dropped_before = model.cpl_dropped;
+
+    inject(4, {5'd0, 11'(l), 8'(other_tag)}, cycle, KIND_NORMAL, 1'b0);
+    expect_no_grant(l, 40, "DR-9 wrong tag");
+    inject(4, {5'd1, 11'(l + 8), 8'(tag)}, cycle, KIND_NORMAL, 1'b0);
+    expect_no_grant(l, 40, "DR-9 wrong connection");
+    inject(5, {5'd2, 11'(l), 8'(tag)}, cycle, KIND_NORMAL, 1'b0);
+    expect_no_grant(l, 40, "DR-9 wrong port");
+    read_limit(l, data, resp);
+    if (resp != RESP_OKAY || data[17:16] != 2'(STATE_PARKED) || data[13:8] != 6'd1)
+      fail($sformatf("DR-9: connection %0d should stay parked with 1 outstanding, LIMIT reads %08h", l, data));
+
+    phase("DR-9: the right completion, the same tag on another port one cycle later, then a late duplicate");
+    held[4].delete(0);
+    inject(4, good, cycle, KIND_NORMAL, 1'b0);
+    wait_grants(l, 2, 200, "DR-9 grant after the right completion");
+    wait_cycles(20);
+    good = held[4][0];
+    held[4].delete(0);
+    inject(4, good, cycle, KIND_NORMAL, 1'b0);
+    inject(3, good, cycle + 1, KIND_NORMAL, 1'b0);
+    wait_grants(l, 3, 200, "DR-9 grant after the pair");
+    wait_cycles(20);
+    good = held[4][0];
+    held[4].delete(0);
+    inject(4, good, cycle, KIND_NORMAL, 1'b0);
+    wait_cycles(8);
+    inject(4, good, cycle, KIND_NORMAL, 1'b0);
+    wait_cycles(60);
+    if (model.cpl_credited - credited_before != 3 || model.cpl_dropped - dropped_before != 5)
+      fail($sformatf("DR-9: model counts %0d credited and %0d dropped, the case has 3 and 5",
+                     model.cpl_credited - credited_before, model.cpl_dropped - dropped_before));
+    hold_mode[4] = 1'b0;
+    drain(2000, "DR-9 drain");
+    check_counters("DR-9");
+    check_conn_rest(l, "DR-9");
+  endtask
+
+  task automatic errors_overrun();
+    int conn;
+    bit [23:0] words [8];
+    longint start;
+    int port;
+    bit overrun_seen;
+    int released;
+    bit [31:0] overrun_before;
+    bit [31:0] overrun_after;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    overrun_seen = 1'b0;
+    phase("DR-1: one deliberate overrun while all eight registers are full");
+    for (int e = 0; e < 8; e++) begin
+      hold_mode[e] = 1'b1;
+      conn = 8 * 50 + e;
+      limit(conn, 32);
+      post(conn, 17);
+    end
+    for (int e = 0; e < 8; e++)
+      wait_grants(8 * 50 + e, 17, 3000, "DR-1 grants");
+    wait_cycles(40);
+    for (int attempt = 0; attempt < 2 && !overrun_seen; attempt++) begin
+      port = (5 + attempt) % 8;
+      for (int e = 0; e < 8; e++)
+        words[e] = held[e].pop_front();
+      read_reg(REG_CPL_OVERRUN, overrun_before);
+      read_reg(REG_CPL_DROPPED, dropped_before);
+      @(posedge clk);
+      start = cycle + 2;
+      for (int e = 0; e < 8; e++)
+        inject(e, words[e], start, KIND_NORMAL, 1'b0);
+      inject(port, words[port], start + 1, KIND_OVERRUN, 1'b1);
+      wait_cycles(40);
+      read_reg(REG_CPL_OVERRUN, overrun_after);
+      read_reg(REG_CPL_DROPPED, dropped_after);
+      if (overrun_after - overrun_before == 1 && dropped_after == dropped_before) begin
+        overrun_seen = 1'b1;
+        phase($sformatf("DR-1: second completion on port %0d one cycle after the first counted as an overrun", port));
+      end else if (overrun_after == overrun_before && dropped_after - dropped_before == 1) begin
+        phase($sformatf("DR-1: port %0d register was drained and refilled in one cycle; the copy was dropped as a duplicate", port));
+        model.cpl_overrun--;
+        model.cpl_dropped++;
+      end else begin
+        fail($sformatf("DR-1: a second completion one cycle later on port %0d moved CPL_OVERRUN by %0d and CPL_DROPPED by %0d",
+                       port, overrun_after - overrun_before, dropped_after - dropped_before));
+      end
+    end
+    if (!overrun_seen)
+      fail("DR-1: no overrun counted for a completion arriving while its port register was full");
+    check_counters("DR-1 deliberate overrun");
+
+    phase("DR-1: all eight engines complete their held grants at one per 8 cycles, no loss");
+    released = engine_backlog();
+    for (int e = 0; e < 8; e++) begin
+      hold_mode[e] = 1'b0;
+      release_held(e);
+    end
+    start = cycle;
+    drain(2000, "DR-1 drain");
+    phase($sformatf("DR-1: %0d completions at the highest rate took %0d cycles", released, cycle - start));
+    check_counters("DR-1 highest rate");
+  endtask
+
+  task automatic errors_limit_writes();
+    int k;
+    bit [31:0] data;
+    bit [1:0] resp;
+    phase("DR-17: a limit raised for a parked connection, then lowered below its outstanding");
+    k = 8 * 60 + 6;
+    limit(k, 1);
+    hold_mode[6] = 1'b1;
+    post(k, 3);
+    wait_grants(k, 1, 1000, "DR-17 first grant");
+    expect_no_grant(k, 60, "DR-17 parked at limit 1");
+    limit(k, 2);
+    wait_grants(k, 2, 200, "DR-17 grant after raising the limit to 2");
+    wait_cycles(30);
+    read_limit(k, data, resp);
+    if (data[17:16] != 2'(STATE_PARKED) || data[13:8] != 6'd2 || data[5:0] != 6'd2)
+      fail($sformatf("DR-17: LIMIT reads %08h, expected parked, 2 outstanding, limit 2", data));
+    limit(k, 1);
+    void'(release_conn(k, cycle));
+    expect_no_grant(k, 80, "DR-17 still at the lowered limit");
+    void'(release_conn(k, cycle));
+    wait_grants(k, 3, 200, "DR-17 grant after both completions");
+    hold_mode[6] = 1'b0;
+    drain(1000, "DR-17 drain");
+    check_conn_rest(k, "DR-17");
+  endtask
+
+  task automatic errors_tags();
+    int conn;
+    longint start;
+    bit [31:0] data;
+    phase("256 tags out: 16 connections at limit 32, completions held");
+    for (int e = 0; e < 8; e++) begin
+      hold_mode[e] = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        conn = 8 * (70 + k) + e;
+        limit(conn, 32);
+        post(conn, 20);
+      end
+    end
+    start = cycle;
+    while (model.busy_tags < 256 && cycle - start < 6000)
+      @(posedge clk);
+    wait_cycles(300);
+    if (model.busy_tags != 256)
+      fail($sformatf("tags out: %0d grants held, expected exactly 256", model.busy_tags));
+    read_reg(REG_FREE_TAGS, data);
+    if (data[8:0] != 0)
+      fail($sformatf("FREE_TAGS reads %0d with 256 grants held", data[8:0]));
+    expect_no_grant(8 * 70, 100, "256 tags out");
+    phase("release the held completions");
+    drain(6000, "tags drain");
+    check_free("tags end");
+  endtask
+
+  task automatic errors_stalled_pool();
+    int conn;
+    longint start;
+    longint others_start;
+    bit [31:0] data;
+    phase("DR-11: engine 3 stalls, its connections fill the pool, other ports keep granting");
+    ready_mode[3] = READY_STALL;
+    for (int k = 0; k < 4; k++)
+      limit(8 * (80 + k) + 3, 32);
+    for (int e = 0; e < 8; e++)
+      if (e != 3)
+        limit(8 * 90 + e, 32);
+    start = cycle;
+    others_start = 0;
+    for (int i = 0; i < 290; i++) begin
+      for (int k = 0; k < 4; k++)
+        post(8 * (80 + k) + 3, 1);
+      if (i % 8 == 0)
+        for (int e = 0; e < 8; e++)
+          if (e != 3)
+            post(8 * 90 + e, 1);
+    end
+    while (cycle - start < 12000) begin
+      @(posedge clk);
+      if (db_ready_low_since != 0 && cycle - db_ready_low_since > 400)
+        break;
+    end
+    read_reg(REG_FREE_SLOTS, data);
+    phase($sformatf("DR-11: db_ready low since cycle %0d, FREE_SLOTS %0d, %0d descriptors queued, %0d still posted",
+                    db_ready_low_since, data[10:0], model.queued_total, host_q.size()));
+    if (data[10:0] != 0)
+      fail($sformatf("DR-11: db_ready dropped with %0d free pool slots", data[10:0]));
+    if (db_ready_low_since == 0)
+      fail("DR-11: db_ready never dropped with the pool full");
+    if (model.queued_total < POOL_SLOTS)
+      fail($sformatf("DR-11: only %0d descriptors accepted and not granted when the pool reads full", model.queued_total));
+    for (int e = 0; e < 8; e++)
+      if (e != 3 && grants_seen[8 * 90 + e] == 0)
+        fail($sformatf("DR-11: port %0d got no grant while engine 3 stalled", e));
+    phase("DR-11: engine 3 resumes");
+    ready_mode[3] = READY_HIGH;
+    drain(15000, "DR-11 drain");
+    check_free("DR-11 end");
+  endtask
+
+  task automatic test_errors();
+    max_cycles = 60000;
+    start_system();
+    check_registers("errors");
+    cpl_delay_min = 8;
+    cpl_delay_max = 20;
+    set_ready_all(READY_HIGH);
+    errors_producer_index();
+    errors_bad_completions();
+    errors_overrun();
+    errors_limit_writes();
+    errors_tags();
+    errors_stalled_pool();
+    check_counters("errors end");
+  endtask
+
+  // fairness
+
+  // Compare the grant log from an index with an expected sequence
+  function automatic void compare_order(int from, int expected [$], string what);
+    int n;
+    n = expected.size();
+    if (grant_log_conn.size() - from < n) begin
+      fail($sformatf("%s: %0d grants logged, %0d expected", what, grant_log_conn.size() - from, n));
+      n = grant_log_conn.size() - from;
+    end
+    for (int i = 0; i < n; i++)
+      if (grant_log_conn[from + i] != expected[i]) begin
+        fail($sformatf("%s: grant %0d went to connection %0d at cycle %0d, the model expects %0d",
+                       what, i, grant_log_conn[from + i], grant_log_edge[from + i], expected[i]));
+        break;
+      end
+  endfunction
+
+  // Check that a steady ring grants each member once per round
+  function automatic void check_rounds(int from, int members, int rounds, string what);
+    for (int i = from + members; i < from + members * rounds && i < grant_log_conn.size(); i++)
+      if (grant_log_conn[i] != grant_log_conn[i - members]) begin
+        fail($sformatf("%s: grant %0d went to connection %0d, one round earlier it went to %0d (ring of %0d)",
+                       what, i - from, grant_log_conn[i], grant_log_conn[i - members], members));
+        break;
+      end
+  endfunction
+
+  task automatic fairness_case(input int conns [$], input int depth, input string what);
+    int from;
+    int expected [$];
+    phase($sformatf("%s: activate %0d connections with grants disabled", what, conns.size()));
+    csr_write(REG_CTRL, 32'h1, RESP_OKAY, "CTRL grants off");
+    foreach (conns[i])
+      post(conns[i], depth);
+    while (host_q.size() > 0 || host_presenting)
+      @(posedge clk);
+    wait_cycles(100);
+    from = grant_log_conn.size();
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL grants on");
+    for (int r = 0; r < depth; r++)
+      foreach (conns[i])
+        expected.push_back(conns[i]);
+    while (grants_seen[conns[conns.size() - 1]] < depth && cycle < max_cycles - 100)
+      @(posedge clk);
+    wait_cycles(50);
+    compare_order(from, expected, what);
+    drain(3000, what);
+  endtask
+
+  // Join one or two connections to a running ring of three and check where they enter
+  task automatic late_joiner(input int trial);
+    int base;
+    int from;
+    int first_d;
+    int first_e;
+    int members;
+    bit second;
+    base = 100 + 8 * trial;
+    second = trial % 2;
+    members = second ? 5 : 4;
+    phase($sformatf("late joiner %0d: a ring of three, then %0d more", trial, second ? 2 : 1));
+    csr_write(REG_CTRL, 32'h1, RESP_OKAY, "CTRL grants off");
+    for (int i = 0; i < 3; i++)
+      post(base + i, 14);
+    while (host_q.size() > 0 || host_presenting)
+      @(posedge clk);
+    wait_cycles(100);
+    from = grant_log_conn.size();
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL grants on");
+    while (grants_seen[base + 2] < 1 + trial % 3)
+      @(posedge clk);
+    wait_cycles(3 * trial);
+    post(base + 3, 6);
+    if (second)
+      post(base + 4, 6);
+    while (grants_seen[base + 3] < 4 && cycle < max_cycles - 100)
+      @(posedge clk);
+    first_d = -1;
+    first_e = -1;
+    for (int i = from; i < grant_log_conn.size(); i++) begin
+      if (grant_log_conn[i] == base + 3 && first_d < 0)
+        first_d = i;
+      if (grant_log_conn[i] == base + 4 && first_e < 0)
+        first_e = i;
+    end
+    check_rounds(from, 3, 2, $sformatf("late joiner %0d: ring of three", trial));
+    if (first_d < 0) begin
+      fail($sformatf("late joiner %0d: connection %0d never granted", trial, base + 3));
+    end else begin
+      if (grant_log_conn[first_d - 1] != base + 2)
+        fail($sformatf("late joiner %0d: connection %0d entered after connection %0d, not at the end of a round (after %0d)",
+                       trial, base + 3, grant_log_conn[first_d - 1], base + 2));
+      if (second && first_e >= 0 && grant_log_conn[first_e - 1] != base + 3 && grant_log_conn[first_e - 1] != base + 2)
+        fail($sformatf("late joiner %0d: connection %0d entered after connection %0d", trial, base + 4, grant_log_conn[first_e - 1]));
+      if (!second || first_e == first_d + 1)
+        check_rounds(first_d - 3, members, 3, $sformatf("late joiner %0d: ring of %0d", trial, members));
+    end
+    drain(3000, "late joiner");
+  endtask
+
+  task automatic test_fairness();
+    int conns [$];
+    int from;
+    int d;
+    int prev;
+    max_cycles = 20000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 8;
+    cpl_delay_max = 12;
+
+    conns = '{0, 8, 1};
+    fairness_case(conns, 6, "DR-4 two connections on port 0 and one on port 1");
+    conns = '{3, 12, 21, 30, 39, 48, 57};
+    fairness_case(conns, 5, "seven connections on seven ports");
+    conns = '{16, 24, 32, 40, 17};
+    fairness_case(conns, 4, "four connections on port 0 and one on port 1");
+
+    for (int trial = 0; trial < 6; trial++)
+      late_joiner(trial);
+    check_counters("fairness end");
+  endtask
+
+  // BIST
+
+  task automatic wait_bist_done(input string what);
+    bit [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[2])
+        break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s: BIST still busy after %0d cycles", what, cycle - start));
+        finish_run();
+      end
+      wait_cycles(64);
+    end
+    bist_guard = 1'b0;
+    model.ignoring = 1'b0;
+    model.core_reset();
+    if (!status[3])
+      fail($sformatf("%s: STATUS.bist_done is 0 after the March", what));
+    if (!status[4])
+      fail($sformatf("%s: STATUS.bist_pass is 0 after the March", what));
+    csr_read_check(REG_BIST_FAIL, 32'h0, 32'h1FF, RESP_OKAY, $sformatf("%s: BIST_FAIL", what));
+    phase($sformatf("%s: March ended after about %0d cycles", what, cycle - start));
+  endtask
+
+  // Race the BIST start with the last grant's completion, then with a stray completion
+  task automatic bist_window(input bit stray, output bit accepted);
+    int conn;
+    bit [1:0] resp;
+    bit [1:0] limit_resp;
+    bit [23:0] word;
+    bit [31:0] credited_before;
+    bit [31:0] ignored_before;
+    bit [31:0] dropped_before;
+    bit [31:0] credited_after;
+    bit [31:0] ignored_after;
+    bit [31:0] dropped_after;
+    bit [31:0] data;
+    accepted = 1'b0;
+    conn = 8 * 120 + 2;
+    // Step the completion from after the request to well before it
+    for (int offset = 4; offset > -24 && !accepted && !stray; offset -= 2) begin
+      csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL intake on");
+      hold_mode[2] = 1'b1;
+      post(conn, 1);
+      wait_grants(conn, grants_seen[conn] + 1, 1000, "BIST start window grant");
+      wait_cycles(20);
+      csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off");
+      hold_mode[2] = 1'b0;
+      read_reg(REG_CPL_CREDITED, credited_before);
+      read_reg(REG_CPL_IGNORED, ignored_before);
+      word = held[2].pop_front();
+      if (offset < 0) begin
+        @(negedge clk);
+        inject(2, word, cycle, KIND_NORMAL, 1'b0);
+        wait_cycles(-offset);
+        axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+      end else begin
+        fork
+          begin
+            wait_cycles(offset);
+            inject(2, word, cycle, KIND_NORMAL, 1'b0);
+          end
+          axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+        join
+      end
+      if (resp == RESP_OKAY) begin
+        accepted = 1'b1;
+        bist_guard = 1'b1;
+        phase($sformatf("BIST start window: BIST start accepted with the last completion %0d cycles after the request", offset));
+        wait_cycles(100);
+        read_reg(REG_CPL_CREDITED, credited_after);
+        read_reg(REG_CPL_IGNORED, ignored_after);
+        if (credited_after != credited_before + 1)
+          fail($sformatf("BIST start window: BIST started before the last completion was credited (CPL_CREDITED %0d, before %0d, CPL_IGNORED %0d, before %0d)",
+                         credited_after, credited_before, ignored_after, ignored_before));
+      end else if (resp == RESP_SLVERR) begin
+        phase($sformatf("BIST start window: BIST start refused with the last completion %0d cycles after the request", offset));
+        wait_cycles(60);
+      end else begin
+        fail($sformatf("BIST start window: BIST start answered %s", resp_name(resp)));
+      end
+    end
+
+    // Race the start with a completion for a free tag and a LIMIT read
+    for (int offset = 5; offset < 21 && !accepted; offset++) begin
+      wait_idle("BIST start window");
+      read_reg(REG_CPL_DROPPED, dropped_before);
+      read_reg(REG_CPL_IGNORED, ignored_before);
+      word = {5'd0, 11'(conn), 8'd200};
+      model.ignoring = 1'b0;
+      fork
+        begin
+          wait_cycles(offset);
+          inject(2, word, cycle, KIND_NORMAL, 1'b0);
+        end
+        axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+        begin
+          wait_cycles(offset / 2);
+          axi_read(REG_LIMIT, data, limit_resp);
+        end
+      join
+      wait_cycles(60);
+      read_reg(REG_CPL_DROPPED, dropped_after);
+      read_reg(REG_CPL_IGNORED, ignored_after);
+      if ((dropped_after - dropped_before) + (ignored_after - ignored_before) != 1)
+        fail($sformatf("BIST start window: a stray completion at the BIST start moved CPL_DROPPED by %0d and CPL_IGNORED by %0d",
+                       dropped_after - dropped_before, ignored_after - ignored_before));
+      if (ignored_after != ignored_before) begin
+        model.cpl_dropped--;
+        model.cpl_ignored++;
+      end
+      if (resp == RESP_OKAY) begin
+        accepted = 1'b1;
+        bist_guard = 1'b1;
+        phase($sformatf("BIST start window: BIST start accepted with a stray completion %0d cycles after the request (%s), LIMIT read %s",
+                        offset, ignored_after != ignored_before ? "ignored" : "dropped", resp_name(limit_resp)));
+      end else if (resp == RESP_SLVERR) begin
+        phase($sformatf("BIST start window: BIST start refused with a stray completion %0d cycles after the request", offset));
+      end else begin
+        fail($sformatf("BIST start window: BIST start answered %s", resp_name(resp)));
+      end
+    end
+  endtask
+
+  task automatic bist_during_march(input string what);
+    bit [31:0] status;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [1:0] resp;
+    bit [31:0] data;
+    read_status(status);
+    if (!status[2])
+      fail($sformatf("%s: STATUS.bist_busy is 0 after an accepted start", what));
+    if (status[0])
+      fail($sformatf("%s: STATUS.core_ready is 1 while BIST runs", what));
+    axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s: second BIST start answered %s", what, resp_name(resp)));
+    axi_write(REG_LIMIT_SEL, 32'd5, 4'hF, resp);
+    axi_read(REG_LIMIT, data, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s: LIMIT read during BIST answered %s", what, resp_name(resp)));
+
+    phase($sformatf("%s: enable intake, post a doorbell and present completions during the March", what));
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL intake on during BIST");
+    post(8 * 121 + 1, 1);
+    read_reg(REG_CPL_IGNORED, count_before);
+    model.ignoring = 1'b1;
+    for (int e = 0; e < 8; e++)
+      inject(e, {5'd0, 11'(e), 8'(e)}, cycle, KIND_NORMAL, 1'b0);
+    wait_cycles(40);
+    read_reg(REG_CPL_IGNORED, count_after);
+    if (count_after - count_before != 8)
+      fail($sformatf("%s: CPL_IGNORED rose by %0d for 8 completions during BIST", what, count_after - count_before));
+  endtask
+
+  task automatic test_bist();
+    bit [1:0] resp;
+    bit [31:0] status;
+    bit accepted;
+    max_cycles = 120000;
+    start_system();
+    setup_mixed_traffic(1, 1, 0);
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 8;
+    cpl_delay_max = 30;
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(800);
+
+    phase("BIST start during traffic is refused");
+    axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("BIST start with intake enabled answered %s", resp_name(resp)));
+    traffic_run = 1'b0;
+    for (int e = 0; e < 8; e++)
+      hold_mode[e] = 1'b1;
+    wait_cycles(100);
+    csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off");
+    read_status(status);
+    if (status[1])
+      fail("STATUS.core_idle is 1 with grants outstanding");
+    axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("BIST start with grants outstanding answered %s", resp_name(resp)));
+    read_status(status);
+    if (status[2])
+      fail("STATUS.bist_busy is 1 after a refused start");
+
+    phase("drain with intake disabled");
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL intake on");
+    drain(8000, "BIST drain");
+    clear_counters();
+    read_status(status);
+    if (!status[1])
+      fail("STATUS.core_idle is 0 after the drain");
+
+    phase("BIST start window: BIST start against the last completion, then against a stray completion");
+    bist_window(1'b0, accepted);
+    if (!accepted) begin
+      phase("idle BIST start");
+      drain(2000, "BIST idle drain");
+      read_status(status);
+      if (!status[1])
+        fail("STATUS.core_idle is 0 when drained with intake disabled");
+      csr_write(REG_BIST_CTRL, 32'h1, RESP_OKAY, "BIST start when idle");
+      bist_guard = 1'b1;
+    end
+    bist_during_march("March 1");
+    wait_bist_done("March 1");
+    wait_core_ready("after March 1");
+
+    phase("traffic resumes after BIST");
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    drain(6000, "after March 1");
+    if (grants_seen[8 * 121 + 1] != 1)
+      fail("doorbell posted during BIST was not granted after it");
+
+    phase("March 2: BIST start against a stray completion, then an axi reset in the March");
+    csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off");
+    clear_counters();
+    bist_window(1'b1, accepted);
+    if (!accepted) begin
+      csr_write(REG_BIST_CTRL, 32'h1, RESP_OKAY, "BIST start when idle");
+      bist_guard = 1'b1;
+    end
+    wait_cycles(2000);
+    axi_reset_pulse(5);
+    wait_cycles(10);
+    model.reset_axi();
+    read_status(status);
+    if (!status[2])
+      fail("axi reset ended the March (STATUS.bist_busy 0)");
+    csr_read_check(REG_CTRL, 32'h3, 32'h3, RESP_OKAY, "CTRL after axi reset during BIST");
+    wait_bist_done("March 2");
+    wait_core_ready("after March 2");
+    clear_counters();
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    drain(6000, "after March 2");
+    check_counters("bist end");
+    check_free("bist end");
+  endtask
+
+  // backlog and stall
+
+  task automatic test_backlog();
+    int conns [$];
+    longint window_start;
+    longint grants_start;
+    longint accepted_start;
+    longint window_cycles;
+    real rate;
+    max_cycles = 20000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 8;
+    cpl_delay_max = 16;
+    phase("pending list full: 40 connections with one descriptor each, reposted at every grant");
+    for (int i = 0; i < 40; i++)
+      conns.push_back(8 * (100 + i) + i % 8);
+    traffic_deep.delete();
+    traffic_limit1.delete();
+    traffic_single = conns;
+    foreach (conns[i])
+      post(conns[i], 1);
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1000);
+    window_start = cycle;
+    grants_start = grant_total;
+    accepted_start = accepted_total;
+    wait_cycles(6000);
+    window_cycles = cycle - window_start;
+    rate = real'(window_cycles) / real'(grant_total - grants_start + 1e-9);
+    phase($sformatf("pending list full: %0d grants and %0d descriptors in %0d cycles, %0.3f cycles per grant",
+                    grant_total - grants_start, accepted_total - accepted_start, window_cycles, rate));
+    $display("FIGURE backlog_grant_cycles %0.3f", rate);
+    if (grant_total - grants_start < window_cycles / 5 - 1)
+      fail($sformatf("pending list full: grant rate with 40 backlogged connections is %0.3f cycles per grant, above 5", rate));
+    traffic_run = 1'b0;
+    drain(6000, "backlog drain");
+    check_counters("backlog end");
+    check_free("backlog end");
+  endtask
+
+  task automatic test_stall();
+    longint window_start;
+    longint other_start;
+    longint window_cycles;
+    longint others;
+    real rate;
+    int conn;
+    max_cycles = 20000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 8;
+    cpl_delay_max = 16;
+    traffic_deep.delete();
+    traffic_single.delete();
+    traffic_limit1.delete();
+    phase("stalled engine: engine 3 stalls with work queued for it");
+    for (int e = 0; e < 8; e++)
+      for (int k = 0; k < 2; k++) begin
+        conn = 8 * (20 + k) + e;
+        limit(conn, 32);
+        if (e != 3)
+          traffic_deep.push_back(conn);
+      end
+    ready_mode[3] = READY_STALL;
+    post(8 * 20 + 3, 30);
+    post(8 * 21 + 3, 30);
+    deep_target = 10;
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1000);
+    window_start = cycle;
+    other_start = grant_total - grant_port_count[3];
+    wait_cycles(6000);
+    window_cycles = cycle - window_start;
+    others = grant_total - grant_port_count[3] - other_start;
+    rate = real'(window_cycles) / real'(others + 1e-9);
+    phase($sformatf("stalled engine: %0d grants on the other seven ports in %0d cycles, %0.3f cycles per grant",
+                    others, window_cycles, rate));
+    $display("FIGURE stall_grant_cycles %0.3f", rate);
+    if (others < window_cycles / 5 - 1)
+      fail($sformatf("stalled engine: other engines get one grant per %0.3f cycles while engine 3 stalls, above 5", rate));
+    if (grant_port_count[3] > 0 && grants_seen[8 * 20 + 3] + grants_seen[8 * 21 + 3] > 0)
+      phase($sformatf("stalled engine: %0d grants were taken by port 3 before the stall", grant_port_count[3]));
+    traffic_run = 1'b0;
+    ready_mode[3] = READY_HIGH;
+    drain(6000, "stall drain");
+    check_counters("stall end");
+    check_free("stall end");
+  endtask
+
+  // directed cases
+
+  localparam int CASE_WORDS = 256;
+  bit [63:0] case_words [0:CASE_WORDS-1];
+  int case_base [CONNECTIONS];
+
+  // Case operations: [63:56] operation, [55:40] connection or port, [39:20] a, [19:0] b
+  localparam bit [7:0] OP_END = 8'h00;
+  localparam bit [7:0] OP_LIMIT = 8'h01;
+  localparam bit [7:0] OP_POST = 8'h02;
+  localparam bit [7:0] OP_HOLD = 8'h03;
+  localparam bit [7:0] OP_COMPLETE = 8'h04;
+  localparam bit [7:0] OP_WAIT = 8'h05;
+  localparam bit [7:0] OP_WAIT_GRANTS = 8'h06;
+  localparam bit [7:0] OP_NO_GRANT = 8'h07;
+  localparam bit [7:0] OP_EXPECT_LIMIT = 8'h08;
+  localparam bit [7:0] OP_GRANT_ENABLE = 8'h09;
+  localparam bit [7:0] OP_COMPLETE_AFTER_GRANT = 8'h0A;
+  localparam bit [7:0] OP_COMPLETE_AFTER_POST = 8'h0B;
+  localparam bit [7:0] OP_SWEEP = 8'h0C;
+  localparam bit [7:0] OP_DRAIN = 8'h0D;
+  localparam bit [7:0] OP_READY = 8'h0E;
+  localparam bit [7:0] OP_LIMIT_AFTER_GRANT = 8'h0F;
+  localparam bit [7:0] OP_POST_AFTER_GRANT = 8'h10;
+
+  function automatic longint grant_edge(int conn, int index);
+    int count;
+    count = 0;
+    for (int i = 0; i < grant_log_conn.size(); i++)
+      if (grant_log_conn[i] == conn) begin
+        count++;
+        if (count == case_base[conn] + index)
+          return grant_log_edge[i];
+      end
+    return -1;
+  endfunction
+
+  task automatic run_case_once(input string name, input int sweep_value);
+    bit [63:0] w;
+    bit [7:0] op;
+    int conn;
+    int a;
+    int b;
+    longint start;
+    longint edge_at;
+    bit [31:0] data;
+    bit [1:0] resp;
+    int used [$];
+    for (int c = 0; c < CONNECTIONS; c++)
+      case_base[c] = grants_seen[c];
+    for (int pc = 0; pc < CASE_WORDS; pc++) begin
+      w = case_words[pc];
+      op = w[63:56];
+      conn = w[55:40];
+      a = w[39:20];
+      b = w[19:0];
+      if (a == 20'hFFFFF)
+        a = sweep_value;
+      if (b == 20'hFFFFF)
+        b = sweep_value;
+      case (op)
+        OP_END: break;
+        OP_SWEEP: ;
+        OP_LIMIT: limit(conn, a);
+        OP_POST: begin
+          post(conn, a);
+          used.push_back(conn);
+        end
+        OP_HOLD: begin
+          hold_mode[conn % 8] = (a != 0);
+          if (a == 0)
+            release_held(conn % 8);
+        end
+        OP_COMPLETE: begin
+          wait_cycles(a);
+          if (!release_conn(conn, cycle))
+            fail($sformatf("case %s line %0d: no held completion for connection %0d", name, pc, conn));
+        end
+        OP_WAIT: wait_cycles(a);
+        OP_WAIT_GRANTS: begin
+          start = cycle;
+          while (grants_seen[conn] - case_base[conn] < a && cycle - start < (b == 0 ? 1000 : b))
+            @(posedge clk);
+          if (grants_seen[conn] - case_base[conn] < a)
+            fail($sformatf("case %s (sweep %0d) line %0d: connection %0d has %0d grants, expected %0d",
+                           name, sweep_value, pc, conn, grants_seen[conn] - case_base[conn], a));
+        end
+        OP_NO_GRANT: begin
+          start = grants_seen[conn];
+          wait_cycles(a);
+          if (grants_seen[conn] != start)
+            fail($sformatf("case %s (sweep %0d) line %0d: connection %0d got a grant it must not get",
+                           name, sweep_value, pc, conn));
+        end
+        OP_EXPECT_LIMIT: begin
+          read_limit(conn, data, resp);
+          if (resp != RESP_OKAY || (data[17:0] & b) != (a & b))
+            fail($sformatf("case %s (sweep %0d) line %0d: LIMIT of connection %0d reads %05h %s, expected %05h mask %05h",
+                           name, sweep_value, pc, conn, data[17:0], resp_name(resp), a, b));
+        end
+        OP_GRANT_ENABLE: csr_write(REG_CTRL, a != 0 ? 32'h3 : 32'h1, RESP_OKAY, "CTRL");
+        OP_COMPLETE_AFTER_GRANT: begin
+          start = cycle;
+          while (grants_seen[conn] - case_base[conn] < b && cycle - start < 1000)
+            @(posedge clk);
+          edge_at = grant_edge(conn, b);
+          if (edge_at < 0)
+            fail($sformatf("case %s line %0d: grant %0d of connection %0d never came", name, pc, b, conn));
+          else if (!release_conn(conn, edge_at + a))
+            fail($sformatf("case %s line %0d: no held completion for connection %0d", name, pc, conn));
+        end
+        OP_COMPLETE_AFTER_POST: begin
+          start = cycle;
+          while (host_inflight[conn] > 0 && cycle - start < 1000)
+            @(posedge clk);
+          if (!release_conn(conn, last_db_edge[conn] + a))
+            fail($sformatf("case %s line %0d: no held completion for connection %0d", name, pc, conn));
+        end
+        OP_LIMIT_AFTER_GRANT: begin
+          start = cycle;
+          while (grants_seen[conn] - case_base[conn] < b && cycle - start < 1000)
+            @(posedge clk);
+          edge_at = grant_edge(conn, b);
+          while (cycle < edge_at + a)
+            @(posedge clk);
+          limit(conn, w[19:0] == 20'hFFFFF ? 1 : 2);
+        end
+        OP_POST_AFTER_GRANT: begin
+          start = cycle;
+          while (grants_seen[conn] - case_base[conn] < b && cycle - start < 1000)
+            @(posedge clk);
+          edge_at = grant_edge(conn, b);
+          while (cycle < edge_at + a)
+            @(posedge clk);
+          post(conn, 1);
+        end
+        OP_READY: ready_mode[conn % 8] = a;
+        OP_DRAIN: begin
+          drain(4000, $sformatf("case %s (sweep %0d)", name, sweep_value));
+          foreach (used[i])
+            check_conn_rest(used[i], $sformatf("case %s (sweep %0d)", name, sweep_value));
+          used.delete();
+        end
+        default: fail($sformatf("case %s line %0d: unknown operation %02h", name, pc, op));
+      endcase
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    string path;
+    int from;
+    int to;
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = {8'hEE, 56'h0};
+    path = {"tests/cases/", name, ".hex"};
+    $readmemh(path, case_words);
+    if (case_words[0][63:56] == 8'hEE) begin
+      fail($sformatf("case file %s missing or empty", path));
+      return;
+    end
+    from = 0;
+    to = 0;
+    if (case_words[0][63:56] == OP_SWEEP) begin
+      from = case_words[0][39:20];
+      to = case_words[0][19:0];
+    end
+    for (int v = from; v <= to; v++) begin
+      if (from != to)
+        phase($sformatf("case %s, sweep value %0d", name, v));
+      run_case_once(name, v);
+    end
+  endtask
+
+  // Measure the grant rate of one traffic pattern alone
+  task automatic measure_pattern(input string what, input int kind);
+    longint window_start;
+    longint grants_start;
+    longint window_cycles;
+    real rate;
+    traffic_deep.delete();
+    traffic_single.delete();
+    traffic_limit1.delete();
+    for (int i = 0; i < 48; i++) begin
+      int c;
+      c = 8 * (150 + 2 * i + kind) + i % 8;
+      case (kind)
+        0: if (i < 16) begin
+             traffic_deep.push_back(c);
+             limit(c, 8);
+           end
+        1: begin
+             traffic_single.push_back(c);
+             limit(c, 32);
+           end
+        default: begin
+             traffic_limit1.push_back(c);
+             limit(c, 1);
+           end
+      endcase
+    end
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(500);
+    window_start = cycle;
+    grants_start = grant_total;
+    wait_cycles(2500);
+    window_cycles = cycle - window_start;
+    rate = real'(window_cycles) / real'(grant_total - grants_start + 1e-9);
+    phase($sformatf("DR-3 pattern %s: %0d grants in %0d cycles, %0.3f cycles per grant",
+                    what, grant_total - grants_start, window_cycles, rate));
+    if (grant_total - grants_start < window_cycles / 5 - 1)
+      fail($sformatf("DR-3 pattern %s: %0.3f cycles per grant, above 5", what, rate));
+    traffic_run = 1'b0;
+    drain(4000, {"DR-3 pattern ", what});
+  endtask
+
+  task automatic test_directed();
+    string names [$];
+    max_cycles = 90000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 8;
+    cpl_delay_max = 12;
+    names = '{"dr2_tail_completion", "h3_tail_after_pass_over", "dr2_pending_completion", "dr5_park_race",
+              "limit_write_race", "enqueue_behind_granted_tail", "activation_during_grant_write",
+              "h2_completion_during_grant_write"};
+    foreach (names[i]) begin
+      phase($sformatf("case %s", names[i]));
+      run_case(names[i]);
+    end
+    measure_pattern("deep queues", 0);
+    measure_pattern("one descriptor per activation", 1);
+    measure_pattern("limit 1, next descriptor before the completion", 2);
+    check_counters("directed end");
+    check_free("directed end");
+  endtask
+
+  // run selection
+  bit run_ready = 1'b0;
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("RUN test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    run_ready = 1'b1;
+  end
+
+  // Start each test from its own process, which keeps each one small for the simulator's compiler
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "fairness") begin
+      test_fairness();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "directed") begin
+      test_directed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "backlog") begin
+      test_backlog();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    case (test_name)
+      "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
