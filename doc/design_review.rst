@@ -1,0 +1,280 @@
+=========================
+Jorunna-QPS Design Review
+=========================
+
+The plan of Jorunna-QPS was checked against its requirements before any
+design work, by working concrete cases through it step by step: area and
+pin counts against the floorplan, timing budgets across the block's
+boundary, the clock and power plans, and the design's own hazards. Each
+fault that could be shown with a failing case was fixed in the plan. A
+second review of the fixed plan found six more cases (SR-1 to SR-6), and
+the fixes are part of *Jorunna-QPS Specification*.
+
+Severity is serious where the case breaks a function or a target of the
+specification, and minor where it breaks a stated property without
+failing a target. The runs named are those of the self-checking
+testbench (``+test=NAME``) and of the flow.
+
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Two engines each present a completion in two consecutive cycles.
+       Each port has one input register and the arbiter drains one a
+       cycle, so the second completion of one engine overwrites its first.
+       The lost credit leaves a limit-1 connection parked, and after 256
+       losses no grant leaves.
+     - serious
+     - Each engine may present at most one completion in any eight
+       consecutive cycles. A completion that finds its port register full
+       is dropped and counted as an overrun.
+     - ``errors`` (all eight ports at the highest allowed rate with no
+       loss, then one counted overrun)
+   * - DR-2
+     - Ring a, b with b at the tail. b's word is in the tail register with
+       outstanding 1 while the table still holds 0. b's completion reads
+       the table and writes 0 less 1, then a's append writes the register
+       copy over it, and b has lost a credit.
+     - serious
+     - The tail register and the pending list hold the live copies. Each
+       schedule-table access compares its connection with them and with
+       the pending writes and takes the newest copy.
+     - pipeline model, ``directed`` (completion for the ring's tail and
+       for a pending connection)
+   * - DR-3
+     - Limit-1 connections whose next descriptor comes after the grant and
+       before its completion. Park 2, unpark 2 and grant 2 make 6 schedule
+       accesses against 5 in the window, so at best one grant in six
+       cycles.
+     - serious
+     - An unparked connection goes to the pending list with its whole
+       word, so the completion costs one access and the grant one. The
+       budget is given for deep queues, one descriptor per activation and
+       this case.
+     - ``workload`` with this traffic in the mix, ``directed`` (rate of
+       each of the three patterns)
+   * - DR-4
+     - Connections 0 and 8 (port 0) and 1 (port 1) have work. Round robin
+       over eight port rings grants 0, 1, 8, 1, so connection 1 gets half
+       of the grants.
+     - serious
+     - One ring granted in rounds. Newly eligible connections wait in the
+       pending list and are granted after the current round. A connection
+       whose port has no room is passed over without a grant.
+     - ``fairness`` (grant order against the reference model), the
+       message model's check of one grant for each eligible connection in
+       each round
+   * - DR-5
+     - Limit 2, outstanding 1, three descriptors. Grant g1 reads at cycle
+       n, parks, and writes at n + 3 after the pool's next pointer
+       returns. A completion reads at n + 2, misses the one-cycle bypass
+       and writes outstanding 0 and state ring over the park. The
+       connection is on no ring and its head is stale.
+     - serious
+     - Each context read is compared with all pending writes to its
+       table, not only the last one. The compare, limit check, increment
+       and multiplexer still fit one cycle.
+     - pipeline model, ``directed`` (this sequence)
+   * - DR-6
+     - ``rst_n`` falls just after an edge while ``db_valid`` is high.
+       ``db_ready`` comes from a register with a synchronous reset and is
+       still high at the next edge, which also clears the logic that took
+       the descriptor. The AXI readies and the grant valids behave alike.
+     - serious
+     - Each ready and valid output is its register ANDed with the
+       domain's registered reset, which now asserts synchronously
+       (SR-2).
+     - ``reset_core`` and ``reset_axi`` (reset in mid-handshake, and an
+       access in the first cycle after each reset)
+   * - DR-7
+     - BIST started with 40 grants out and 300 descriptors queued. The
+       March destroys the tables while the tag map and the free-pointer
+       cache keep their state, so slots are given out twice and
+       completions leak or wrap the outstanding count. An ``axi_rst_n``
+       in mid-March hands back half-tested tables.
+     - serious
+     - A start is refused with SLVERR unless the core is idle (made
+       stricter in SR-5). During the March ``db_ready`` is low and
+       completions are dropped and counted. The run state is in the BIST
+       unit on ``clk``, and each March ends with the core
+       reinitialization.
+     - ``bist`` (start during traffic refused, idle run, traffic resumed,
+       ``axi_rst_n`` during a March), BIST simulation on the final
+       netlist
+   * - DR-8
+     - The limits' ``cells`` ceiling of 100,000 lets synthesis hold
+       150,000 cells, three times the estimate.
+     - serious as raised, no change
+     - The instance count is an estimate, held by the sizing parameter
+       and the placed instance count. The ceiling only stops a runaway
+       synthesis and is twice the estimate, because synthesis settings
+       alone move the count by half. The limits' comment says so.
+     - placed instance count in the README and the runs table
+   * - DR-9
+     - A completion only reads the in-flight table, so no valid bit is
+       ever cleared and a duplicate completion returns a second credit.
+     - minor
+     - The tag map says which entries are live. A pending map drops a
+       second completion for a tag that is still being processed, and a
+       completion that finds outstanding at 0 is dropped and counted.
+     - ``errors`` (duplicate, wrong-tag, wrong-connection and wrong-port
+       completions)
+   * - DR-10
+     - After a core reset alone, tag 0 goes to connection 5, and a
+       completion for tag 0 from before the reset returns its credit
+       early.
+     - minor
+     - The engines are reset with the core or discard every completion of
+       a grant made before the reset (made stricter in SR-1).
+       Completions during the sweep are dropped and counted.
+     - ``reset_core`` (completions during the sweep)
+   * - DR-11
+     - Engine 3 stops. Its connections' descriptors fill the pool and then
+       the ingress FIFO, and ``db_ready`` drops for all connections. The
+       plan had said that a stalled engine never blocks other ports.
+     - minor
+     - The specification states that the other ports keep their grants
+       until the pool is full.
+     - ``stall``
+   * - DR-12
+     - An ``axi_rst_n`` alone leaves a register whose clock gate is closed
+       at its old value.
+     - minor
+     - Clock-gate enables include the synchronous reset.
+     - ``reset_axi``, four-state simulation after reset
+   * - DR-13
+     - With a registered ``gnt<e>_ready``, the output register still shows
+       the same grant at the next edge, and an engine that holds ready
+       high takes it twice.
+     - minor
+     - Ready inputs drive the output register's load enable and the FIFO
+       pop directly, within the port budget.
+     - ``directed`` (ready held high, and ready toggled each cycle)
+   * - DR-14
+     - The sign-off IR analysis adds the limits' macro power to each
+       macro's own Liberty power of 2.42 mW, so a 3.0 mW figure would
+       count as 5.4 mW.
+     - minor
+     - The limits add 0.6 mW to each 2048x39 and 256x128 macro and nothing
+       to the others. Macro clocks are never gated. The project's own
+       per-rail report counts the stated figures.
+     - ``macro_power_mw`` of the first power run, against nine macros at
+       their stated figures
+   * - DR-15
+     - The sizing parameter could add logic to reach a size. Depth 8 adds
+       about 8,400 cells over depth 4.
+     - minor
+     - The depth may not be below what one port needs for a grant every
+       cycle across its ready round trip, and is chosen from 2 to 8 as the
+       value nearest the planned size.
+     - count after the first synthesis and the choice, in the runs
+       record
+   * - DR-16
+     - The limits allowed a 2.353 ns ``axi_clk``, and 425 MHz is
+       2.35294 ns.
+     - minor
+     - 2.352 ns, twice the core period.
+     - sign-off check of the constraints against the limits
+   * - DR-17
+     - An enqueue, a grant, a completion and a limit write in one window
+       need 6 schedule accesses.
+     - minor
+     - Limit accesses are a read and a write at the lowest priority and
+       wait for spare slots (bounded in SR-6).
+     - ``workload`` with limit writes in the measured window, ``errors``
+       (a limit raised for a parked connection, then lowered)
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - The engines hold back completions of grants made before a core
+       reset until the sweep ends, as the plan allowed. After the sweep a
+       tag goes to a new grant of the same connection on the same port,
+       and the held completion matches it and is credited early.
+     - serious
+     - The engines must be reset with the core, or discard every
+       completion of a grant made before the reset. Holding them back is
+       no longer allowed.
+     - ``reset_core``
+   * - SR-2
+     - ``rst_n`` falls in mid-cycle. With asynchronous assertion, the
+       gating drops ``db_ready`` and the grant valids part-way through the
+       cycle, so the DMA block or an engine can see a transfer that the
+       block does not make, and the reset reaches running flops through an
+       untimed path.
+     - serious
+     - Each reset is asserted and released synchronously through a
+       two-flop synchronizer of plain flops in its domain. The second flop
+       drives the synchronous resets and gates all ready and valid
+       output. The minimum reset pulse is 3 cycles of the domain's clock.
+       In ``test_mode`` the port reset is used directly.
+     - ``reset_core``, ``reset_axi``, four-state simulation after reset
+   * - SR-3
+     - More than eight connections, each posting one descriptor at a
+       time, become eligible in one round. Once the pending list is full,
+       each further activation joins through the table at a read and a
+       write, and the rate falls below one grant every five cycles in the
+       traffic that the budget assumes.
+     - serious
+     - An enqueue that would activate its connection waits until a pending
+       entry frees. Unparked connections can still join through the table.
+     - ``backlog``
+   * - SR-4
+     - An engine stops taking grants. Its connections stay on the ring and
+       cost a schedule read and write in each round to be passed over, so
+       the other engines' rate falls long before the pool is full.
+     - serious
+     - A connection whose port has no room moves to a wait list for that
+       port, threaded through the ring link, and one connection returns
+       through the pending list for each grant FIFO entry that frees.
+       State: built in the scheduler's RTL.
+     - ``stall``
+   * - SR-5
+     - The plan's idle test passes with descriptors still queued in the
+       pool or grants in the grant FIFOs. A BIST start then destroys
+       queued work without counting it, and grants made before the March
+       leave after it.
+     - serious
+     - A start is accepted only with the intake disabled, the ingress FIFO
+       and doorbell register empty, all tags and pool slots free, the
+       completion FIFO, the completion input registers and the grant FIFOs
+       empty, and no operation in any pipeline stage. New operations are
+       blocked from the cycle of the start.
+     - ``bist``
+   * - SR-6
+     - A limit access takes only spare schedule slots. Under traffic that
+       uses all slots it gets none, and the AXI4-Lite master waits for
+       a response for ever.
+     - serious
+     - A limit access that has waited 32 core cycles takes the next read
+       and write slots ahead of all traffic.
+     - ``errors``
+
+
+Protocol models
+===============
+
+The findings of the two protocol models, each with its counterexample and
+the bench case made from it, are added here as rows when the models have
+run.

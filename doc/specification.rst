@@ -1,0 +1,748 @@
+=========================
+Jorunna-QPS Specification
+=========================
+
+Jorunna-QPS is the ordered queue-pair scheduler of an RDMA-offload DPU.
+The host DMA block delivers 112-bit work-request descriptors, each tagged
+with an 11-bit connection number. The block keeps them in one linked list
+per connection and hands them to eight transport engines in round-robin
+order over the connections that have work and are below their outstanding
+limit. The engines return completions, which give the credit back. The DPU
+carries four copies of the block, one for each Ethernet port.
+
+The block is taken from RTL to GDS on ASAP7 at 850 MHz as one flat level,
+``jorunna_qps``, of about 50,000 placed instances and nine SRAM macros. At
+that size a hierarchy gains nothing, and the grant fan-out needs the whole
+south edge as one placement region. The specification's limits stand in
+``signoff/jorunna_qps.limits.toml``, which the sign-off configuration
+``signoff/jorunna_qps.toml`` includes.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Sustained rate
+     - one enqueue and one grant every five core cycles (170 million each
+       per second)
+   * - Completion to that connection's next grant, uncontended
+     - at most 12 cycles, port to port
+   * - Context read-modify-write bypass
+     - one cycle
+   * - Corner
+     - SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+   * - Clocks
+     - core 850 MHz, configuration 425 MHz, scan shift 100 MHz
+   * - Clock uncertainty
+     - setup 3% of each period, hold 8 ps
+   * - Starting utilization
+     - 46% of the L
+   * - Static IR drop
+     - at most 3% per rail at 1.25 times the workload's power
+   * - Threshold voltages
+     - SLVT at most 28% of instances, LVT unrestricted
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power only
+
+The ports, the register map and the outcome of each case in which
+requests meet are given in *Jorunna-QPS Interface*. What the chip needs
+from its side is given in *Jorunna-QPS Integration Notes*.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Unit
+     - Module
+     - Instance
+     - Contains
+   * - Doorbell intake and arbiter
+     - ``qps_intake``
+     - ``u_intake``
+     - doorbell input register, ingress FIFO, the arbiter that orders
+       enqueues, dequeues and register accesses into the queue manager
+   * - Queue manager
+     - ``qps_queue_mgr``
+     - ``u_qm``
+     - enqueue context table, producer-index check, four pool banks, free
+       list and its pointer cache, tail-link read-modify-write
+   * - Active-ring scheduler
+     - ``qps_scheduler``
+     - ``u_sched``
+     - schedule context table, the ring's head, tail and tail-word
+       registers, pending list, pending-write forwarding, limit check,
+       grant tag request
+   * - Grant ports
+     - ``qps_grant_port``
+     - ``g_grant[0..7].u_port``
+     - grant FIFO of ``GRANT_FIFO_DEPTH`` entries and the output register
+   * - Completion return
+     - ``qps_completion``
+     - ``u_cpl``
+     - eight completion input registers, port arbiter, completion FIFO,
+       in-flight table, tag map and pending map
+   * - Register block
+     - ``qps_csr``
+     - ``u_csr``
+     - AXI4-Lite slave on ``axi_clk``, enables, counters, limit access,
+       BIST control and status
+   * - Memory BIST
+     - ``qps_mbist``
+     - ``u_mbist``
+     - March controller for all nine macros, run at the core clock
+   * - Clocks and resets
+     - ``qps_clock_reset``
+     - ``u_clock_reset``
+     - reset synchronizers for both domains and the test-mode reset bypass
+
+SRAMs, clock gates and synchronizers stand behind wrappers. Each memory
+wrapper (``qps_sram_2048x39``, ``qps_sram_256x128``, ``qps_sram_256x64``,
+``qps_sram_64x256``, ``qps_sram_128x64``) contains its macro, named
+``u_macro``, the BIST collar and the multiplexer between the functional
+and BIST ports. ``qps_clock_gate`` contains an ICG cell with a test enable.
+``qps_sync`` and ``qps_reset_sync`` are two-flop synchronizers. Flops have
+a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one.
+
+
+Memories
+========
+
+All nine memories are single-port ASAP7 macros, with one read or one write
+per cycle and no write mask. Their only timing view is typical, with
+218 ps from clock to output and 50 ps of setup. Timing therefore applies a
+10% derate to them, and the figures in this document that rest on that
+view are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 15 12 10 25
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Owner
+     - Word
+   * - Enqueue context
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 3,387
+     - ``u_qm``
+     - tail 10, depth 11, last producer index 16, 2 spare
+   * - Schedule context
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 3,387
+     - ``u_sched``
+     - head 10, outstanding 6, limit minus 1 5, ring link 11, state 2
+       (idle, pending, ring, parked), 5 spare
+   * - Pool banks 0 to 3
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404 each
+     - ``u_qm``
+     - descriptor 112, next slot 10, 6 spare (the bank is slot bits 9:8)
+   * - In-flight table
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702
+     - ``u_cpl``
+     - connection, grant port, producer index, issue time (the tag map
+       in flops says which entries are live)
+   * - Ingress FIFO
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - ``u_intake``
+     - two entries of connection 11 and descriptor 112, 128 entries
+   * - Completion FIFO
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361
+     - ``u_cpl``
+     - two entries of port 3 and completion 24, 256 entries
+
+The nine macros take 15,011 um2.
+
+The two FIFOs write a pair of entries every other cycle and read a pair
+every other cycle. A single-port macro therefore carries one entry in and
+one out per cycle. While a FIFO's macro is empty, entries bypass it. The
+completion FIFO holds 256 entries, as many as there are tags. Engines that
+keep the completion rate rule and complete each grant once therefore
+do not fill it, and the completion ports need no back-pressure.
+
+The macro clocks are never gated. Each access is enabled by the macro's
+``ce_in`` instead, because the macros' Liberty power, which the IR
+analysis counts, assumes a clock in each cycle.
+
+
+Data flow
+=========
+
+Enqueue
+-------
+
+An accepted doorbell passes through the ingress FIFO to the arbiter, which
+issues it to the queue manager as an enqueue. The enqueue first checks the
+descriptor's producer index (bits 15:0) against the connection's last one
+and drops the descriptor if it is not the next. It then takes a slot from
+the free-pointer cache, writes the descriptor there and links it behind the
+old tail by a read-modify-write of the tail's pool word, because the macros
+have no write mask. Last, it updates tail, depth and last producer index in
+the enqueue context. The free-pointer cache spills to and refills from the
+free list, which is threaded through the pool's next pointers. An enqueue
+that takes the depth from 0 to 1 is an activation.
+
+Scheduling
+----------
+
+A connection is eligible while it has queued work and its outstanding
+count is below its limit. The scheduler keeps one ring of eligible
+connections, threaded through the ring link of the schedule context, with
+head and tail registers. It grants the connection at the head and appends
+it at the tail if it is still eligible. The ring therefore grants in
+rounds, and each eligible connection gets one grant a round.
+
+A connection that becomes eligible during a round, because an enqueue
+activated it or a completion unparked it, waits in the eight-entry pending
+list. Pending connections are granted after the current round, or at
+once while the ring is empty, in the order they arrived, and join the
+ring with that grant. An entry holds the
+connection, its head slot and, for an unparked connection, its whole
+schedule word. An activation therefore costs no schedule-table access
+until its first grant. The tail register and the pending list hold the
+live copies of their connections' schedule words.
+
+When the pending list is full, an enqueue that would activate its
+connection is held until an entry frees. It does not join the ring through
+the table, because that read and write would take the schedule-table slot
+that the sustained rate needs. An unparked connection can still join the
+ring through the table while the list is full.
+
+A connection whose grant port has no room, counting grants already on
+their way to that port, is not granted in that round. It is planned that
+such a connection moves to a wait list for its port, threaded through the
+same ring link, and that one connection returns through the pending list
+for each grant FIFO entry that frees. The state of that change is given
+in *Jorunna-QPS Design Review*, row SR-4. Without it, such a connection is
+passed over and stays on the ring, which costs a schedule read and write
+in each round.
+
+Grant
+-----
+
+A grant reads the schedule word, checks the outstanding count against the
+limit, reads the head descriptor from the pool, decrements the depth in the
+enqueue context and takes a free tag from the completion unit. It writes
+the grant word (tag, connection, descriptor) into the grant FIFO of port
+``connection % 8``. The connection then rejoins the ring if its queue is
+not empty and its outstanding count is below its limit. It is parked if
+the limit is reached with work left, and goes idle if the queue is empty.
+Because an append writes the previous tail's word from the tail
+register, a grant costs one schedule read and one schedule write
+whichever way it ends. The slot goes back to the free-pointer cache when
+its descriptor has been read.
+
+While no tag is free, or ``CTRL.grant_enable`` is 0, no grant is made.
+
+Completion
+----------
+
+A completion carries status, connection and tag. The completion unit
+captures it in its port's input register and moves one completion a cycle
+into the completion FIFO, serving the ports round robin. A completion is
+credited only if its tag is allocated and the in-flight entry's connection
+and port equal its own. It then frees the tag and decrements the
+outstanding count, and a parked connection goes to the pending list with
+its word. A completion that fails the check, or finds the outstanding
+count at 0, is dropped and counted and returns no credit. A 256-bit pending
+map is set when a completion is captured and cleared when it is processed,
+and drops a second completion for a tag whose first is still being
+processed. The rate at
+which an engine may return completions, and the counters, are given in
+*Jorunna-QPS Interface*, section Completion ports.
+
+Order and bypass
+----------------
+
+Each memory port is arbitrated cycle by cycle with fixed priorities rather
+than in fixed time slots. An uncontended operation therefore does not
+wait for a slot.
+Work on one connection is applied strictly in the order in which the
+arbiter issued it. In the cycle after a context read, the word is compared
+with all writes to that table that are still pending, with the tail
+register and with the pending list, and the newest copy is taken. The
+comparison has to cover several pending writes, because a park writes
+about three cycles after its read while it waits for the pool's next
+pointer. That bypass, the limit check, the increment and the multiplexer
+fit in one cycle.
+
+A register-block limit access is a read and a write of the schedule word at
+the lowest priority. A limit access that has waited 32 core cycles for a
+spare slot gets the highest priority for its read and its write, which
+bounds the time that the register block takes to answer.
+
+
+Pipeline and throughput
+=======================
+
+The block sustains one enqueue, one grant and one completion in each
+five-cycle window, which is 170 million of each per second at 850 MHz. The
+table gives the accesses that each kind of traffic needs in such a window.
+
+.. list-table:: Sustained accesses per descriptor
+   :header-rows: 1
+   :widths: 28 24 18 30
+
+   * - Traffic
+     - Schedule context
+     - Enqueue context
+     - Pool
+   * - Deep queues on the ring
+     - grant 2, completion 2
+     - enqueue 2, grant 2
+     - tail read and write, descriptor write, head read
+   * - One descriptor per activation
+     - grant 2 (the activation rides on it), completion 2
+     - enqueue 2, grant 2
+     - descriptor write, head read
+   * - Limit 1, next descriptor posted before the completion
+     - park 2, completion 1 (word to the pending list), grant 1
+     - enqueue 2, grant 2
+     - descriptor write, head read
+   * - Spare for the register block or BIST
+     - 1
+     - 1
+     - 1 or more
+
+The in-flight table takes a write for each grant and a read for each
+completion. The free list costs the pool a spill or a refill only when the
+free-pointer cache runs empty or full. The rate can fall below one grant
+every five cycles while unparked connections join the ring through the
+table because the pending list is full. Without the port wait lists, it
+also falls while a stalled engine's connections are passed over on the
+ring. A stalled engine does not block the other ports' grants. Its queued
+descriptors stay in the shared pool, however, and once the pool is full
+the intake stops for all connections.
+
+The measured cycles per enqueue and per grant of the sustained run
+(``+test=workload``) are given in the README.
+
+.. list-table:: Completion to next grant, uncontended
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - completion valid at its port, captured at the edge
+   * - 1
+     - port arbitration, FIFO bypass, in-flight address to the macro
+   * - 2
+     - in-flight data checked, schedule-table address to the macro
+   * - 3
+     - schedule word, bypass, decrement and limit check, connection to the
+       pending list
+   * - 4
+     - scheduler picks it from the pending list, head slot to the pool
+   * - 5
+     - pool data, tag allocation, grant FIFO bypass
+   * - 6
+     - output register, grant valid at its port
+   * - 7 to 9
+     - reserved for registers that distance on the die calls for
+
+The planned path takes six cycles of the twelve allowed. The split into
+stages rests on the typical-only SRAM view and is an estimate. The
+measured figure of the latency run (``+test=latency``) is given in the
+README.
+
+The one-cycle bypass follows a macro read. With the derated clock to
+output of 240 ps and 35 ps of setup uncertainty, about 900 ps of the
+1,176 ps cycle remain for the comparison, the limit check, the increment,
+the multiplexer and the setup of the next flop (estimate, typical-only
+SRAM view).
+
+
+Protocol models
+===============
+
+The ordering protocol is checked with two Murphi models before the context
+pipeline's RTL is written, at the smallest size at which requests collide:
+two or three connections, three pool slots, two ports, limits 1 and 2, and
+a pending list of one or two entries. The message model covers enqueue,
+activation, grant, park, completion, unpark, pass-over and reset, and
+treats a message that a state does not expect as an error. The pipeline
+model follows the context pipeline cycle by cycle, with all four tables,
+the arbiter, the pending writes, the tail register, the pending list and
+only the bypasses stated here. Both check slot and tag ownership,
+descriptor data and order, one grant for each eligible connection in each
+round, and deadlock. ``make model`` runs them outside CI.
+
+The hazards they decide include an enqueue behind a tail that a grant is
+taking, a completion for a connection whose grant or park write is still
+pending, a completion for the ring's tail or for a pending connection, an
+activation while that connection's last grant is being written, a tag or
+slot freed and reused inside the bypass window, and a limit write to a
+connection in flight.
+
+The models' findings, the decisions their writer had to take, and what
+each model leaves out are added here when the models have run. Each
+counterexample becomes a bench case.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Notes
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - 100 MHz
+     - core, BIST included
+   * - ``axi_clk``
+     - 425 MHz (2.352 ns)
+     - 100 MHz
+     - register block, divided from ``clk`` at its source, rising edges on
+       every other ``clk`` rising edge
+
+The two clocks are synchronous and keep a fixed phase. Paths between them
+are timed as ordinary paths, the sign-off configuration lists them as
+related clocks, and no synchronizer stands between them. The register
+block counts core events on ``axi_clk`` by summing the two core cycles of
+each ``axi_clk`` cycle. ``axi_clk`` is 2.352 ns, twice the core period,
+rather than the 2.35294 ns of 425 MHz.
+
+Both clocks enter at the notch edges near the inside corner of the L. The
+core clock's tree spans both legs, from the context macros in the west leg
+to the port band along the south edge. The ``axi_clk`` tree serves only the
+register block in the west leg. The port budgets count from the mean clock
+arrival at the registers, so the port registers must see their clock near
+that mean. The measured skew and insertion delay of both trees are given
+in the README.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``axi_rst_n`` the register block. Both are
+active low, and each is asserted and released synchronously. Each passes
+through a two-flop synchronizer of plain D flops in its own domain. The
+second flop drives the synchronous resets of the domain and gates all its
+ready and valid outputs, each of which is its output register ANDed with
+that flop. Because the gating switches at a clock edge, a port's
+outputs change only after an edge, and the logic behind a port is reset at
+the same edge at which the port stops accepting transfers. The reset cycle
+by cycle is given in *Jorunna-QPS Interface*, section Resets.
+
+Each reset must be held asserted for at least 3 cycles of its domain's
+clock. A shorter pulse can fall between two edges, or be lost while the
+first flop resolves. In ``test_mode`` the port's reset replaces the synchronized one, so
+scan capture controls the resets directly.
+
+Clock-gate enables include the synchronous reset, which lets a gated
+register reset as well.
+
+Core reset
+----------
+
+After ``rst_n`` the queue manager and the scheduler sweep both context
+tables (2,048 cycles), rebuild the free list and set each connection's
+limit from the register block's ``DEFAULT_LIMIT``. All tags are free and
+no producer-index baseline is set. Until the sweep ends,
+``db_ready`` stays low, no grant leaves, completions that arrive are
+ignored and counted, and register accesses that need the core return
+SLVERR.
+
+Grants that left before a core reset are forgotten by the block. The
+engines must therefore be reset with the core, or discard every completion
+of a grant made before the reset. A completion of such a grant would
+otherwise be credited to the new grant that holds the same tag.
+
+The end of each March, complete or aborted, repeats the core
+reinitialization, because the March destroys the tables' contents. The
+memory BIST unit gives a one-cycle pulse that acts as a reset on the core
+units.
+
+Register block reset
+--------------------
+
+A reset of ``axi_rst_n`` alone returns the registers and counters to their
+reset values while traffic goes on in the core. A limit access that the
+core had already taken completes whole, and one that it had not taken is
+not issued. The BIST run state lives in ``u_mbist`` on ``clk``, and an
+``axi_rst_n`` alone therefore does not end a March.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - functional
+     - ``test_mode`` 0, ``scan_en`` 0, BIST idle
+   * - ``shift``
+     - 100 MHz
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``mbist``
+     - functional
+     - ``test_mode`` 0, ``scan_en`` 0, BIST running
+
+Timing closes in all three modes.
+
+
+Scan and clock gating
+=====================
+
+The block is fully scanned with 16 chains, stitched by location after the
+first global placement. The ``axi_clk`` flops are on chains of their own.
+The scan ports are in the RTL from the start, with ``scan_out`` tied low
+until stitching, so that RTL, netlist and LEF agree.
+
+Clock gates are ICG cells behind ``qps_clock_gate``, on the doorbell
+register, the grant FIFO entries, the FIFO pair and front buffers, the
+tail-word register, the pending list and the register block's registers
+and counters. Their test enable is ``scan_en``. The measured chain
+lengths and the result of the scan shift simulation through every chain
+are given in the README.
+
+
+Memory BIST
+===========
+
+The BIST runs March C- on all nine macros at 850 MHz through the wrappers'
+collars. You start it and read its result through the register block.
+
+A start is accepted only when the core is idle. That means the intake is
+disabled, the ingress FIFO and the doorbell register are empty, all 256
+tags and all 1,024 pool slots are free, the completion FIFO, the
+completion input registers and the grant FIFOs are empty, and no enqueue,
+grant or completion is in any pipeline stage. Otherwise the start is
+refused with SLVERR. In the cycle in which a start is accepted, new
+operations are blocked and ``bist_busy`` rises.
+
+While the March runs, ``db_ready`` is low and completions are dropped and
+counted. A March applies ten operations at each of 2,048 addresses, to all
+macros at once, and takes about 20,500 core cycles (24 us). Addresses
+beyond a macro's depth are skipped for that macro. Each March ends with
+the core reinitialization, which is the same as that after a core reset
+and adds the 2,048-cycle sweep. The result of the BIST simulation on the
+final netlist, which must pass on all nine macros, is given in the README.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L whose bounding box is about 1.1:1 (width to height),
+with the northeast quarter notched out for the DMA block's descriptor
+cache. Starting utilization is 46% of the L's core, counting the cells of
+the scan netlist and the macros.
+
+The outline follows from the cell area. With the macros' 15,011 um2 and an
+estimated 6,000 to 7,000 um2 of cells, the L is
+
+   (15,011 + 6,500) um2 / 0.46 = about 47,000 um2.
+
+An L that is three quarters of a 1.1:1 box of that area needs a box of
+about 262 x 239 um. The outline is drawn at about 260 x 237 um, with a
+notch of about 130 x 118 um, which leaves a south leg about 119 um high
+and an L of about 46,300 um2. The outline is
+set again from the measured cell area at RTL freeze. The measured
+outline and utilization are given in the README.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Object
+     - Place
+     - Orientation
+   * - Enqueue context
+     - west leg, against the west and north core edges
+     - MY, pins east
+   * - Schedule context
+     - west leg, against the north core edge, about 45 um east of the
+       enqueue context
+     - R0, pins west
+   * - Context pipelines, arbiter, scheduler core
+     - the channel between the two context macros, opening south
+     -
+   * - Register block and BIST controller
+     - west leg east of the schedule context, beside the AXI pins
+     -
+   * - Pool banks
+     - south leg east of the context macros, as two facing pairs with a
+       channel each, above the port band
+     - MY and R0
+   * - Ingress FIFO
+     - south leg under the descriptor pins
+     - R0, pins west
+   * - In-flight table, completion FIFO
+     - south leg east of the pool, above the port band
+     - R0
+   * - Port band
+     - along the south edge, engine 0 at the west end to engine 7 at the
+       east end, each engine's FIFO and registers in front of its pins
+     -
+
+The context macros, 166.6 um high, fit only in the full-height west leg,
+which they fill. The pool banks, 84 um high, fit in the south leg with
+about 35 um for the port band under them. Macros are not rotated,
+because their M4 pins and supply stripes need the ASAP7 track directions.
+Each macro keeps a halo, and the channels in front of macro pins leave
+room for hold buffers.
+
+Pins
+----
+
+Each engine has 158 pins on the south edge: grant valid, grant ready, 131
+grant data bits, completion valid and 24 completion bits. The eight
+engines make 1,264 pins, placed in engine order from west to east with
+each engine's completion pins after its grant pins. Each engine takes
+about 32 um. The 1,264 pins thus span about 256 um of the south edge,
+and with pins on M5 and M7 that is about 0.4 um a pin on each layer.
+
+The descriptor port is on the notch's south-facing edge and the AXI4-Lite
+port on its west-facing edge. Clocks and resets are on the notch edges
+near the inside corner, and the test ports on the west edge.
+
+Port budgets
+------------
+
+The budgets outside the block count from the mean clock arrival at the
+port registers. What is left inside the block is the period less the
+outside budget and the setup uncertainty (3% of the period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Interface
+     - Clock
+     - Period (ps)
+     - Outside (ps)
+     - Uncertainty (ps)
+     - Inside (ps)
+   * - Descriptor
+     - ``clk``
+     - 1,176
+     - 470
+     - 35
+     - 671
+   * - Completion
+     - ``clk``
+     - 1,176
+     - 590
+     - 35
+     - 551
+   * - Grant
+     - ``clk``
+     - 1,176
+     - 640
+     - 35
+     - 501
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 2,352
+     - 1,060
+     - 71
+     - 1,221
+
+Each data and valid port therefore has a register next to its pin. A
+ready input (``gnt<e>_ready``, ``s_axi_bready``, ``s_axi_rready``) drives
+its output register's load enable and the FIFO pop directly, within that
+budget, because a registered ready would hand the same grant over twice.
+Each grant port is timed at 640 ps in both directions, because its ready
+comes from the same distance.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the rails. M5, M6 and M7 straps run over the macros too,
+to reach their M4 pins, and a mesh of wide M8 and M9 straps covers the L
+only. Bumps lie on a 50 um grid with VDD and VSS in a checkerboard, only
+where a whole bump lies over the L, because the bumps over the notch
+belong to the DMA block. Each rail is fed at the M9 straps under each of
+its bumps. The straps are sized for margin and stay where they are while
+the south edge is routed.
+
+The limit is a static drop of 3% per rail at 1.25 times the power of the
+sustained workload with all eight engines completing. Static drop scales
+with current, so the sign-off analysis, which runs at the workload's own
+power, uses a bar of 3% / 1.25 = 2.4%.
+
+For IR analysis each 2048x39 and 256x128 macro is taken at 3.0 mW and each
+other macro at 2.0 mW (estimates). The sign-off analysis adds the limits'
+per-macro figure to each macro's own Liberty power, which is 2.42 mW with
+the clock running (1.345 pJ on each clock edge, both edges at 850 MHz, and
+0.13 mW of leakage). The limits therefore add 0.6 mW to each 2048x39 and
+256x128 macro, so that they reach 3.0 mW, and nothing to the other macros,
+which are already above their 2.0 mW. The sign-off analysis at the
+workload's own power thus counts each macro at no less than its stated
+figure, with no scaling by 1.25, which errs on the safe side. The first
+power run confirms that share (``macro_power_mw``). The project's own
+per-rail report at 1.25 times the workload's power counts each macro at
+its stated figure.
+
+All IR and power figures are estimates, because the macro figures are
+assumed and the macro views are typical only. The measured drop per rail
+and the workload's power are given in the README.
+
+Threshold voltages
+------------------
+
+SLVT cells are at most 28% of instances. LVT is unrestricted. The
+measured share is given in the README.
+
+
+Grant FIFO depth
+================
+
+``GRANT_FIFO_DEPTH`` is the sizing parameter. It is planned at 4 and may be
+set from 2 to 8. It may not be smaller than the depth that lets one port
+take a grant in each cycle across its ready round trip. The scheduler
+holds ``GRANT_FIFO_DEPTH`` + 1 credits for each port (the FIFO and the
+output register), and a credit returns when a grant leaves the output
+register. After the first synthesis the parameter is set, within that
+range, to the value whose placed cell count (fill, decap and tap cells
+excluded) comes nearest 50,000. Depth moves the count more than any other
+setting, by about 8,400 cells from 4 to 8. A deeper FIFO also absorbs
+engine stalls. The chosen depth and the placed instance count are given in
+the README.
+
+
+Measured figures
+================
+
+The project's own scripts measure the figures that the sign-off command
+does not: utilization over the L, the SLVT share, skew and insertion delay
+on both clocks, the grid's drop per rail at 1.25 times the workload's
+power, the placed instance count, a scan shift simulation through every
+chain, and a four-state simulation in which no control output is unknown
+after reset. A check in CI holds the placed design to the floorplan and
+scan targets (utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers). The measured values are given in the README.
