@@ -168,6 +168,7 @@ module qps_csr (
   wire [COUNTERS-1:0] counter_clear;
   wire [COUNTERS*5-1:0] counter_increment;
   wire [COUNTERS*32-1:0] counter_values;
+  wire [8*32-1:0]        counter_words;
   wire [31:0] counter_read;
 
   // Accept addresses and data
@@ -249,7 +250,9 @@ module qps_csr (
   // Select read data
   assign default_limit_value = {1'b0, cfg_default_limit} + 6'd1;
 
-  assign counter_read = counter_values[read_counter_index*32 +: 32];
+  // Pad the counter words to eight so that every index selects inside the vector
+  assign counter_words = {32'd0, counter_values};
+  assign counter_read = counter_words[read_counter_index*32 +: 32];
 
   always @(*) begin
     case (ar_word)

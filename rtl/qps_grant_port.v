@@ -29,6 +29,8 @@ module qps_grant_port #(
   wire                 bypass;
   wire                 fifo_push;
   wire                 fifo_pop;
+  wire                 out_load;
+  wire                 out_clk;
   integer              n;
 
   // Take the output register whenever it is free or handed over
@@ -37,6 +39,7 @@ module qps_grant_port #(
   assign bypass = push & fifo_empty & load;
   assign fifo_push = push & ~bypass;
   assign fifo_pop = load & ~fifo_empty;
+  assign out_load = load & (push | ~fifo_empty);
 
   // Store entries behind their clock gates
   genvar i;
@@ -94,10 +97,16 @@ module qps_grant_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (load & (push | ~fifo_empty)) begin
-      out_data <= fifo_empty ? push_data : head_data;
-    end
+  // Gate the output data clock so that the engine's ready drives one enable, not 131 data muxes
+  qps_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    out_data <= fifo_empty ? push_data : head_data;
   end
 
   // Return a credit for every grant handed over
