@@ -1,7 +1,7 @@
 // Queue-pair scheduler top
 
 module jorunna_qps #(
-  parameter GRANT_FIFO_DEPTH = 4
+  parameter GRANT_FIFO_DEPTH = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,
