@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 
 # Synthesis settings
 ASAP7_LIB_DIR    ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
-GRANT_FIFO_DEPTH ?= 4
+GRANT_FIFO_DEPTH ?= 6
 SYN_DIR          ?= $(BUILD)/syn
 SYN_SDC          ?= constraints/func.sdc
 SYN_NETLIST      := $(SYN_DIR)/jorunna_qps.synth.v
