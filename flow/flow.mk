@@ -1,0 +1,75 @@
+# Layout flow
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_NETLIST ?= $(SYN_NETLIST)
+LAYOUT_SDC_DIR ?= constraints
+OPENROAD ?= openroad
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
+
+FLOORPLAN_DB := $(BUILD)/floorplan/jorunna_qps.odb
+SCAN_DB := $(BUILD)/scan/jorunna_qps.odb
+PDN_DB := $(BUILD)/pdn/jorunna_qps.odb
+STITCH_DB := $(BUILD)/stitch/jorunna_qps.odb
+PLACE_DB := $(BUILD)/place/jorunna_qps.odb
+
+.PHONY: floorplan scan pdn stitch place picture fpcheck bumps
+
+# Rerun a stage only when its scripts change in content
+$(eval $(call content_stamp,floorplan_scripts,flow/floorplan.tcl flow/views.tcl))
+$(eval $(call content_stamp,scan_scripts,flow/scan.tcl))
+$(eval $(call content_stamp,pdn_scripts,flow/pdn.tcl flow/views.tcl))
+$(eval $(call content_stamp,stitch_scripts,flow/stitch.tcl))
+$(eval $(call content_stamp,place_scripts,flow/place.tcl flow/views.tcl))
+
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+pdn: $(PDN_DB)
+stitch: $(STITCH_DB)
+place: $(PLACE_DB)
+
+# Floorplan: outline, macros, rows, taps, pins
+$(FLOORPLAN_DB): $(BUILD)/stamps/floorplan_scripts.sha $(LAYOUT_NETLIST)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) NETLIST=$(LAYOUT_NETLIST) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+# Scan flops in place of plain flops
+$(SCAN_DB): $(BUILD)/stamps/scan_scripts.sha $(FLOORPLAN_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) IN_DB=$(FLOORPLAN_DB) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/scan.tcl 2>&1 | tee $(@D)/scan.log
+
+# Power grid
+$(PDN_DB): $(BUILD)/stamps/pdn_scripts.sha $(SCAN_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) IN_DB=$(SCAN_DB) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# First placement and scan chains
+$(STITCH_DB): $(BUILD)/stamps/stitch_scripts.sha $(PDN_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) IN_DB=$(PDN_DB) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log
+
+# Timed placement
+$(PLACE_DB): $(BUILD)/stamps/place_scripts.sha $(BUILD)/stamps/sdc.sha $(STITCH_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) IN_DB=$(STITCH_DB) SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+# Layout picture for the README
+picture: doc/layout.png
+doc/layout.png: flow/picture.tcl $(PLACE_DB)
+	set -o pipefail; $(LAYOUT_ENV) DEF=$(BUILD)/place/jorunna_qps.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tail -3
+
+# Bump feed points for the sign-off configuration
+bumps: $(PDN_DB)
+	set -o pipefail; $(LAYOUT_ENV) DEF=$(BUILD)/pdn/jorunna_qps.def OUTPUT=flow/bumps.toml \
+	  $(OPENROAD) -no_init -exit flow/bumps.tcl 2>&1 | grep '^bumps:'
+
+# Floorplan and scan check on the placed design
+fpcheck: $(PLACE_DB)
+	set -o pipefail; $(LAYOUT_ENV) FLOORPLAN_DEF=$(BUILD)/floorplan/jorunna_qps.def \
+	  PLACED_DEF=$(BUILD)/place/jorunna_qps.def FLOW_DIR=flow \
+	  $(OPENROAD) -no_init -exit checks/floorplan_check.tcl 2>&1 | grep -v '^\[INFO ODB'
