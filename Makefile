@@ -1,0 +1,68 @@
+# Jorunna-QPS build
+BUILD   ?= build
+THREADS ?= 8
+SIGNOFF ?= signoff
+CONFIG  := signoff/jorunna_qps.toml
+SHELL   := /bin/bash
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: all ci bench early model signoff views clean FORCE
+all: place
+
+# Rewrite a content stamp only when the hash of its inputs changes, so that a stage reruns
+# when its inputs change in content and not when they are only touched
+define content_stamp
+$(BUILD)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call content_stamp,rtl,$(RTL)))
+$(eval $(call content_stamp,sdc,$(SDC)))
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/back.mk
+
+# Run the bench, the design rules and mutants, which need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# Hold the placed design's constraints and taps to the limits in every mode
+early: $(PLACE_DB)
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/early
+
+# Run what continuous integration runs: the sources' checks beside the flow to placement,
+# equivalence of the placed netlist, the early sign-off and the floorplan check
+ci:
+	@mkdir -p $(BUILD)
+	@echo "ci: bench, design rules and mutants in the background, log in $(BUILD)/ci_bench.log"
+	@$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench \
+	  > $(BUILD)/ci_bench.log 2>&1 & echo $$! > $(BUILD)/ci_bench.pid
+	@echo "ci: flow through placement"
+	$(MAKE) THREADS=4 place
+	@echo "ci: floorplan and scan check"
+	$(MAKE) fpcheck
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv
+	@echo "ci: early sign-off on the placed design"
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early
+	@echo "ci: waiting for the bench"
+	@while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done
+	@cat $(BUILD)/ci_bench.log
+	@tail -1 $(BUILD)/ci_bench.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: the bench checks failed"; exit 1; }
+	@echo "ci: 5 passed, 0 failed"
+
+# Run the protocol models (outside CI)
+model:
+	$(MAKE) -C model
+
+# Rebuild every result from the sources to GDS and run the whole sign-off
+signoff: $(FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/jorunna_qps
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,235 @@
+# Clock tree
+
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sdc_dir $::env(SDC_DIR)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set stage_start [clock seconds]
+
+# Read the modes at both corners
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+define_mode_scenes
+set_mode func
+source $platform_dir/setRC.tcl
+
+# Estimate clock wires on M5
+# The platform's clock estimate of 51 ohm/um averages the thin layers, but the tree is routed on
+# M4 to M7, which are near M5's 19 ohm/um.
+set_wire_rc -clock -layer M5
+set_dont_use $repair_dont_use
+
+# Buffer the ports that meet logic directly
+buffer_bare_ports cts
+detailed_placement
+
+# Take the memories off the clock
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# Their clock pins rejoin the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock"
+
+# Build the trees
+estimate_parasitics -placement
+set start [clock seconds]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels
+repair_clock_nets
+puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+
+# Find the leaf nets of the ungated register tree
+# A leaf net is driven by a tree buffer and reaches register clock pins; it is ungated when only
+# buffers and inverters stand between its buffer and the clock port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_ungated {buffer} {
+  set inst $buffer
+  while {1} {
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      return 0
+    }
+  }
+}
+
+proc ungated_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+        incr registers
+      }
+    }
+    if {$registers && [is_ungated [$driver getInst]]} {
+      lappend leaves [list $net [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+
+# Hang the memories on the register tree
+# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest
+# ungated leaf buffer, so the macro is clocked with the registers around it. The macro's 25 fF on
+# the leaf net itself would slow that leaf's edge past the clock slew limit.
+set leaves [ungated_leaves]
+puts "cts: [llength $leaves] ungated leaf nets"
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net buffer
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best net buffer
+  set macro_name [[$iterm getInst] getName]
+  $iterm connect $net
+  set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  set parent [$input getNet]
+  set pin_name [get_full_name [get_pins -of_objects [get_cells $macro_name] -filter "name == clk"]]
+  set location [list [expr {double($pin_x) / $dbu + 2.0}] [expr {double($pin_y) / $dbu}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin_name -location $location \
+    -buffer_name macro_clock -net_name macro_clock
+  set own [[driver_of [$iterm getNet]] getInst]
+  set own_input [lindex [lmap term [$own getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  $own_input disconnect
+  $own_input connect $parent
+  puts [format "cts: %s clk on its own buffer %s from %s, %.1f um from the nearest leaf buffer" \
+    $macro_name [$own getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Buffer small gated clocks
+# A clock gate that drives a few registers directly is left without a tree by the tree builder,
+# so each such net gets one buffer of its own.
+set small_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    incr small_count
+    insert_buffer -net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "name == GCLK"]] \
+      -buffer_cell BUFx4_ASAP7_75t_L -buffer_name gated_leaf -net_name gated_leaf
+  }
+}
+puts "cts: $small_count gated clocks without a tree got a buffer"
+
+# Propagate the clocks and time the ports against the tree
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+set_mode func
+estimate_parasitics -placement
+
+# Balance the two trees
+# axi_clk reaches a few hundred registers against over ten thousand on clk, so its tree is shorter.
+# Both come from ports in phase, so buffers at the axi_clk root bring its mean arrival to clk's.
+set axi_root [get_name [get_nets -of_objects [get_ports axi_clk]]]
+for {set step 1} {$step <= 12} {incr step} {
+  set clk_mean [mean_clock_arrival clk func_slow]
+  set axi_mean [mean_clock_arrival axi_clk func_slow]
+  set gap [expr {$clk_mean - $axi_mean}]
+  puts [format "cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
+  if {$gap < 12.0} {
+    break
+  }
+  set cell [expr {$gap > 40.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  insert_buffer -net $axi_root -buffer_cell $cell -buffer_name axi_clk_delay$step \
+    -net_name axi_clk_delay$step
+  estimate_parasitics -placement
+}
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+set_mode func
+
+# Report the trees before repair
+estimate_parasitics -placement
+report_clock_skew -scenes func_slow
+report_clock_skew -scenes func_fast
+report_stage_timing cts "after the tree"
+
+# Repair slew and load, then setup, then hold
+set start [clock seconds]
+repair_design
+puts "cts: repair_design took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -setup -setup_margin 10
+puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: hold repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the trees and timing
+estimate_parasitics -placement
+report_clock_trees cts
+report_stage_timing cts "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scan_enable cts
+report_port_buffers cts
+
+# Save the tree
+write_db $out_dir/jorunna_qps.odb
+write_def $out_dir/jorunna_qps.def
+puts "cts: wrote $out_dir/jorunna_qps.odb in [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,171 @@
+# Routed design ECO
+
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+set sdc_dir $::env(SDC_DIR)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set stage_start [clock seconds]
+
+# Read the modes with the built tree
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+define_mode_scenes
+set_mode func
+source $platform_dir/setRC.tcl
+set_dont_use $repair_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Read or extract the parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "eco: parasitics from $::env(SPEF)"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/jorunna_qps.before.spef
+  read_spef $out_dir/jorunna_qps.before.spef
+  puts "eco: parasitics extracted"
+}
+
+# Count what is left to repair
+proc count_violations {} {
+  set count 0
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+        incr count
+      }
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts "eco: $count scenes miss setup or hold, $slew slew and $capacitance load violations"
+  expr {$count + $slew + $capacitance}
+}
+report_stage_timing eco "before the ECO"
+set violations [count_violations]
+
+# Keep the routed design where nothing misses
+if {!$violations} {
+  puts "eco: nothing to repair, the checkpoint is the routed design"
+  write_db $out_dir/jorunna_qps.odb
+  write_def $out_dir/jorunna_qps.def
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/jorunna_qps.v
+  exit 0
+}
+
+# Note each cell's master, place and nets
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# Make room and open an incremental route
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+
+# Repair slew, setup and hold
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin
+
+# Buffer again the ports whose buffer the repair took out
+buffer_bare_ports eco
+puts "eco: repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked, so only cells that the repair added or resized can move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved
+set after [snapshot]
+set touched {}
+dict for {name entry} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
+    foreach net [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set cut 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cut
+  }
+}
+puts "eco: [dict size $touched] nets touched, wires removed from $cut"
+
+# Fill again ahead of the router
+# A gap takes fill of its neighbours' implant, so all three thresholds are offered.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Route the touched nets
+global_route -end_incremental
+set start [clock seconds]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out_dir/drc.rpt -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Save the ECO checkpoint
+write_db $out_dir/jorunna_qps.odb
+write_def $out_dir/jorunna_qps.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/jorunna_qps.v
+puts "eco: wrote $out_dir/jorunna_qps.odb"
+
+# Time the patched layout
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/jorunna_qps.spef
+read_spef $out_dir/jorunna_qps.spef
+report_stage_timing eco "after the ECO"
+count_violations
+report_port_buffers eco
+puts "eco: done in [expr {[clock seconds] - $stage_start}] s"

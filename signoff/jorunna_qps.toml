@@ -1,0 +1,95 @@
+# Jorunna-QPS sign-off configuration
+include = ["signoff/jorunna_qps.limits.toml", "flow/bumps.toml"]
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/syn/jorunna_qps.synth.v"
+def = "build/final/jorunna_qps.def"
+gds = "build/final/jorunna_qps.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# port budgets the specification leaves to the project
+# scan pins in every mode: 30% of the clock period outside, because the scan
+# flops' scan-input setup is checked whatever scan_en holds
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# shift: the tester drives the raw resets as synchronous inputs, as it does the scan pins
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+input_pct = [0, 30]
+
+# shift: the functional ports keep their budgets
+[[timing.port]]
+name = ["db_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["cpl*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["gnt*"]
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.060]
+output_ns = [0.0, 1.060]
+
+# macros with the project's own behavioural models
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+# reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func", "mbist"]
+reason = "both resets are asserted and released through two-flop synchronizers in their own domains"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
