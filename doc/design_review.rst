@@ -275,6 +275,108 @@ Second review
 Protocol models
 ===============
 
-The findings of the two protocol models, each with its counterexample and
-the bench case made from it, are added here as rows when the models have
-run.
+Each row is a rule of the context pipeline that the protocol models showed
+to be needed, by a variant without it that fails
+(``make -C model mutant``).
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - PM-1
+     - A limit write or a completion for connection 1 is read from the schedule table
+       while connection 1's grant is between its selection and the resolution write of
+       its word. The table word is stale (the live word is in the check stage or the
+       flight list), and the resolution write then puts the grant's word over the
+       result: the limit change or the credit is lost.
+     - serious
+     - Hold (in the RTL): a completion or limit access waits while its connection is in
+       the check stage, the flight list, the join register or the update stage, and a
+       selection waits for the same and for a completion of its connection in the same
+       cycle.
+     - Pipeline model, mutant ``pipeline_no_hold`` (fails on the stale read). Directed
+       testbench case: a completion and a limit write for a connection in each cycle
+       from its selection to its resolution, including a grant that waits for its
+       dequeue response.
+   * - PM-2
+     - Both connections (limit 2, own ports) have one grant out, so both tags are out.
+       Each is selected again; connection 0's grant reaches resolution and waits for a
+       tag, connection 1's grant waits behind it. An engine completes connection 1's
+       tag: the completion unit frees it and offers connection 1's credit, which waits
+       because connection 1 is in flight. Connection 0's grant takes the freed tag. The
+       engines complete both tags, but the one-entry credit queue is full with
+       connection 1's held credit, so no tag is freed and connection 1's grant waits for
+       ever.
+     - serious (deadlock)
+     - A tag is reserved at selection and given back when the connection parks or is
+       passed over (in the RTL); selection waits while no tag is left unreserved.
+     - Pipeline model in two-port form, mutant ``pipeline_late_tag`` (deadlock).
+       Directed testbench case: every tag out, a completion for a connection whose next
+       grant is in flight.
+   * - PM-3
+     - Connection 1 is passed over into the wait list of its full port, and connection 0
+       is passed over behind it. The engine takes the grant and frees the port entry,
+       but no connection returns; both wait with work for ever.
+     - serious (deadlock)
+     - One waiting connection returns for each port entry freed and not yet claimed by a
+       return (in the RTL: return choice a cycle ahead, count of returns under way).
+     - Pipeline model, mutant ``pipeline_no_return`` (deadlock); message model, mutant
+       ``messages_no_return`` (deadlock). Directed testbench case: two connections of
+       one port passed over in turn, then the port drained one entry at a time.
+   * - PM-4
+     - Connection 1 has slot 0 queued; a doorbell queues slot 1 and a tail link for slot
+       0. The grant's dequeue reads slot 0 before the link is written, takes the null
+       next pointer and frees slot 0; the link then reads and writes the freed slot.
+       Slot 1 is lost from the queue.
+     - serious
+     - A dequeue whose slot has a queued tail link takes the next pointer from the link
+       and drops the link (in the RTL).
+     - Pipeline model, mutant ``pipeline_no_link_bypass`` (tail read of a free slot).
+       Directed testbench case: a grant of a one-descriptor queue started in each of
+       the cycles after a doorbell for that connection.
+   * - PM-5
+     - Connection 1 is the ring's only member, so its live word is the tail register.
+       Its completion writes the table, and the tail register keeps the old outstanding
+       count. The credit is lost.
+     - serious
+     - An update for the ring's tail goes into the tail register (in the RTL).
+     - Pipeline model, mutant ``pipeline_no_tail_update`` (credits do not match live
+       tags). Directed testbench case.
+   * - PM-6
+     - Connection 1 returns from the wait list into the pending list with its whole
+       word (outstanding 1). Its completion writes the table, and the pending entry keeps
+       outstanding 1 for the next grant. The credit is lost.
+     - serious
+     - An update for a pending entry with a whole word goes into the entry (in the RTL);
+       the same holds for the wait-tail register.
+     - Pipeline model, mutant ``pipeline_no_pending_update`` (credits do not match live
+       tags). Directed testbench case: completion during a return.
+   * - PM-7
+     - A connection taken from the ring rejoins in the round that is still running and
+       is taken from the ring a second time in it.
+     - moderate (fairness)
+     - A connection taken from the ring joins the next round; one taken from the
+       pending list joins the round after the current one (in the RTL).
+     - Pipeline model, mutant ``pipeline_no_round_end`` (second grant in one round);
+       the message model checks that every ring member is served once a round.
+   * - PM-8
+     - The pending list is full and an activation is taken anyway; it overwrites an
+       entry.
+     - serious
+     - The activation waits in the queue manager while the pending list is full; the
+       enqueues behind it wait once the activation queue is full (in the RTL).
+     - Message model, mutant ``messages_no_activation_wait`` (pending list overflow).
+       Directed testbench case: eight pending entries in use and a ninth activation.
+   * - PM-9
+     - Not checked by the models: the schedule and enqueue context write queues and
+       their forced write-back, the urgent limit access after 32 cycles, limit reads,
+       the free-pointer cache with spill and refill, more than one pool bank, and the
+       return throttle at five of eight pending entries.
+     - open
+     - None needed from the models; these are left to simulation.
+     - Directed testbench cases and the random regression; the models give no cover.

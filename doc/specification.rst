@@ -373,28 +373,274 @@ SRAM view).
 Protocol models
 ===============
 
-The ordering protocol is checked with two Murphi models before the context
-pipeline's RTL is written, at the smallest size at which requests collide:
-two or three connections, three pool slots, two ports, limits 1 and 2, and
-a pending list of one or two entries. The message model covers enqueue,
-activation, grant, park, completion, unpark, pass-over and reset, and
-treats a message that a state does not expect as an error. The pipeline
-model follows the context pipeline cycle by cycle, with all four tables,
-the arbiter, the pending writes, the tail register, the pending list and
-only the bypasses stated here. Both check slot and tag ownership,
-descriptor data and order, one grant for each eligible connection in each
-round, and deadlock. ``make model`` runs them outside CI.
+The models decide six hazards, numbered as below:
 
-The hazards they decide include an enqueue behind a tail that a grant is
-taking, a completion for a connection whose grant or park write is still
-pending, a completion for the ring's tail or for a pending connection, an
-activation while that connection's last grant is being written, a tag or
-slot freed and reused inside the bypass window, and a limit write to a
-connection in flight.
+1. an enqueue behind a tail that a grant is taking,
+2. a completion for a connection whose grant or park write is still pending,
+3. a completion for the ring's tail or for a pending connection,
+4. an activation while that connection's last grant is being written,
+5. a tag or slot freed and reused inside the bypass window,
+6. a limit write to a connection in flight.
 
-The models' findings, the decisions their writer had to take, and what
-each model leaves out are added here when the models have run. Each
-counterexample becomes a bench case.
+The ordering protocol of the queue manager (``rtl/qps_queue_mgr.v``) and the
+scheduler (``rtl/qps_scheduler.v``) is checked with two Murphi models in ``model/``,
+run by the explicit-state checker rumur. ``make model`` (or ``make -C model``) runs
+three checks: the message model, and the pipeline model in two configurations. Each
+check is compiled with ``cc -O2 -mcx16``, runs on 4 threads, and must end within
+5 minutes with no error, or the target fails. ``make -C model mutant`` runs nine
+variants, each with one protocol rule removed, and fails unless every one of them is
+caught. An unhit ``cover`` counts as an error, so every cover named below was reached.
+
+Message model
+-------------
+
+``qps_messages.m`` takes each table operation as one atomic step. It has three
+connections (0 and 2 share grant port 0), three pool slots, two tags, two ports with
+one grant entry each, limits 1, 2 and 2, a pending list of one entry and an activation
+queue of one entry. Its steps are the enqueue, the activation, the grant from the ring
+or from the pending list, the pass-over into the port's wait list, the return from a
+wait list, the park, the completion and unpark, and the start of a round.
+
+It follows these choices of the RTL:
+
+* An enqueue waits while the activation queue is full, whether or not it activates.
+  An activation waits in its queue while the pending list is full; no entry is
+  reserved.
+* Every activation takes a pending-list entry. A connection taken from the pending list
+  at its limit parks without a grant.
+* A connection whose port has no room, taken from the ring or from the pending list,
+  goes to the tail of its port's wait list.
+* A waiting connection returns while its port has more free entries than returns under
+  way. It goes to the pending list, or joins the ring when the list is full. A return
+  stops being under way when its connection leaves the pending list.
+* A completion that takes a parked connection below its limit unparks it to the pending
+  list, or to the ring when the list is full.
+
+It checks that:
+
+* every slot is on exactly one list (free list or one connection's queue, walked
+  through the next pointers),
+* every tag has one owner and each connection's outstanding count equals its tags,
+* each grant carries its own connection's next descriptor in order,
+* a connection is taken from the ring at most once in a round, and every connection on
+  the ring at the start of a round is taken in it (a pass-over counts),
+* ring, pending list and wait lists match the connection states, no connection with
+  work and credit is off all three, and a parked connection is at its limit with work,
+* the returns under way equal the returned entries in the pending list,
+* from every reachable state a drained state (no work, no credit out, empty wait
+  lists) can be reached.
+
+Pipeline model
+--------------
+
+``qps_pipeline.m`` advances both blocks one clock cycle per step, with the registers
+and stages of the RTL. Environment steps between cycles ring a doorbell, request a
+limit write, let an engine take a grant from its port, or let an engine complete a tag.
+
+Queue manager:
+
+* An enqueue starts when no dequeue request is waiting and the enqueue stage, the
+  descriptor write, one link entry, one activation entry and a free slot are free. In
+  the next cycle it takes a slot, queues the descriptor write, and either queues an
+  activation (depth was 0) or queues a tail link behind the old tail.
+* The link queue (two entries) reads the old tail's pool word, captures it a cycle
+  later, and writes it back with the new next pointer. The pool has one bank; a
+  dequeue that wants it goes first, then the descriptor write, then the link.
+* A dequeue request waits while its slot's descriptor write is queued. Its stage, a
+  cycle after the context read, updates the depth, reads the pool word and frees the
+  slot. If a queued link targets its slot, it takes the next pointer from the link and
+  drops the link (hazard 1). The response reaches the scheduler a cycle later.
+
+Scheduler:
+
+* Selection takes the ring's head within a round, the pending list between rounds or
+  when the ring is empty, with the round bits, the pending phase and its budget of the
+  RTL. It reads the schedule table unless the word is in a register (the ring's only
+  member in the tail register, a pending entry with a whole word). It reserves a tag,
+  and waits while no tag is left unreserved, while two selections are unresolved, or
+  while its connection is held.
+* The check stage, a cycle later, parks a connection at its limit, passes it over when
+  its port has no credit, or grants: it takes a port credit and sends the dequeue
+  request. A ring selection also names the next head from the word's link.
+* The flight list resolves in order. A joining connection goes first. A grant waits for
+  its dequeue response and a free tag, then pushes the grant, takes the tag, and writes
+  the word to the table (idle or parked) or appends it to the ring's tail register. A
+  park writes the table. A pass-over goes to the tail of its port's wait list; the old
+  wait tail's word is written to the table with the link, and the new tail's word is
+  kept in the port's wait-tail register. Park and pass-over give back their tag.
+* The update stage serves completions, limit writes and returns, one read a cycle in
+  that order. It takes the newest copy of the word (tail register, wait-tail register,
+  pending entry, table) and writes the result where it found it. A parked connection
+  that falls below its limit, or a returned one, goes to the pending list, or joins the
+  ring through the join register when the list has no room.
+* Hold: a completion or limit access waits while its connection is in the check stage,
+  the flight list, the join register or the update stage; a selection waits for the
+  same, and for a completion of its connection in the same cycle.
+* Returns: a port is chosen a cycle ahead while it has waiting connections and more
+  credits than returns under way; the read waits for a completion, for an update of
+  the same connection, and for a free pending entry. Credit for a port returns when an
+  engine takes a grant.
+* The completion unit frees a tag and then offers its credit through a one-entry
+  queue; a completion waits while that queue is full. After a grant takes a tag, no
+  tag is offered in the next cycle.
+
+The model is run in two configurations of the same file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ports
+     - Limits
+     - Why
+   * - ``pipeline``
+     - 1 (both connections)
+     - 1 and 2
+     - two connections in one wait list, pass-over behind a waiting connection
+   * - ``pipeline_two_ports``
+     - 2 (one each)
+     - 2 and 2
+     - two grants in flight, every tag out with a completion held
+
+Common sizes: two connections, two slots, two tags, one grant entry a port, a pending
+list of one entry, two unresolved selections, a credit queue of one entry, a link queue
+of two entries, an activation queue of two entries. The register block may write
+connection 1's limit to 1 or 2.
+
+In every cycle in which nothing is in flight (no selection, flight entry, update, join,
+dequeue request, stage or response, enqueue stage, descriptor write, link, activation
+or limit access), the model checks slot ownership (walking each queue from its live
+head), credits against live tags and queued credits, that every live tag is at a port,
+an engine or the completion input, that the tags not reserved equal the free tags, that
+port credits equal the free port entries, the ring, the wait lists and the pending list
+against the word states, that no connection with work is lost, and that the returns
+under way equal the returned pending entries. Every grant checks its descriptor's
+owner and order, and no connection may be taken from the ring twice in one round. A
+read of a freed slot or of a table word whose live copy is elsewhere (left undefined in
+the model) is an error. Deadlock is checked as a state from which the only step leaves
+everything unchanged; to make a stall visible, a limit write is allowed once between
+two grants or credits.
+
+Results
+-------
+
+Figures from ``make -C model`` with rumur v2025.02.02 on 4 threads. Times are the
+verifier's own run time, without generation and compilation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages``
+     - 2,209,044
+     - 7,088,814
+     - 52 s
+     - no error, every cover hit
+   * - ``pipeline``
+     - 28,518,534
+     - 76,188,942
+     - 166 s
+     - no error, every cover hit
+   * - ``pipeline_two_ports``
+     - 23,124,216
+     - 63,774,656
+     - 133 s
+     - no error, every cover hit
+
+.. list-table:: Mutants (each must fail)
+   :header-rows: 1
+
+   * - Mutant
+     - Rule removed
+     - Failure found
+   * - ``messages_no_activation_wait``
+     - an activation waits while the pending list is full
+     - pending list overflow
+   * - ``messages_no_return``
+     - a waiting connection returns when its port has room
+     - deadlock
+   * - ``pipeline_no_hold``
+     - a completion or limit access waits while its connection is in flight
+     - read of the table word of a connection in flight (stale in the RTL)
+   * - ``pipeline_late_tag`` (two ports)
+     - a selection reserves a tag
+     - deadlock with every tag out
+   * - ``pipeline_no_return``
+     - a waiting connection returns when its port has room
+     - deadlock
+   * - ``pipeline_no_link_bypass``
+     - a dequeue takes its next pointer from a queued tail link and drops it
+     - tail read of a free slot
+   * - ``pipeline_no_tail_update``
+     - an update for the ring's tail goes into the tail register
+     - credits do not match live tags
+   * - ``pipeline_no_pending_update``
+     - an update for a pending entry with a whole word goes into the entry
+     - credits do not match live tags
+   * - ``pipeline_no_round_end``
+     - a connection taken from the ring joins the next round
+     - second grant in one round
+
+No error was found in the choices of the RTL as modelled.
+
+Rules the models confirm
+------------------------
+
+Hold instead of merge (hazards 2 and 6). The RTL does not merge an update into a pending grant
+write. A completion or limit access for a connection between its selection and the
+resolution write of its word waits, and so does a selection of a connection with an
+update under way. With the hold removed, a completion reads the table word of a
+connection whose live word is in the flight list.
+
+Tag at selection. A tag is reserved when a connection is selected and given back when
+it parks or is passed over. A completion that is held behind its connection's grant
+therefore never blocks that grant: without the reservation, two grants in flight and a
+held completion deadlock with every tag out.
+
+Wait lists (SR-4). A passed-over connection goes to its port's wait list, threaded
+through the ring link with the tail word in a register. One connection returns for
+each port entry freed and not yet claimed by a return. Without the return, a waiting
+connection never comes back and the pipeline stalls.
+
+Pool bypass (hazard 1). A dequeue whose slot has a queued tail link takes the next pointer
+from the link and drops the link. Without it, the dequeue reads the old null pointer
+and the late link write lands on a freed slot.
+
+Register copies (hazard 3). An update for the ring's tail goes into the tail register, an
+update for a pending entry with a whole word goes into the entry, and an update for
+the wait tail goes into the wait-tail register.
+
+Activations (SR-3). The activation waits in the queue manager while the pending list is
+full, and later enqueues wait behind it once the activation queue is full. An unpark
+or return that finds no pending entry joins the ring through the table.
+
+Rounds. A connection taken from the ring joins the next round; a connection taken from
+the pending list joins the round after the current one.
+
+What the models leave out
+-------------------------
+
+The pipeline model writes the schedule and enqueue contexts at once, so the context
+write queues, their read bypass and their port cycles (the forced write-back) are not
+checked; the bypass order of the register copies is. It has one pool bank, allocates
+the lowest free slot in place of the free-pointer cache with its spill and refill,
+models limit writes but not limit reads, and leaves out the urgent limit access (SR-6),
+the producer-index check, the completion input FIFO and pending map, bad or duplicate
+completions, resets, the initialization sweep and BIST. A grant port returns its credit
+in the cycle the engine takes the grant, not a cycle later. The return throttle of the
+RTL (at most five of eight pending entries in use) is modelled as a free pending entry
+in a list of one. A limit write is allowed once between two grants or credits, so two
+limit writes with nothing between them are not explored. The deadlock check misses a
+stall in which doorbells or engines still change the state; the quiet-state invariants
+cover lost connections. The pipeline model does not check that every ring member is
+served in a round or that a drained state stays reachable; the message model checks
+both, at the message level. Each configuration has two connections, so at most two
+connections share a wait list, and a wait list of one port and two grants in flight
+are not combined in one run.
 
 
 Clocks

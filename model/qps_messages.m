@@ -4,14 +4,18 @@ const
   CONNECTIONS: 3;
   SLOTS: 3;
   PORTS: 2;
-  TAGS: 3;
+  TAGS: 2;
   PENDING_SIZE: 1;
+  ACTIVATION_DEPTH: 1;
   PORT_DEPTH: 1;
   SEQUENCES: 3;
   MAX_LIMIT: 2;
 
-  -- An activation reserves its pending-list entry when the enqueue is accepted.
-  RESERVE_ACTIVATION: true;
+  -- An activation waits in its queue while the pending list is full.
+  ACTIVATION_WAITS: true;
+
+  -- A waiting connection returns to the pending list when its port has room.
+  RETURN_FROM_WAIT_LIST: true;
 
   -- A reset with the engines returns to the start state, so it would make the drained state trivially reachable.
   RESET_ENABLED: false;
@@ -29,7 +33,7 @@ type
   pending_count_type: 0..PENDING_SIZE;
   fifo_count_type: 0..PORT_DEPTH;
 
-  connection_state: enum { idle, pending, ring, parked };
+  connection_state: enum { idle, pending, ring, waiting, parked };
   tag_state: enum { tag_free, tag_fifo, tag_engine };
 
   descriptor: record
@@ -81,9 +85,14 @@ var
   -- pending list and activations in flight
   pending_list: array [0..PENDING_SIZE-1] of connection;
   pending_count: pending_count_type;
-  activations: array [0..CONNECTIONS-1] of activation_message;
-  activation_count: connection_count;
-  reserved: connection_count;
+  activations: array [0..ACTIVATION_DEPTH-1] of activation_message;
+  activation_count: 0..ACTIVATION_DEPTH;
+  returned: array [0..PENDING_SIZE-1] of boolean;
+
+  -- wait lists of passed-over connections, one a port
+  wait_order: array [port] of array [0..CONNECTIONS-1] of connection;
+  wait_count: array [port] of connection_count;
+  returns_out: array [port] of pending_count_type;
 
   -- tags, grant ports and engines
   tags: array [tag] of tag_entry;
@@ -128,10 +137,11 @@ begin
   return c;
 end;
 
-procedure pending_push(c: connection);
+procedure pending_push(c: connection; from_wait: boolean);
 begin
   assert pending_count < PENDING_SIZE "pending list overflow";
   pending_list[pending_count] := c;
+  returned[pending_count] := from_wait;
   pending_count := pending_count + 1;
 end;
 
@@ -139,13 +149,42 @@ function pending_pop(): connection;
 var c: connection;
 begin
   c := pending_list[0];
+  if returned[0] then
+    returns_out[port_of(c)] := returns_out[port_of(c)] - 1;
+  end;
   for i: 0..PENDING_SIZE-1 do
     if i + 1 < pending_count then
       pending_list[i] := pending_list[i + 1];
+      returned[i] := returned[i + 1];
     end;
   end;
   pending_count := pending_count - 1;
   undefine pending_list[pending_count];
+  undefine returned[pending_count];
+  return c;
+end;
+
+procedure wait_push(c: connection);
+var p: port;
+begin
+  p := port_of(c);
+  assert wait_count[p] < CONNECTIONS "wait list overflow";
+  wait_order[p][wait_count[p]] := c;
+  wait_count[p] := wait_count[p] + 1;
+  state[c] := waiting;
+end;
+
+function wait_pop(p: port): connection;
+var c: connection;
+begin
+  c := wait_order[p][0];
+  for i: 0..CONNECTIONS-2 do
+    if i + 1 < wait_count[p] then
+      wait_order[p][i] := wait_order[p][i + 1];
+    end;
+  end;
+  wait_count[p] := wait_count[p] - 1;
+  undefine wait_order[p][wait_count[p]];
   return c;
 end;
 
@@ -188,7 +227,12 @@ begin
   pending_count := 0;
   undefine activations;
   activation_count := 0;
-  reserved := 0;
+  undefine returned;
+  undefine wait_order;
+  for p: port do
+    wait_count[p] := 0;
+    returns_out[p] := 0;
+  end;
   undefine tags;
   for t: tag do
     tags[t].state := tag_free;
@@ -262,9 +306,7 @@ end;
 
 ruleset c: connection do
   rule "enqueue"
-    free_head != SLOTS
-    & !(depth[c] = 0 & RESERVE_ACTIVATION & pending_count + reserved >= PENDING_SIZE)
-    & !(depth[c] = 0 & !RESERVE_ACTIVATION & pending_count >= PENDING_SIZE)
+    free_head != SLOTS & activation_count < ACTIVATION_DEPTH
   ==>
   var s: slot;
   begin
@@ -280,9 +322,6 @@ ruleset c: connection do
       activations[activation_count].owner := c;
       activations[activation_count].head := s;
       activation_count := activation_count + 1;
-      if RESERVE_ACTIVATION then
-        reserved := reserved + 1;
-      end;
     else
       pool[tail[c]].next := s;
     end;
@@ -294,7 +333,7 @@ end;
 -- Activation
 
 rule "activation"
-  activation_count > 0
+  activation_count > 0 & (pending_count < PENDING_SIZE | !ACTIVATION_WAITS)
 ==>
 var c: connection;
 begin
@@ -303,28 +342,15 @@ begin
     error "activation for a connection that is not idle";
   end;
   head[c] := activations[0].head;
-  for i: 0..CONNECTIONS-2 do
+  for i: 0..ACTIVATION_DEPTH-1 do
     if i + 1 < activation_count then
       activations[i] := activations[i + 1];
     end;
   end;
   activation_count := activation_count - 1;
   undefine activations[activation_count];
-  if RESERVE_ACTIVATION then
-    reserved := reserved - 1;
-  end;
-
-  -- park at the limit, else wait for the round to end
-  if outstanding[c] >= limit(c) then
-    cover "activation parks at its limit" true;
-    state[c] := parked;
-  else
-    if pending_count >= PENDING_SIZE then
-      error "activation finds the pending list full";
-    end;
-    state[c] := pending;
-    pending_push(c);
-  end;
+  state[c] := pending;
+  pending_push(c, false);
 end;
 
 -- Grant or pass over the ring's head
@@ -344,7 +370,8 @@ begin
   served[c] := true;
   if port_full(port_of(c)) then
     cover "pass over from the ring" true;
-    ring_push(c);
+    cover "pass over behind another waiting connection" wait_count[port_of(c)] > 0;
+    wait_push(c);
   else
     issue_grant(c);
   end;
@@ -361,14 +388,41 @@ begin
   if state[c] != pending then
     error "pending entry is not in the pending state";
   end;
-  assert depth[c] > 0 & outstanding[c] < limit(c) "ineligible connection in the pending list";
+  assert depth[c] > 0 "pending connection without work";
 
-  -- pass over into the ring when the port has no room
-  if port_full(port_of(c)) then
-    state[c] := ring;
-    ring_push(c);
+  -- park at the limit, pass over into the wait list when the port has no room
+  if outstanding[c] >= limit(c) then
+    cover "activation parks at its limit" true;
+    state[c] := parked;
+  elsif port_full(port_of(c)) then
+    cover "pass over from the pending list" true;
+    wait_push(c);
   else
     issue_grant(c);
+  end;
+end;
+
+-- Return a waiting connection for each free grant entry not yet claimed
+
+ruleset p: port do
+  rule "return from wait list"
+    RETURN_FROM_WAIT_LIST & wait_count[p] > 0 & PORT_DEPTH - fifos[p].count > returns_out[p]
+  ==>
+  var c: connection;
+  begin
+    c := wait_pop(p);
+    if state[c] != waiting then
+      error "wait-list entry is not in the waiting state";
+    end;
+    if pending_count < PENDING_SIZE then
+      state[c] := pending;
+      pending_push(c, true);
+      returns_out[p] := returns_out[p] + 1;
+    else
+      cover "return joins the ring through the table" true;
+      state[c] := ring;
+      ring_push(c);
+    end;
   end;
 end;
 
@@ -434,9 +488,9 @@ ruleset t: tag do
 
     -- unpark through the pending list, or through the table when it is full
     if state[c] = parked & outstanding[c] < limit(c) then
-      if pending_count + reserved < PENDING_SIZE then
+      if pending_count < PENDING_SIZE then
         state[c] := pending;
-        pending_push(c);
+        pending_push(c, false);
       else
         cover "unpark through the table" true;
         state[c] := ring;
@@ -461,7 +515,7 @@ function queue_start(c: connection): link;
 var start: link;
 begin
   start := head[c];
-  for i: 0..CONNECTIONS-1 do
+  for i: 0..ACTIVATION_DEPTH-1 do
     if i < activation_count then
       if activations[i].owner = c then
         start := activations[i].head;
@@ -556,7 +610,7 @@ end;
 
 function activation_in_flight(c: connection): boolean;
 begin
-  return exists i: 0..CONNECTIONS-1 do i < activation_count & activations[i].owner = c end;
+  return exists i: 0..ACTIVATION_DEPTH-1 do i < activation_count & activations[i].owner = c end;
 end;
 
 function in_ring(c: connection): 0..CONNECTIONS;
@@ -571,6 +625,41 @@ begin
     end;
   end;
   return n;
+end;
+
+function in_wait(c: connection): 0..CONNECTIONS;
+var n: 0..CONNECTIONS;
+begin
+  n := 0;
+  for p: port do
+    for i: 0..CONNECTIONS-1 do
+      if i < wait_count[p] then
+        if wait_order[p][i] = c then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function returns_counted(): boolean;
+var n: pending_count_type;
+begin
+  for p: port do
+    n := 0;
+    for i: 0..PENDING_SIZE-1 do
+      if i < pending_count then
+        if returned[i] & port_of(pending_list[i]) = p then
+          n := n + 1;
+        end;
+      end;
+    end;
+    if n != returns_out[p] then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 function in_pending(c: connection): 0..PENDING_SIZE;
@@ -597,13 +686,17 @@ invariant "ring and pending list match the state"
   forall c: connection do
     (in_ring(c) = (state[c] = ring ? 1 : 0))
     & (in_pending(c) = (state[c] = pending ? 1 : 0))
+    & (in_wait(c) = (state[c] = waiting ? 1 : 0))
   end;
 
 invariant "no eligible connection is lost"
   forall c: connection do
     (depth[c] > 0 & outstanding[c] < limit(c))
-      -> (state[c] = ring | state[c] = pending | activation_in_flight(c))
+      -> (state[c] = ring | state[c] = pending | state[c] = waiting | activation_in_flight(c))
   end;
+
+invariant "returns under way match the returned entries"
+  returns_counted();
 
 invariant "a parked connection is at its limit with work"
   forall c: connection do
@@ -612,5 +705,6 @@ invariant "a parked connection is at its limit with work"
 
 liveness "drained state reachable"
   activation_count = 0
+  & (forall p: port do wait_count[p] = 0 end)
   & (forall c: connection do depth[c] = 0 & outstanding[c] = 0 & state[c] = idle end)
   & (forall t: tag do tags[t].state = tag_free end);

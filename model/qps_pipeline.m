@@ -2,33 +2,48 @@
 
 const
   CONNECTIONS: 2;
-  SLOTS: 3;
+  PORTS: 1;
+  SLOTS: 2;
   TAGS: 2;
   PENDING_SIZE: 1;
-  SEQUENCES: 3;
+  FLIGHT_DEPTH: 2;
+  PORT_DEPTH: 1;
+  CREDIT_QUEUE: 1;
+  LINK_DEPTH: 2;
+  ACTIVATION_DEPTH: 2;
+  REQUEST_DEPTH: 2;
+  RESPONSE_DEPTH: 2;
+  SEQUENCES: 2;
   MAX_LIMIT: 2;
-  GRANT_OPS: 2;
-  ENQUEUE_OPS: 2;
-  HORIZON: 4;
+  FIRST_LIMIT: 1;
+  LIMIT_CONNECTION: 1;
 
-  -- A completion or limit write that finds the newest copy in a grant's pending write updates it there.
-  MERGE_PENDING_WRITE: true;
+  -- A completion or limit access waits while its connection is between selection and resolution.
+  HOLD_IN_FLIGHT: true;
 
-  -- A completion or limit write for the ring's tail updates the tail register.
+  -- A selection reserves a tag, so a grant never waits for one.
+  RESERVE_TAG_AT_SELECTION: true;
+
+  -- A waiting connection returns to the pending list when its port has room.
+  RETURN_FROM_WAIT_LIST: true;
+
+  -- A dequeue takes its next pointer from a queued tail link for its slot and drops the link.
+  BYPASS_QUEUED_LINK: true;
+
+  -- A completion or limit access for the ring's tail updates the tail register.
   UPDATE_TAIL_REGISTER: true;
 
-  -- A completion or limit write for a connection in the pending list updates the entry.
+  -- A completion or limit access for a pending entry with a whole word updates the entry.
   UPDATE_PENDING_ENTRY: true;
 
-  -- An enqueue reserves the pool cycle of its tail-link write when it is issued.
-  RESERVE_TAIL_WRITE: true;
-
-  -- A round ends when the connection that was the tail at its start is granted.
-  END_ROUND_AT_MARKER: true;
+  -- A connection selected from the ring rejoins in the next round.
+  JOIN_NEXT_ROUND: true;
 
 type
   connection: 0..CONNECTIONS-1;
   connection_link: 0..CONNECTIONS;
+  connection_count: 0..CONNECTIONS;
+  port: 0..PORTS-1;
   slot: 0..SLOTS-1;
   slot_link: 0..SLOTS;
   tag: 0..TAGS-1;
@@ -36,17 +51,19 @@ type
   credit: 0..MAX_LIMIT;
   limit_value: 1..MAX_LIMIT;
   queue_depth: 0..SLOTS;
-  offset: 0..HORIZON-1;
+  pending_count_type: 0..PENDING_SIZE;
 
   connection_state: enum { idle, pending, ring, parked };
-  grant_outcome: enum { rejoin, park, go_idle, unpark };
-  memory: enum { schedule_memory, enqueue_memory, pool_memory, inflight_memory };
+  check_action: enum { action_grant, action_park, action_pass };
+  update_kind: enum { update_completion, update_limit, update_return };
+  link_phase: enum { link_read, link_capture, link_write };
 
   schedule_word: record
     head: slot_link;
     outstanding: credit;
     limit: limit_value;
     link: connection_link;
+    successor_round: boolean;
     state: connection_state;
   end;
 
@@ -55,10 +72,42 @@ type
     depth: queue_depth;
   end;
 
-  pool_entry: record
+  descriptor: record
     owner: connection;
     order: sequence;
+  end;
+
+  pool_entry: record
+    data: descriptor;
     next: slot_link;
+  end;
+
+  descriptor_write: record
+    valid: boolean;
+    target: slot;
+    data: descriptor;
+  end;
+
+  link_entry: record
+    target: slot;
+    next: slot;
+  end;
+
+  slot_message: record
+    owner: connection;
+    head: slot;
+  end;
+
+  dequeue_stage_register: record
+    valid: boolean;
+    owner: connection;
+    target: slot;
+  end;
+
+  response: record
+    data: descriptor;
+    next: slot_link;
+    empty: boolean;
   end;
 
   pending_entry: record
@@ -66,116 +115,148 @@ type
     head: slot_link;
     has_word: boolean;
     word: schedule_word;
+    returned: boolean;
   end;
 
-  grant_operation: record
-    active: boolean;
-    stage: 0..3;
-    owner: connection;
+  check_register: record
+    valid: boolean;
+    from_table: boolean;
     from_ring: boolean;
-    pass_over: boolean;
-    granting: boolean;
-    entry: pending_entry;
+    use_slot: boolean;
+    owner: connection;
+    head: slot_link;
     word: schedule_word;
-    outcome: grant_outcome;
-    taken: slot_link;
-    grant_tag: tag;
+    join_round: boolean;
   end;
 
-  enqueue_operation: record
-    active: boolean;
-    stage: 0..3;
+  flight_entry: record
     owner: connection;
-    new_slot: slot;
-    old_tail: slot_link;
-    tail_word: pool_entry;
+    word: schedule_word;
+    action: check_action;
+    join_round: boolean;
   end;
 
-  completion_operation: record
-    stage: 0..2;
-    completion_tag: tag;
+  join_register: record
+    valid: boolean;
     owner: connection;
+    word: schedule_word;
   end;
 
-  limit_operation: record
-    active: boolean;
+  wait_list: record
+    count: connection_count;
+    head: connection;
+    tail: connection;
+    word: schedule_word;
+    out: pending_count_type;
+  end;
+
+  update_register: record
+    valid: boolean;
+    kind: update_kind;
+    owner: connection;
     value: limit_value;
   end;
 
+  limit_register: record
+    taken: boolean;
+    issued: boolean;
+    value: limit_value;
+  end;
+
+  grant_port: record
+    count: 0..PORT_DEPTH;
+    tags: array [0..PORT_DEPTH-1] of tag;
+  end;
+
 var
-  -- tables
-  schedule_table: array [connection] of schedule_word;
+  -- queue manager
   enqueue_table: array [connection] of enqueue_word;
   pool: array [slot] of pool_entry;
   slot_free: array [slot] of boolean;
-  inflight_table: array [tag] of connection;
-  tag_live: array [tag] of boolean;
-
-  -- ring registers and pending list
-  ring_head: connection_link;
-  tail_owner: connection_link;
-  tail_word: schedule_word;
-  round_last: connection_link;
-  pending_list: array [0..PENDING_SIZE-1] of pending_entry;
-  pending_count: 0..PENDING_SIZE;
-  pending_reserved: 0..PENDING_SIZE;
-
-  -- memory port reservations
-  busy: array [memory] of array [offset] of boolean;
-
-  -- operations in flight
-  grants: array [0..GRANT_OPS-1] of grant_operation;
-  enqueues: array [0..ENQUEUE_OPS-1] of enqueue_operation;
-  completions: array [0..TAGS-1] of completion_operation;
-  limit_write: limit_operation;
-
-  -- requests
   doorbell: connection_link;
-  limit_request: 0..MAX_LIMIT;
-  captured: array [tag] of boolean;
+  enqueue_stage: connection_link;
+  descriptor_queue: descriptor_write;
+  links: array [0..LINK_DEPTH-1] of link_entry;
+  link_count: 0..LINK_DEPTH;
+  link_state: link_phase;
+  link_descriptor: descriptor;
+  activations: array [0..ACTIVATION_DEPTH-1] of slot_message;
+  activation_count: 0..ACTIVATION_DEPTH;
+  requests: array [0..REQUEST_DEPTH-1] of slot_message;
+  request_count: 0..REQUEST_DEPTH;
+  dequeue_stage: dequeue_stage_register;
+  responses: array [0..RESPONSE_DEPTH-1] of response;
+  response_count: 0..RESPONSE_DEPTH;
 
-  -- grant ports and engines, one entry each
-  port_tag: array [connection] of tag;
-  port_full: array [connection] of boolean;
+  -- scheduler
+  schedule_table: array [connection] of schedule_word;
+  pending_list: array [0..PENDING_SIZE-1] of pending_entry;
+  pending_count: pending_count_type;
+  head_valid: boolean;
+  head_wait: boolean;
+  head_owner: connection;
+  head_round: boolean;
+  ring_count: connection_count;
+  tail_owner: connection;
+  tail_word: schedule_word;
+  round: boolean;
+  pending_phase: boolean;
+  pending_budget: pending_count_type;
+  check: check_register;
+  flight: array [0..FLIGHT_DEPTH-1] of flight_entry;
+  flight_count: 0..FLIGHT_DEPTH;
+  join: join_register;
+  waits: array [port] of wait_list;
+  return_any: boolean;
+  return_port: port;
+  update: update_register;
+  limit: limit_register;
+  limit_spent: boolean;
+  credit_left: array [port] of 0..PORT_DEPTH;
+  tag_room: 0..TAGS;
+
+  -- completion unit, grant ports and engines
+  tag_live: array [tag] of boolean;
+  tag_wait: boolean;
+  inflight_table: array [tag] of connection;
+  ports: array [port] of grant_port;
   engine_holds: array [tag] of boolean;
+  captured: array [tag] of boolean;
+  credits_due: array [0..CREDIT_QUEUE-1] of connection;
+  credit_count: 0..CREDIT_QUEUE;
 
-  -- tags credited in this cycle, cleared at its end
-  credited_now: array [tag] of boolean;
-  written_now: array [connection] of boolean;
-  linked_now: array [connection] of boolean;
-
-  -- ring grants in the current round
+  -- ring selections in the current round
   served: array [connection] of boolean;
 
   -- reference order
   enqueued: array [connection] of sequence;
   granted: array [connection] of sequence;
 
--- Port reservations
-
-function free_at(m: memory; k: offset): boolean;
+function port_of(c: connection): port;
 begin
-  return !busy[m][k];
-end;
-
-procedure reserve(m: memory; k: offset);
-begin
-  assert !busy[m][k] "two accesses to one memory port in a cycle";
-  busy[m][k] := true;
+  return c % PORTS;
 end;
 
 -- Live copy of a schedule word
 
-function grant_holding(c: connection): 0..GRANT_OPS;
-var found: 0..GRANT_OPS;
+function in_tail(c: connection): boolean;
 begin
-  found := GRANT_OPS;
-  for g: 0..GRANT_OPS-1 do
-    if grants[g].active & grants[g].owner = c & grants[g].stage >= 1 then
-      if found = GRANT_OPS then
-        found := g;
-      elsif grants[g].stage < grants[found].stage then
-        found := g;
+  return ring_count != 0 & tail_owner = c;
+end;
+
+function in_wait(c: connection): boolean;
+begin
+  return waits[port_of(c)].count != 0 & waits[port_of(c)].tail = c;
+end;
+
+function pending_word_index(c: connection): 0..PENDING_SIZE;
+var found: 0..PENDING_SIZE;
+begin
+  found := PENDING_SIZE;
+  for i: 0..PENDING_SIZE-1 do
+    if i < pending_count then
+      if pending_list[i].owner = c & pending_list[i].has_word then
+        found := i;
       end;
     end;
   end;
@@ -196,161 +277,117 @@ begin
   return found;
 end;
 
-function newest(c: connection): schedule_word;
-var g: 0..GRANT_OPS;
-    i: 0..PENDING_SIZE;
-    w: schedule_word;
+function read_word(c: connection): schedule_word;
+var i: 0..PENDING_SIZE;
 begin
-  g := grant_holding(c);
-  i := pending_index(c);
-  if g < GRANT_OPS then
-    return grants[g].word;
-  elsif tail_owner = c then
+  i := pending_word_index(c);
+  if in_tail(c) then
     return tail_word;
+  elsif in_wait(c) then
+    return waits[port_of(c)].word;
   elsif i < PENDING_SIZE then
-    if pending_list[i].has_word then
-      return pending_list[i].word;
-    end;
-    w := schedule_table[c];
-    w.head := pending_list[i].head;
-    w.state := pending;
-    return w;
+    return pending_list[i].word;
   else
     return schedule_table[c];
   end;
 end;
 
--- Apply a completion or limit change to the live copy
-
-procedure append_to_ring(c: connection; w: schedule_word);
-var word: schedule_word;
+function in_flight(c: connection): boolean;
 begin
-  word := w;
-  word.state := ring;
-  word.link := CONNECTIONS;
-  if tail_owner = CONNECTIONS then
-    ring_head := c;
-  else
-    tail_word.link := c;
-    schedule_table[tail_owner] := tail_word;
-  end;
-  tail_owner := c;
-  tail_word := word;
-  undefine schedule_table[c];
+  return (check.valid & check.owner = c)
+    | (join.valid & join.owner = c)
+    | (exists i: 0..FLIGHT_DEPTH-1 do i < flight_count & flight[i].owner = c end);
 end;
 
-procedure store_word(c: connection; w: schedule_word);
-var g: 0..GRANT_OPS;
-    i: 0..PENDING_SIZE;
-    word: schedule_word;
+function held(c: connection): boolean;
 begin
-  g := grant_holding(c);
-  i := pending_index(c);
-  word := w;
-
-  -- unpark to the pending list, else through the table
-  if word.state = parked & word.outstanding < word.limit then
-    cover "unpark merged into a pending park" g < GRANT_OPS;
-    cover "unpark through the table" g = GRANT_OPS & pending_count + pending_reserved = PENDING_SIZE;
-    if g < GRANT_OPS & MERGE_PENDING_WRITE then
-      grants[g].word := word;
-      grants[g].outcome := unpark;
-      return;
-    end;
-    if pending_count + pending_reserved < PENDING_SIZE then
-      word.state := pending;
-      pending_list[pending_count].owner := c;
-      pending_list[pending_count].head := word.head;
-      pending_list[pending_count].has_word := true;
-      pending_list[pending_count].word := word;
-      pending_count := pending_count + 1;
-      undefine schedule_table[c];
-    else
-      append_to_ring(c, word);
-    end;
-    return;
-  end;
-
-  cover "update merged into a grant's pending write" g < GRANT_OPS;
-  cover "update for the ring's tail" g = GRANT_OPS & tail_owner = c;
-  cover "update for an unparked pending entry" g = GRANT_OPS & i < PENDING_SIZE & pending_list[i].has_word;
-  cover "update for an activated pending entry" g = GRANT_OPS & i < PENDING_SIZE & !pending_list[i].has_word;
-  if g < GRANT_OPS & MERGE_PENDING_WRITE then
-    grants[g].word := word;
-  elsif tail_owner = c & UPDATE_TAIL_REGISTER then
-    tail_word := word;
-  elsif i < PENDING_SIZE & UPDATE_PENDING_ENTRY & pending_list[i].has_word then
-    pending_list[i].word := word;
-  elsif i < PENDING_SIZE & !pending_list[i].has_word then
-    word.state := schedule_table[c].state;
-    word.head := schedule_table[c].head;
-    schedule_table[c] := word;
-  else
-    schedule_table[c] := word;
-  end;
+  return (update.valid & update.owner = c) | (HOLD_IN_FLIGHT & in_flight(c));
 end;
 
 -- Start state
 
 procedure initialize();
 begin
-  undefine schedule_table;
   undefine enqueue_table;
+  undefine schedule_table;
   for c: connection do
-    schedule_table[c].head := SLOTS;
-    schedule_table[c].outstanding := 0;
-    schedule_table[c].limit := c + 1;
-    schedule_table[c].link := CONNECTIONS;
-    schedule_table[c].state := idle;
     enqueue_table[c].tail := SLOTS;
     enqueue_table[c].depth := 0;
+    schedule_table[c].head := SLOTS;
+    schedule_table[c].outstanding := 0;
+    schedule_table[c].limit := (c = 0 ? FIRST_LIMIT : MAX_LIMIT);
+    schedule_table[c].link := CONNECTIONS;
+    schedule_table[c].successor_round := false;
+    schedule_table[c].state := idle;
+    served[c] := false;
     enqueued[c] := 0;
     granted[c] := 0;
-    port_full[c] := false;
-    written_now[c] := false;
-    linked_now[c] := false;
-    served[c] := false;
   end;
   undefine pool;
-  undefine inflight_table;
   for s: slot do
     slot_free[s] := true;
   end;
-  for t: tag do
-    tag_live[t] := false;
-    captured[t] := false;
-    engine_holds[t] := false;
-    credited_now[t] := false;
-  end;
-  undefine completions;
-  for i: 0..TAGS-1 do
-    completions[i].stage := 0;
-  end;
-  ring_head := CONNECTIONS;
-  tail_owner := CONNECTIONS;
-  undefine tail_word;
-  round_last := CONNECTIONS;
+  doorbell := CONNECTIONS;
+  enqueue_stage := CONNECTIONS;
+  undefine descriptor_queue;
+  descriptor_queue.valid := false;
+  undefine links;
+  link_count := 0;
+  link_state := link_read;
+  undefine link_descriptor;
+  undefine activations;
+  activation_count := 0;
+  undefine requests;
+  request_count := 0;
+  undefine dequeue_stage;
+  dequeue_stage.valid := false;
+  undefine responses;
+  response_count := 0;
+
   undefine pending_list;
   pending_count := 0;
-  pending_reserved := 0;
-  for m: memory do
-    for k: offset do
-      busy[m][k] := false;
-    end;
+  head_valid := false;
+  head_wait := false;
+  undefine head_owner;
+  undefine head_round;
+  ring_count := 0;
+  undefine tail_owner;
+  undefine tail_word;
+  round := false;
+  pending_phase := false;
+  pending_budget := 0;
+  undefine check;
+  check.valid := false;
+  undefine flight;
+  flight_count := 0;
+  undefine join;
+  join.valid := false;
+  undefine waits;
+  for p: port do
+    waits[p].count := 0;
+    waits[p].out := 0;
+    credit_left[p] := PORT_DEPTH;
+    ports[p].count := 0;
   end;
-  undefine grants;
-  for g: 0..GRANT_OPS-1 do
-    grants[g].active := false;
+  return_any := false;
+  undefine return_port;
+  undefine update;
+  update.valid := false;
+  undefine limit;
+  limit.taken := false;
+  limit.issued := false;
+  limit_spent := false;
+  tag_room := TAGS;
+
+  for t: tag do
+    tag_live[t] := false;
+    engine_holds[t] := false;
+    captured[t] := false;
   end;
-  undefine enqueues;
-  for e: 0..ENQUEUE_OPS-1 do
-    enqueues[e].active := false;
-  end;
-  undefine limit_write;
-  limit_write.active := false;
-  doorbell := CONNECTIONS;
-  limit_request := 0;
-  undefine port_tag;
+  tag_wait := false;
+  undefine inflight_table;
+  undefine credits_due;
+  credit_count := 0;
 end;
 
 startstate "reset"
@@ -358,373 +395,662 @@ begin
   initialize();
 end;
 
--- Grant stage 1: bypass, limit check, depth
+-- Ring and wait-list appends
 
-procedure grant_bypass(g: 0..GRANT_OPS-1);
-var c: connection;
-    w: schedule_word;
-    e: enqueue_word;
+procedure append_to_ring(c: connection; w: schedule_word; join_round: boolean);
+var word: schedule_word;
 begin
-  c := grants[g].owner;
-
-  -- take the newest copy
-  if grants[g].from_ring then
-    if tail_owner = c then
-      w := tail_word;
-      tail_owner := CONNECTIONS;
-      undefine tail_word;
-      ring_head := CONNECTIONS;
-    else
-      w := newest(c);
-      ring_head := w.link;
-    end;
-    if w.state != ring then
-      error "ring head is not in the ring state";
-    end;
+  word := w;
+  word.state := ring;
+  undefine word.link;
+  undefine word.successor_round;
+  if ring_count = 0 then
+    head_valid := true;
+    head_owner := c;
+    head_round := join_round;
   else
-    if grants[g].entry.has_word then
-      w := grants[g].entry.word;
-    else
-      w := newest(c);
-      if w.state != idle then
-        error "activation for a connection that is not idle";
-      end;
-      w.head := grants[g].entry.head;
-    end;
+    tail_word.link := c;
+    tail_word.successor_round := join_round;
+    schedule_table[tail_owner] := tail_word;
   end;
-  w.link := CONNECTIONS;
+  tail_owner := c;
+  tail_word := word;
   undefine schedule_table[c];
-
-  -- park at the limit without a grant
-  if w.outstanding >= w.limit then
-    cover "activation parks at its limit" !grants[g].from_ring;
-    cover "ring connection parks after a limit write" grants[g].from_ring;
-    w.state := parked;
-    grants[g].word := w;
-    grants[g].outcome := park;
-    grants[g].granting := false;
-    grants[g].stage := 1;
-    return;
-  end;
-
-  -- pass over a full port
-  if grants[g].pass_over then
-    cover "pass over from the ring" grants[g].from_ring;
-    cover "pass over from the pending list" !grants[g].from_ring;
-    w.state := ring;
-    grants[g].word := w;
-    grants[g].outcome := rejoin;
-    grants[g].stage := 1;
-    return;
-  end;
-
-  -- decrement depth
-  e := enqueue_table[c];
-  if e.depth = 0 then
-    error "grant finds an empty queue";
-  end;
-  e.depth := e.depth - 1;
-  if e.depth = 0 then
-    e.tail := SLOTS;
-  end;
-  enqueue_table[c] := e;
-
-  if w.head = SLOTS then
-    error "grant without a head slot";
-  end;
-  grants[g].taken := w.head;
-  w.outstanding := w.outstanding + 1;
-  if e.depth = 0 then
-    w.state := idle;
-    grants[g].outcome := go_idle;
-  elsif w.outstanding >= w.limit then
-    w.state := parked;
-    grants[g].outcome := park;
-  else
-    w.state := ring;
-    grants[g].outcome := rejoin;
-  end;
-  grants[g].word := w;
-  grants[g].granting := true;
-  grants[g].stage := 1;
 end;
 
--- Grant stage 2: tag, pool data, grant, free slot
-
-procedure grant_pool(g: 0..GRANT_OPS-1);
-var c: connection;
-    s: slot;
-    t: tag;
-    found: boolean;
-begin
-  c := grants[g].owner;
-  if grants[g].granting then
-    -- allocate the tag and write the in-flight entry
-    found := false;
-    for i: tag do
-      if !found & !tag_live[i] then
-        t := i;
-        found := true;
-      end;
-    end;
-    assert found "grant without a free tag";
-    cover "tag reused in the cycle its credit returns" credited_now[t];
-    tag_live[t] := true;
-    inflight_table[t] := c;
-    grants[g].grant_tag := t;
-
-    s := grants[g].taken;
-    if slot_free[s] then
-      error "grant reads a free slot";
-    end;
-    assert pool[s].owner = c "grant carries another connection's descriptor";
-    assert pool[s].order = granted[c] "grant out of order";
-    granted[c] := (granted[c] + 1) % SEQUENCES;
-    assert !port_full[c] "grant into a full port";
-    port_full[c] := true;
-    port_tag[c] := grants[g].grant_tag;
-    if grants[g].outcome = go_idle then
-      grants[g].word.head := SLOTS;
-    else
-      grants[g].word.head := pool[s].next;
-    end;
-    undefine pool[s];
-    slot_free[s] := true;
-  end;
-  grants[g].stage := 2;
-end;
-
--- Grant stage 3: schedule write or append
-
-procedure grant_write(g: 0..GRANT_OPS-1);
-var c: connection;
-    w: schedule_word;
-    outcome: grant_outcome;
-begin
-  c := grants[g].owner;
-  w := grants[g].word;
-  outcome := grants[g].outcome;
-  undefine grants[g];
-  grants[g].active := false;
-  written_now[c] := true;
-
-  if outcome = rejoin then
-    append_to_ring(c, w);
-  elsif outcome = unpark then
-    if pending_count + pending_reserved < PENDING_SIZE then
-      w.state := pending;
-      pending_list[pending_count].owner := c;
-      pending_list[pending_count].head := w.head;
-      pending_list[pending_count].has_word := true;
-      pending_list[pending_count].word := w;
-      pending_count := pending_count + 1;
-    else
-      append_to_ring(c, w);
-    end;
-  else
-    schedule_table[c] := w;
-  end;
-end;
-
--- Compact the operation arrays and forget finished sequences
+-- Forget finished sequences and clear unused registers
 
 procedure canonicalize();
-var busy_owner: boolean;
+var work: boolean;
 begin
-  if !grants[0].active & grants[1].active then
-    grants[0] := grants[1];
-    undefine grants[1];
-    grants[1].active := false;
-  end;
-  if !enqueues[0].active & enqueues[1].active then
-    enqueues[0] := enqueues[1];
-    undefine enqueues[1];
-    enqueues[1].active := false;
-  end;
-  if completions[0].stage = 0 & completions[1].stage != 0 then
-    completions[0] := completions[1];
-    undefine completions[1];
-    completions[1].stage := 0;
-  end;
   for c: connection do
-    busy_owner := enqueue_table[c].depth > 0
-      | (exists e: 0..ENQUEUE_OPS-1 do enqueues[e].active & enqueues[e].owner = c end)
-      | (exists g: 0..GRANT_OPS-1 do grants[g].active & grants[g].owner = c & grants[g].stage <= 1 end);
-    if !busy_owner then
+    work := enqueue_table[c].depth > 0
+      | enqueue_stage = c
+      | (exists i: 0..REQUEST_DEPTH-1 do i < request_count & requests[i].owner = c end)
+      | (dequeue_stage.valid & dequeue_stage.owner = c)
+      | (exists i: 0..RESPONSE_DEPTH-1 do i < response_count & responses[i].data.owner = c end)
+      | (exists i: 0..FLIGHT_DEPTH-1 do i < flight_count & flight[i].owner = c & flight[i].action = action_grant end)
+      | (check.valid & check.owner = c);
+    if !work then
       enqueued[c] := 0;
       granted[c] := 0;
     end;
   end;
+  for p: port do
+    if waits[p].count = 0 then
+      undefine waits[p].head;
+      undefine waits[p].tail;
+      undefine waits[p].word;
+    end;
+  end;
+  if !return_any then
+    undefine return_port;
+  end;
 end;
 
--- Enqueue stage 1: context, descriptor write, activation
+-- Clock
 
-procedure enqueue_context(e: 0..ENQUEUE_OPS-1);
-var c: connection;
-    context: enqueue_word;
-    s: slot;
+rule "clock"
+  true
+==>
+var
+  -- completions and reads of the schedule port
+  completion_valid: boolean;
+  completion_owner: connection;
+  completion_read: boolean;
+  return_conn: connection;
+  return_read: boolean;
+  limit_read: boolean;
+
+  -- update stage
+  update_word: schedule_word;
+  update_head: slot_link;
+  update_changes: boolean;
+  update_unpark: boolean;
+  update_in_table: boolean;
+  update_tail: boolean;
+  update_wait: boolean;
+  update_list: 0..PENDING_SIZE;
+  update_port: port;
+  update_returning: boolean;
+  update_to_pending: boolean;
+  update_to_join: boolean;
+  waiting_before: connection_count;
+
+  -- check stage
+  check_word: schedule_word;
+  check_grant: boolean;
+  check_outcome: check_action;
+  check_port: port;
+  new_request: boolean;
+  request_item: slot_message;
+
+  -- resolution
+  resolve_join: boolean;
+  resolve_grant: boolean;
+  resolve_other: boolean;
+  resolve_append: boolean;
+  resolve_wait: boolean;
+  resolve_entry: flight_entry;
+  resolve_response: response;
+  resolve_word: schedule_word;
+  resolve_port: port;
+  tag_available: boolean;
+  taken: tag;
+  found: boolean;
+
+  -- selection
+  pending_any: boolean;
+  round_over: boolean;
+  select_ok: boolean;
+  want_pending: boolean;
+  want_ring: boolean;
+  start_pending: boolean;
+  end_pending: boolean;
+  ring_single: boolean;
+  candidate: connection;
+  candidate_table: boolean;
+  conflict: boolean;
+  port_ok: boolean;
+  select_take: boolean;
+  select_ring: boolean;
+  select_pending: boolean;
+  select_entry: pending_entry;
+  return_done: boolean;
+  activation_push: boolean;
+  returns_next: boolean;
+  return_port_next: port;
+
+  -- queue manager
+  dequeue_wants: boolean;
+  dequeue_issue: boolean;
+  enqueue_open: boolean;
+  enqueue_issue: boolean;
+  bank_descriptor: boolean;
+  bank_link: boolean;
+  free_slot: slot_link;
+  stage_word: pool_entry;
+  stage_next: slot_link;
+  context: enqueue_word;
+  link_hit: array [0..LINK_DEPTH-1] of boolean;
+  link_keep: array [0..LINK_DEPTH-1] of boolean;
+  kept_count: 0..LINK_DEPTH;
+  new_links: array [0..LINK_DEPTH-1] of link_entry;
+  head_kept: boolean;
+  phase_before: link_phase;
+  answer: response;
+  unit_busy: boolean;
 begin
-  c := enqueues[e].owner;
-  s := enqueues[e].new_slot;
-  context := enqueue_table[c];
-  pool[s].owner := c;
-  pool[s].order := enqueued[c];
-  pool[s].next := SLOTS;
-  enqueued[c] := (enqueued[c] + 1) % SEQUENCES;
-  pending_reserved := pending_reserved - 1;
+  -- scheduler reads
+  completion_valid := credit_count > 0;
+  if completion_valid then
+    completion_owner := credits_due[0];
+  end;
+  completion_read := false;
+  if completion_valid then
+    cover "completion waits for its connection in flight" HOLD_IN_FLIGHT & in_flight(completion_owner);
+    completion_read := !held(completion_owner);
+  end;
 
-  if context.depth = 0 then
-    cover "activation in the cycle its last grant is written" written_now[c];
-    assert pending_count < PENDING_SIZE "activation finds the pending list full";
-    pending_list[pending_count].owner := c;
-    pending_list[pending_count].head := s;
-    pending_list[pending_count].has_word := false;
-    pending_count := pending_count + 1;
-    enqueues[e].old_tail := SLOTS;
+  return_read := false;
+  if return_any then
+    if waits[return_port].count = 0 then
+      error "return from an empty wait list";
+    end;
+    return_conn := waits[return_port].head;
+    return_read := !completion_read
+      & !(update.valid & update.owner = return_conn)
+      & pending_count < PENDING_SIZE;
+  end;
+
+  -- update stage
+  update_changes := false;
+  update_unpark := false;
+  update_to_pending := false;
+  update_to_join := false;
+  update_returning := false;
+  update_tail := false;
+  update_wait := false;
+  update_list := PENDING_SIZE;
+  update_port := 0;
+  resolve_port := 0;
+  activation_push := activation_count > 0 & pending_count != PENDING_SIZE;
+  cover "activation waits for a full pending list" activation_count > 0 & pending_count = PENDING_SIZE;
+  if update.valid then
+    update_word := read_word(update.owner);
+    update_port := port_of(update.owner);
+    update_head := update_word.head;
+    update_tail := in_tail(update.owner);
+    update_wait := in_wait(update.owner);
+    update_list := pending_word_index(update.owner);
+    update_in_table := !update_tail & !update_wait & update_list = PENDING_SIZE;
+    if update.kind = update_completion then
+      if update_word.outstanding = 0 then
+        error "completion finds outstanding at 0";
+      end;
+      update_word.outstanding := update_word.outstanding - 1;
+      update_changes := true;
+    elsif update.kind = update_limit then
+      cover "limit write to a ring member" update_tail | (update_in_table & update_word.state = ring);
+      update_word.limit := update.value;
+      update_changes := true;
+    else
+      update_returning := true;
+    end;
+    update_unpark := update_returning
+      | (update_changes & update_in_table & update_word.state = parked
+         & update_word.outstanding < update_word.limit);
+    if update_unpark then
+      update_word.state := pending;
+    end;
+    update_to_pending := update_unpark & pending_count + (activation_push ? 1 : 0) <= PENDING_SIZE - 1;
+    update_to_join := update_unpark & !update_to_pending;
+    cover "unpark joins through the table" update_to_join & !update_returning;
+    cover "return joins through the table" update_to_join & update_returning;
+    cover "update for the ring's tail" update_changes & update_tail;
+    cover "update for a wait-list tail" update_changes & update_wait;
+    cover "update for a pending entry with a word" update_changes & update_list < PENDING_SIZE;
+  end;
+
+  -- check stage
+  check_grant := false;
+  new_request := false;
+  if check.valid then
+    if check.from_table then
+      check_word := read_word(check.owner);
+    else
+      check_word := check.word;
+    end;
+    if check.use_slot & check.from_table & check_word.state != idle then
+      error "activation for a connection that is not idle";
+    end;
+    if !check.use_slot & check_word.state != ring then
+      error "ring head is not in the ring state";
+    end;
+    if check.use_slot then
+      check_word.head := check.head;
+    end;
+    check_port := port_of(check.owner);
+    if check_word.outstanding >= check_word.limit then
+      check_outcome := action_park;
+      cover "activation parks at its limit" check.use_slot & check.from_table;
+      cover "ring connection parks after a limit write" !check.use_slot;
+    elsif credit_left[check_port] = 0 then
+      check_outcome := action_pass;
+      cover "pass over from the ring" !check.use_slot;
+      cover "pass over from the pending list" check.use_slot;
+    else
+      check_outcome := action_grant;
+      check_grant := true;
+      if check_word.head = SLOTS then
+        error "grant without a head slot";
+      end;
+      check_word.outstanding := check_word.outstanding + 1;
+      new_request := true;
+      request_item.owner := check.owner;
+      request_item.head := check_word.head;
+    end;
+  end;
+
+  -- resolution
+  tag_available := !tag_wait & exists t: tag do !tag_live[t] end;
+  resolve_join := join.valid;
+  resolve_grant := false;
+  resolve_other := false;
+  if !resolve_join & flight_count > 0 then
+    resolve_entry := flight[0];
+    resolve_port := port_of(resolve_entry.owner);
+    if resolve_entry.action = action_grant then
+      resolve_grant := response_count > 0 & tag_available;
+    else
+      resolve_other := true;
+    end;
+  end;
+  resolve_append := resolve_join;
+  resolve_wait := false;
+  if resolve_other then
+    resolve_wait := resolve_entry.action = action_pass;
+  end;
+  if resolve_grant then
+    resolve_response := responses[0];
+    resolve_word := resolve_entry.word;
+    resolve_word.head := resolve_response.next;
+    resolve_append := !resolve_response.empty & resolve_word.outstanding < resolve_word.limit;
+  end;
+
+  -- selection
+  pending_any := pending_count != 0;
+  round_over := head_valid & head_round != round;
+  select_ok := !head_wait & (check.valid ? 1 : 0) + flight_count < FLIGHT_DEPTH
+    & (tag_room != 0 | !RESERVE_TAG_AT_SELECTION);
+  if pending_phase then
+    want_pending := pending_any & pending_budget != 0;
   else
-    enqueues[e].old_tail := context.tail;
+    want_pending := !head_valid & ring_count = 0 & pending_any;
   end;
-  enqueue_table[c].tail := s;
-  enqueue_table[c].depth := context.depth + 1;
-  enqueues[e].stage := 1;
-end;
-
--- Enqueue stages 2 and 3: tail word read-modify-write
-
-procedure enqueue_tail_read(e: 0..ENQUEUE_OPS-1);
-begin
-  if enqueues[e].old_tail != SLOTS then
-    if slot_free[enqueues[e].old_tail] then
-      error "tail read of a free slot";
+  want_ring := !pending_phase & head_valid & (!round_over | !pending_any);
+  start_pending := !pending_phase & round_over & pending_any & select_ok;
+  end_pending := pending_phase & (!pending_any | pending_budget = 0);
+  ring_single := ring_count = 1;
+  select_take := false;
+  if want_ring | want_pending then
+    if want_ring then
+      candidate := head_owner;
+      candidate_table := !ring_single;
+    else
+      candidate := pending_list[0].owner;
+      candidate_table := !pending_list[0].has_word;
     end;
-    enqueues[e].tail_word := pool[enqueues[e].old_tail];
+    conflict := (update.valid & update.owner = candidate) | in_flight(candidate)
+      | (completion_read & completion_owner = candidate)
+      | (want_ring & ring_single & resolve_append);
+    port_ok := !candidate_table | (!completion_read & !return_read);
+    select_take := select_ok & !conflict & port_ok;
   end;
-  enqueues[e].stage := 2;
-end;
+  select_ring := select_take & want_ring;
+  select_pending := select_take & !want_ring;
 
-procedure enqueue_tail_write(e: 0..ENQUEUE_OPS-1);
-var t: slot_link;
-begin
-  t := enqueues[e].old_tail;
-  if t != SLOTS then
-    if slot_free[t] then
-      error "tail write to a freed slot";
-    end;
-    pool[t] := enqueues[e].tail_word;
-    pool[t].next := enqueues[e].new_slot;
-    linked_now[enqueues[e].owner] := true;
-  end;
-  undefine enqueues[e];
-  enqueues[e].active := false;
-end;
+  limit_read := limit.taken & !limit.issued & !completion_read & !return_read & !select_take
+    & !held(LIMIT_CONNECTION);
+  cover "limit access waits for its connection in flight"
+    limit.taken & !limit.issued & HOLD_IN_FLIGHT & in_flight(LIMIT_CONNECTION);
 
--- Completion stage 2: credit
-
-procedure completion_credit(i: 0..TAGS-1);
-var c: connection;
-    w: schedule_word;
-begin
-  c := completions[i].owner;
-  w := newest(c);
-  if w.outstanding = 0 then
-    error "completion finds outstanding at 0";
-  end;
-  w.outstanding := w.outstanding - 1;
-  credited_now[completions[i].completion_tag] := true;
-  store_word(c, w);
-  undefine completions[i];
-  completions[i].stage := 0;
-end;
-
--- Limit write stage 1
-
-procedure limit_apply();
-var w: schedule_word;
-begin
-  cover "limit write to a connection in flight" grant_holding(1) < GRANT_OPS;
-  w := newest(1);
-  w.limit := limit_write.value;
-  store_word(1, w);
-  undefine limit_write;
-  limit_write.active := false;
-end;
-
--- Issue a grant from the ring or the pending list
-
-procedure issue_grant();
-var g: 0..GRANT_OPS;
-    c: connection;
-    from_ring: boolean;
-    free_tags: 0..TAGS;
-    ring_busy: boolean;
-begin
-  g := GRANT_OPS;
-  for i: 0..GRANT_OPS-1 do
-    if !grants[i].active then
-      g := i;
+  -- wait-list returns, chosen a cycle ahead
+  returns_next := false;
+  for p: port do
+    if !returns_next & RETURN_FROM_WAIT_LIST & waits[p].count != 0 & credit_left[p] > waits[p].out
+       & !(return_read & return_port = p)
+       & !(update.valid & update_returning & update_port = p) then
+      returns_next := true;
+      return_port_next := p;
     end;
   end;
-  if g = GRANT_OPS then
-    return;
+
+  -- queue manager decisions
+  dequeue_wants := request_count > 0;
+  dequeue_issue := false;
+  if dequeue_wants then
+    dequeue_issue := !(descriptor_queue.valid & descriptor_queue.target = requests[0].head);
   end;
-  if !(free_at(schedule_memory, 0) & free_at(schedule_memory, 3)
-       & free_at(enqueue_memory, 0) & free_at(enqueue_memory, 1)
-       & free_at(pool_memory, 1) & free_at(inflight_memory, 2)) then
-    return;
-  end;
-  free_tags := 0;
-  for i: tag do
-    if !tag_live[i] then
-      free_tags := free_tags + 1;
+  free_slot := SLOTS;
+  for s: slot do
+    if slot_free[s] & free_slot = SLOTS then
+      free_slot := s;
     end;
   end;
-  for i: 0..GRANT_OPS-1 do
-    if grants[i].active & grants[i].stage <= 1 then
-      if free_tags > 0 then
-        free_tags := free_tags - 1;
+  enqueue_open := enqueue_stage = CONNECTIONS & !descriptor_queue.valid & link_count < LINK_DEPTH
+    & activation_count < ACTIVATION_DEPTH & free_slot != SLOTS;
+  enqueue_issue := doorbell != CONNECTIONS & !dequeue_wants & enqueue_open;
+  bank_descriptor := descriptor_queue.valid & !dequeue_issue;
+  bank_link := link_count > 0 & link_state != link_capture & !dequeue_wants & !descriptor_queue.valid;
+
+  -- queue manager: dequeue stage reads
+  for i: 0..LINK_DEPTH-1 do
+    link_hit[i] := false;
+  end;
+  if dequeue_stage.valid then
+    if slot_free[dequeue_stage.target] then
+      error "dequeue reads a free slot";
+    end;
+    stage_word := pool[dequeue_stage.target];
+    stage_next := stage_word.next;
+    if BYPASS_QUEUED_LINK then
+      for i: 0..LINK_DEPTH-1 do
+        if i < link_count then
+          if links[i].target = dequeue_stage.target then
+            link_hit[i] := true;
+          end;
+        end;
+      end;
+      if link_hit[0] then
+        stage_next := links[0].next;
+      elsif link_hit[1] then
+        stage_next := links[1].next;
+      end;
+      cover "dequeue takes its next pointer from a queued link" link_hit[0] | link_hit[1];
+    end;
+  end;
+
+  -- queue manager: pool bank and link queue
+  phase_before := link_state;
+  if link_count > 0 then
+    if phase_before = link_capture then
+      if slot_free[links[0].target] then
+        error "tail read of a free slot";
+      end;
+      link_descriptor := pool[links[0].target].data;
+    elsif bank_link & phase_before = link_write then
+      if slot_free[links[0].target] then
+        error "tail write to a freed slot";
+      end;
+      pool[links[0].target].data := link_descriptor;
+      pool[links[0].target].next := links[0].next;
+    end;
+  end;
+  if bank_descriptor then
+    pool[descriptor_queue.target].data := descriptor_queue.data;
+    pool[descriptor_queue.target].next := SLOTS;
+    undefine descriptor_queue;
+    descriptor_queue.valid := false;
+  end;
+
+  -- drop the links a dequeue took and retire the written one
+  kept_count := 0;
+  undefine new_links;
+  head_kept := false;
+  for i: 0..LINK_DEPTH-1 do
+    link_keep[i] := i < link_count & !link_hit[i];
+  end;
+  if link_keep[0] & bank_link & phase_before = link_write then
+    link_keep[0] := false;
+  end;
+  for i: 0..LINK_DEPTH-1 do
+    if link_keep[i] then
+      new_links[kept_count] := links[i];
+      if i = 0 then
+        head_kept := true;
+      end;
+      kept_count := kept_count + 1;
+    end;
+  end;
+  links := new_links;
+  link_count := kept_count;
+  if head_kept then
+    if phase_before = link_read & bank_link then
+      link_state := link_capture;
+    elsif phase_before = link_capture then
+      link_state := link_write;
+    end;
+  else
+    link_state := link_read;
+    undefine link_descriptor;
+  end;
+
+  -- queue manager: dequeue stage writes
+  if dequeue_stage.valid then
+    context := enqueue_table[dequeue_stage.owner];
+    if context.depth = 0 then
+      error "grant finds an empty queue";
+    end;
+    answer.data := stage_word.data;
+    answer.empty := context.depth = 1;
+    if answer.empty then
+      answer.next := SLOTS;
+      enqueue_table[dequeue_stage.owner].tail := SLOTS;
+    else
+      answer.next := stage_next;
+    end;
+    enqueue_table[dequeue_stage.owner].depth := context.depth - 1;
+    undefine pool[dequeue_stage.target];
+    slot_free[dequeue_stage.target] := true;
+    assert response_count < RESPONSE_DEPTH "response queue overflow";
+    responses[response_count] := answer;
+    response_count := response_count + 1;
+  end;
+
+  -- queue manager: enqueue stage
+  if enqueue_stage != CONNECTIONS then
+    context := enqueue_table[enqueue_stage];
+    slot_free[free_slot] := false;
+    descriptor_queue.valid := true;
+    descriptor_queue.target := free_slot;
+    descriptor_queue.data.owner := enqueue_stage;
+    descriptor_queue.data.order := enqueued[enqueue_stage];
+    enqueued[enqueue_stage] := (enqueued[enqueue_stage] + 1) % SEQUENCES;
+    if context.depth = 0 then
+      activations[activation_count].owner := enqueue_stage;
+      activations[activation_count].head := free_slot;
+      activation_count := activation_count + 1;
+    else
+      links[link_count].target := context.tail;
+      links[link_count].next := free_slot;
+      link_count := link_count + 1;
+    end;
+    enqueue_table[enqueue_stage].tail := free_slot;
+    enqueue_table[enqueue_stage].depth := context.depth + 1;
+    enqueue_stage := CONNECTIONS;
+  end;
+
+  -- queue manager: issue
+  undefine dequeue_stage;
+  dequeue_stage.valid := false;
+  if dequeue_issue then
+    dequeue_stage.valid := true;
+    dequeue_stage.owner := requests[0].owner;
+    dequeue_stage.target := requests[0].head;
+    for i: 0..REQUEST_DEPTH-1 do
+      if i + 1 < request_count then
+        requests[i] := requests[i + 1];
       end;
     end;
+    request_count := request_count - 1;
+    undefine requests[request_count];
   end;
-  if free_tags = 0 then
-    return;
-  end;
-  ring_busy := exists i: 0..GRANT_OPS-1 do grants[i].active & grants[i].stage = 0 & grants[i].from_ring end;
-  if ring_busy then
-    return;
-  end;
-
-  -- pick the ring's head within a round, else the pending list, else start a round
-  if round_last != CONNECTIONS & ring_head != CONNECTIONS then
-    c := ring_head;
-    from_ring := true;
-  elsif pending_count > 0 then
-    c := pending_list[0].owner;
-    from_ring := false;
-  elsif ring_head != CONNECTIONS then
-    round_last := tail_owner;
-    c := ring_head;
-    from_ring := true;
-  else
-    return;
+  if enqueue_issue then
+    enqueue_stage := doorbell;
+    doorbell := CONNECTIONS;
   end;
 
-  grants[g].active := true;
-  grants[g].stage := 0;
-  grants[g].owner := c;
-  grants[g].from_ring := from_ring;
-  grants[g].granting := false;
-  cover "grant in the cycle its tail link is written" linked_now[c];
-  if from_ring then
-    assert !served[c] "second grant in one round";
-    served[c] := true;
-    if round_last = c & END_ROUND_AT_MARKER then
-      round_last := CONNECTIONS;
-      for i: connection do
-        served[i] := false;
+  -- scheduler: register copies updated by the update stage
+  if update.valid & update_changes then
+    if update_tail then
+      if UPDATE_TAIL_REGISTER then
+        tail_word := update_word;
+      else
+        schedule_table[update.owner] := update_word;
+      end;
+    elsif update_wait then
+      waits[update_port].word := update_word;
+    elsif update_list < PENDING_SIZE then
+      if UPDATE_PENDING_ENTRY then
+        pending_list[update_list].word := update_word;
+      else
+        schedule_table[update.owner] := update_word;
+      end;
+    elsif !update_unpark then
+      schedule_table[update.owner] := update_word;
+    end;
+  end;
+
+  -- scheduler: returns leave the wait list
+  if update.valid & update_returning then
+    cover "return from a wait list" true;
+    if waits[update_port].head != update.owner then
+      error "return is not the head of its wait list";
+    end;
+    if waits[update_port].count > 1 then
+      waits[update_port].head := update_word.link;
+    end;
+    waits[update_port].count := waits[update_port].count - 1;
+    if update_to_join then
+      waits[update_port].out := waits[update_port].out - 1;
+    end;
+  end;
+
+  -- scheduler: limit access done
+  if update.valid & update.kind = update_limit then
+    limit.taken := false;
+    limit.issued := false;
+    undefine limit.value;
+  end;
+
+  -- scheduler: resolution writes
+  if resolve_join then
+    append_to_ring(join.owner, join.word, !round);
+    undefine join;
+    join.valid := false;
+  elsif resolve_grant | resolve_other then
+    for i: 0..FLIGHT_DEPTH-1 do
+      if i + 1 < flight_count then
+        flight[i] := flight[i + 1];
       end;
     end;
-  else
-    grants[g].entry := pending_list[0];
+    flight_count := flight_count - 1;
+    undefine flight[flight_count];
+  end;
+  if resolve_grant then
+    -- check the descriptor, take the tag and push the grant
+    if resolve_response.data.owner != resolve_entry.owner then
+      error "grant carries another connection's descriptor";
+    end;
+    if resolve_response.data.order != granted[resolve_entry.owner] then
+      error "grant out of order";
+    end;
+    granted[resolve_entry.owner] := (granted[resolve_entry.owner] + 1) % SEQUENCES;
+    found := false;
+    for t: tag do
+      if !found & !tag_live[t] then
+        taken := t;
+        found := true;
+      end;
+    end;
+    tag_live[taken] := true;
+    inflight_table[taken] := resolve_entry.owner;
+    assert ports[resolve_port].count < PORT_DEPTH "grant into a full port";
+    ports[resolve_port].tags[ports[resolve_port].count] := taken;
+    ports[resolve_port].count := ports[resolve_port].count + 1;
+    limit_spent := false;
+    for i: 0..RESPONSE_DEPTH-1 do
+      if i + 1 < response_count then
+        responses[i] := responses[i + 1];
+      end;
+    end;
+    response_count := response_count - 1;
+    undefine responses[response_count];
+
+    if resolve_response.empty then
+      resolve_word.state := idle;
+      resolve_word.head := SLOTS;
+      schedule_table[resolve_entry.owner] := resolve_word;
+    elsif resolve_append then
+      append_to_ring(resolve_entry.owner, resolve_word, resolve_entry.join_round);
+    else
+      resolve_word.state := parked;
+      schedule_table[resolve_entry.owner] := resolve_word;
+    end;
+  end;
+  tag_wait := resolve_grant;
+  if resolve_other then
+    if RESERVE_TAG_AT_SELECTION then
+      tag_room := tag_room + 1;
+    end;
+    if resolve_entry.action = action_park then
+      resolve_word := resolve_entry.word;
+      resolve_word.state := parked;
+      schedule_table[resolve_entry.owner] := resolve_word;
+    else
+      -- pass over into the port's wait list, linked behind its tail
+      resolve_word := resolve_entry.word;
+      resolve_word.state := ring;
+      undefine resolve_word.link;
+      undefine resolve_word.successor_round;
+      waiting_before := waits[resolve_port].count;
+      -- a port with one connection never has two waiting
+      cover "pass over behind another waiting connection" waiting_before != 0 | CONNECTIONS <= PORTS;
+      if waiting_before != 0 then
+        waits[resolve_port].word.link := resolve_entry.owner;
+        schedule_table[waits[resolve_port].tail] := waits[resolve_port].word;
+      else
+        waits[resolve_port].head := resolve_entry.owner;
+      end;
+      waits[resolve_port].tail := resolve_entry.owner;
+      waits[resolve_port].word := resolve_word;
+      waits[resolve_port].count := waits[resolve_port].count + 1;
+      undefine schedule_table[resolve_entry.owner];
+    end;
+  end;
+
+  -- scheduler: check stage writes
+  if check.valid then
+    assert flight_count < FLIGHT_DEPTH "flight list overflow";
+    flight[flight_count].owner := check.owner;
+    flight[flight_count].word := check_word;
+    flight[flight_count].action := check_outcome;
+    flight[flight_count].join_round := check.join_round;
+    flight_count := flight_count + 1;
+    if check.from_ring then
+      head_valid := true;
+      head_wait := false;
+      head_owner := check_word.link;
+      head_round := check_word.successor_round;
+    end;
+    if check.from_table then
+      undefine schedule_table[check.owner];
+    end;
+    if check_grant then
+      credit_left[check_port] := credit_left[check_port] - 1;
+      assert request_count < REQUEST_DEPTH "dequeue request overflow";
+      requests[request_count] := request_item;
+      request_count := request_count + 1;
+    end;
+    undefine check;
+    check.valid := false;
+  end;
+
+  -- scheduler: pending list
+  if select_pending then
+    select_entry := pending_list[0];
+    return_done := pending_list[0].returned;
     for i: 0..PENDING_SIZE-1 do
       if i + 1 < pending_count then
         pending_list[i] := pending_list[i + 1];
@@ -732,18 +1058,158 @@ begin
     end;
     pending_count := pending_count - 1;
     undefine pending_list[pending_count];
+    if return_done then
+      waits[port_of(select_entry.owner)].out := waits[port_of(select_entry.owner)].out - 1;
+    end;
+  end;
+  if activation_push then
+    pending_list[pending_count].owner := activations[0].owner;
+    pending_list[pending_count].head := activations[0].head;
+    pending_list[pending_count].has_word := false;
+    undefine pending_list[pending_count].word;
+    pending_list[pending_count].returned := false;
+    pending_count := pending_count + 1;
+    for i: 0..ACTIVATION_DEPTH-1 do
+      if i + 1 < activation_count then
+        activations[i] := activations[i + 1];
+      end;
+    end;
+    activation_count := activation_count - 1;
+    undefine activations[activation_count];
+  end;
+  if update_to_pending then
+    pending_list[pending_count].owner := update.owner;
+    pending_list[pending_count].head := update_head;
+    pending_list[pending_count].has_word := true;
+    pending_list[pending_count].word := update_word;
+    pending_list[pending_count].returned := update_returning;
+    pending_count := pending_count + 1;
+    undefine schedule_table[update.owner];
+  end;
+  if update_to_join then
+    join.valid := true;
+    join.owner := update.owner;
+    join.word := update_word;
+    undefine schedule_table[update.owner];
   end;
 
-  -- count grants in flight against the port
-  grants[g].pass_over := port_full[c]
-    | exists i: 0..GRANT_OPS-1 do i != g & grants[i].active & grants[i].owner = c & grants[i].stage <= 1 end;
+  -- scheduler: ring and round registers
+  if select_ring then
+    if round_over then
+      round := head_round;
+      for c: connection do
+        served[c] := false;
+      end;
+    end;
+    assert !served[candidate] "second grant in one round";
+    served[candidate] := true;
+  end;
+  if start_pending then
+    pending_phase := true;
+    pending_budget := pending_count;
+  elsif end_pending then
+    pending_phase := false;
+    round := !round;
+    for c: connection do
+      served[c] := false;
+    end;
+  elsif select_pending & pending_phase then
+    pending_budget := pending_budget - 1;
+  end;
 
-  reserve(schedule_memory, 0);
-  reserve(schedule_memory, 3);
-  reserve(enqueue_memory, 0);
-  reserve(enqueue_memory, 1);
-  reserve(pool_memory, 1);
-  reserve(inflight_memory, 2);
+  -- scheduler: selection
+  if select_take then
+    check.valid := true;
+    check.from_table := candidate_table;
+    check.from_ring := want_ring & !ring_single;
+    check.use_slot := !want_ring;
+    check.owner := candidate;
+    if want_ring then
+      if JOIN_NEXT_ROUND then
+        check.join_round := !head_round;
+      else
+        check.join_round := head_round;
+      end;
+      if ring_single then
+        check.word := tail_word;
+      end;
+    else
+      check.join_round := !round;
+      check.head := select_entry.head;
+      if select_entry.has_word then
+        check.word := select_entry.word;
+      end;
+    end;
+    if RESERVE_TAG_AT_SELECTION then
+      tag_room := tag_room - 1;
+    end;
+    if select_ring then
+      if !resolve_append then
+        ring_count := ring_count - 1;
+      end;
+      head_valid := false;
+      head_wait := !ring_single;
+      undefine head_owner;
+      undefine head_round;
+      if ring_count = 0 then
+        undefine tail_owner;
+        undefine tail_word;
+      end;
+    end;
+  end;
+  if resolve_append & !select_ring then
+    ring_count := ring_count + 1;
+  end;
+
+  -- scheduler: read-port stages
+  undefine update;
+  update.valid := false;
+  if completion_read then
+    update.valid := true;
+    update.kind := update_completion;
+    update.owner := completion_owner;
+    for i: 0..CREDIT_QUEUE-1 do
+      if i + 1 < credit_count then
+        credits_due[i] := credits_due[i + 1];
+      end;
+    end;
+    credit_count := credit_count - 1;
+    undefine credits_due[credit_count];
+    if RESERVE_TAG_AT_SELECTION then
+      tag_room := tag_room + 1;
+    end;
+    limit_spent := false;
+  elsif return_read then
+    update.valid := true;
+    update.kind := update_return;
+    update.owner := return_conn;
+    waits[return_port].out := waits[return_port].out + 1;
+  elsif limit_read then
+    update.valid := true;
+    update.kind := update_limit;
+    update.owner := LIMIT_CONNECTION;
+    update.value := limit.value;
+    limit.issued := true;
+  end;
+  return_any := returns_next;
+  if returns_next then
+    return_port := return_port_next;
+  end;
+
+  -- completion unit: free a tag and offer its credit
+  unit_busy := false;
+  for t: tag do
+    if !unit_busy & captured[t] & credit_count < CREDIT_QUEUE then
+      captured[t] := false;
+      tag_live[t] := false;
+      credits_due[credit_count] := inflight_table[t];
+      credit_count := credit_count + 1;
+      undefine inflight_table[t];
+      unit_busy := true;
+    end;
+  end;
+
+  canonicalize();
 end;
 
 -- Environment
@@ -759,21 +1225,30 @@ end;
 
 ruleset v: limit_value do
   rule "limit write request"
-    limit_request = 0 & !limit_write.active
+    !limit.taken & !limit_spent
   ==>
   begin
-    limit_request := v;
+    limit.taken := true;
+    limit.issued := false;
+    limit.value := v;
+    limit_spent := true;
   end;
 end;
 
-ruleset c: connection do
+ruleset p: port do
   rule "engine takes grant"
-    port_full[c]
+    ports[p].count > 0
   ==>
   begin
-    engine_holds[port_tag[c]] := true;
-    undefine port_tag[c];
-    port_full[c] := false;
+    engine_holds[ports[p].tags[0]] := true;
+    for i: 0..PORT_DEPTH-1 do
+      if i + 1 < ports[p].count then
+        ports[p].tags[i] := ports[p].tags[i + 1];
+      end;
+    end;
+    ports[p].count := ports[p].count - 1;
+    undefine ports[p].tags[ports[p].count];
+    credit_left[p] := credit_left[p] + 1;
   end;
 end;
 
@@ -787,198 +1262,50 @@ ruleset t: tag do
   end;
 end;
 
--- Clock
-
-rule "clock"
-  true
-==>
-var issued: boolean;
-    grant_stage: array [0..GRANT_OPS-1] of 0..3;
-    enqueue_stage: array [0..ENQUEUE_OPS-1] of 0..3;
-    completion_stage: array [0..TAGS-1] of 0..2;
-    limit_due: boolean;
-    free_slot: slot_link;
-    free_completion: 0..TAGS;
-begin
-  for g: 0..GRANT_OPS-1 do
-    grant_stage[g] := grants[g].active ? grants[g].stage : 3;
-  end;
-  for e: 0..ENQUEUE_OPS-1 do
-    enqueue_stage[e] := enqueues[e].active ? enqueues[e].stage : 3;
-  end;
-  for i: 0..TAGS-1 do
-    completion_stage[i] := completions[i].stage;
-  end;
-  limit_due := limit_write.active;
-
-  -- bypass stages
-  for g: 0..GRANT_OPS-1 do
-    if grant_stage[g] = 0 then
-      grant_bypass(g);
-    end;
-  end;
-  for i: 0..TAGS-1 do
-    if completion_stage[i] = 2 then
-      completion_credit(i);
-    end;
-  end;
-  if limit_due then
-    limit_apply();
-  end;
-
-  -- pool data before this cycle's pool writes
-  for g: 0..GRANT_OPS-1 do
-    if grant_stage[g] = 1 then
-      grant_pool(g);
-    end;
-  end;
-
-  -- schedule writes and appends
-  for g: 0..GRANT_OPS-1 do
-    if grant_stage[g] = 2 then
-      grant_write(g);
-    end;
-  end;
-
-  -- enqueue stages
-  for e: 0..ENQUEUE_OPS-1 do
-    if enqueue_stage[e] = 2 & !RESERVE_TAIL_WRITE
-       & exists g: 0..GRANT_OPS-1 do grant_stage[g] = 0 end then
-      enqueues[e].stage := 2;
-    elsif enqueue_stage[e] = 2 then
-      enqueue_tail_write(e);
-    elsif enqueue_stage[e] = 1 then
-      enqueue_tail_read(e);
-    elsif enqueue_stage[e] = 0 then
-      enqueue_context(e);
-    end;
-  end;
-
-  -- check the in-flight entry and free the tag
-  for i: 0..TAGS-1 do
-    if completion_stage[i] = 1 then
-      if !tag_live[completions[i].completion_tag] then
-        error "completion for a free tag";
-      end;
-      completions[i].owner := inflight_table[completions[i].completion_tag];
-      undefine inflight_table[completions[i].completion_tag];
-      tag_live[completions[i].completion_tag] := false;
-      completions[i].stage := 2;
-      cover "completion for a connection whose grant write is pending"
-        grant_holding(completions[i].owner) < GRANT_OPS;
-    end;
-  end;
-
-  -- issue a completion
-  free_completion := TAGS;
-  for i: 0..TAGS-1 do
-    if completions[i].stage = 0 then
-      free_completion := i;
-    end;
-  end;
-  issued := false;
-  for t: tag do
-    if !issued & captured[t] & free_completion < TAGS & free_at(inflight_memory, 0)
-       & free_at(schedule_memory, 1) & free_at(schedule_memory, 2) then
-      captured[t] := false;
-      completions[free_completion].stage := 1;
-      completions[free_completion].completion_tag := t;
-      reserve(inflight_memory, 0);
-      reserve(schedule_memory, 1);
-      reserve(schedule_memory, 2);
-      issued := true;
-    end;
-  end;
-
-  -- issue a grant
-  issue_grant();
-
-  -- issue an enqueue
-  free_slot := SLOTS;
-  for s: slot do
-    if slot_free[s] then
-      free_slot := s;
-    end;
-  end;
-  if doorbell != CONNECTIONS & free_slot != SLOTS
-     & pending_count + pending_reserved < PENDING_SIZE
-     & free_at(enqueue_memory, 0) & free_at(enqueue_memory, 1)
-     & free_at(pool_memory, 1) & free_at(pool_memory, 2)
-     & (free_at(pool_memory, 3) | !RESERVE_TAIL_WRITE) then
-    issued := false;
-    for e: 0..ENQUEUE_OPS-1 do
-      if !issued & !enqueues[e].active then
-        enqueues[e].active := true;
-        enqueues[e].stage := 0;
-        enqueues[e].owner := doorbell;
-        enqueues[e].new_slot := free_slot;
-        slot_free[free_slot] := false;
-        doorbell := CONNECTIONS;
-        pending_reserved := pending_reserved + 1;
-        reserve(enqueue_memory, 0);
-        reserve(enqueue_memory, 1);
-        reserve(pool_memory, 1);
-        reserve(pool_memory, 2);
-        if RESERVE_TAIL_WRITE then
-          reserve(pool_memory, 3);
-        end;
-        issued := true;
-      end;
-    end;
-  end;
-
-  -- issue a limit write
-  if limit_request != 0 & !limit_write.active & free_at(schedule_memory, 0) & free_at(schedule_memory, 1) then
-    limit_write.active := true;
-    limit_write.value := limit_request;
-    limit_request := 0;
-    reserve(schedule_memory, 0);
-    reserve(schedule_memory, 1);
-  end;
-
-  -- advance the reservations
-  for m: memory do
-    for k: 0..HORIZON-2 do
-      busy[m][k] := busy[m][k + 1];
-    end;
-    busy[m][HORIZON-1] := false;
-  end;
-
-  for t: tag do
-    credited_now[t] := false;
-  end;
-  for c: connection do
-    written_now[c] := false;
-    linked_now[c] := false;
-  end;
-  canonicalize();
-end;
-
 -- Checks on a quiet pipeline
 
 function quiet(): boolean;
 begin
-  return (forall g: 0..GRANT_OPS-1 do !grants[g].active end)
-    & (forall e: 0..ENQUEUE_OPS-1 do !enqueues[e].active end)
-    & (forall i: 0..TAGS-1 do completions[i].stage = 0 end)
-    & !limit_write.active;
+  return !check.valid & flight_count = 0 & !update.valid & !join.valid
+    & request_count = 0 & !dequeue_stage.valid & response_count = 0
+    & enqueue_stage = CONNECTIONS & !descriptor_queue.valid & link_count = 0
+    & activation_count = 0 & !limit.taken;
+end;
+
+function live_head(c: connection): slot_link;
+var i: 0..PENDING_SIZE;
+    w: schedule_word;
+begin
+  i := pending_index(c);
+  if i < PENDING_SIZE then
+    return pending_list[i].head;
+  end;
+  w := read_word(c);
+  return w.head;
 end;
 
 function credits_match(): boolean;
-var held: 0..TAGS;
+var held_tags: 0..TAGS + CREDIT_QUEUE;
     w: schedule_word;
 begin
   for c: connection do
-    held := 0;
+    held_tags := 0;
     for t: tag do
       if tag_live[t] then
         if inflight_table[t] = c then
-          held := held + 1;
+          held_tags := held_tags + 1;
         end;
       end;
     end;
-    w := newest(c);
-    if held != w.outstanding then
+    for i: 0..CREDIT_QUEUE-1 do
+      if i < credit_count then
+        if credits_due[i] = c then
+          held_tags := held_tags + 1;
+        end;
+      end;
+    end;
+    w := read_word(c);
+    if held_tags != w.outstanding then
       return false;
     end;
   end;
@@ -986,8 +1313,7 @@ begin
 end;
 
 function slots_owned_once(): boolean;
-var w: schedule_word;
-    seen: array [slot] of boolean;
+var seen: array [slot] of boolean;
     cursor: slot_link;
     last: slot_link;
 begin
@@ -996,8 +1322,7 @@ begin
   end;
   for c: connection do
     if enqueue_table[c].depth > 0 then
-      w := newest(c);
-      cursor := w.head;
+      cursor := live_head(c);
       last := SLOTS;
       for k: 1..SLOTS do
         if k <= enqueue_table[c].depth then
@@ -1005,6 +1330,9 @@ begin
             return false;
           end;
           if seen[cursor] then
+            return false;
+          end;
+          if pool[cursor].data.owner != c then
             return false;
           end;
           seen[cursor] := true;
@@ -1020,82 +1348,130 @@ begin
   return forall s: slot do seen[s] end;
 end;
 
-function ring_consistent(): boolean;
-var w: schedule_word;
-    cursor: connection_link;
-    in_ring: array [connection] of boolean;
-    steps: 0..CONNECTIONS;
+-- Memberships: 0 none, 1 ring, 2 wait list, 3 pending list
+function lists_consistent(): boolean;
+var where: array [connection] of 0..3;
+    cursor: connection;
+    w: schedule_word;
+    i: 0..PENDING_SIZE;
 begin
   for c: connection do
-    in_ring[c] := false;
+    where[c] := 0;
   end;
-  cursor := ring_head;
-  steps := 0;
-  while cursor != CONNECTIONS do
-    if in_ring[cursor] | steps = CONNECTIONS then
-      return false;
+  if (ring_count != 0) != head_valid | head_wait then
+    return false;
+  end;
+  if ring_count != 0 then
+    cursor := head_owner;
+    for k: 1..CONNECTIONS do
+      if k <= ring_count then
+        if where[cursor] != 0 then
+          return false;
+        end;
+        where[cursor] := 1;
+        if k = ring_count then
+          if cursor != tail_owner then
+            return false;
+          end;
+        else
+          if cursor = tail_owner then
+            return false;
+          end;
+          cursor := schedule_table[cursor].link;
+        end;
+      end;
     end;
-    in_ring[cursor] := true;
-    steps := steps + 1;
-    if cursor = tail_owner then
-      if tail_word.link != CONNECTIONS then
+  end;
+  for p: port do
+    if waits[p].count != 0 then
+      cursor := waits[p].head;
+      for k: 1..CONNECTIONS do
+        if k <= waits[p].count then
+          if where[cursor] != 0 | port_of(cursor) != p then
+            return false;
+          end;
+          where[cursor] := 2;
+          if k = waits[p].count then
+            if cursor != waits[p].tail then
+              return false;
+            end;
+          else
+            if cursor = waits[p].tail then
+              return false;
+            end;
+            cursor := schedule_table[cursor].link;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for k: 0..PENDING_SIZE-1 do
+    if k < pending_count then
+      if where[pending_list[k].owner] != 0 then
         return false;
       end;
-      cursor := CONNECTIONS;
+      where[pending_list[k].owner] := 3;
+    end;
+  end;
+  for c: connection do
+    w := read_word(c);
+    i := pending_index(c);
+    if where[c] = 1 | where[c] = 2 then
+      if w.state != ring then
+        return false;
+      end;
+    elsif where[c] = 3 then
+      if pending_list[i].has_word then
+        if w.state != pending then
+          return false;
+        end;
+      elsif w.state != idle then
+        return false;
+      end;
     else
-      cursor := schedule_table[cursor].link;
+      if w.state = idle & enqueue_table[c].depth > 0 then
+        return false;
+      end;
+      if w.state = parked & !(enqueue_table[c].depth > 0 & w.outstanding >= w.limit) then
+        return false;
+      end;
+      if w.state = ring | w.state = pending then
+        return false;
+      end;
     end;
   end;
-  if (ring_head = CONNECTIONS) != (tail_owner = CONNECTIONS) then
-    return false;
-  end;
-  if tail_owner != CONNECTIONS then
-    if !in_ring[tail_owner] then
-      return false;
+  return true;
+end;
+
+function returns_counted(): boolean;
+var n: pending_count_type;
+begin
+  for p: port do
+    n := 0;
+    for k: 0..PENDING_SIZE-1 do
+      if k < pending_count then
+        if pending_list[k].returned & port_of(pending_list[k].owner) = p then
+          n := n + 1;
+        end;
+      end;
     end;
-  end;
-  for c: connection do
-    w := newest(c);
-    if in_ring[c] != (w.state = ring) then
-      return false;
-    end;
-    if (pending_index(c) < PENDING_SIZE) != (w.state = pending) then
+    if n != waits[p].out then
       return false;
     end;
   end;
   return true;
 end;
 
-function connection_state_ok(c: connection): boolean;
-var w: schedule_word;
-    work: boolean;
+function live_tags(): 0..TAGS;
+var n: 0..TAGS;
 begin
-  w := newest(c);
-  work := enqueue_table[c].depth > 0;
-  if work & w.outstanding < w.limit & !(w.state = ring | w.state = pending) then
-    return false;
-  end;
-  if w.state = parked & !(work & w.outstanding >= w.limit) then
-    return false;
-  end;
-  if w.state = idle & work then
-    return false;
-  end;
-  return true;
-end;
-
-function drained(): boolean;
-var w: schedule_word;
-begin
-  for c: connection do
-    w := newest(c);
-    if enqueue_table[c].depth != 0 | w.outstanding != 0 | port_full[c] then
-      return false;
+  n := 0;
+  for t: tag do
+    if tag_live[t] then
+      n := n + 1;
     end;
   end;
-  return doorbell = CONNECTIONS
-    & (forall t: tag do !tag_live[t] end)
-    & (forall s: slot do slot_free[s] end);
+  return n;
 end;
 
 invariant "credits match live tags"
@@ -1104,19 +1480,42 @@ invariant "credits match live tags"
 invariant "every slot has exactly one owner"
   quiet() -> slots_owned_once();
 
-invariant "ring and pending list match the states"
-  quiet() -> ring_consistent();
+invariant "ring, wait lists and pending list match the states"
+  quiet() -> lists_consistent();
 
-invariant "every live tag is at a port, an engine or a completion input"
+invariant "every live tag is at a port, an engine or the completion input"
   quiet() -> forall t: tag do
-    tag_live[t] = ((exists c: connection do port_full[c] & port_tag[c] = t end) | engine_holds[t] | captured[t])
+    tag_live[t] = ((exists p: port do exists i: 0..PORT_DEPTH-1 do i < ports[p].count & ports[p].tags[i] = t end end)
+                   | engine_holds[t] | captured[t])
   end;
 
-invariant "no pending-list reservation outlives its enqueue"
-  quiet() -> pending_reserved = 0;
+invariant "tag reservations match the free tags"
+  quiet() & RESERVE_TAG_AT_SELECTION -> tag_room + live_tags() + credit_count = TAGS;
 
-invariant "connection states match their queues and credits"
-  quiet() -> forall c: connection do connection_state_ok(c) end;
+invariant "port credits match the port entries"
+  quiet() -> forall p: port do credit_left[p] + ports[p].count = PORT_DEPTH end;
+
+invariant "returns under way match the returned entries"
+  quiet() -> returns_counted();
+
+function drained_at_limit_one(): boolean;
+var w: schedule_word;
+begin
+  if !quiet() | ring_count != 0 | pending_count != 0 then
+    return false;
+  end;
+  for c: connection do
+    if enqueue_table[c].depth != 0 | waits[port_of(c)].count != 0 then
+      return false;
+    end;
+    w := read_word(c);
+    if w.outstanding != 0 then
+      return false;
+    end;
+  end;
+  w := read_word(LIMIT_CONNECTION);
+  return w.limit = 1;
+end;
 
 cover "drained after a limit change"
-  quiet() & drained() & schedule_table[1].limit = 1;
+  drained_at_limit_one();

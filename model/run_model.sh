@@ -24,14 +24,27 @@ mkdir -p "$build"
 model="$build/$name.m"
 log="$build/$name.log"
 
-# set the mutant constants to false
+# set NAME=VALUE constants, and the mutant constants to false
 cp "$source" "$model"
 for constant in "$@"; do
-    if ! grep -q "^  $constant: true;" "$model"; then
-        echo "$name: FAIL constant $constant not found in $source"
-        exit 1
-    fi
-    sed -i "s/^  $constant: true;/  $constant: false;/" "$model"
+    case "$constant" in
+    *=*)
+        key=${constant%%=*}
+        value=${constant#*=}
+        if ! grep -q "^  $key: .*;" "$model"; then
+            echo "$name: FAIL constant $key not found in $source"
+            exit 1
+        fi
+        sed -i "s/^  $key: .*;/  $key: $value;/" "$model"
+        ;;
+    *)
+        if ! grep -q "^  $constant: true;" "$model"; then
+            echo "$name: FAIL constant $constant not found in $source"
+            exit 1
+        fi
+        sed -i "s/^  $constant: true;/  $constant: false;/" "$model"
+        ;;
+    esac
 done
 
 # generate and compile the verifier
