@@ -32,6 +32,9 @@ $(SYN_NETLIST): $(BUILD)/stamps/rtl.sha $(BUILD)/stamps/sdc.sha tools/synth.tcl
 EQ_NETLIST ?= $(SYN_NETLIST)
 EQ_DIR     ?= $(SYN_DIR)/equiv
 
+# Layout buffers and taps may be RVT, which synthesis does not use
+EQ_RVT_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_*.lib*))
+
 equiv: $(EQ_NETLIST) $(SYN_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -42,5 +45,6 @@ equiv: $(EQ_NETLIST) $(SYN_NETLIST)
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
-	sed "s|@LIBERTY@|$(shell sed "s/.*/'&'/" $(SYN_DIR)/liberty.txt | paste -sd, -)|" tools/eqcheck.job.in > $(EQ_DIR)/job.yaml
+	{ cat $(SYN_DIR)/liberty.txt; printf '%s\n' $(EQ_RVT_LIBS); } > $(EQ_DIR)/liberty.txt
+	sed "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQ_DIR)/liberty.txt | paste -sd, -)|" tools/eqcheck.job.in > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
