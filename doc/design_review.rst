@@ -380,3 +380,28 @@ to be needed, by a variant without it that fails
      - open
      - None needed from the models; these are left to simulation.
      - Directed testbench cases and the random regression; the models give no cover.
+
+
+Found during verification
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - VF-1
+     - An engine presents a completion that carries another grant's live
+       tag, with that grant's connection, on that grant's port, before the
+       genuine completion arrives. The forged one passes the check and
+       returns the credit, and the genuine one is then dropped as a
+       duplicate, so the grant's real end is never seen.
+     - minor
+     - None yet. The check cannot tell the two apart, because a completion
+       carries nothing beyond the tag, connection and port. Engines must
+       complete each grant once.
+     - not tested; open
