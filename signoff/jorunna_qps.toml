@@ -3,10 +3,13 @@ include = ["signoff/jorunna_qps.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/syn/jorunna_qps.synth.v"
-def = "build/final/jorunna_qps.def"
-gds = "build/final/jorunna_qps.gds"
+synth = "$build/syn/jorunna_qps.synth.v"
+def = "$build/final/jorunna_qps.def"
+gds = "$build/final/jorunna_qps.gds"
 
 # modes
 [[mode]]
