@@ -47,6 +47,7 @@
   "bench": {
     "top": "jorunna_qps_tb",
     "files": [
+      "tb/qps_macro_fault_pkg.sv",
       "tb/macros/fakeram7_2048x39.v",
       "tb/macros/fakeram_256x128.v",
       "tb/macros/fakeram_256x64.v",

@@ -202,12 +202,18 @@ module jorunna_qps_tb;
     end
   end
 
+  // Judge reset gating only once the reset has reached the port gates
+  // From an arbitrary power-up state the design's two synchronizer stages hold unknown values
+  // until rst_n has been sampled twice, so the first two clk edges (and axi_clk edges) are not judged.
+  wire reset_known = (cycle >= 2);
+  wire axi_reset_known = (cycle >= 6);
+
   // port checks at the clk edges
   bit grant_guard = 1'b0;
   bit bist_guard = 1'b0;
 
   always @(posedge clk) begin
-    if (core_sync2 == 1'b0) begin
+    if (core_sync2 == 1'b0 && reset_known) begin
       if (db_valid && db_ready === 1'b1)
         fail("doorbell transfer at an edge where the core is in reset");
     end
@@ -234,7 +240,7 @@ module jorunna_qps_tb;
   logic [33:0] axi_r_hold;
 
   always @(posedge axi_clk) begin
-    if (axi_sync2 == 1'b0) begin
+    if (axi_sync2 == 1'b0 && axi_reset_known) begin
       if (s_axi_awvalid && s_axi_awready === 1'b1)
         fail("AW handshake at an edge where the register block is in reset");
       if (s_axi_wvalid && s_axi_wready === 1'b1)
@@ -456,8 +462,10 @@ module jorunna_qps_tb;
       // Take a grant
       if (gnt_valid[e] === 1'b1 && gnt_ready[e]) begin
         word = gnt_data[e];
-        if (!core_sync2) begin
+        if (!core_sync2 && reset_known) begin
           fail($sformatf("grant transfer on port %0d at an edge where the core is in reset", e));
+        end else if (!core_sync2) begin
+          // a power-up state that the reset has not reached yet
         end else begin
           model.grant(e, word);
           conn = word[122:112];
@@ -1543,6 +1551,17 @@ module jorunna_qps_tb;
       model.limit_write_end(conn, data[5:0], 1'b1);
     end
 
+    phase("axi reset 3: writes to registers outside the core answer at once");
+    axi_reset_pulse(4);
+    model.reset_axi();
+    plain_write_latency(REG_LIMIT_SEL, 32'(conn), "LIMIT_SEL");
+    model.limit_sel = 11'(conn);
+    plain_write_latency(REG_CTRL, 32'h3, "CTRL");
+    plain_write_latency(REG_DEFAULT_LIMIT, 32'd32, "DEFAULT_LIMIT");
+    plain_write_latency(REG_ID, 32'h0, "ID");
+    plain_write_latency(REG_FREE_TAGS, 32'h0, "FREE_TAGS");
+    csr_read_check(REG_LIMIT_SEL, 32'(conn), 32'h7FF, RESP_OKAY, "LIMIT_SEL after axi reset 3");
+
     phase("traffic goes on, then drain and count a second burst exactly");
     wait_cycles(800);
     traffic_run = 1'b0;
@@ -1559,6 +1578,17 @@ module jorunna_qps_tb;
     check_counters("reset_axi end");
     check_free("reset_axi end");
     check_conn_rest(conn, "reset_axi end");
+  endtask
+
+  // Write a register that the core does not hold and time the response
+  task automatic plain_write_latency(input bit [15:0] addr, input bit [31:0] data, input string what);
+    longint start;
+    start = cycle;
+    csr_write(addr, data, RESP_OKAY, what);
+    if (cycle - start > 24)
+      fail($sformatf("%s write after an axi reset took %0d cycles, as if it waited for the core", what, cycle - start));
+    else
+      phase($sformatf("%s write answered in %0d cycles", what, cycle - start));
   endtask
 
   // errors
@@ -1819,28 +1849,138 @@ module jorunna_qps_tb;
     int conn;
     longint start;
     bit [31:0] data;
-    phase("256 tags out: 16 connections at limit 32, completions held");
-    for (int e = 0; e < 8; e++) begin
-      hold_mode[e] = 1'b1;
-      for (int k = 0; k < 2; k++) begin
-        conn = 8 * (70 + k) + e;
-        limit(conn, 32);
-        post(conn, 20);
+    for (int round = 0; round < 3; round++) begin
+      phase($sformatf("256 tags out, round %0d: 16 connections at limit 32, completions held", round));
+      for (int e = 0; e < 8; e++) begin
+        hold_mode[e] = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          conn = 8 * (70 + k) + e;
+          limit(conn, 32);
+          post(conn, 20);
+        end
       end
+      start = cycle;
+
+      // Pause the grants part way and return one tag, then fill the tags again
+      if (round > 0) begin
+        while (model.busy_tags < 16 + 64 * round && cycle - start < 6000)
+          @(posedge clk);
+        csr_write(REG_CTRL, 32'h1, RESP_OKAY, "CTRL grants off");
+        wait_cycles(60);
+        phase($sformatf("grants paused with %0d tags out, one completion returns", model.busy_tags));
+        void'(release_conn(8 * 70 + 3, cycle));
+        wait_cycles(60);
+        csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL grants on");
+      end
+      while (model.busy_tags < 256 && cycle - start < 6000)
+        @(posedge clk);
+      wait_cycles(300);
+      if (model.busy_tags != 256)
+        fail($sformatf("tags out: %0d grants held, expected exactly 256", model.busy_tags));
+      read_reg(REG_FREE_TAGS, data);
+      if (data[8:0] != 0)
+        fail($sformatf("FREE_TAGS reads %0d with 256 grants held", data[8:0]));
+      expect_no_grant(8 * 70, 100, "256 tags out");
+      phase("release the held completions");
+      drain(6000, "tags drain");
+      check_free("tags end");
     end
-    start = cycle;
-    while (model.busy_tags < 256 && cycle - start < 6000)
+  endtask
+
+  // Read and write the limit of a connection while its grants are being resolved
+  // One deep connection a port keeps the scheduler busy, so the limit access meets the
+  // target at changing places in the pipeline.
+  task automatic errors_limit_in_flight();
+    int conns [8];
+    int target;
+    int value;
+    bit [31:0] data;
+    bit [1:0] resp;
+    phase("limit accesses to a connection among a full set of connections in flight");
+    for (int e = 0; e < 8; e++) begin
+      conns[e] = 8 * 74 + e;
+      limit(conns[e], 32);
+    end
+    target = conns[1];
+    cpl_delay_min = 8;
+    cpl_delay_max = 12;
+    for (int i = 0; i < 60; i++) begin
+      for (int e = 0; e < 8; e++)
+        if (model.depth(conns[e]) + host_inflight[conns[e]] < 24)
+          post(conns[e], 16);
+      if (i == 0)
+        wait_grants(target, 3, 1000, "first grants of the limit target");
+      value = 26 + (i % 2) * 6 - (i % 3);
+      limit(target, value);
+      read_limit(target, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("LIMIT read of connection %0d in flight answered %s", target, resp_name(resp)));
+      else if (data[5:0] != 6'(value))
+        fail($sformatf("LIMIT read of connection %0d in flight gave limit %0d after writing %0d", target, data[5:0], value));
+    end
+    drain(6000, "limit in flight drain");
+    for (int e = 0; e < 8; e++)
+      check_conn_rest(conns[e], "limit in flight");
+    cpl_delay_max = 20;
+  endtask
+
+  // With every tag held, a completion that returns one tag lets a waiting grant take it a
+  // few cycles later, and that take pushes the next completions into the queue. Each set is
+  // a completion on the wrong port, a stray, and the right completion of the same tag, which
+  // follows a completion that returned no credit, so it is checked and credited. Tag 127
+  // goes back to a waiting grant after each set, so every other set tries it at a new offset.
+  task automatic errors_duplicate_after_failure();
+    int holders [12];
+    int sets;
+    int target_tag;
+    int owner_port;
+    int owner_index;
+    int free_port;
+    bit [23:0] owner_word;
+    bit [23:0] freed_word;
+    sets = 0;
+    phase("duplicate after failure: all tags held; a completion on the wrong port, a stray, then the right one");
+    for (int k = 0; k < 12; k++) begin
+      holders[k] = 8 * (80 + k / 6) + 2 + k % 6;
+      hold_mode[holders[k] % 8] = 1'b1;
+      limit(holders[k], 32);
+    end
+    for (int n = 0; n < 26; n++)
+      foreach (holders[k])
+        post(holders[k], 1);
+    while (model.busy_tags < 256)
       @(posedge clk);
-    wait_cycles(300);
-    if (model.busy_tags != 256)
-      fail($sformatf("tags out: %0d grants held, expected exactly 256", model.busy_tags));
-    read_reg(REG_FREE_TAGS, data);
-    if (data[8:0] != 0)
-      fail($sformatf("FREE_TAGS reads %0d with 256 grants held", data[8:0]));
-    expect_no_grant(8 * 70, 100, "256 tags out");
-    phase("release the held completions");
-    drain(6000, "tags drain");
-    check_free("tags end");
+    wait_cycles(100);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      target_tag = (attempt % 2 == 0) ? 127 : 64 + attempt;
+      owner_port = -1;
+      for (int e = 2; e < 8; e++)
+        foreach (held[e][i])
+          if (owner_port < 0 && held[e][i][7:0] == 8'(target_tag)) begin
+            owner_port = e;
+            owner_index = i;
+          end
+      if (owner_port < 0) begin
+        wait_cycles(40);
+        continue;
+      end
+      owner_word = held[owner_port][owner_index];
+      held[owner_port].delete(owner_index);
+      free_port = (owner_port == 7) ? 6 : 7;
+      freed_word = held[free_port][held[free_port].size() - 1];
+      held[free_port].delete(held[free_port].size() - 1);
+      inject(free_port, freed_word, cycle, KIND_NORMAL, 1'b0);
+      inject(0, {5'd0, owner_word[18:0]}, cycle + 2 + (attempt / 2) % 12, KIND_NORMAL, 1'b0);
+      inject(1, {5'd0, 11'(8 * 79 + 1), 8'(target_tag ^ 8'h80)}, cycle + 2 + (attempt / 2) % 12, KIND_NORMAL, 1'b0);
+      inject(owner_port, owner_word, cycle + 2 + (attempt / 2) % 12, KIND_NORMAL, 1'b0);
+      sets++;
+      wait_cycles(40);
+    end
+    phase($sformatf("%0d sets presented", sets));
+    drain(6000, "duplicate after failure drain");
+    check_counters("duplicate after failure");
+    foreach (holders[k])
+      check_conn_rest(holders[k], "duplicate after failure");
   endtask
 
   task automatic errors_stalled_pool();
@@ -1889,7 +2029,7 @@ module jorunna_qps_tb;
   endtask
 
   task automatic test_errors();
-    max_cycles = 60000;
+    max_cycles = 90000;
     start_system();
     check_registers("errors");
     cpl_delay_min = 8;
@@ -1900,6 +2040,8 @@ module jorunna_qps_tb;
     errors_overrun();
     errors_limit_writes();
     errors_tags();
+    errors_limit_in_flight();
+    errors_duplicate_after_failure();
     errors_stalled_pool();
     check_counters("errors end");
   endtask
@@ -2030,7 +2172,7 @@ module jorunna_qps_tb;
 
   // BIST
 
-  task automatic wait_bist_done(input string what);
+  task automatic wait_bist_done(input string what, input bit [8:0] expected_fail = 9'd0);
     bit [31:0] status;
     longint start;
     start = cycle;
@@ -2049,9 +2191,9 @@ module jorunna_qps_tb;
     model.core_reset();
     if (!status[3])
       fail($sformatf("%s: STATUS.bist_done is 0 after the March", what));
-    if (!status[4])
-      fail($sformatf("%s: STATUS.bist_pass is 0 after the March", what));
-    csr_read_check(REG_BIST_FAIL, 32'h0, 32'h1FF, RESP_OKAY, $sformatf("%s: BIST_FAIL", what));
+    if (status[4] != (expected_fail == 9'd0))
+      fail($sformatf("%s: STATUS.bist_pass is %0d after the March, BIST_FAIL should read %03h", what, status[4], expected_fail));
+    csr_read_check(REG_BIST_FAIL, 32'(expected_fail), 32'hFFFF_FFFF, RESP_OKAY, $sformatf("%s: BIST_FAIL", what));
     phase($sformatf("%s: March ended after about %0d cycles", what, cycle - start));
   endtask
 
@@ -2187,11 +2329,28 @@ module jorunna_qps_tb;
       fail($sformatf("%s: CPL_IGNORED rose by %0d for 8 completions during BIST", what, count_after - count_before));
   endtask
 
+  // Run an idle March with faults in chosen macro kinds and check BIST_FAIL per macro
+  task automatic fault_march(input string what, input bit [4:0] couple, input bit [4:0] stuck, input bit [8:0] expected_fail);
+    phase($sformatf("%s: coupling faults in kinds %05b, stuck bits in kinds %05b, BIST_FAIL should read %03h",
+                    what, couple, stuck, expected_fail));
+    csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off");
+    wait_idle(what);
+    csr_write(REG_BIST_CTRL, 32'h1, RESP_OKAY, $sformatf("%s: BIST start when idle", what));
+    bist_guard = 1'b1;
+    qps_macro_fault_pkg::couple_enable = couple;
+    qps_macro_fault_pkg::stuck_enable = stuck;
+    wait_bist_done(what, expected_fail);
+    qps_macro_fault_pkg::couple_enable = '0;
+    qps_macro_fault_pkg::stuck_enable = '0;
+    wait_core_ready($sformatf("after %s", what));
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL intake on");
+  endtask
+
   task automatic test_bist();
     bit [1:0] resp;
     bit [31:0] status;
     bit accepted;
-    max_cycles = 120000;
+    max_cycles = 190000;
     start_system();
     setup_mixed_traffic(1, 1, 0);
     set_ready_all(READY_HIGH);
@@ -2282,6 +2441,22 @@ module jorunna_qps_tb;
     wait_cycles(1500);
     traffic_run = 1'b0;
     drain(6000, "after March 2");
+    check_counters("after March 2");
+    check_free("after March 2");
+
+    fault_march("March 3", 5'b11111, 5'b00000, 9'h1FF);
+    fault_march("March 4", 5'b00000, 5'b01101, 9'h0C3);
+    fault_march("March 5", 5'b00000, 5'b10010, 9'h13C);
+
+    phase("traffic resumes after the failing Marches");
+    clear_counters();
+    traffic_run = 1'b1;
+    fork
+      generator();
+    join_none
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    drain(6000, "after March 5");
     check_counters("bist end");
     check_free("bist end");
   endtask
@@ -2295,7 +2470,7 @@ module jorunna_qps_tb;
     longint accepted_start;
     longint window_cycles;
     real rate;
-    max_cycles = 20000;
+    max_cycles = 30000;
     start_system();
     set_ready_all(READY_HIGH);
     cpl_delay_min = 8;
@@ -2328,6 +2503,44 @@ module jorunna_qps_tb;
     drain(6000, "backlog drain");
     check_counters("backlog end");
     check_free("backlog end");
+
+    // Fill the ingress memory with a dense burst, then hover near the enqueue rate as it empties
+    phase("doorbell trains: a dense burst, then random gaps near the enqueue rate");
+    for (int train = 0; train < 6; train++) begin
+      host_gap_pct = 0;
+      for (int i = 0; i < 24; i++)
+        post(8 * (150 + i % 15) + i % 8, 1);
+      while (host_q.size() > 0)
+        @(posedge clk);
+      host_gap_pct = 55 + 5 * train;
+      for (int i = 0; i < 100; i++)
+        post(8 * (150 + (i + train) % 15) + i % 8, 1);
+      while (host_q.size() > 0)
+        @(posedge clk);
+    end
+    host_gap_pct = 0;
+    drain(6000, "doorbell trains drain");
+
+    // Queue doorbells with the grants off, so that the enqueue runs alone into the pool
+    phase("grants off: doorbell trains for four connections");
+    csr_write(REG_CTRL, 32'h1, RESP_OKAY, "CTRL grants off");
+    for (int train = 0; train < 8; train++) begin
+      host_gap_pct = 0;
+      for (int i = 0; i < 12; i++)
+        post(8 * 160 + i % 4, 1);
+      while (host_q.size() > 0)
+        @(posedge clk);
+      host_gap_pct = 35 + 5 * train;
+      for (int i = 0; i < 40; i++)
+        post(8 * 160 + (i + train) % 4, 1);
+      while (host_q.size() > 0)
+        @(posedge clk);
+    end
+    host_gap_pct = 0;
+    csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL grants on");
+    drain(8000, "doorbell trains without grants drain");
+    check_counters("doorbell bursts end");
+    check_free("doorbell bursts end");
   endtask
 
   task automatic test_stall();
@@ -2337,7 +2550,7 @@ module jorunna_qps_tb;
     longint others;
     real rate;
     int conn;
-    max_cycles = 20000;
+    max_cycles = 40000;
     start_system();
     set_ready_all(READY_HIGH);
     cpl_delay_min = 8;
@@ -2380,6 +2593,42 @@ module jorunna_qps_tb;
     drain(6000, "stall drain");
     check_counters("stall end");
     check_free("stall end");
+    stall_wait_lists();
+  endtask
+
+  // Stall four ports with more connections than grant entries, so that passed-over
+  // connections line up on each port's wait list and return one a freed entry
+  task automatic stall_wait_lists();
+    int ports [4] = '{7, 5, 3, 2};
+    phase("wait lists: ports 7, 5, 3 and 2 stall, six connections each with the same numbers on every port");
+    foreach (ports[j])
+      for (int k = 0; k < 6; k++)
+        limit(8 * (40 + k) + ports[j], 32);
+    for (int round = 0; round < 3; round++) begin
+      foreach (ports[j])
+        ready_mode[ports[j]] = READY_STALL;
+      wait_cycles(20);
+      foreach (ports[j])
+        for (int k = 0; k < 6; k++)
+          post(8 * (40 + (k + round) % 6) + ports[j], 2 + (k + round + j) % 3);
+      wait_cycles(700);
+      foreach (ports[j])
+        if (gnt_valid[ports[j]] !== 1'b1)
+          fail($sformatf("wait lists: port %0d has no grant waiting while it stalls", ports[j]));
+      phase($sformatf("wait lists, round %0d: the ports take grants at random while completions return", round));
+      ready_pct = 25;
+      foreach (ports[j])
+        ready_mode[ports[j]] = READY_RANDOM;
+      wait_cycles(500 + 100 * round);
+    end
+    ready_pct = 75;
+    set_ready_all(READY_HIGH);
+    drain(6000, "wait lists drain");
+    check_counters("wait lists end");
+    check_free("wait lists end");
+    foreach (ports[j])
+      for (int k = 0; k < 6; k++)
+        check_conn_rest(8 * (40 + k) + ports[j], "wait lists end");
   endtask
 
   // directed cases

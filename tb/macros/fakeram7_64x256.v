@@ -18,6 +18,11 @@ module fakeram7_64x256 (
 
   reg [255:0] memory [0:63];
   integer i;
+  wire [255:0] stuck_mask;
+
+  // Read one bit as 1 at one address when the bench injects a fault
+  assign stuck_mask = (qps_macro_fault_pkg::stuck_enable[3] && addr_in == qps_macro_fault_pkg::stuck_address) ?
+                      (256'd1 << qps_macro_fault_pkg::stuck_bit) : 256'd0;
 
   // Read or replace one word a cycle
   always @(posedge clk) begin
@@ -26,8 +31,12 @@ module fakeram7_64x256 (
     end else if (ce_in === 1'b1 && ^{we_in, addr_in} !== 1'bx) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        // Set the coupled word's bits where zeros are written to the aggressor
+        if (qps_macro_fault_pkg::couple_enable[3] && addr_in == qps_macro_fault_pkg::couple_from) begin
+          memory[qps_macro_fault_pkg::couple_to] <= memory[qps_macro_fault_pkg::couple_to] | ~wd_in;
+        end
       end
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | stuck_mask;
     end else begin
       // Lose the whole array when an unknown enable or address may write
       if (we_in !== 1'b0) begin
