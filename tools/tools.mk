@@ -48,3 +48,46 @@ equiv: $(EQ_NETLIST) $(SYN_NETLIST)
 	{ cat $(SYN_DIR)/liberty.txt; printf '%s\n' $(EQ_RVT_LIBS); } > $(EQ_DIR)/liberty.txt
 	sed "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQ_DIR)/liberty.txt | paste -sd, -)|" tools/eqcheck.job.in > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Simulation checks of a netlist: scan shift, memory BIST, unknown control outputs
+# Each prints its progress and a final PASS or FAIL line, and fails when it can't run.
+NETLIST     ?= $(BUILD)/final/jorunna_qps.v
+SIM_DIR     ?= $(BUILD)/sim
+YOSYS       ?= yosys
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 600
+SIM_ARGS    ?=
+SIM_CELLS   := $(SIM_DIR)/cells/asap7_cells.v
+SIM_LIBS     = $(filter-out %FAKE.lib,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)))
+SIM_MODELS  := tb/macros/ICGx1_ASAP7_75t_L.v tb/qps_macro_fault_pkg.sv $(sort $(wildcard tb/macros/fakeram*.v))
+SIMULATE     = POPPY=$(POPPY) SIM_THREADS=$(SIM_THREADS) SIM_TIMEOUT=$(SIM_TIMEOUT) tools/simulate.sh
+
+.PHONY: scan-sim bist-sim xprop-sim sim-checks
+
+# Write the cell models from the slow-corner Liberty
+# The platform's Verilog models cover only the RVT cells, and the netlist has LVT and SLVT cells too.
+# The clock gate has no function in the Liberty, so its model is in tb/macros.
+$(SIM_CELLS): $(SIM_LIBS)
+	@mkdir -p $(@D)
+	@test -n "$(SIM_LIBS)" || { echo "cell models: no Liberty in $(ASAP7_LIB_DIR)"; exit 1; }
+	@echo "cell models: $(words $(SIM_LIBS)) Liberty files into $@"
+	@$(YOSYS) -q -l $(@D)/cells.log -p "$(foreach lib,$(SIM_LIBS),read_liberty -overwrite -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	@mv $@.new $@
+
+# Shift a pattern through every scan chain
+scan-sim: $(SIM_CELLS)
+	$(SIMULATE) scan scan_shift_tb $(SIM_DIR) $(SIM_CELLS) $(SIM_MODELS) tb/scan_shift_tb.sv $(NETLIST) \
+	  +netlist_flops=$$(cat $(NETLIST) 2>/dev/null | grep -cE '^ *(SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7') $(SIM_ARGS)
+
+# Run the March on all nine macros through the register block
+bist-sim: $(SIM_CELLS)
+	$(SIMULATE) bist bist_netlist_tb $(SIM_DIR) $(SIM_CELLS) $(SIM_MODELS) tb/bist_netlist_tb.sv $(NETLIST) \
+	  $(SIM_ARGS)
+
+# Check the control outputs for unknowns after reset, in the RTL and in the netlist
+xprop-sim: $(SIM_CELLS)
+	$(SIMULATE) xprop xprop_tb $(SIM_DIR)/rtl $(SIM_MODELS) tb/xprop_tb.sv $(RTL) $(SIM_ARGS)
+	$(SIMULATE) xprop xprop_tb $(SIM_DIR)/netlist $(SIM_CELLS) $(SIM_MODELS) tb/xprop_tb.sv $(NETLIST) $(SIM_ARGS)
+
+sim-checks: scan-sim bist-sim xprop-sim
