@@ -83,6 +83,22 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
 
+# ports the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has a field above bit 10, so the upper data bits and their byte strobes are not stored"
+
 # reset inputs
 [[crossing]]
 scheme = "synchroniser"
