@@ -2544,6 +2544,8 @@ module jorunna_qps_tb;
   endtask
 
   task automatic test_stall();
+    longint access_start;
+    longint access_cycles;
     longint window_start;
     longint other_start;
     longint window_cycles;
@@ -2584,6 +2586,21 @@ module jorunna_qps_tb;
     phase($sformatf("stalled engine: %0d grants on the other seven ports in %0d cycles, %0.3f cycles per grant",
                     others, window_cycles, rate));
     $display("FIGURE stall_grant_cycles %0.3f", rate);
+
+    // Bound a limit access while the engine stalls
+    // A limit write and a read to a connection of the stalled port must each be answered within
+    // 100 clk cycles, because a waiting register access takes the schedule table after 32 cycles.
+    access_start = cycle;
+    limit(8 * 20 + 3, 16);
+    access_cycles = cycle - access_start;
+    phase($sformatf("stalled engine: a limit write to a waiting connection took %0d clk cycles", access_cycles));
+    if (access_cycles > 100)
+      fail($sformatf("stalled engine: a limit write took %0d clk cycles, above 100", access_cycles));
+    access_start = cycle;
+    csr_read_check(REG_LIMIT, 32'd16, 32'h3F, RESP_OKAY, "stalled engine: limit read");
+    access_cycles = cycle - access_start;
+    if (access_cycles > 100)
+      fail($sformatf("stalled engine: a limit read took %0d clk cycles, above 100", access_cycles));
     if (others < window_cycles / 5 - 1)
       fail($sformatf("stalled engine: other engines get one grant per %0.3f cycles while engine 3 stalls, above 5", rate));
     if (grant_port_count[3] > 0 && grants_seen[8 * 20 + 3] + grants_seen[8 * 21 + 3] > 0)
