@@ -26,10 +26,11 @@ $(eval $(call content_stamp,sdc,$(SDC)))
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
+include checks/checks.mk
 
-# Run the bench, the design rules and mutants, which need only the sources
+# Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Hold the placed design's constraints and taps to the limits in every mode
 early: $(PLACE_DB)
@@ -39,8 +40,8 @@ early: $(PLACE_DB)
 # equivalence of the placed netlist, the early sign-off and the floorplan check
 ci:
 	@mkdir -p $(BUILD)
-	@echo "ci: bench, design rules and mutants in the background, log in $(BUILD)/ci_bench.log"
-	@$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench \
+	@echo "ci: bench, design rules, mutants and coverage in the background, log in $(BUILD)/ci_bench.log"
+	@$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
 	  > $(BUILD)/ci_bench.log 2>&1 & echo $$! > $(BUILD)/ci_bench.pid
 	@echo "ci: flow through placement"
 	$(MAKE) THREADS=4 place
@@ -60,9 +61,18 @@ ci:
 model:
 	$(MAKE) -C model
 
-# Rebuild every result from the sources to GDS and run the whole sign-off
-signoff: $(FINAL_GDS)
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/jorunna_qps
+# Rebuild every result from the sources to GDS and the hand-off views, run the whole
+# sign-off, then the project's own checks on the final netlist and layout
+signoff: views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
+	$(MAKE) sim-checks || status=1; \
+	$(MAKE) figures || status=1; \
+	$(MAKE) fpcheck || status=1; \
+	exit $$status
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: $(FINAL_GDS) handoff
 
 clean:
 	rm -rf $(BUILD)/*
