@@ -224,22 +224,29 @@ routed block:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 40 46
 
    * - View
+     - File under ``build/final``
      - Contents
    * - GDS
-     - the block's layout, with the standard cells and macros merged
+     - ``jorunna_qps.gds``
+     - the block's layout, with the standard cells merged; the SRAM macros
+       are placed as their abstract cells
    * - LEF
+     - ``views/jorunna_qps.lef``
      - outline, pins and blockages for placement and routing at the chip
    * - Liberty
-     - timing of the block's ports at the sign-off corners
+     - ``views/jorunna_qps_slow.lib``, ``views/jorunna_qps_fast.lib``
+     - timing of the block's ports at SS and FF, each written in a session
+       of its own from the constraints without the driving cells
    * - Netlist
-     - the final netlist, with scan
+     - ``jorunna_qps.v``
+     - the final netlist, with scan, without fill and tap cells
    * - SPEF
-     - parasitics of the routed block
+     - ``jorunna_qps.spef``
+     - parasitics of the routed block (one set of extraction rules serves
+       both corners)
    * - SDC
-     - the constraints for each mode (``func``, ``shift``, ``mbist``)
-
-The target and file name of each view are added here when the hand-off
-flow is complete.
+     - ``views/jorunna_qps.sdc``, and ``constraints/`` for each mode
+     - the constraints of the block's ports

@@ -814,8 +814,26 @@ An L that is three quarters of a 1.1:1 box of that area needs a box of
 about 262 x 239 um. The outline is drawn at about 260 x 237 um, with a
 notch of about 130 x 118 um, which leaves a south leg about 119 um high
 and an L of about 46,300 um2. The outline is
-set again from the measured cell area at RTL freeze. The measured
-outline and utilization are given in the README.
+set again from the measured cell area at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 9ad3e6a, with ``GRANT_FIFO_DEPTH`` at 6. Any later
+change to it needs a reason from a report, a review or a failing test, which is
+recorded with the change. At the freeze the scan netlist's cells take 8,182.6 um2
+and the macros 15,011.4 um2 (run 4), so 46% starting utilization gives an L core of
+
+   (8,182.6 + 15,011.4) um2 / 0.46 = 50,422 um2.
+
+The flow draws the L on the placement grid with a core of 50,462.9 um2, 1.08 um
+inside a die whose polygon is, in um:
+
+   (0, 0), (274.212, 0), (274.212, 125.820), (138.186, 125.820),
+   (138.186, 249.480), (0, 249.480).
+
+The bounding box is 274.212 x 249.480 um (1.099:1), 68,410 um2, and the notch is
+136.026 x 123.660 um. The L's die area is 51,589 um2.
 
 Placement
 ---------
