@@ -2,16 +2,22 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is at the slow
-corner in the ``func`` mode unless the record says otherwise; a dash is a figure that
-the run's stage does not give.
+corner in the ``func`` mode, hold at the fast corner; a dash is a figure that the
+run's stage does not give. ``signoff.csv`` holds the main figures of the last whole
+sign-off, which the sign-off command compares with each later run.
 
-=== ============================= =========== ========== ====== ====== ======== ==== ============
-Run Record                        Stage       WNS (ps)   TNS    Hold   Overflow DRC  Area
-=== ============================= =========== ========== ====== ====== ======== ==== ============
-1   01-synthesis-depths           synthesis   +3 (est.)  0      -      -        -    22,033 um2
-2   02-placement-depths           placement   +56.4      0      -      0        -    48,550 cells
-3   03-ci-placement-depth6        placement   +56.4      0      -      0        -    48,550 cells
-=== ============================= =========== ========== ====== ====== ======== ==== ============
+=== ============================= =========== ========== ====== ======= ======== ==== ==============
+Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow DRC  Area
+=== ============================= =========== ========== ====== ======= ======== ==== ==============
+1   01-synthesis-depths           synthesis   +3 (est.)  0      -       -        -    22,033 um2
+2   02-placement-depths           placement   +56.4      0      -       0        -    48,550 cells
+3   03-ci-placement-depth6        placement   +56.4      0      -       0        -    48,550 cells
+4   04-routed-first-signoff       sign-off    +87.8      0      +8.3    0        0    60,694 cells
+5   05-signoff-record             sign-off    +87.8      0      +8.3    0        0    60,694 cells
+6   06-own-checks                 own checks  -          -      -       -        -    60,703 inst.
+=== ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
-Area is the synthesized cell and macro area, or the placed cell count without taps.
+Area is the synthesized cell and macro area, or the placed cell count without taps,
+fill and macros (run 6 counts the macros too). DRC counts markers outside the rules
+that stock blocks break.
