@@ -66,3 +66,10 @@ The five failures, and what followed:
   it, and the pending rows for the mutant scores no longer matched, because the new
   bench catches 27 of 30 and 17 of 20 control mutants. The rows were removed.
 - ``record``: ``runs/signoff.csv`` did not exist yet; the next run records it.
+
+Reproduction
+------------
+
+``make signoff`` on a fresh clone of commit 113f3f6 rebuilt the layout from the
+sources in 12 minutes. Its final netlist and DEF are byte for byte those of this run,
+so the signed-off layout of run 5 is the one that ``make`` builds from main.
