@@ -90,3 +90,10 @@ max = 5.0
 [[goal]]
 figure = "bench_completion_grant_cycles"
 max = 12
+
+# outline at RTL freeze: the L of 46% starting utilization over the scan
+# netlist and its macros, in a 274.212 x 249.480 um box with the northeast
+# 136.026 x 123.660 um left to the DMA block; the figure counts the box
+[[goal]]
+figure = "die_area_um2"
+max = 68411
