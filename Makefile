@@ -71,8 +71,9 @@ signoff: views
 	$(MAKE) fpcheck || status=1; \
 	exit $$status
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
-views: $(FINAL_GDS) handoff
+# Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of
+# every mode and the pin order
+views: handoff
 
 clean:
 	rm -rf $(BUILD)/*

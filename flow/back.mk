@@ -49,17 +49,60 @@ $(FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sha $(ECO_DB
 	set -o pipefail; $(LAYOUT_ENV) DEF=$(FINAL_DIR)/jorunna_qps.def GDS=$@ \
 	  $(PYTHON) flow/merge_gds.py 2>&1 | tee $(@D)/merge_gds.log
 
-# Hand-off views: a timing model for each corner, each in a session of its own, the abstract and the SDC
+# Hand-off views: every file that chip integration takes, in one folder
+# Each timing model and each mode's constraints come from a session of their own. Logs and the
+# constraint copies without driving cells stay in the work folder beside it.
 HANDOFF_DIR := $(FINAL_DIR)/views
-HANDOFF_LIBS := $(HANDOFF_DIR)/jorunna_qps_slow.lib $(HANDOFF_DIR)/jorunna_qps_fast.lib
+HANDOFF_WORK := $(FINAL_DIR)/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/jorunna_qps,.gds .v .spef .lef _slow.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc)) \
+  $(HANDOFF_DIR)/pin_order.rst
+HANDOFF_ENV = $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb SPEF=$(FINAL_DIR)/jorunna_qps.spef \
+  SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK)
 
-.PHONY: handoff
-handoff: $(HANDOFF_LIBS)
+.PHONY: handoff pin_order
+handoff: $(HANDOFF_VIEWS)
 
 $(eval $(call content_stamp,handoff_scripts,flow/handoff.tcl flow/views.tcl))
 
-$(HANDOFF_DIR)/jorunna_qps_%.lib: $(BUILD)/stamps/handoff_scripts.sha $(FINAL_GDS)
+# Copy the layout and the parasitics of the final stage
+$(HANDOFF_DIR)/jorunna_qps.gds $(HANDOFF_DIR)/jorunna_qps.spef: $(HANDOFF_DIR)/%: $(FINAL_GDS)
 	@mkdir -p $(@D)
-	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$* IN_DB=$(FINAL_DIR)/jorunna_qps.odb \
-	  SPEF=$(FINAL_DIR)/jorunna_qps.spef SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
-	  $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(@D)/handoff_$*.log
+	cp $(FINAL_DIR)/$* $@
+
+# Copy the netlist, refusing fill, decap and tap cells
+$(HANDOFF_DIR)/jorunna_qps.v: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	@if grep -qE '^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]*_ASAP7' $(FINAL_DIR)/jorunna_qps.v; then \
+	  echo "views: $(FINAL_DIR)/jorunna_qps.v holds fill, decap or tap cells"; exit 1; fi
+	cp $(FINAL_DIR)/jorunna_qps.v $@
+
+# Write the timing model of one corner in the functional mode
+$(HANDOFF_DIR)/jorunna_qps_%.lib: $(BUILD)/stamps/handoff_scripts.sha $(BUILD)/stamps/sdc.sha $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; $(HANDOFF_ENV) VIEW=liberty CORNER=$* \
+	  $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
+
+# Write one mode's constraints with every value resolved
+$(HANDOFF_DIR)/jorunna_qps_%.sdc: $(BUILD)/stamps/handoff_scripts.sha $(BUILD)/stamps/sdc.sha $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; $(HANDOFF_ENV) VIEW=sdc MODE=$* \
+	  $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log
+
+# Write the abstract and hold its pins and obstructions to the final layout
+$(HANDOFF_DIR)/jorunna_qps.lef: $(BUILD)/stamps/handoff_scripts.sha $(FINAL_GDS) checks/lef_abstract.py
+	@mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; $(HANDOFF_ENV) VIEW=abstract \
+	  $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/abstract.log
+	set -o pipefail; $(PYTHON) checks/lef_abstract.py $(FINAL_DIR)/jorunna_qps.def $@ | tee -a $(HANDOFF_WORK)/abstract.log
+
+# List the pins of the final layout, failing unless the south edge is in engine order
+$(HANDOFF_DIR)/pin_order.rst: flow/pin_order.py $(FINAL_GDS)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_order.py $(FINAL_DIR)/jorunna_qps.def $@
+
+# Refresh the committed pin order from a layout as it stands
+# It builds nothing, so that the document is always that of the named layout.
+PIN_ORDER_DEF ?= $(FINAL_DIR)/jorunna_qps.def
+pin_order:
+	$(PYTHON) flow/pin_order.py $(PIN_ORDER_DEF) doc/pin_order.rst
