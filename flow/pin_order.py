@@ -4,12 +4,14 @@
 import hashlib
 import re
 import sys
+import textwrap
 
 GROUP = re.compile(r"^(gnt|cpl)(\d+)_")
 KIND = {"gnt": "grant", "cpl": "completion"}
 DIRECTION = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout", "FEEDTHRU": "feedthrough"}
-EDGES = ["south", "west", "north", "east", "notch south", "notch west", "notch north", "notch east"]
-HORIZONTAL = {"south", "north", "notch south", "notch north"}
+EDGES = ["south", "west", "north", "east", "notch south-facing", "notch west-facing", "notch north-facing",
+         "notch east-facing"]
+HORIZONTAL = {"south", "north", "notch south-facing", "notch north-facing"}
 
 
 def read_def(path):
@@ -60,7 +62,7 @@ def name_edges(outline):
             elif ax == max(xs):
                 name = "east"
             else:
-                name = "notch west" if outward_east else "notch east"
+                name = "notch west-facing" if outward_east else "notch east-facing"
             edges.append((name, True, ax, min(ay, by), max(ay, by)))
         else:
             outward_north = (bx < ax) == (turn > 0)
@@ -69,7 +71,7 @@ def name_edges(outline):
             elif ay == max(ys):
                 name = "north"
             else:
-                name = "notch south" if outward_north else "notch north"
+                name = "notch south-facing" if outward_north else "notch north-facing"
             edges.append((name, False, ay, min(ax, bx), max(ax, bx)))
     return edges
 
@@ -167,6 +169,14 @@ def main():
         "that layout, edge by edge. Horizontal edges are listed from west to east and",
         "vertical edges from south to north. Positions are the centre of the pin in",
         "microns from the lower left corner of the block.",
+    ]
+    notch = sorted(((name, fixed) for name, _, fixed, _, _ in edges if name.startswith("notch")),
+                   key=lambda side: EDGES.index(side[0]))
+    if notch:
+        sides = " and the ".join(f"{name[6:]} edge at {'y' if name in HORIZONTAL else 'x'} = "
+                             f"{microns(fixed - (y0 if name in HORIZONTAL else x0))} um" for name, fixed in notch)
+        lines += [""] + textwrap.wrap(f"The notch edges are the sides of the block along the notch, the {sides}.", 78)
+    lines += [
         "",
         "On the south edge each engine's grant pins come before its completion",
         "pins, engine 0 at the west end. The script fails when they do not.",
