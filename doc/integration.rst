@@ -139,8 +139,13 @@ The grant and completion pins, 158 for each engine and 1,264 in all, lie
 along the south edge on M5 and M7 in engine order, engine 0 at the west
 end and engine 7 at the east end. Each engine's pins take about 32 um,
 with its completion pins after its grant pins. Place each engine so that
-its wires to the block run to its own group of pins. The exact pin
-positions are in the block's LEF.
+its wires to the block run to its own group of pins.
+
+Every port, with its edge, layer and position in order along each edge,
+is listed in *Pin order*, which ``make pin_order`` generates from the
+final layout. ``make views`` writes the same list for the layout in your
+build, and both fail if the south edge is not in engine order. The LEF
+holds the same pins.
 
 
 Power
@@ -219,34 +224,77 @@ behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 Hand-off views
 ==============
 
-``make views`` builds the views that chip integration takes from the
-routed block:
+``make views`` writes every view that chip integration takes into
+``build/final/views``, from the final layout in ``build/final``. With
+another ``BUILD`` both folders move with it. Each view is checked as it
+is written, and a view that fails its check is removed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 11 22 34 33
 
    * - View
-     - File under ``build/final``
-     - Contents
+     - File in ``build/final/views``
+     - Written from
+     - Left out
    * - GDS
      - ``jorunna_qps.gds``
-     - the block's layout, with the standard cells merged; the SRAM macros
-       are placed as their abstract cells
-   * - LEF
-     - ``views/jorunna_qps.lef``
-     - outline, pins and blockages for placement and routing at the chip
-   * - Liberty
-     - ``views/jorunna_qps_slow.lib``, ``views/jorunna_qps_fast.lib``
-     - timing of the block's ports at SS and FF, each written in a session
-       of its own from the constraints without the driving cells
+     - a copy of the final stage's GDS, the routed DEF merged with the
+       kit's standard-cell layouts
+     - the SRAM layouts. The kit has abstracts only, so each macro is an
+       empty cell of its own name, to be filled from each memory's own
+       layout.
    * - Netlist
      - ``jorunna_qps.v``
-     - the final netlist, with scan, without fill and tap cells
+     - the final database, with scan and the clock trees
+     - fill, decap and tap cells, which have no logic, and supply
+       connections. A netlist that still holds such cells is refused.
    * - SPEF
      - ``jorunna_qps.spef``
-     - parasitics of the routed block (one set of extraction rules serves
-       both corners)
+     - extraction of the final layout with the kit's one set of rules,
+       which serves SS and FF
+     - the parasitics inside the SRAM macros
+   * - LEF
+     - ``jorunna_qps.lef``
+     - the final database, with every layer that it uses blocked over the
+       L. ``checks/lef_abstract.py`` compares each pin with the final DEF
+       (name, direction, layer and rectangle) and fails on any difference
+       or on an obstruction outside the L.
+     - the notch, which is free on every layer. ``SIZE`` is the bounding
+       box, so the DMA block must be allowed to overlap the macro's box in
+       the notch. No routing over the block and no antenna data.
+   * - Liberty
+     - ``jorunna_qps_slow.lib`` (SS, 0.63 V, 100 C),
+       ``jorunna_qps_fast.lib`` (FF, 0.77 V, 0 C)
+     - the final database and SPEF, each in a session that reads only its
+       own corner's cells, timed by the ``func`` constraints less their
+       ``set_driving_cell`` lines
+     - the ``shift`` and ``mbist`` modes, and the input drive, which the
+       chip supplies. ``mbist`` times as ``func``.
    * - SDC
-     - ``views/jorunna_qps.sdc``, and ``constraints/`` for each mode
-     - the constraints of the block's ports
+     - ``jorunna_qps_func.sdc``, ``jorunna_qps_shift.sdc``,
+       ``jorunna_qps_mbist.sdc``
+     - ``constraints/MODE.sdc``, read on the final database and SPEF at
+       both corners and written back with ``write_sdc``
+     - the comments and the helper procedures of the sources. Each
+       budget is a plain number against a reference pin (see below).
+   * - Pin order
+     - ``pin_order.rst``
+     - the final DEF, by ``flow/pin_order.py``
+     - nothing. The committed copy is *Pin order*.
+
+Each port budget in the written SDC counts from ``-reference_pin``, the
+clock pin of the register whose clock arrival is nearest the mean at both
+corners. That pin exists only in the final netlist, so these files time
+the block flat, with the netlist and SPEF. They also tell you the budget
+that the block was closed against at each port. With the LEF and Liberty,
+time the chip's side against the Liberty arcs instead. The driving cell in
+the SDC names the SS library. The session refuses a file that holds a
+``source`` line or a reference to the helper, so you can read each one on
+its own.
+
+Every timing figure through the SRAMs rests on their typical-only views,
+derated by 10% each way at every corner, and is an estimate. The port arcs
+of the Liberty models end at the registers next to the pins, but the
+internal timing that the models take as closed includes paths through the
+macros, and flat timing with the SDC times those paths directly.
