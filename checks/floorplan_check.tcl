@@ -181,6 +181,18 @@ proc run_checks {} {
     && abs($notch_width / $width - 0.5) <= 0.05 && abs($notch_height / $height - 0.5) <= 0.05}] \
     [format "box %.3f x %.3f um, northeast notch %.3f x %.3f um" $width $height $notch_width $notch_height]
 
+  # Check the outline frozen at RTL freeze
+  set frozen {274.212 249.480 136.026 123.660}
+  set measured [list $width $height $notch_width $notch_height]
+  set same 1
+  foreach want $frozen got $measured {
+    if {abs($want - $got) > 0.0005} {
+      set same 0
+    }
+  }
+  result "frozen outline" $same \
+    [format "box and notch %s um, frozen %s um" [join [lmap value $measured {format %.3f $value}] " "] $frozen]
+
   # Check the placed utilization
   set used 0.0
   set placed 0

@@ -35,18 +35,28 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: scan netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the L
+# Derive the L from the netlist
 # The L's core is its bounding box less the northeast quarter, so it covers three quarters of
 # the box. Widths snap to two sites and heights to two rows, so the notch is whole sites and rows.
+# This is how the outline was found at RTL freeze, and it is printed only as a figure.
 set utilization 0.46
 set aspect 1.1
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / (0.75 * $aspect))}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($aspect * $core_height / (2 * $site_width)) * 2 * $site_width}]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_height [expr {sqrt($derived_area / (0.75 * $aspect))}]
+set derived_height [expr {round($derived_height / (2 * $row_height)) * 2 * $row_height}]
+set derived_width [expr {round($aspect * $derived_height / (2 * $site_width)) * 2 * $site_width}]
+puts [format "floorplan: at %.0f %% this netlist would give a core of %.3f x %.3f um" \
+  [expr {100 * $utilization}] $derived_width $derived_height]
+
+# Pin the outline frozen at RTL freeze
+# The die is 274.212 x 249.480 um with a 136.026 x 123.660 um notch that the DMA block's descriptor
+# cache owns, so a netlist change after the freeze must not move it. The floorplan check fails
+# when the netlist no longer starts near 46 % over this L.
+set core_width 272.052
+set core_height 247.320
 set leg_width [expr {$core_width / 2}]
 set leg_height [expr {$core_height / 2}]
 
