@@ -12,10 +12,26 @@ foreach lib [concat $slow_libs $fast_libs] {
 
 set modes {func shift mbist}
 set corners {slow fast}
-set hold_margin 15
+
+# Set the hold repair margin
+# Run 4 measured the hold slack that endpoints under 40 ps lose at FF between the tree stage's
+# placement estimate and the extracted routed layout: 0.9 ps at the 90th percentile, 5.9 ps at the
+# 99th and 20.9 ps at worst. The margin covers the 99th percentile, and the repairs on global routes
+# and on the extracted layout take the rest.
+set hold_margin 6
 
 # Keep repair to plain logic cells
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+
+# Repair hold with delay cells
+# The kit's HB delay cells fall under the bar on weak cells, but one of them gives the delay of a run
+# of two or three buffers, so hold repair alone may use them.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use [get_lib_cells $::hold_cells]
+}
 
 # Give each mode a scene at each corner
 proc define_mode_scenes {} {

@@ -169,6 +169,210 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $small_count gated clocks without a tree got a buffer"
 
+# Order each scan chain by clock leaf
+# Neighbours on one leaf net share their whole clock path, so reconvergence credit takes the 5%
+# derate off it and a direct hop from QN to SI meets hold at FF without a buffer. Each chain keeps
+# its flops and its synchronizer heads. A leaf's flops that lie close together on the old chain are
+# taken as one run, and the runs keep the old chain's course across the die.
+# Placement repair may have put buffers or inverter pairs between a QN and the next SI.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  set buffers {}
+  set inversions 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      set kind port
+      set source [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      set kind flop
+      set source $inst
+      break
+    }
+    if {[string match INV* $master_name]} {
+      incr inversions
+    } elseif {![string match BUF* $master_name]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![info exists kind] || $inversions % 2} {
+    error "cts: cannot trace the scan input of [[$iterm getInst] getName]"
+  }
+  return [list $kind $source $buffers]
+}
+
+proc from_reset_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in {rst_n axi_rst_n}}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Trace the chains from the scan inputs
+set chain_heads [dict create]
+set next_flop [dict create]
+set passed_buffers {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flop_count
+  lassign [scan_source [$inst findITerm SI]] kind source buffers
+  set passed_buffers [concat $passed_buffers $buffers]
+  if {$kind eq "port"} {
+    dict set chain_heads $source $inst
+  } else {
+    dict set next_flop [$source getName] $inst
+  }
+}
+set chain_count 16
+set shared_before 0
+set shared_after 0
+set traced 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set order [list [dict get $chain_heads "scan_in\[$index\]"]]
+  while {[dict exists $next_flop [[lindex $order end] getName]]} {
+    lappend order [dict get $next_flop [[lindex $order end] getName]]
+  }
+  incr traced [llength $order]
+
+  # Keep the synchronizer inputs at the head
+  set heads {}
+  while {[llength $order] > [llength $heads]} {
+    set inst [lindex $order [llength $heads]]
+    if {![regexp {(^|[./])u_sync[./]first\y} [string map {\\ {}} [$inst getName]]] && ![from_reset_port $inst]} {
+      break
+    }
+    lappend heads $inst
+  }
+
+  # Cut each leaf's flops into runs along the old chain
+  set members [dict create]
+  for {set position [llength $heads]} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+  }
+  set runs {}
+  dict for {leaf entries} $members {
+    set run {}
+    foreach entry $entries {
+      if {[llength $run] && [lindex $entry 0] - [lindex $run end 0] > 40} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $entry
+    }
+    lappend runs $run
+  }
+  set keyed {}
+  foreach run $runs {
+    set sum 0
+    foreach entry $run {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $run]}] $run]
+  }
+  set new_order $heads
+  foreach item [lsort -real -index 0 $keyed] {
+    foreach entry [lindex $item 1] {
+      lappend new_order [lindex $entry 1]
+    }
+  }
+
+  # Count the hops within one leaf
+  foreach list [list $order $new_order] counter {shared_before shared_after} {
+    for {set position 1} {$position < [llength $list]} {incr position} {
+      if {[[[lindex $list $position] findITerm CLK] getNet] eq [[[lindex $list [expr {$position - 1}]] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+
+  # Stitch the chain in its new order
+  set previous [[[lindex $order 0] findITerm SI] getNet]
+  foreach inst $new_order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+
+  # Hang the scan output on the new last flop
+  # The output is traced back from its port, since repair may have replaced the stitched buffer.
+  set reader [$block findBTerm "scan_out\[$index\]"]
+  set net [$reader getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "cts: cannot trace scan_out\[$index\] to its chain"
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      break
+    }
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      error "cts: scan_out\[$index\] is driven through [$inst getName]"
+    }
+    set reader [$inst findITerm A]
+    set net [$reader getNet]
+  }
+  if {$inst ne [lindex $order end]} {
+    error "cts: scan_out\[$index\] does not end chain $index"
+  }
+  $reader disconnect
+  $reader connect $previous
+}
+if {$traced != $flop_count} {
+  error "cts: the chains hold $traced of $flop_count scan flops"
+}
+
+# Remove buffers left driving nothing
+set removed 0
+set candidates [lsort -unique $passed_buffers]
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach inst $candidates {
+    set out [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$out getBTerms]] == 0 && [llength $loads] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set changed 1
+    } else {
+      lappend kept $inst
+    }
+  }
+  set candidates $kept
+}
+puts "cts: scan hops within one leaf $shared_before before, $shared_after after, of [expr {$traced - $chain_count}]; $removed idle buffers removed"
+
 # Propagate the clocks and time the ports against the tree
 set ::clock_tree_built 1
 foreach mode $modes {
@@ -213,7 +417,7 @@ set start [clock seconds]
 repair_timing -setup -setup_margin 10
 puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 puts "cts: hold repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize

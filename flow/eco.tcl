@@ -87,7 +87,7 @@ global_route -start_incremental
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Buffer again the ports whose buffer the repair took out
 buffer_bare_ports eco

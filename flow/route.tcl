@@ -60,7 +60,7 @@ foreach inst $scan_trunks {
   $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Buffer again the ports whose buffer the repair took out
 buffer_bare_ports route
