@@ -30,6 +30,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $scan_enable_value [get_ports scan_en]
 
+# Hold the BIST select where the mode sets it
+if {[info exists bist_select_value]} {
+  # bist_en is a register, static for a whole March, and its QN pin carries the inverse.
+  set_case_analysis [expr {1 - $bist_select_value}] [get_pins {u_mbist.bist_en$_DFFE_PP_/QN}]
+}
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
