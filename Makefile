@@ -38,24 +38,26 @@ early: $(PLACE_DB)
 
 # Run what continuous integration runs: the sources' checks beside the flow to placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan check
+# Every step runs even after another fails, and the summary names what ran and passed.
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: bench, design rules, mutants and coverage in the background, log in $(BUILD)/ci_bench.log"
 	@$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
 	  > $(BUILD)/ci_bench.log 2>&1 & echo $$! > $(BUILD)/ci_bench.pid
-	@echo "ci: flow through placement"
-	$(MAKE) THREADS=4 place
-	@echo "ci: floorplan and scan check"
-	$(MAKE) fpcheck
-	@echo "ci: equivalence of the placed netlist"
-	$(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv
-	@echo "ci: early sign-off on the placed design"
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early
-	@echo "ci: waiting for the bench"
-	@while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done
-	@cat $(BUILD)/ci_bench.log
-	@tail -1 $(BUILD)/ci_bench.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: the bench checks failed"; exit 1; }
-	@echo "ci: 5 passed, 0 failed"
+	@passed=(); failed=(); \
+	step() { local name="$$1"; shift; echo "ci: $$name"; \
+	  if "$$@"; then passed+=("$$name"); else failed+=("$$name"); echo "ci: $$name failed"; fi; }; \
+	step "flow through placement" $(MAKE) THREADS=4 place; \
+	step "floorplan and scan check" $(MAKE) fpcheck; \
+	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
+	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
+	echo "ci: waiting for the bench"; \
+	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
+	cat $(BUILD)/ci_bench.log; \
+	step "bench, design rules, mutants and coverage" grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' <(tail -1 $(BUILD)/ci_bench.log); \
+	echo "ci: $${#passed[@]} passed: $$(IFS=,; echo "$${passed[*]}")"; \
+	echo "ci: $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \
+	[ $${#failed[@]} -eq 0 ]
 
 # Run the protocol models (outside CI)
 model:
