@@ -8,12 +8,12 @@ CHECK_SPEF ?= $(BUILD)/final/jorunna_qps.spef
 CHECK_POWER ?= $(BUILD)/signoff/jorunna_qps/power/instances.tsv
 CHECK_BUMPS ?= flow/bumps.toml
 
-.PHONY: figures ir_report clock_report layout_figures
+.PHONY: figures ir_report clock_report layout_figures added_cells
 
 # Judge the layout as it stands
 # These targets build nothing, so that a figure is always that of the named files. A missing
 # file fails the check.
-figures: layout_figures clock_report ir_report
+figures: layout_figures clock_report ir_report added_cells
 
 # Static IR drop by rail at 1.25 times the workload's power
 ir_report:
@@ -34,3 +34,9 @@ layout_figures:
 	set -o pipefail; $(LAYOUT_ENV) DEF=$(CHECK_DEF) \
 	  $(OPENROAD) -no_init -exit checks/layout_figures.tcl 2>&1 | grep --line-buffered -v '^\[INFO ODB' \
 	  | tee $(CHECKS_DIR)/layout_figures.log
+
+# Cells added after placement, by class
+CHECK_PLACED_DEF ?= $(BUILD)/place/jorunna_qps.def
+added_cells:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) checks/added_cells.py $(CHECK_PLACED_DEF) $(CHECK_DEF) 2>&1 | tee $(CHECKS_DIR)/added_cells.log

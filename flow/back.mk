@@ -106,3 +106,10 @@ $(HANDOFF_DIR)/pin_order.rst: flow/pin_order.py $(FINAL_GDS)
 PIN_ORDER_DEF ?= $(FINAL_DIR)/jorunna_qps.def
 pin_order:
 	$(PYTHON) flow/pin_order.py $(PIN_ORDER_DEF) doc/pin_order.rst
+
+# Picture of the routed layout for the README
+.PHONY: picture
+picture: doc/layout.png
+doc/layout.png: flow/picture.tcl $(FINAL_GDS)
+	set -o pipefail; $(LAYOUT_ENV) DEF=$(FINAL_DIR)/jorunna_qps.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tail -3

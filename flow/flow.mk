@@ -12,7 +12,7 @@ PDN_DB := $(BUILD)/pdn/jorunna_qps.odb
 STITCH_DB := $(BUILD)/stitch/jorunna_qps.odb
 PLACE_DB := $(BUILD)/place/jorunna_qps.odb
 
-.PHONY: floorplan scan pdn stitch place picture fpcheck bumps
+.PHONY: floorplan scan pdn stitch place fpcheck bumps
 
 # Rerun a stage only when its scripts change in content
 $(eval $(call content_stamp,floorplan_scripts,flow/floorplan.tcl flow/views.tcl))
@@ -56,12 +56,6 @@ $(PLACE_DB): $(BUILD)/stamps/place_scripts.sha $(BUILD)/stamps/sdc.sha $(STITCH_
 	@mkdir -p $(@D)
 	set -o pipefail; $(LAYOUT_ENV) IN_DB=$(STITCH_DB) SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
 	  $(PNR) -exit flow/place.tcl 2>&1 | tee $(@D)/place.log
-
-# Layout picture for the README
-picture: doc/layout.png
-doc/layout.png: flow/picture.tcl $(PLACE_DB)
-	set -o pipefail; $(LAYOUT_ENV) DEF=$(BUILD)/place/jorunna_qps.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tail -3
 
 # Bump feed points for the sign-off configuration
 bumps: $(PDN_DB)
