@@ -21,6 +21,7 @@ ir_report:
 	set -o pipefail; $(LAYOUT_ENV) DEF=$(CHECK_DEF) POWER=$(CHECK_POWER) BUMPS=$(CHECK_BUMPS) \
 	  OUT_DIR=$(CHECKS_DIR)/ir $(OPENROAD) -no_init -exit checks/ir_report.tcl 2>&1 \
 	  | grep --line-buffered -v -e '^\[INFO ODB' -e 'STA-1212' | tee $(CHECKS_DIR)/ir_report.log
+	$(PYTHON) checks/ir_map.py $(CHECKS_DIR)/ir/VDD.voltage.csv $(CHECKS_DIR)/ir/VSS.voltage.csv 0.63 $(CHECKS_DIR)/ir/ir_drop.png
 
 # Skew and insertion delay of both clocks at each corner
 clock_report:

@@ -200,7 +200,7 @@ foreach rail $rails {
   set drop_pct [expr {100.0 * $worst_volts / $supply_volts}]
   puts [format "ir_report: %s solved in %d s, %d pins, worst %.2f mV at %s" $rail \
     [expr {[clock seconds] - $start}] $pins [expr {1e3 * $worst_volts}] $worst_place]
-  lappend results $rail $worst_volts $drop_pct
+  lappend results $rail $worst_volts $drop_pct $worst_place
 }
 
 # Print the table
@@ -210,15 +210,15 @@ set table $out_dir/ir_report.txt
 set stream [open $table w]
 foreach channel [list stdout $stream] {
   puts $channel [format "Static IR drop at %.2f times the workload power, %.1f mW (estimate)" $power_scale $total_mw]
-  puts $channel [format "%-5s %14s %8s %10s %8s" rail "worst drop mV" "%" "limit mV" verdict]
+  puts $channel [format "%-5s %14s %8s %10s %8s  %s" rail "worst drop mV" "%" "limit mV" verdict "worst at (um)"]
 }
-foreach {rail worst_volts drop_pct} $results {
+foreach {rail worst_volts drop_pct worst_place} $results {
   set verdict [expr {$drop_pct <= $limit_pct ? "pass" : "fail"}]
   if {$verdict eq "fail"} {
     lappend failures [format "%s drop %.2f %% above %.1f %%" $rail $drop_pct $limit_pct]
   }
   foreach channel [list stdout $stream] {
-    puts $channel [format "%-5s %14.2f %8.2f %10.2f %8s" $rail [expr {1e3 * $worst_volts}] $drop_pct $limit_mv $verdict]
+    puts $channel [format "%-5s %14.2f %8.2f %10.2f %8s  %s" $rail [expr {1e3 * $worst_volts}] $drop_pct $limit_mv $verdict $worst_place]
   }
 }
 close $stream
