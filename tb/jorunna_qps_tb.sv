@@ -2672,6 +2672,10 @@ module jorunna_qps_tb;
   localparam bit [7:0] OP_READY = 8'h0E;
   localparam bit [7:0] OP_LIMIT_AFTER_GRANT = 8'h0F;
   localparam bit [7:0] OP_POST_AFTER_GRANT = 8'h10;
+  localparam bit [7:0] OP_KEEP = 8'h11;
+  localparam bit [7:0] OP_PRESENT_KEPT = 8'h12;
+
+  bit [23:0] kept_word;
 
   function automatic longint grant_edge(int conn, int index);
     int count;
@@ -2695,6 +2699,7 @@ module jorunna_qps_tb;
     longint edge_at;
     bit [31:0] data;
     bit [1:0] resp;
+    int index;
     int used [$];
     for (int c = 0; c < CONNECTIONS; c++)
       case_base[c] = grants_seen[c];
@@ -2785,6 +2790,23 @@ module jorunna_qps_tb;
           post(conn, 1);
         end
         OP_READY: ready_mode[conn % 8] = a;
+        OP_KEEP: begin
+          index = -1;
+          foreach (held[conn % 8][i])
+            if (held[conn % 8][i][18:8] == conn && held[conn % 8][i][7:0] == a)
+              index = i;
+          if (index < 0)
+            fail($sformatf("case %s line %0d: connection %0d holds no completion for tag %0d", name, pc, conn, a));
+          else
+            kept_word = held[conn % 8][index];
+        end
+        OP_PRESENT_KEPT: begin
+          // Present the kept completion again, with strays for free tags on the lower ports
+          // in the same cycle, so that the arbiter takes it last
+          for (int e = 0; e < kept_word[10:8] && b != 0; e++)
+            inject(e, {5'd0, 11'(8 * 100 + e), 8'(200 + e)}, cycle + a, KIND_NORMAL, 1'b0);
+          inject(kept_word[10:8], kept_word, cycle + a, KIND_NORMAL, 1'b0);
+        end
         OP_DRAIN: begin
           drain(4000, $sformatf("case %s (sweep %0d)", name, sweep_value));
           foreach (used[i])
@@ -2868,14 +2890,14 @@ module jorunna_qps_tb;
 
   task automatic test_directed();
     string names [$];
-    max_cycles = 90000;
+    max_cycles = 120000;
     start_system();
     set_ready_all(READY_HIGH);
     cpl_delay_min = 8;
     cpl_delay_max = 12;
     names = '{"dr2_tail_completion", "h3_tail_after_pass_over", "dr2_pending_completion", "dr5_park_race",
               "limit_write_race", "enqueue_behind_granted_tail", "activation_during_grant_write",
-              "h2_completion_during_grant_write"};
+              "h2_completion_during_grant_write", "queued_completion_next_free_tag", "limit_hold_fourth_in_flight"};
     foreach (names[i]) begin
       phase($sformatf("case %s", names[i]));
       run_case(names[i]);
