@@ -398,10 +398,18 @@ Found during verification
      - An engine presents a completion that carries another grant's live
        tag, with that grant's connection, on that grant's port, before the
        genuine completion arrives. The forged one passes the check and
-       returns the credit, and the genuine one is then dropped as a
-       duplicate, so the grant's real end is never seen.
+       returns the credit, and the genuine one is then dropped, so the
+       grant's real end is never seen.
      - minor
-     - None yet. The check cannot tell the two apart, because a completion
-       carries nothing beyond the tag, connection and port. Engines must
-       complete each grant once.
-     - not tested; open
+     - No change to the block, whose check cannot tell the two apart,
+       because a completion carries nothing beyond the tag, connection and
+       port. The interface states the rule for engines (each grant
+       completed once, on its own port, with its tag and connection) and
+       the block's defined behaviour when it is broken. The first
+       completion that passes the check takes the credit. A later one for
+       the same grant is dropped and counted in ``CPL_DROPPED``, unless
+       the tag has meanwhile gone to a new grant of the same connection,
+       whose credit it then takes.
+     - ``directed``, case ``vf1_forged_live_tag`` (a forged completion
+       ahead of the genuine one, with the genuine one dropped and with it
+       credited to a later grant, against the reference model); covered

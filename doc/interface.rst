@@ -340,6 +340,45 @@ cleared, as long as no core reset and no March has come since.
 - Once all queues are empty, ``DB_ACCEPTED`` equals ``GRANTS`` plus
   ``DB_PI_DROPPED``.
 
+Completing each grant once
+--------------------------
+
+An engine must complete each grant it takes exactly once, on the port of
+the grant, with the grant's tag and connection. The block matches a
+completion only to the grant that holds its tag at that time. A
+completion carries nothing else that names the grant, so the block cannot
+tell the engine's own completion from another completion with the same
+tag, connection and port. If an engine breaks the rule, for example by
+presenting a completion with the tag of another live grant of the same
+connection, the block acts as follows.
+
+- The first completion that passes the checks takes the grant's credit,
+  whether or not it was sent for that grant. It frees the tag, lowers the
+  connection's outstanding count and is counted in ``CPL_CREDITED``. The
+  connection can then be granted again before the engine's own completion
+  of the first grant arrives.
+- A later completion for the same grant, such as the engine's own
+  completion after a forged one, returns no credit. It is counted in
+  ``CPL_DROPPED``, or in ``CPL_OVERRUN`` if it finds its port's input
+  register still full.
+- The exception is a later completion presented after the block has given
+  the tag to a new grant of the same connection. It passes the checks and
+  takes the credit of that new grant, whose own completion then falls
+  under these rules in turn.
+
+The block gives a grant its tag in the cycle in which it writes the grant
+into the port's grant FIFO, which is at least one cycle before the grant
+can appear at the port. A completion presented in that cycle or earlier
+is dropped. One presented in a later cycle is checked against the new
+grant.
+
+No register names a forged completion. It shows as a completion counted
+in ``CPL_DROPPED`` that the engine meant to return credit, as a tag free
+in ``FREE_TAGS`` while the engine still holds its grant, and as an
+outstanding count in the ``LIMIT`` read word that is lower than the
+engine's own count. The three counting rules above still hold, so they
+do not reveal it.
+
 
 Registers
 =========
@@ -674,8 +713,8 @@ the ports. A tag freed by a completion can be carried by the next grant.
 A second completion for a tag is dropped while the first is still being
 processed, and also when the tag is free or has been given to a grant of
 another connection. If the tag has been given again to a grant of the same
-connection, the second completion is credited to that grant. The block
-cannot tell the two apart, so an engine must complete each grant once.
+connection, the second completion is credited to that grant (section
+Completing each grant once).
 
 A pool slot holds one queued descriptor and is freed when the descriptor
 is read for its grant. A slot freed and taken again within a few cycles

@@ -2674,8 +2674,28 @@ module jorunna_qps_tb;
   localparam bit [7:0] OP_POST_AFTER_GRANT = 8'h10;
   localparam bit [7:0] OP_KEEP = 8'h11;
   localparam bit [7:0] OP_PRESENT_KEPT = 8'h12;
+  localparam bit [7:0] OP_FORGE = 8'h13;
+  localparam bit [7:0] OP_COUNT_MARK = 8'h14;
+  localparam bit [7:0] OP_COUNT_EXPECT = 8'h15;
 
   bit [23:0] kept_word;
+  bit [31:0] mark_credited;
+  bit [31:0] mark_dropped;
+
+  // Find the held completion of a connection at a position, 1 for the oldest
+  function automatic int held_index(int conn, int position);
+    int e;
+    int seen;
+    e = conn % 8;
+    seen = 0;
+    foreach (held[e][i])
+      if (held[e][i][18:8] == conn) begin
+        seen++;
+        if (seen == position)
+          return i;
+      end
+    return -1;
+  endfunction
 
   function automatic longint grant_edge(int conn, int index);
     int count;
@@ -2807,6 +2827,31 @@ module jorunna_qps_tb;
             inject(e, {5'd0, 11'(8 * 100 + e), 8'(200 + e)}, cycle + a, KIND_NORMAL, 1'b0);
           inject(kept_word[10:8], kept_word, cycle + a, KIND_NORMAL, 1'b0);
         end
+        OP_FORGE: begin
+          index = held_index(conn, b);
+          if (index < 0)
+            fail($sformatf("case %s line %0d: connection %0d has no held completion %0d", name, pc, conn, b));
+          else
+            inject(conn % 8, {5'h1F, held[conn % 8][index][18:0]}, cycle + a, KIND_FORGED, 1'b0);
+        end
+        OP_COUNT_MARK: begin
+          read_reg(REG_CPL_CREDITED, mark_credited);
+          read_reg(REG_CPL_DROPPED, mark_dropped);
+        end
+        OP_COUNT_EXPECT: begin
+          read_reg(REG_CPL_CREDITED, data);
+          if (data - mark_credited != 32'(a))
+            fail($sformatf("case %s (sweep %0d) line %0d: CPL_CREDITED rose by %0d, expected %0d",
+                           name, sweep_value, pc, data - mark_credited, a));
+          read_reg(REG_CPL_DROPPED, data);
+          if (data - mark_dropped != 32'(b))
+            fail($sformatf("case %s (sweep %0d) line %0d: CPL_DROPPED rose by %0d, expected %0d",
+                           name, sweep_value, pc, data - mark_dropped, b));
+          check_counters($sformatf("case %s line %0d", name, pc));
+          check_free($sformatf("case %s line %0d", name, pc));
+          phase($sformatf("case %s line %0d: model counts %0d forged credits, %0d own completions dropped after them, %0d credited to a later grant",
+                          name, pc, model.forged_credited, model.genuine_dropped, model.genuine_credited_later));
+        end
         OP_DRAIN: begin
           drain(4000, $sformatf("case %s (sweep %0d)", name, sweep_value));
           foreach (used[i])
@@ -2897,7 +2942,8 @@ module jorunna_qps_tb;
     cpl_delay_max = 12;
     names = '{"dr2_tail_completion", "h3_tail_after_pass_over", "dr2_pending_completion", "dr5_park_race",
               "limit_write_race", "enqueue_behind_granted_tail", "activation_during_grant_write",
-              "h2_completion_during_grant_write", "queued_completion_next_free_tag", "limit_hold_fourth_in_flight"};
+              "h2_completion_during_grant_write", "queued_completion_next_free_tag", "limit_hold_fourth_in_flight",
+              "vf1_forged_live_tag"};
     foreach (names[i]) begin
       phase($sformatf("case %s", names[i]));
       run_case(names[i]);

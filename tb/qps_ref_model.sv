@@ -42,6 +42,7 @@ package qps_ref_pkg;
   // completion kinds as presented by the bench
   localparam int KIND_NORMAL = 0;
   localparam int KIND_OVERRUN = 1;
+  localparam int KIND_FORGED = 2;
 
   // completion outcomes
   localparam int OUTCOME_CREDIT = 0;
@@ -77,6 +78,14 @@ package qps_ref_pkg;
     int tag_conn [TAGS];
     int tag_port [TAGS];
     int busy_tags;
+
+    // grants whose credit a forged completion took, by tag
+    bit forged_taken [TAGS];
+    int forged_conn [TAGS];
+    int forged_port [TAGS];
+    int forged_credited;
+    int genuine_dropped;
+    int genuine_credited_later;
 
     // register block
     bit [31:0] ctrl;
@@ -144,7 +153,11 @@ package qps_ref_pkg;
         tag_busy[t] = 1'b0;
         tag_conn[t] = 0;
         tag_port[t] = 0;
+        forged_taken[t] = 1'b0;
       end
+      forged_credited = 0;
+      genuine_dropped = 0;
+      genuine_credited_later = 0;
       queued_total = 0;
       busy_tags = 0;
     endfunction
@@ -229,9 +242,16 @@ package qps_ref_pkg;
     endfunction
 
     // Classify a completion presented at a port
+    // The first completion that passes the check takes the grant's credit, whether or not the
+    // engine sent it for that grant. The grant's own completion then finds its tag free and is
+    // dropped, unless the tag has gone to a new grant of the same connection on the same port,
+    // which it is then credited to. The model learns of a new grant only when it leaves its
+    // port, so a bench case keeps such a completion clear of the cycles in which that grant
+    // waits in the grant FIFO or at the port.
     function int completion(int port, bit [23:0] word, int kind);
       int tag;
       int conn;
+      bit genuine;
       tag = word[7:0];
       conn = word[18:8];
       if (kind == KIND_OVERRUN) begin
@@ -242,13 +262,29 @@ package qps_ref_pkg;
         cpl_ignored++;
         return OUTCOME_IGNORE;
       end
+
+      // Recognize the grant's own completion after a forged one took its credit
+      genuine = (kind != KIND_FORGED) && forged_taken[tag] && forged_conn[tag] == conn && forged_port[tag] == port;
+      if (genuine)
+        forged_taken[tag] = 1'b0;
+
       if (tag_busy[tag] && tag_conn[tag] == conn && tag_port[tag] == port) begin
         tag_busy[tag] = 1'b0;
         busy_tags--;
         outstanding[conn]--;
         cpl_credited++;
+        if (kind == KIND_FORGED) begin
+          forged_credited++;
+          forged_taken[tag] = 1'b1;
+          forged_conn[tag] = conn;
+          forged_port[tag] = port;
+        end
+        if (genuine)
+          genuine_credited_later++;
         return OUTCOME_CREDIT;
       end
+      if (genuine)
+        genuine_dropped++;
       cpl_dropped++;
       return OUTCOME_DROP;
     endfunction
