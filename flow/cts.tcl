@@ -322,8 +322,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # Hang the scan output on the new last flop
   # The output is traced back from its port, since repair may have replaced the stitched buffer.
+  # Only the pin on the old flop's side of the cells that serve the scan output alone is moved, so a
+  # repair buffer that also drives functional loads keeps its input.
   set reader [$block findBTerm "scan_out\[$index\]"]
   set net [$reader getNet]
+  set moved ""
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -331,6 +334,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    set shared [expr {$loads + [llength [$net getBTerms]] > 1}]
+    if {$moved eq "" && $shared} {
+      set moved $reader
+    }
     if {[string match SDFH* $master_name]} {
       break
     }
@@ -343,8 +351,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$inst ne [lindex $order end]} {
     error "cts: scan_out\[$index\] does not end chain $index"
   }
-  $reader disconnect
-  $reader connect $previous
+  if {$moved eq ""} {
+    set moved $reader
+  }
+  $moved disconnect
+  $moved connect $previous
 }
 if {$traced != $flop_count} {
   error "cts: the chains hold $traced of $flop_count scan flops"
