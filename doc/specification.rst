@@ -744,15 +744,20 @@ Modes
      - Held
    * - ``func``
      - functional
-     - ``test_mode`` 0, ``scan_en`` 0, BIST idle
+     - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - 100 MHz
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``mbist``
      - functional
-     - ``test_mode`` 0, ``scan_en`` 0, BIST running
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select ``bist_en`` 1
 
-Timing closes in all three modes.
+Timing closes in all three modes. The BIST select is the register
+``bist_en`` in ``u_mbist``, which switches every macro wrapper to the
+BIST's address, data and enables. The ``mbist`` mode holds it at 1, so it
+times the BIST's paths into the macros and not the functional ones. The
+``func`` mode leaves it free and times both, because a hold at 0 there
+too would leave the select's own switching untimed in every mode.
 
 
 Scan and clock gating
@@ -762,6 +767,22 @@ The block is fully scanned with 16 chains, stitched by location after the
 first global placement. The ``axi_clk`` flops are on chains of their own.
 The scan ports are in the RTL from the start, with ``scan_out`` tied low
 until stitching, so that RTL, netlist and LEF agree.
+
+Once the clock tree is built, each chain is put in a new order in which
+the flops of one leaf buffer follow each other. The chain keeps its flops,
+its synchronizer inputs at its head and its course across the die. A hop
+between flops on one leaf shares its whole clock path, so the 5% derate
+on that path cancels, and the hop meets hold at FF without a delay cell.
+The scan flop gives 31 ps from clock to QN at FF, against 8 ps of hold
+uncertainty and about 7 ps of SI hold time. Hops between leaves also
+carry the skew between the leaves, and most of them need one delay cell.
+
+Hold repair aims at 6 ps of slack. This is the 99th percentile of the
+hold slack that endpoints under 40 ps lost between the clock tree stage
+and the extracted routed layout of run 4 (0.9 ps at the 90th percentile,
+20.9 ps at worst). The repairs on the global routes and on the extracted
+layout take the rest. Hold repair may use the kit's HB delay cells, one of
+which gives the delay of two or three buffers.
 
 Clock gates are ICG cells behind ``qps_clock_gate``, on the doorbell
 register, the grant FIFO entries, the FIFO pair and front buffers, the
