@@ -270,7 +270,8 @@ is written, and a view that fails its check is removed.
        own corner's cells, timed by the ``func`` constraints less their
        ``set_driving_cell`` lines
      - the ``shift`` and ``mbist`` modes, and the input drive, which the
-       chip supplies. ``mbist`` times as ``func``.
+       chip supplies. ``mbist`` holds the BIST select at 1 and times a
+       subset of the paths that ``func`` times.
    * - SDC
      - ``jorunna_qps_func.sdc``, ``jorunna_qps_shift.sdc``,
        ``jorunna_qps_mbist.sdc``
