@@ -9,7 +9,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci bench early model signoff views clean FORCE
+.PHONY: all ci bench early model formal signoff views clean FORCE
 all: place
 
 # Rewrite a content stamp only when the hash of its inputs changes, so that a stage reruns
@@ -62,6 +62,16 @@ ci:
 # Run the protocol models (outside CI)
 model:
 	$(MAKE) -C model
+
+# Prove that the intake never moves a pair (outside CI)
+# The properties are included at the end of a copy of the intake, so the RTL stays as it is.
+FORMAL_DIR := $(BUILD)/formal/intake
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	sed 's/^endmodule/`include "intake_properties.vh"\nendmodule/' rtl/qps_intake.v > $(FORMAL_DIR)/qps_intake.v
+	cp tests/formal/intake.sby tests/formal/intake_harness.sv tests/formal/intake_stubs.v \
+	  tests/formal/intake_properties.vh $(FORMAL_DIR)/
+	cd $(FORMAL_DIR) && sby -f intake.sby | tail -3 && grep -q PASS intake/status
 
 # Rebuild every result from the sources to GDS and the hand-off views, run the whole
 # sign-off, then the project's own checks on the final netlist and layout
