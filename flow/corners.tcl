@@ -25,11 +25,15 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
 
 # Repair hold with delay cells
 # The kit's HB delay cells fall under the bar on weak cells, but one of them gives the delay of a run
-# of two or three buffers, so hold repair alone may use them.
+# of two or three buffers, so hold repair alone may use them. Without -hold_missed_only the repair
+# also pads ends that already meet the margin: on run 7's routed design it put 750 cells on 18 ends.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use [get_lib_cells $::hold_cells]
 }
 

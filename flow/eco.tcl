@@ -34,20 +34,26 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "eco: parasitics extracted"
 }
 
+# Set the hold target
+# On run 7's routed design this timer read hold at FF up to 9.3 ps better than sign-off on the
+# endpoints under 20 ps (0.8 ps at the 90th percentile), and one macro input missed at sign-off
+# by 0.7 ps. The ECO therefore pads every endpoint that this timer reads under 10 ps.
+set eco_hold_target 10
+
 # Count what is left to repair
 proc count_violations {} {
   set count 0
   foreach mode $::modes {
     foreach corner $::corners {
       set scene ${mode}_$corner
-      if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+      if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $::eco_hold_target} {
         incr count
       }
     }
   }
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  puts "eco: $count scenes miss setup or hold, $slew slew and $capacitance load violations"
+  puts "eco: $count scenes miss setup or the hold target, $slew slew and $capacitance load violations"
   expr {$count + $slew + $capacitance}
 }
 report_stage_timing eco "before the ECO"
@@ -83,11 +89,25 @@ remove_fillers
 set before [snapshot]
 global_route -start_incremental
 
-# Repair slew, setup and hold
+# Repair what misses
+# Each repair runs only where its own check misses, so that a hold patch leaves the other cells and
+# their wires as they are.
 set start [clock seconds]
-repair_design
-repair_timing -setup -setup_margin 5
-repair_hold
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+  repair_design
+}
+set setup_misses 0
+foreach mode $modes {
+  foreach corner $corners {
+    if {[worst_slack -max -scene ${mode}_$corner] < 0} {
+      set setup_misses 1
+    }
+  }
+}
+if {$setup_misses} {
+  repair_timing -setup -setup_margin 5
+}
+repair_hold $eco_hold_target
 
 # Buffer again the ports whose buffer the repair took out
 buffer_bare_ports eco
