@@ -12,6 +12,7 @@ CLASSES = [
     ("clock tree", ("clkbuf", "clkload", "macro_clock", "gated_leaf", "axi_clk_delay")),
     ("setup and slew repair", ("rebuffer", "split", "load_slew", "remap", "wire", "max_cap", "max_length", "gate_clone", "clone")),
     ("port buffers", ("port_buffer", "input", "output")),
+    ("scan output inverters", ("scan_out_inverter",)),
 ]
 
 
@@ -100,7 +101,8 @@ def main():
         fail(f"{len(unknown)} added cells of no known class, first {unknown[0]}")
 
     # Print the table
-    order = ["hold, scan inputs", "hold, functional paths", "clock tree", "setup and slew repair", "port buffers"]
+    order = ["hold, scan inputs", "hold, functional paths", "clock tree", "setup and slew repair", "port buffers",
+             "scan output inverters"]
     print(f"{'class':<26} {'cells':>7}")
     for kind in order:
         print(f"{kind:<26} {counts[kind]:>7}")

@@ -323,10 +323,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
   # Hang the scan output on the new last flop
   # The output is traced back from its port, since repair may have replaced the stitched buffer.
   # Only the pin on the old flop's side of the cells that serve the scan output alone is moved, so a
-  # repair buffer that also drives functional loads keeps its input.
+  # repair buffer that also drives functional loads keeps its input. Where that pin read the old
+  # flop through an odd number of inverters, an inverter keeps the chain's output polarity.
   set reader [$block findBTerm "scan_out\[$index\]"]
   set net [$reader getNet]
   set moved ""
+  set inversions 0
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -345,6 +347,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
       error "cts: scan_out\[$index\] is driven through [$inst getName]"
     }
+    if {$moved ne "" && [string match INV* $master_name]} {
+      incr inversions
+    }
     set reader [$inst findITerm A]
     set net [$reader getNet]
   }
@@ -355,6 +360,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set moved $reader
   }
   $moved disconnect
+  if {$inversions % 2} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] "scan_out_inverter_$index"]
+    set inverted [odb::dbNet_create $block "scan_out_inverted_$index"]
+    [$inverter findITerm A] connect $previous
+    [$inverter findITerm Y] connect $inverted
+    lassign [[lindex $new_order end] getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set previous $inverted
+  }
   $moved connect $previous
 }
 if {$traced != $flop_count} {
