@@ -164,7 +164,8 @@ above the bumps adds to it, so the chip's IR budget must be shared
 between the levels and leave the block its 3% at 1.25 times its
 workload's power. The block's power and its drop per rail are estimates,
 because the macro powers are assumed and the macro views are typical
-only. The measured figures are given in the README.
+only. The measured figures are given in the README, and rail by rail in
+*IR report*.
 
 
 Test
