@@ -10,7 +10,7 @@ read_def $::env(DEF)
 
 # Draw cells, macros and pins
 # The detailed view draws cells smaller than a pixel; the grid would hide them.
-save_image -width 800 \
+save_image -width 560 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Detailed view} true} \
