@@ -15,9 +15,14 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 4   04-routed-first-signoff       sign-off    +87.8      0      +8.3    0        0    60,694 cells
 5   05-signoff-record             sign-off    +87.8      0      +8.3    0        0    60,694 cells
 6   06-own-checks                 own checks  -          -      -       -        -    60,703 inst.
+7   07-scan-hold-cause            sign-off    +63.7      0      -0.7    0        0    53,758 inst.
+8   08-closure-signoff            sign-off    +73.7      0      +4.0    0        0    52,286 inst.
+9   09-release-1.0                release     +73.7      0      +4.0    0        0    52,286 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
 Area is the synthesized cell and macro area, or the placed cell count without taps,
-fill and macros (run 6 counts the macros too). DRC counts markers outside the rules
+fill and macros (runs 6 to 9 count the macros too, as instances). Run 7 failed
+sign-off on one hold endpoint; runs 8 and 9 passed, and run 9 rebuilt run 8's layout
+byte for byte from a clean clone. DRC counts markers outside the rules
 that stock blocks break.
