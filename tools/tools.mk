@@ -76,9 +76,12 @@ $(SIM_CELLS): $(SIM_LIBS)
 	@mv $@.new $@
 
 # Shift a pattern through every scan chain
+# Every flop of the netlist must be on a chain, but for the spare flops, which the plan keeps off them.
+NETLIST_FLOPS = grep -E '^ *(SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(NETLIST) 2>/dev/null
 scan-sim: $(SIM_CELLS)
+	@echo "scan: $$($(NETLIST_FLOPS) | grep -c ' spare_') spare flops in $(NETLIST) stay off the chains"
 	$(SIMULATE) scan scan_shift_tb $(SIM_DIR) $(SIM_CELLS) $(SIM_MODELS) tb/scan_shift_tb.sv $(NETLIST) \
-	  +netlist_flops=$$(cat $(NETLIST) 2>/dev/null | grep -cE '^ *(SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7') $(SIM_ARGS)
+	  +netlist_flops=$$($(NETLIST_FLOPS) | grep -vc ' spare_') $(SIM_ARGS)
 
 # Run the March on all nine macros through the register block
 bist-sim: $(SIM_CELLS)
