@@ -1004,6 +1004,151 @@ SLVT cells are at most 28% of instances. LVT is unrestricted. The
 measured share is given in the README.
 
 
+Spare cells
+===========
+
+Release 1.1 adds spare cells to the base layers of release 1.0, so that a
+late change of function can be made in the metal layers alone. The next
+release is planned as such a metal-only change, signed off with the base
+layers frozen. Spares are gates and flops with every input tied low and
+every output open. A fix disconnects the inputs of the spares it needs
+from their tie nets and wires them into the logic.
+
+Cell mix
+--------
+
+Every cluster holds the same 23 spares and the tie cells for their inputs.
+The logic is RVT, like most of the block's gates, and the buffer and flops
+are LVT, like the block's own. No cell is of the kit's weak xp sizes,
+which the router reaches badly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Used for
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - the complement of a term, a select or a reset value
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - driving a new net over a long route
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - a term added to a condition
+   * - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1, 2
+     - an enable, or a register's reset value forced to 0 or 1
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - a term added to a two-level condition in one cell
+   * - ``AO22x1_ASAP7_75t_R``
+     - 3
+     - a 2:1 mux bit, with one inverter for the select
+   * - ``AND4x1_ASAP7_75t_R``, ``OR4x1_ASAP7_75t_R``
+     - 3, 1
+     - wide terms, and the all-ones detect of a saturating counter
+   * - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 1 each
+     - a compare or a counter bit
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - an extra flop
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 4
+     - ties, at most 16 inputs each
+
+The classes of late fix that this block is likely to need then take these
+spares:
+
+- A term added to a condition, an enable or a mux select takes one to
+  three gates from one cluster.
+- A register's reset value takes an OR2 (or a NOR2 and an inverter) for
+  each bit that resets to 1 in place of 0. The widest register value the
+  register block resets is the 5-bit default limit.
+- A 32-bit counter that saturates instead of wrapping takes an all-ones
+  detect of ten AND4 cells and one AND2, and a gate on the increment.
+  That is about 13 cells, which four clusters hold.
+- An extra flop takes one SDFHx1, with a gate for its enable or reset.
+
+Count and placement
+-------------------
+
+The clusters lie on two grids. A base grid of 30 um covers the whole L.
+A grid of 10 um then covers the middle 80% (the 10th to the 90th
+percentile in each direction) of the registers of the register block
+(``u_csr``), the scheduler (``u_sched``), the completion return
+(``u_cpl``) and the intake (``u_intake``), where a late fix is likeliest.
+A grid point is dropped when it lies off the rows, within 6 um of a
+macro or within 12 um (Manhattan) of a cluster already taken. Rows cover
+only the L's core outside the macros and their halos, so no cluster lies
+in the notch or under a macro.
+
+On the release 1.0 layout this gives 59 clusters: 27 on the base grid,
+two more at the register block, 12 at the scheduler, 14 at the completion
+return and four at the intake. That is 1,357 spares and 236 tie cells,
+1,593 cells of 180.6 um2 in all. Measured against release 1.0, that is
+3.0% of its instances and 2.0% of its standard-cell area. The count follows
+from the fixes above. The largest, a saturating counter or an 11-bit mux,
+takes four clusters, and each of the four units has at least four
+clusters within 20 um of its registers, so it can take such a fix and a
+small one beside it. The L's 46% starting utilization leaves room for
+them: the spares add 0.4 points.
+
+Every cluster lies within 300 um (Manhattan) of the port band and of the
+channel between the context macros. Over 300 um, a net driven from a
+spare with one spare buffer halfway has about 130 ps of wire delay by the
+platform's wire figures (half of RC for each 150 um half, at 32 ohm and
+0.17 fF per um), so with two gate delays a fix can reach either place in
+about a fifth of a clock period. This is an estimate. On the release 1.0
+layout the farthest cluster is 255 um away.
+
+Names and pins
+--------------
+
+Every spare cell and tie net begins with ``spare_``. A cluster is
+``spare_c<NN>``, its cells are ``spare_c<NN>_<cell>_<k>`` (for example
+``spare_c07_nand2x1_1``), its tie cells ``spare_c<NN>_tielo_<k>`` and
+their nets ``spare_c<NN>_tie_<k>``. Every input of a spare is on a tie
+net of its own cluster, and every output is open.
+
+Spare flops have their clock, data, scan input and scan enable tied low.
+They are on no clock net and on no scan chain, and they have no reset pin,
+because the block's flops reset synchronously through logic. A fix that
+uses one connects its clock to the nearest leaf net of the clock tree and
+builds its reset from a spare gate. The flop then stays off the chains
+unless the fix also opens a hop of a chain and links it in.
+
+This costs scan coverage. While unused, the 1,357 spares cannot be tested,
+because their inputs are tied, and they do nothing. A spare flop that a
+fix takes into use is not scanned, and neither is the logic that only it
+observes. The 118 spare flops come to 0.85% of the block's 13,926 flops.
+
+Stage and map
+-------------
+
+The spares go into the released layout as a metal-only change would, with
+no released cell moved. The stage reads the database of the ECO stage,
+takes the fill out, places each cluster's cells at its grid point and lets
+the detailed placer move only the spares to free sites nearby, with every
+released cell locked. It then fills the rows again and routes the tie nets
+incrementally. The spares go in at this stage and not at placement,
+because release 1.0 meets timing with 4.0 ps of hold at FF, and a new
+placement, clock tree and routing would have to close it again. The routed
+L has room for them in the gaps that fill and decap cells held. Only the
+wires near the spares are routed again, and the sign-off configuration
+holds the netlist, clock tree, placement, pins, pin order and outline of
+release 1.0, with the spares as the only exception.
+
+The stage is ``flow/spares.tcl``, and the figures above are in
+``flow/spare_plan.tcl``, which the stage and the project's spare check both
+read. ``flow/spare_map.py`` writes the spare map, one line for each spare
+with its name, cell, cluster, place and orientation, into the hand-off
+views. The next release's ECO stage reads it to choose its spares.
+
+
 Grant FIFO depth
 ================
 

@@ -3,6 +3,7 @@
 CTS_DB   := $(BUILD)/cts/jorunna_qps.odb
 ROUTE_DB := $(BUILD)/route/jorunna_qps.odb
 ECO_DB   := $(BUILD)/eco/jorunna_qps.odb
+SPARES_DB := $(BUILD)/spares/jorunna_qps.odb
 FINAL_DIR := $(BUILD)/final
 FINAL_GDS := $(FINAL_DIR)/jorunna_qps.gds
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -10,17 +11,19 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # Parasitics for the ECO: empty to extract its own, else a SPEF such as sign-off's
 ECO_SPEF ?=
 
-.PHONY: cts route eco final
+.PHONY: cts route eco spares final
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+spares: $(SPARES_DB)
 final: $(FINAL_GDS)
 
 # Rerun a stage only when its scripts change in content
 $(eval $(call content_stamp,cts_scripts,flow/cts.tcl flow/corners.tcl flow/views.tcl))
 $(eval $(call content_stamp,route_scripts,flow/route.tcl flow/corners.tcl flow/views.tcl))
 $(eval $(call content_stamp,eco_scripts,flow/eco.tcl flow/corners.tcl flow/views.tcl))
+$(eval $(call content_stamp,spares_scripts,flow/spares.tcl flow/spare_plan.tcl flow/views.tcl))
 $(eval $(call content_stamp,final_scripts,flow/finish.tcl flow/merge_gds.py flow/corners.tcl flow/views.tcl))
 
 # Clock trees, timing repair and legal placement
@@ -41,10 +44,16 @@ $(ECO_DB): $(BUILD)/stamps/eco_scripts.sha $(BUILD)/stamps/sdc.sha $(ROUTE_DB) $
 	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(ROUTE_DB) SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
 	  SPEF=$(ECO_SPEF) $(PNR) -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-# Final DEF, netlist and parasitics, then the GDS merged with the kit's cells
-$(FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sha $(ECO_DB)
+# Spare cells in free sites of the routed design, with every other cell where it was
+$(SPARES_DB): $(BUILD)/stamps/spares_scripts.sha $(ECO_DB)
 	@mkdir -p $(@D)
-	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(ECO_DB) SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
+	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(ECO_DB) OUT_DIR=$(@D) \
+	  $(PNR) -exit flow/spares.tcl 2>&1 | tee $(@D)/spares.log
+
+# Final DEF, netlist and parasitics, then the GDS merged with the kit's cells
+$(FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sha $(SPARES_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(SPARES_DB) SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(@D) \
 	  $(PNR) -exit flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 	set -o pipefail; $(LAYOUT_ENV) DEF=$(FINAL_DIR)/jorunna_qps.def GDS=$@ \
 	  $(PYTHON) flow/merge_gds.py 2>&1 | tee $(@D)/merge_gds.log
@@ -56,11 +65,11 @@ HANDOFF_DIR := $(FINAL_DIR)/views
 HANDOFF_WORK := $(FINAL_DIR)/handoff
 HANDOFF_MODES := func shift mbist
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/jorunna_qps,.gds .v .spef .lef _slow.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc)) \
-  $(HANDOFF_DIR)/pin_order.rst
+  $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/spare_map.csv
 HANDOFF_ENV = $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb SPEF=$(FINAL_DIR)/jorunna_qps.spef \
   SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK)
 
-.PHONY: handoff pin_order
+.PHONY: handoff pin_order spare_map
 handoff: $(HANDOFF_VIEWS)
 
 $(eval $(call content_stamp,handoff_scripts,flow/handoff.tcl flow/views.tcl))
@@ -100,6 +109,17 @@ $(HANDOFF_DIR)/jorunna_qps.lef: $(BUILD)/stamps/handoff_scripts.sha $(FINAL_GDS)
 $(HANDOFF_DIR)/pin_order.rst: flow/pin_order.py $(FINAL_GDS)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/pin_order.py $(FINAL_DIR)/jorunna_qps.def $@
+
+# List every spare cell with its place, for the next metal-only change
+$(HANDOFF_DIR)/spare_map.csv: flow/spare_map.py $(FINAL_GDS)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/spare_map.py $(FINAL_DIR)/jorunna_qps.def $@
+
+# Refresh the committed spare map from a layout as it stands
+# Like the pin order, it builds nothing.
+SPARE_MAP_DEF ?= $(FINAL_DIR)/jorunna_qps.def
+spare_map:
+	$(PYTHON) flow/spare_map.py $(SPARE_MAP_DEF) doc/spare_map.csv
 
 # Refresh the committed pin order from a layout as it stands
 # It builds nothing, so that the document is always that of the named layout.
