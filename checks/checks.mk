@@ -8,7 +8,7 @@ CHECK_SPEF ?= $(BUILD)/final/jorunna_qps.spef
 CHECK_POWER ?= $(BUILD)/signoff/jorunna_qps/power/instances.tsv
 CHECK_BUMPS ?= flow/bumps.toml
 
-.PHONY: figures ir_report clock_report layout_figures added_cells
+.PHONY: figures ir_report clock_report layout_figures added_cells spare_check
 
 # Judge the layout as it stands
 # These targets build nothing, so that a figure is always that of the named files. A missing
@@ -41,3 +41,9 @@ CHECK_PLACED_DEF ?= $(BUILD)/place/jorunna_qps.def
 added_cells:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(PYTHON) checks/added_cells.py $(CHECK_PLACED_DEF) $(CHECK_DEF) 2>&1 | tee $(CHECKS_DIR)/added_cells.log
+
+# Spare cells against the plan: count by cell, place, tied inputs and open outputs
+spare_check:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) checks/spare_check.py flow/spare_plan.tcl $(CHECK_DEF) $(PLATFORM_DIR)/lef 2>&1 \
+	  | tee $(CHECKS_DIR)/spare_check.log

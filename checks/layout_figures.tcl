@@ -74,8 +74,8 @@ puts [format "layout_figures: L core %.1f um2 (box %.3f x %.3f um less a notch o
   $core_area [microns [$core dx]] [microns [$core dy]] $notch_area]
 
 # Sort the instances
-set counts [dict create fill 0 decap 0 tap 0 macro 0 cell 0 unplaced 0]
-set areas [dict create fill 0.0 decap 0.0 tap 0.0 macro 0.0 cell 0.0]
+set counts [dict create fill 0 decap 0 tap 0 macro 0 cell 0 spare 0 unplaced 0]
+set areas [dict create fill 0.0 decap 0.0 tap 0.0 macro 0.0 cell 0.0 spare 0.0]
 set threshold_counts [dict create L 0 R 0 SL 0 other 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -89,6 +89,8 @@ foreach inst [$block getInsts] {
     set kind tap
   } elseif {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } else {
     set kind cell
   }
@@ -99,7 +101,7 @@ foreach inst [$block getInsts] {
       dict incr counts unplaced
     }
   }
-  if {$kind eq "cell"} {
+  if {$kind in {cell spare}} {
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> threshold]} {
       dict incr threshold_counts $threshold
     } else {
@@ -115,24 +117,28 @@ dict for {kind count} $counts {
 
 # Count the placed instances
 # Fill, decap and tap cells carry no logic, so the count leaves them out and keeps the macros.
-set placed [expr {[dict get $counts cell] + [dict get $counts macro] - [dict get $counts unplaced]}]
+# The planned size is that of the design without its spare cells.
+set design [expr {[dict get $counts cell] + [dict get $counts macro]}]
+set placed [expr {$design + [dict get $counts spare] - [dict get $counts unplaced]}]
 if {$placed <= 0} {
   fail "found no placed logic instance in $def_path"
 }
-set difference [expr {$placed - $planned_instances}]
-puts [format "layout_figures: placed instances %d (%d cells, %d macros, %d unplaced), planned %d, difference %+d (%+.1f %%)" \
-  $placed [dict get $counts cell] [dict get $counts macro] [dict get $counts unplaced] $planned_instances \
-  $difference [expr {100.0 * $difference / $planned_instances}]]
+set difference [expr {$design - $planned_instances}]
+puts [format "layout_figures: placed instances %d, %d unplaced" $placed [dict get $counts unplaced]]
+puts [format "layout_figures: design %d (%d cells, %d macros) plus %d spare cells" \
+  $design [dict get $counts cell] [dict get $counts macro] [dict get $counts spare]]
+puts [format "layout_figures: design against the planned %d: %+d (%+.1f %%)" \
+  $planned_instances $difference [expr {100.0 * $difference / $planned_instances}]]
 
 # Measure the utilization of the L
-set used [expr {[dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]}]
+set used [expr {[dict get $areas cell] + [dict get $areas spare] + [dict get $areas tap] + [dict get $areas macro]}]
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "layout_figures: utilization %.1f %% of the L's core (cells %.1f, taps %.1f, macros %.1f um2)" \
-  $utilization [dict get $areas cell] [dict get $areas tap] [dict get $areas macro]]
+puts [format "layout_figures: utilization %.1f %% of the L's core (cells %.1f, spares %.1f, taps %.1f, macros %.1f um2)" \
+  $utilization [dict get $areas cell] [dict get $areas spare] [dict get $areas tap] [dict get $areas macro]]
 
 # Measure the SLVT share
 # The share counts the logic cells, without fill, decap and tap.
-set cells [dict get $counts cell]
+set cells [expr {[dict get $counts cell] + [dict get $counts spare]}]
 set slvt [dict get $threshold_counts SL]
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 puts [format "layout_figures: threshold mix LVT %d, RVT %d, SLVT %d, other %d" \
