@@ -13,6 +13,7 @@ CLASSES = [
     ("setup and slew repair", ("rebuffer", "split", "load_slew", "remap", "wire", "max_cap", "max_length", "gate_clone", "clone")),
     ("port buffers", ("port_buffer", "input", "output")),
     ("scan output inverters", ("scan_out_inverter",)),
+    ("spare cells", ("spare_",)),
 ]
 
 
@@ -102,7 +103,7 @@ def main():
 
     # Print the table
     order = ["hold, scan inputs", "hold, functional paths", "clock tree", "setup and slew repair", "port buffers",
-             "scan output inverters"]
+             "scan output inverters", "spare cells"]
     print(f"{'class':<26} {'cells':>7}")
     for kind in order:
         print(f"{kind:<26} {counts[kind]:>7}")

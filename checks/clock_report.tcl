@@ -51,11 +51,15 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   puts "clock_report: $corner corner read"
 
   # Collect the clock pins
+  # Spare flops have their clock tied low by plan, so they are counted apart and carry no arrival.
   set register_pins {}
   set macro_pins {}
+  set spare_pins 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match fakeram* $cell]} {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spare_pins
+    } elseif {[string match fakeram* $cell]} {
       lappend macro_pins $pin
     } else {
       lappend register_pins $pin
@@ -68,7 +72,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       }
     }
   }
-  puts "clock_report: $corner [llength $register_pins] register and [llength $macro_pins] macro clock pins"
+  puts "clock_report: $corner [llength $register_pins] register and [llength $macro_pins] macro clock pins, $spare_pins spare flops left out"
 
   # Gather the late rising arrival at each pin
   # The arrival carries the SDC's 5% late derate on cells and wires, as setup timing sees it.
