@@ -127,6 +127,12 @@ PIN_ORDER_DEF ?= $(FINAL_DIR)/jorunna_qps.def
 pin_order:
 	$(PYTHON) flow/pin_order.py $(PIN_ORDER_DEF) doc/pin_order.rst
 
+# Picture of the spare clusters for the specification
+.PHONY: spare_picture
+spare_picture: doc/spare_clusters.png
+doc/spare_clusters.png: flow/spare_picture.py $(FINAL_GDS)
+	$(PYTHON) flow/spare_picture.py $(FINAL_DIR)/jorunna_qps.def $(PLATFORM_DIR)/lef $@
+
 # Picture of the routed layout for the README
 .PHONY: picture
 picture: doc/layout.png
