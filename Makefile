@@ -73,18 +73,37 @@ formal:
 	  tests/formal/intake_properties.vh $(FORMAL_DIR)/
 	cd $(FORMAL_DIR) && sby -f intake.sby | tail -3 && grep -q PASS intake/status
 
-# Rebuild every result from the sources to GDS and the hand-off views, run the whole
-# sign-off, then the project's own checks on the final netlist and layout
-signoff: views
+# Rebuild release 1.0 from its commit in a folder of its own
+# Its final layout is the start of the sign-off's frozen check. The commit's own make runs there
+# with its own build folder and at the thread count that built the release, so that it gives
+# the released layout exactly, whatever this make was given.
+RELEASE_1_0_COMMIT := 2422842
+RELEASE_1_0_DIR := $(BUILD)/release-1.0
+RELEASE_1_0_DEF := $(RELEASE_1_0_DIR)/build/final/jorunna_qps.def
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_DEF)
+$(RELEASE_1_0_DEF):
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
+	@echo "release 1.0: building commit $(RELEASE_1_0_COMMIT) in $(RELEASE_1_0_DIR), log in $(RELEASE_1_0_DIR)/make.log"
+	cd $(RELEASE_1_0_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) BUILD=build THREADS=8 final \
+	  > make.log 2>&1 || { tail -20 make.log; exit 1; }
+
+# Rebuild every result from the sources to GDS and the hand-off views, with release 1.0 beside
+# them for the frozen check, run the whole sign-off, then the project's own checks on the final
+# netlist and layout
+signoff: views $(RELEASE_1_0_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) fpcheck || status=1; \
+	$(MAKE) spare_check || status=1; \
 	exit $$status
 
 # Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of
-# every mode and the pin order
+# every mode, the pin order and the spare map
 views: handoff
 
 clean:

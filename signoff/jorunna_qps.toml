@@ -112,3 +112,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
+
+# release 1.1 against release 1.0
+[frozen]
+start = "$build/release-1.0/build/final/jorunna_qps.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "release 1.1 adds the spare cells and their tie cells to release 1.0's placement and routing, and changes nothing else"
+
+# generated documents, committed from the release layout
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "$build/final/views/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/spare_map.csv"
+built = "$build/final/views/spare_map.csv"
