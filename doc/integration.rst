@@ -222,6 +222,21 @@ given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
 
+Changes from release 1.0
+========================
+
+Release 1.1 differs from release 1.0 only by its spare cells. The 1,593
+spare and tie cells stand in free sites of the release 1.0 placement, and
+only the wires near them were routed again. No released cell was added,
+removed, resized or moved, and the ports, pins, pin order, outline, clock
+tree and netlist are those of release 1.0 (the sign-off's frozen check,
+run 11). The spares are listed in the spare map, a new view, and
+*Jorunna-QPS Specification*, section Spare cells, gives the plan. Every
+other view is written as for release 1.0, and the Liberty, SDC and LEF
+carry no change that the chip can see. The spares add leakage to the
+block's power (run 11).
+
+
 Hand-off views
 ==============
 
@@ -284,6 +299,12 @@ is written, and a view that fails its check is removed.
      - ``pin_order.rst``
      - the final DEF, by ``flow/pin_order.py``
      - nothing. The committed copy is *Pin order*.
+   * - Spare map
+     - ``spare_map.csv``
+     - the final DEF, by ``flow/spare_map.py``: each spare cell's name,
+       cell, cluster, lower left corner in um and orientation
+     - the tie nets, which follow from the names. The committed copy is
+       ``doc/spare_map.csv``.
 
 Each port budget in the written SDC counts from ``-reference_pin``, the
 clock pin of the register whose clock arrival is nearest the mean at both
