@@ -4,16 +4,16 @@ jorunna_qps,bench_completion_grant_cycles,10
 jorunna_qps,bench_enqueue_cycles,4.034
 jorunna_qps,bench_grant_cycles,4.03
 jorunna_qps,bench_stall_grant_cycles,4.013
-jorunna_qps,cell_area_um2,8907.3
+jorunna_qps,cell_area_um2,9087.95
 jorunna_qps,core_area_um2,67283.9
 jorunna_qps,die_area_um2,68410.4
 jorunna_qps,excepted_endpoints,20
 jorunna_qps,exceptions,7
-jorunna_qps,hold_slack_ns,0.004026
+jorunna_qps,hold_slack_ns,0.00407
 jorunna_qps,max_delays_ns,3.528
 jorunna_qps,period_ns,1.176
-jorunna_qps,power_mw,36.7023
-jorunna_qps,setup_slack_ns,0.073668
+jorunna_qps,power_mw,36.7041
+jorunna_qps,setup_slack_ns,0.070315
 jorunna_qps,synth_cells,44416
 jorunna_qps,timed_endpoints,90350
-jorunna_qps,wire_length_um,501967
+jorunna_qps,wire_length_um,503365
