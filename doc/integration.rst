@@ -227,14 +227,20 @@ Changes from release 1.0
 
 Release 1.1 differs from release 1.0 only by its spare cells. The 1,593
 spare and tie cells stand in free sites of the release 1.0 placement, and
-only the wires near them were routed again. No released cell was added,
-removed, resized or moved, and the ports, pins, pin order, outline, clock
-tree and netlist are those of release 1.0 (the sign-off's frozen check,
-run 11). The spares are listed in the spare map, a new view, and
-*Jorunna-QPS Specification*, section Spare cells, gives the plan. Every
-other view is written as for release 1.0, and the Liberty, SDC and LEF
-carry no change that the chip can see. The spares add leakage to the
-block's power (run 11).
+only the wires near them were routed again (390 nets). No released cell was
+added, removed, resized or moved, and the ports, pins, pin order, outline,
+clock tree and the released cells' netlist are those of release 1.0, as the frozen
+check shows (runs 10 and 11). The spares are listed in the spare map, a
+new view, and *Jorunna-QPS Specification*, section Spare cells, gives the
+plan.
+
+The LEF is the same as release 1.0's. The netlist, GDS and SPEF gain the
+spares and their tie nets. The Liberty models and the mode SDC files are
+written again from the new layout. Their figures move by the rerouted
+wires, and the SDC's port budgets count from reference pins chosen again
+nearest the mean clock arrival. The two releases' Liberty models were not
+compared arc by arc. The spares add 0.5 uW of leakage to the workload's
+power (run 10).
 
 
 Hand-off views

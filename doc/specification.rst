@@ -1093,8 +1093,8 @@ return and four at the intake. That is 1,357 spares and 236 tie cells,
 3.0% of its instances and 2.0% of its standard-cell area. The count follows
 from the fixes above. The largest, a saturating counter or an 11-bit mux,
 takes four clusters, and each of the four units has at least four
-clusters within 20 um of its registers, so it can take such a fix and a
-small one beside it. The L's 46% starting utilization leaves room for
+clusters within 20 um of the middle of its registers, so it can take such
+a fix and a small one beside it. The L's 46% starting utilization leaves room for
 them: the spares add 0.4 points.
 
 .. figure:: spare_clusters.png
