@@ -1180,4 +1180,7 @@ power, the placed instance count, a scan shift simulation through every
 chain, and a four-state simulation in which no control output is unknown
 after reset. A check in CI holds the placed design to the floorplan and
 scan targets (utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers). The measured values are given in the README.
+chains and routing layers). The spare check holds the final layout to the
+spare plan (count by cell, every spare inside the L and outside the notch,
+every input tied, no output loaded, reach). The measured values are given
+in the README.
