@@ -1065,9 +1065,10 @@ spares:
 
 - A term added to a condition, an enable or a mux select takes one to
   three gates from one cluster.
-- A register's reset value takes an OR2 (or a NOR2 and an inverter) for
-  each bit that resets to 1 in place of 0. The widest register value the
-  register block resets is the 5-bit default limit.
+- A register's reset value takes one gate for each bit that changes (an
+  OR2 to reset it to 1, or an AND2 or NOR2 with the reset to reset it to
+  0) and at most one inverter for the reset. The register block's 5-bit
+  default limit, which resets to 31, takes at most six.
 - A 32-bit counter that saturates instead of wrapping takes an all-ones
   detect of ten AND4 cells and one AND2, and a gate on the increment.
   That is about 13 cells, which four clusters hold.
@@ -1094,8 +1095,8 @@ return and four at the intake. That is 1,357 spares and 236 tie cells,
 from the fixes above. The largest, a saturating counter or an 11-bit mux,
 takes four clusters, and each of the four units has at least four
 clusters within 20 um of the middle of its registers, so it can take such
-a fix and a small one beside it. The L's 46% starting utilization leaves room for
-them: the spares add 0.4 points.
+a fix and a small one beside it. The L's 46% starting utilization leaves
+room for them, and the spares add 0.4 points.
 
 .. figure:: spare_clusters.png
 
