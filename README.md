@@ -10,42 +10,60 @@ L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.0: the two context macros fill the west
+The picture is the routed layout of release 1.1: the two context macros fill the west
 leg, the four pool banks stand in facing pairs in the south leg, and the grant and
 completion ports run along the south edge. The northeast notch is left to the DMA
 block's descriptor cache.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 2422842. Run 9 (`runs/09-release-1.0.rst`) ran `make signoff`
-on a clean clone of it: the flow rebuilt the layout of run 8 byte for byte, the whole
-sign-off printed **SIGNOFF PASS**, the project's own checks passed, and
-`signoff run signoff/jorunna_qps.toml --release` passed with nothing open. The
-figures below come from runs 8 and 9, which judged that one layout. Power and IR
-figures, and every timing figure through the SRAMs, rest on the macros' typical-only
-views and are estimates.
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.1 | 90f7393 | release 1.0 with 1,593 spare and tie cells in its free sites, for a later metal-only fix | `runs/10-spare-cells.rst`, `runs/11-release-1.1.rst` |
+| 1.0 | 2422842 | the first signed-off layout | `runs/08-closure-signoff.rst`, `runs/09-release-1.0.rst` |
+
+Release 1.1 is release 1.0's placement and routing with spare cells added by the
+spare stage (`flow/spares.tcl`), and nothing else: the sign-off's frozen check holds
+its netlist, clock tree, placement, pins, pin order and outline to release 1.0, with
+the spares as the only exception. The spare plan is in `doc/specification.rst`,
+section Spare cells, and the spare map, which the next metal-only change reads, is in
+`doc/spare_map.csv` and among the hand-off views.
+
+Run 11 ran `make signoff` on a clean clone of 90f7393: the whole sign-off printed
+**SIGNOFF PASS** with `frozen` judged, the project's own checks passed, and
+`signoff run signoff/jorunna_qps.toml --release` passed with nothing open. The figures
+below come from run 11. Power and IR figures, and every timing figure through the
+SRAMs, rest on the macros' typical-only views and are estimates.
+
+Release 1.0 stays buildable from committed files: `make release-1.0` extracts commit
+2422842 into `build/release-1.0` and builds its layout there with that commit's own
+make, byte for byte the released one (run 10). The frozen check of release 1.1 starts
+from that layout. To sign release 1.0 off again, clone commit 2422842 and run
+`make signoff` in the clone, as run 9 did.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per accepted descriptor | at most 5 | 4.034 | 9, `+test=workload` |
-| Cycles per grant | at most 5 | 4.030 | 9, `+test=workload` |
-| Completion to next grant, uncontended | at most 12 cycles | 10 | 9, `+test=latency` |
-| Setup slack, func and mbist, SS / FF | at least 0 | +73.7 / +270.9 ps | 9 |
-| Setup slack, shift, SS / FF | at least 0 | +5,377 / +5,509 ps | 9 |
-| Hold slack, every mode, SS / FF | at least 0 | +20.7 / +4.0 ps | 9 |
-| Router violations, DRC, LVS | none | 0, 0, pass | 9 |
-| Static IR drop at the workload's power | at most 2.4% | 1.43% | 9 |
-| Static IR drop at 1.25 times, per rail | at most 3% | VDD 1.76%, VSS 1.60% | 9, `doc/ir_report.rst` |
-| Workload power | | 36.7 mW, 25.5 mW of it in macros | 9 |
-| SLVT share | at most 28% | 1.23% | 9 |
-| Starting utilization of the L | 46% | 46.0% (47.8% routed) | 9 |
-| Die area (bounding box) | at most 68,411 um2 | 68,410 um2 | 9 |
-| Placed instances | about 50,000 | 48,588 placed, 52,286 routed (+4.6%) | 9 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.4% | 9 |
-| Mutants caught, all and control | 85%, 70% | 90%, 95% | 9 |
-| Clock skew, clk and axi_clk, SS | | 32.5, 8.9 ps | 9 |
-| Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes | 9 |
-| Memory BIST on the final netlist | all nine macros | pass, and a planted fault is reported | 9 |
+| Cycles per accepted descriptor | at most 5 | 4.034 | 11, `+test=workload` |
+| Cycles per grant | at most 5 | 4.030 | 11, `+test=workload` |
+| Completion to next grant, uncontended | at most 12 cycles | 10 | 11, `+test=latency` |
+| Setup slack, func and mbist, SS / FF | at least 0 | +70.3 / +270.9 ps | 11 |
+| Setup slack, shift, SS / FF | at least 0 | +5,377 / +5,509 ps | 11 |
+| Hold slack, every mode, SS / FF | at least 0 | +20.7 / +4.1 ps | 11 |
+| Router violations, DRC, LVS | none | 0, 0, pass | 11 |
+| Static IR drop at the workload's power | at most 2.4% | 1.43% | 11 |
+| Static IR drop at 1.25 times, per rail | at most 3% | VDD 1.76%, VSS 1.60% | 11, `doc/ir_report.rst` |
+| Workload power | | 36.7 mW, 25.5 mW of it in macros | 11 |
+| SLVT share | at most 28% | 1.20% | 11 |
+| Starting utilization of the L | 46% | 46.0% (48.2% routed, spares included) | 11 |
+| Die area (bounding box) | at most 68,411 um2 | 68,410 um2 | 11 |
+| Placed instances | about 50,000 | 52,286 (+4.6%), plus 1,593 spare and tie cells | 11 |
+| Spare cells | a plan of its own | 59 clusters, 1,357 spares and 236 tie cells, 180.6 um2 | 11 |
+| Frozen against release 1.0 | only the spares change | 1,593 cells added, none moved, resized or removed | 11 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.4% | 11 |
+| Mutants caught, all and control | 85%, 70% | 90%, 95% | 11 |
+| Clock skew, clk and axi_clk, SS | | 32.5, 8.9 ps | 11 |
+| Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes; 118 spare flops off the chains | 11 |
+| Memory BIST on the final netlist | all nine macros | pass | 11 |
 
 The outline is a polygon in a 274.212 x 249.480 um box with the northeast
 136.026 x 123.660 um notched out (`doc/specification.rst`, RTL freeze). The grant
@@ -54,12 +72,13 @@ FIFO depth is 6, chosen by the sizing rule in run 2.
 ## Status
 
 Closed: the whole sign-off passes in every mode at SS, TT and FF, with the figures in
-`runs/signoff.csv`. The routed design is 4.6% over the planned 50,000 instances,
-since the scan chains are ordered by clock leaf and hold repair pads only the ends that
-miss (`runs/07-scan-hold-cause.rst`). The engines' rule for completions and the
-block's behaviour with a forged live tag are defined and tested (review row VF-1).
-The hand-off views come from `make views` (`doc/integration.rst`), and the pin order
-is in `doc/pin_order.rst`.
+`runs/signoff.csv`, and release 1.1 is held to release 1.0 by the frozen check. The
+design is 4.6% over the planned 50,000 instances, since the scan chains are ordered
+by clock leaf and hold repair pads only the ends that miss
+(`runs/07-scan-hold-cause.rst`); the spares come on top of that count. The engines'
+rule for completions and the block's behaviour with a forged live tag are defined and
+tested (review row VF-1). The hand-off views come from `make views`
+(`doc/integration.rst`), and the pin order is in `doc/pin_order.rst`.
 
 Open:
 - Four mutants survive (`runs/08-closure-signoff.rst`). Three change no output by
@@ -67,6 +86,10 @@ Open:
   The sign-off command could not prove any of them equivalent.
 - DRC ran on the windows that the sign-off command chooses, not on the whole die.
 - The Liberty models time the `func` mode alone.
+- No fix has yet been made from the spares, so the router's access to them through the
+  finished wiring is not shown, and their reach of 300 um is an estimate.
+- While unused, the spares are untestable, and a spare flop that a fix takes into use
+  stands off the scan chains (118 flops, 0.85% of the block's).
 
 ## Building and testing
 
@@ -80,9 +103,12 @@ the RTL and the early sign-off on the placed design. It prints what ran and what
 passed, and takes about 10 minutes.
 
 `make signoff` rebuilds everything from the sources to GDS and the hand-off views,
-runs the whole sign-off, and then the project's own checks. Other targets:
-`make synth`, `make place`, `make route`, `make final`, `make views`,
-`make sim-checks`, `make figures`, `make fpcheck`, `make picture`, `make pin_order`,
+rebuilds release 1.0 beside them for the frozen check, runs the whole sign-off, and
+then the project's own checks. Other targets:
+`make synth`, `make place`, `make route`, `make spares`, `make final`, `make views`,
+`make release-1.0`, `make sim-checks`, `make figures`, `make fpcheck`,
+`make spare_check`, `make picture`, `make spare_picture`, `make pin_order`,
+`make spare_map`,
 and, outside CI, `make model` (the protocol models) and `make formal` (the intake
 proof). `build/` holds every result and is never committed.
 
@@ -97,6 +123,7 @@ route, simulation and equivalence run on the tools named in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers and what happens when requests meet.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/pin_order.rst`: every port in its order along each edge.
+- `doc/spare_map.csv`: every spare cell with its place (generated).
 - `doc/ir_report.rst`: the static IR drop per rail at the stated power.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs and a record of each run that decided something.
