@@ -23,9 +23,9 @@ block's descriptor cache.
 | 1.0 | 2422842 | the first signed-off layout | `runs/08-closure-signoff.rst`, `runs/09-release-1.0.rst` |
 
 Release 1.1 is release 1.0's placement and routing with spare cells added by the
-spare stage (`flow/spares.tcl`), and nothing else: the sign-off's frozen check holds
-its netlist, clock tree, placement, pins, pin order and outline to release 1.0, with
-the spares as the only exception. The spare plan is in `doc/specification.rst`,
+spare stage (`flow/spares.tcl`) and the wires near them routed again (390 nets). The
+sign-off's frozen check holds its netlist, clock tree, placement, pins, pin order and
+outline to release 1.0, with the spares as the only exception. The spare plan is in `doc/specification.rst`,
 section Spare cells, and the spare map, which the next metal-only change reads, is in
 `doc/spare_map.csv` and among the hand-off views.
 
