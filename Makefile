@@ -27,6 +27,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
 include checks/checks.mk
+include eco/eco.mk
+include eco/counter_sim.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -51,6 +53,9 @@ ci:
 	step "floorplan and scan check" $(MAKE) fpcheck; \
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
+	step "release 1.2: counter bench on the patched RTL" $(MAKE) counter-sim-rtl; \
+	step "release 1.2: design rules and bench on the patched RTL" \
+	  $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \
@@ -90,20 +95,24 @@ $(RELEASE_1_0_DEF):
 	cd $(RELEASE_1_0_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) BUILD=build THREADS=8 final \
 	  > make.log 2>&1 || { tail -20 make.log; exit 1; }
 
-# Rebuild every result from the sources to GDS and the hand-off views, with release 1.0 beside
-# them for the frozen check, run the whole sign-off, then the project's own checks on the final
-# netlist and layout
-signoff: views $(RELEASE_1_0_DEF)
+# Rebuild every result from the sources to GDS and the hand-off views of releases 1.1 and 1.2,
+# with release 1.0 beside them for the frozen check of release 1.1. Then run the whole sign-off
+# and the project's own checks, first on release 1.1's final netlist and layout, then on those of
+# release 1.2, whose frozen check starts from release 1.1.
+signoff: views eco-views $(RELEASE_1_0_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) fpcheck || status=1; \
 	$(MAKE) spare_check || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of
 # every mode, the pin order and the spare map
+# Those of release 1.2 are made by eco-views, in build/eco1/final/views.
 views: handoff
 
 clean:

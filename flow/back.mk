@@ -113,7 +113,7 @@ $(HANDOFF_DIR)/pin_order.rst: flow/pin_order.py $(FINAL_GDS)
 # List every spare cell with its place, for the next metal-only change
 $(HANDOFF_DIR)/spare_map.csv: flow/spare_map.py $(FINAL_GDS)
 	@mkdir -p $(@D)
-	$(PYTHON) flow/spare_map.py $(FINAL_DIR)/jorunna_qps.def $@
+	$(PYTHON) flow/spare_map.py $(SPARE_MAP_ARGS) $(FINAL_DIR)/jorunna_qps.def $@
 
 # Refresh the committed spare map from a layout as it stands
 # Like the pin order, it builds nothing.
