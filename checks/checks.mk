@@ -45,5 +45,5 @@ added_cells:
 # Spare cells against the plan: count by cell, place, tied inputs and open outputs
 spare_check:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; $(PYTHON) checks/spare_check.py flow/spare_plan.tcl $(CHECK_DEF) $(PLATFORM_DIR)/lef 2>&1 \
+	set -o pipefail; $(PYTHON) checks/spare_check.py flow/spare_plan.tcl $(CHECK_DEF) $(PLATFORM_DIR)/lef $(SPARE_CHECK_ARGS) 2>&1 \
 	  | tee $(CHECKS_DIR)/spare_check.log

@@ -120,10 +120,35 @@ def box_distance(x, y, box):
     return max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
 
 
+def read_used(path):
+    """Return {spare: net} for the spares that a spare map marks as used."""
+    used = {}
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split(",") for line in handle if not line.startswith("#")]
+    if not rows or rows[0][-1] != "used":
+        sys.exit(f"spare check: FAIL, {path} has no used column")
+    for row in rows[1:]:
+        if len(row) != len(rows[0]):
+            sys.exit(f"spare check: FAIL, {path} has a line of {len(row)} fields: {','.join(row)}")
+        if row[-1]:
+            used[row[0]] = row[-1]
+    return used
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: spare_check.py PLAN.tcl FINAL.def LEF_DIR")
-    plan_path, def_path, lef_dir = sys.argv[1:]
+    arguments = sys.argv[1:]
+    used = {}
+    if len(arguments) == 6 and arguments[3] == "--used":
+        used_path, used_count = arguments[4], int(arguments[5])
+        used = read_used(used_path)
+        arguments = arguments[:3]
+        print(f"spare check: {len(used)} spares marked used in {used_path}, {used_count} planned")
+        if len(used) != used_count:
+            print(f"spare check: FAIL, {len(used)} spares marked used where the change plans {used_count}")
+            sys.exit(1)
+    if len(arguments) != 3:
+        sys.exit("usage: spare_check.py PLAN.tcl FINAL.def LEF_DIR [--used MAP.csv COUNT]")
+    plan_path, def_path, lef_dir = arguments
     plan = read_plan(plan_path)
     prefix = plan["spare_prefix"]
     tie_cell = plan["spare_tie_cell"]
@@ -199,16 +224,33 @@ def main():
             failures.append(f"cluster {cluster} at {x:.1f} {y:.1f} um is {reach:.1f} um from the band or the channel")
     print(f"spare check: farthest cluster {farthest:.1f} um from the band or the channel, reach {plan['spare_reach']:.0f} um")
 
-    # Hold every spare input on a tie net and every output open
+    # Hold each used spare to its mark: its output drives the marked net, which reaches a released
+    # cell, and no input is left on a tie net
+    for name, marked in sorted(used.items()):
+        if name not in spares:
+            failures.append(f"{name} is marked used but is not in the layout")
+            continue
+        outputs = [pin for pin, direction in lef_pins[spares[name][0]].items() if direction == "OUTPUT"]
+        connections = nets.get(marked, [])
+        if not any((name, pin) in connections for pin in outputs):
+            failures.append(f"{name} is marked used on {marked}, but its output does not drive it")
+        if not any(not inst.startswith(prefix) for inst, _ in connections):
+            failures.append(f"{name} drives {marked}, which reaches no released cell")
+        for net, pins in nets.items():
+            if any(inst == name for inst, _ in pins) and all(inst.startswith(prefix) for inst, _ in pins):
+                failures.append(f"{name} keeps a pin on the spare net {net}")
+    print(f"spare check: {len(used)} used spares checked against their marks")
+
+    # Hold every other spare input on a tie net and every other output open
     tie_nets = 0
     for net, connections in nets.items():
-        spare_pins = [(inst, pin) for inst, pin in connections if inst.startswith(prefix)]
+        spare_pins = [(inst, pin) for inst, pin in connections if inst.startswith(prefix) and inst not in used]
         if not spare_pins:
             continue
-        other_pins = [(inst, pin) for inst, pin in connections if not inst.startswith(prefix)]
+        other_pins = [(inst, pin) for inst, pin in connections if not inst.startswith(prefix) or inst in used]
         drivers = [(inst, pin) for inst, pin in spare_pins if lef_pins[spares[inst][0]].get(pin) == "OUTPUT"]
         if other_pins:
-            failures.append(f"net {net} joins spare pins to {other_pins[0][0]}/{other_pins[0][1]}")
+            failures.append(f"net {net} joins unused spare pins to {other_pins[0][0]}/{other_pins[0][1]}")
         if len(drivers) != 1 or spares[drivers[0][0]][0] != tie_cell:
             failures.append(f"net {net} is not driven by one {tie_cell}: {drivers}")
         else:
