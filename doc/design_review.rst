@@ -413,3 +413,79 @@ Found during verification
      - ``directed``, case ``vf1_forged_live_tag`` (a forged completion
        ahead of the genuine one, with the genuine one dropped and with it
        credited to a later grant, against the reference model); covered
+
+
+Release 1.2 change review
+=========================
+
+The error counters' stop (*Jorunna-QPS Interface*, section Registers,
+Fields, and *Jorunna-QPS Specification*, section Spare cells, First fix
+from the spares) was reviewed against the requirements and the change
+request alone, without the RTL, the testbench or the layout. The review
+worked the Boolean form of each counter's rewiring, the stop ranges, a
+clear in the stopping cycle, each reset alone, the clock gate, and scan
+and BIST, and found no fault in them. It found the six faults below, all
+in what the documents tell a user or a verifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - 2^31 + 5 descriptors with a bad producer index stop
+       ``DB_PI_DROPPED`` at 0x80000000, while ``DB_ACCEPTED`` reads
+       0x80000005. The rule that ``DB_ACCEPTED`` equals ``GRANTS`` plus
+       ``DB_PI_DROPPED`` then fails, and so does the rule that counts each
+       completion once when a completion counter stops.
+     - minor
+     - The interface's counting rules now hold only while no error counter
+       has stopped.
+     - document
+   * - CR-2
+     - ``CPL_DROPPED`` reads 0x80000003. On release 1.2 that means
+       stopped, on release 1.1 a counter still counting, and ``ID`` is the
+       same in both.
+     - minor
+     - No change to the registers. A release identifier would take spares
+       for every changed bit of ``ID`` and is not part of the change. The
+       interface says that software must learn the release from the chip.
+     - document
+   * - CR-3
+     - The specification said the enable is built in one of two forms, but
+       its table gives four structures, which the ECO stage must each
+       recognize.
+     - minor
+     - The text now says four structures. The ECO stage fails on any other.
+     - ``eco/counter_stop.tcl``
+   * - CR-4
+     - The AO22 of ``CPL_DROPPED`` has four inputs for three operands. With
+       A2 left tied low, the enable becomes reset OR clear OR NOT bit 31.
+       Counting stays right, but the 32 flops clock at every edge.
+     - minor
+     - The specification names the pins: A1 and A2 both on the AND4's
+       output.
+     - equiv and rtl of release 1.2
+   * - CR-5
+     - The specification sized an exact stop at 0xFFFFFFFF by an all-ones
+       detect. An increment of 2 from 0xFFFFFFFE, or of 16 from
+       0xFFFFFFF8, steps over all ones, so that detect never fires.
+     - minor
+     - The text now gives the adder's carry out or a compare with the
+       increment, and why bit 31 cannot be stepped over. The release 1.1
+       estimate of a saturating counter now holds only for a counter that
+       steps by one.
+     - document
+   * - CR-6
+     - The plan gave no way to verify the stop. Writes only clear, and the
+       fastest counter needs 1.3 x 10^8 register-clock cycles to reach bit
+       31.
+     - minor
+     - The counter bench preloads each counter by a deposit into its
+       registers, on the RTL and on the netlist.
+     - ``counter_stop_tb`` (``make counter-sim-rtl``,
+       ``make counter-sim-netlist``)

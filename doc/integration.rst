@@ -222,6 +222,33 @@ given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
 
+Changes from release 1.1
+========================
+
+Release 1.2 is a metal-only change of release 1.1. The four error counters
+now stop once their bit 31 is set, and the traffic counters wrap as
+before. *Jorunna-QPS Interface*, section Registers, Fields, gives the rule
+and each counter's value once stopped. Software that reads bit 31 of an
+error counter must know which release it runs on, because the ``ID``
+register is the same in every release.
+
+The change takes four spare cells of release 1.1 and rewires 18 nets on M2
+to M4. No cell was added, removed, resized or moved, and the ports, pins,
+pin order, outline, clock tree, base layers and every layer from V4 up are
+those of release 1.1, as the frozen check shows (run 12). Only six masks
+differ from release 1.1: V1, M2, V2, M3, V3 and M4. The M1 shapes of the
+new vias lie inside the cells' M1 pins, so M1 is unchanged once merged.
+
+The LEF is the same as release 1.1's, and so are the mode SDC files but
+for the reference pins of the port budgets. The netlist, GDS and SPEF
+carry the new connections. The Liberty models moved by at most 3.5 ps at
+SS and 1.8 ps at FF, on the setup and hold constraints of ``s_axi_bready``,
+and by under 1.5 ps elsewhere (run 12). Power and IR drop are those of
+release 1.1 to within 0.1 uW and 0.01 mV. ``make eco-views`` writes the
+views of release 1.2 into ``build/eco1/final/views``, with the spare map
+of release 1.2, in which each used spare gives the net that it drives.
+
+
 Changes from release 1.0
 ========================
 

@@ -331,7 +331,9 @@ while the core is in reset is neither taken nor counted.
 
 You can check the counts with three rules. They hold from a point at
 which traffic had stopped, the core was idle and the counters had been
-cleared, as long as no core reset and no March has come since.
+cleared, as long as no core reset and no March has come since, and from
+release 1.2 as long as no error counter has stopped (bit 31 of each reads
+0, section Registers).
 
 - Each completion presented is counted once in ``CPL_CREDITED``,
   ``CPL_DROPPED``, ``CPL_OVERRUN`` or ``CPL_IGNORED``.
@@ -505,11 +507,48 @@ The ``BIST_FAIL`` bits are, from bit 0, the enqueue context, the schedule
 context, pool banks 0 to 3, the in-flight table, the ingress FIFO and the
 completion FIFO.
 
-The counters are 32 bits wide and wrap. Any write to a counter clears it
-and returns OKAY. Events that reach a counter in the cycle of its clearing
+The counters are 32 bits wide. Any write to a counter clears it and
+returns OKAY. Events that reach a counter in the cycle of its clearing
 write are counted after the clear. Events reach the counters a few core
 cycles after they happen at the ports. Read them once traffic has
 stopped.
+
+The traffic counters (``DB_ACCEPTED``, ``GRANTS`` and ``CPL_CREDITED``)
+wrap at 2^32, so that you can take the difference of two readings. From
+release 1.2 an error counter (``DB_PI_DROPPED``, ``CPL_DROPPED``,
+``CPL_OVERRUN`` and ``CPL_IGNORED``) stops once its bit 31 is 1. Events no
+longer change it, and only a clearing write or the register-domain reset
+starts it again from 0. Bit 31 then means at least 2^31 events since the
+last clearing write or register-domain reset, and the low bits hold the
+value at which the counter stopped.
+A counter takes the events of two core cycles at each register-clock edge,
+so it stops at 0x80000000 plus less than its largest increment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Counter
+     - Largest increment
+     - Value once stopped
+   * - ``DB_PI_DROPPED``
+     - 2, one doorbell in each core cycle
+     - 0x80000000 to 0x80000001
+   * - ``CPL_DROPPED``
+     - 4, a failed check and a completion that finds outstanding at 0 in
+       each core cycle
+     - 0x80000000 to 0x80000003
+   * - ``CPL_OVERRUN``
+     - 16, all eight ports in each core cycle
+     - 0x80000000 to 0x8000000F
+   * - ``CPL_IGNORED``
+     - 16, all eight ports in each core cycle
+     - 0x80000000 to 0x8000000F
+
+In releases 1.0 and 1.1 the error counters wrap like the traffic counters.
+The registers do not tell the releases apart, because ``ID`` is the same
+in all three, so software that reads bit 31 of an error counter must learn
+the release from the chip.
 
 Responses
 ---------

@@ -1069,9 +1069,10 @@ spares:
   OR2 to reset it to 1, or an AND2 or NOR2 with the reset to reset it to
   0) and at most one inverter for the reset. The register block's 5-bit
   default limit, which resets to 31, takes at most six.
-- A 32-bit counter that saturates instead of wrapping takes an all-ones
-  detect of ten AND4 cells and one AND2, and a gate on the increment.
-  That is about 13 cells, which four clusters hold.
+- A 32-bit counter that steps by one and saturates instead of wrapping
+  takes an all-ones detect of ten AND4 cells and one AND2, and a gate on
+  the increment. That is about 13 cells, which four clusters hold. A
+  counter that steps by more than one needs more.
 - An extra flop takes one SDFHx1, with a gate for its enable or reset.
 
 Count and placement
@@ -1153,6 +1154,81 @@ The stage is ``flow/spares.tcl``, and the figures above are in
 read. ``flow/spare_map.py`` writes the spare map, one line for each spare
 with its name, cell, cluster, place and orientation, into the hand-off
 views. The next release's ECO stage reads it to choose its spares.
+
+
+First fix from the spares
+-------------------------
+
+Release 1.2 is the first metal-only change. It makes the four error
+counters stop once their bit 31 is set (interface document, section
+Registers, Fields), and takes four spares for it, one for each counter.
+
+In the synthesized register block each counter's clock-gate enable is
+reset OR clear OR (increment not 0). The change keeps the reset and clear
+terms and gates only the increment term with bit 31 of the counter. The
+enable has one of four structures, and each takes one gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Counter
+     - Enable as synthesized
+     - Spare and where it goes
+   * - ``DB_PI_DROPPED``
+     - OR4 of clear, reset and the two increment bits
+     - AO22 of each increment bit with bit 31 low, into the OR4's two
+       increment pins
+   * - ``CPL_DROPPED``
+     - inverter of an AND4 of no-reset-or-clear and the three increment
+       bits low
+     - AO22 with A1 and A2 both on the AND4's output, B1 on
+       no-reset-or-clear and B2 on bit 31, into the inverter
+   * - ``CPL_OVERRUN``
+     - NAND2 of no-reset-or-clear and the increment low
+     - OR2 of the increment low with bit 31, into the NAND2
+   * - ``CPL_IGNORED``
+     - inverter of an AND3 of no-reset, no-clear and the increment low
+     - OR2 of the increment low with bit 31, into the AND3
+
+Both polarities of bit 31 are at hand, on the register's QN and on the
+inverter that the read path already has. The change took two AO22x1 from
+cluster c27 and two OR2x2 from cluster c23, the nearest free ones to the
+pins they join. Bit 31 cannot be stepped over, because 0x7FFFFFFF plus
+the largest increment, 16, stays below 2^32. An exact stop at 0xFFFFFFFF
+is dearer than the saturating counter of the cell mix above, because an
+increment of up to 16 can step over all ones. It would need the adder's
+carry out, which synthesis did not keep, or a compare of the counter with
+0xFFFFFFFF less its increment, on each of 32 bits for each counter. The enable of
+``CPL_DROPPED`` could also have taken one AOI21 in place of its inverter,
+but that reroutes the enable net, whose route reaches M5, so the AO22 keeps
+every change under M5.
+
+The ECO stage is ``eco/counter_stop.tcl``. It starts from release 1.1's
+final database and finds by name the counters' clock gates, their enable
+nets and drivers, the bit-31 registers and the increment registers. It
+chooses each counter's form from the driver's cell and the nets on its
+pins, takes the nearest free spare of the cell it needs from the committed
+spare map, moves the spare's inputs off its tie net and wires it in. It
+moves, adds, removes and resizes no cell. A net that lost a pin loses its
+wire and is routed again, a net that only gained one is extended, and
+every changed net is held to M2 to M4. The stage then writes its own
+database, DEF and netlist under ``build/eco1``, the final stage writes the
+parasitics and GDS as for release 1.1, and ``make eco-views`` writes the
+hand-off views and the spare map of release 1.2, in which each used spare
+gives the net it drives. The RTL and testbench changes are patches in
+``eco/``, which make applies to a copy in ``build/eco1/src``. That copy is
+simulated, and synthesized only as the reference for equivalence.
+
+The stop takes 2^31 events, far more than a simulation can give, so the
+counter bench of the patch (``counter_stop_tb``) preloads each counter a
+few counts below bit 31 by a deposit into its registers. On the netlist it
+writes the state of each counter flop by name. It then checks the stop
+under traffic, a clearing write in each register-clock cycle around the
+stop, a register-domain reset, and a traffic counter wrapping through 0.
+The ports cannot show which of those cycles is the stopping one, so the
+bench checks that every clearing write in the window restarts the counter
+with at most the events of its own cycle.
 
 
 Grant FIFO depth
