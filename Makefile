@@ -96,10 +96,11 @@ $(RELEASE_1_0_DEF):
 	  > make.log 2>&1 || { tail -20 make.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of releases 1.1 and 1.2,
-# with release 1.0 beside them for the frozen check of release 1.1. Then run the whole sign-off
+# with release 1.0 beside them for the frozen check of release 1.1, and the patched RTL and its
+# synthesis for release 1.2's function and equivalence checks. Then run the whole sign-off
 # and the project's own checks, first on release 1.1's final netlist and layout, then on those of
 # release 1.2, whose frozen check starts from release 1.1.
-signoff: views eco-views $(RELEASE_1_0_DEF)
+signoff: views eco-views eco-synth $(RELEASE_1_0_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \
