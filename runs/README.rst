@@ -20,12 +20,15 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 9   09-release-1.0                release     +73.7      0      +4.0    0        0    52,286 inst.
 10  10-spare-cells                sign-off    +70.3      0      +4.1    0        0    53,879 inst.
 11  11-release-1.1                release     +70.3      0      +4.1    0        0    53,879 inst.
+12  12-counter-stop-eco           sign-off    +70.3      0      +4.1    0        0    53,879 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
 Area is the synthesized cell and macro area, or the placed cell count without taps,
-fill and macros (runs 6 to 11 count the macros too, as instances, and runs 10 and 11
+fill and macros (runs 6 to 12 count the macros too, as instances, and runs 10 to 12
 the 1,593 spare and tie cells). Run 7 failed sign-off on one hold endpoint; runs 8
 and 9 passed, and run 9 rebuilt run 8's layout byte for byte from a clean clone. Run
-10 added the spare cells to that layout and run 11 rebuilt it from a clean clone. DRC
-counts markers outside the rules that stock blocks break.
+10 added the spare cells to that layout and run 11 rebuilt it from a clean clone. Run
+12 made release 1.2 from release 1.1 by a metal-only change, with four of the spares in
+use and no cell added or moved. DRC counts markers outside the rules that stock blocks
+break.
