@@ -4,9 +4,9 @@ Counter stop ECO
 Run 12 makes release 1.2 from release 1.1 as a metal-only change. The error counters
 now stop once bit 31 is set (*Jorunna-QPS Interface*, section Registers, Fields). The
 ECO stage ``eco/counter_stop.tcl``, as committed in 15b914f, started from release
-1.1's final database, which the unchanged flow rebuilt at eight threads byte for byte as
-run 10's. The sign-off command then judged release 1.2 with its own configuration.
-Run 13 repeats all of it from a clean clone.
+1.1's final database of run 10, built by the unchanged flow at eight threads. The
+sign-off command then judged release 1.2 with its own configuration. Run 13 repeats
+all of it from a clean clone.
 
 Cause and choice of spares
 --------------------------
@@ -120,7 +120,9 @@ sources of commit 57fea46:
 
 ``frozen`` kept base layers, placement, ports, pins, pin order, outline, clock tree and
 V4 to M9, with no change on any, and counted 0 cells added, removed, resized or moved
-and 18 nets rerouted. The goals bound those five figures. The bench, gate simulation,
+and 18 nets rerouted. The goals bound those five figures. Sign-off measures no count
+of spares, so the four used spares are the project's own target, which the spare check
+holds (``ECO_USED_SPARES`` in ``eco/eco.mk``). The bench, gate simulation,
 coverage and mutants ran on the patched RTL and testbench. Mutants scored 27 of 30 and
 19 of 20 in control logic, as in release 1.1: the draw took no mutant from the changed
 lines, so ``make counter-mutants`` covers them (13 mutants, all caught by the counter

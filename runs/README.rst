@@ -21,14 +21,15 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 10  10-spare-cells                sign-off    +70.3      0      +4.1    0        0    53,879 inst.
 11  11-release-1.1                release     +70.3      0      +4.1    0        0    53,879 inst.
 12  12-counter-stop-eco           sign-off    +70.3      0      +4.1    0        0    53,879 inst.
+13  13-release-1.2                release     +70.3      0      +4.1    0        0    53,879 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
 Area is the synthesized cell and macro area, or the placed cell count without taps,
-fill and macros (runs 6 to 12 count the macros too, as instances, and runs 10 to 12
+fill and macros (runs 6 to 13 count the macros too, as instances, and runs 10 to 13
 the 1,593 spare and tie cells). Run 7 failed sign-off on one hold endpoint; runs 8
 and 9 passed, and run 9 rebuilt run 8's layout byte for byte from a clean clone. Run
 10 added the spare cells to that layout and run 11 rebuilt it from a clean clone. Run
 12 made release 1.2 from release 1.1 by a metal-only change, with four of the spares in
-use and no cell added or moved. DRC counts markers outside the rules that stock blocks
-break.
+use and no cell added or moved, and run 13 rebuilt releases 1.0, 1.1 and 1.2 from a
+clean clone. DRC counts markers outside the rules that stock blocks break.

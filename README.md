@@ -10,7 +10,8 @@ L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1: the two context macros fill the west
+The picture is the routed layout of release 1.1, which release 1.2 changes only in a
+few wires of the register block: the two context macros fill the west
 leg, the four pool banks stand in facing pairs in the south leg, and the grant and
 completion ports run along the south edge. The northeast notch is left to the DMA
 block's descriptor cache.
@@ -19,8 +20,21 @@ block's descriptor cache.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 1.2 | 8e29998 | release 1.1 with the error counters stopping at bit 31, a metal-only change made from four of its spares | `runs/12-counter-stop-eco.rst`, `runs/13-release-1.2.rst` |
 | 1.1 | 90f7393 | release 1.0 with 1,593 spare and tie cells in its free sites, for a later metal-only fix | `runs/10-spare-cells.rst`, `runs/11-release-1.1.rst` |
 | 1.0 | 2422842 | the first signed-off layout | `runs/08-closure-signoff.rst`, `runs/09-release-1.0.rst` |
+
+Release 1.2 changes the function of release 1.1 in its metal layers alone: the four
+error counters stop once their bit 31 is set (`doc/interface.rst`, Registers). The ECO
+stage `eco/counter_stop.tcl` takes two AO22 and two OR2 spares from the committed spare
+map, wires them into the counters' clock-gate enables and routes the 18 changed nets on
+M2 to M4. No cell is added, removed, resized or moved, and only the masks V1, M2, V2,
+M3, V3 and M4 differ from release 1.1. The RTL and testbench changes are patches in
+`eco/`, which make applies to a copy, and release 1.2 has its own sign-off
+configuration, `signoff/jorunna_qps_eco1.toml`, whose frozen check holds base layers,
+placement, pins, pin order, outline, clock tree and every layer from V4 up to release
+1.1. `make eco-views` writes its hand-off views into `build/eco1/final/views`, and
+`doc/integration.rst` says what changed for chip integration.
 
 Release 1.1 is release 1.0's placement and routing with spare cells added by the
 spare stage (`flow/spares.tcl`) and the wires near them routed again (390 nets). The
@@ -29,41 +43,52 @@ outline to release 1.0, with the spares as the only exception. The spare plan is
 section Spare cells, and the spare map, which the next metal-only change reads, is in
 `doc/spare_map.csv` and among the hand-off views.
 
-Run 11 ran `make signoff` on a clean clone of 90f7393: the whole sign-off printed
-**SIGNOFF PASS** with `frozen` judged, the project's own checks passed, and
-`signoff run signoff/jorunna_qps.toml --release` passed with nothing open. The figures
-below come from run 11. Power and IR figures, and every timing figure through the
-SRAMs, rest on the macros' typical-only views and are estimates.
+Run 13 ran `make signoff` on a clean clone of 8e29998. It rebuilt release 1.1 byte
+for byte, release 1.0 beside it and release 1.2 from release 1.1, and the whole
+sign-off printed **SIGNOFF PASS** for both configurations, `signoff/jorunna_qps.toml`
+(release 1.1) and `signoff/jorunna_qps_eco1.toml` (release 1.2), with `frozen` judged in
+each. The project's own checks passed on both layouts, and
+`signoff run signoff/jorunna_qps_eco1.toml --release` passed with nothing open. The
+figures below are release 1.2's, from run 13. Release 1.1's are the same, but for the
+rows on release 1.2's change and the shift slack, 0.3 ps higher
+(`runs/12-counter-stop-eco.rst` compares the two), and release 1.1 passed `--release`
+in run 11. Power and IR
+figures, and every timing figure through the SRAMs, rest on the macros' typical-only
+views and are estimates.
 
 Release 1.0 stays buildable from committed files: `make release-1.0` extracts commit
 2422842 into `build/release-1.0` and builds its layout there with that commit's own
-make, byte for byte the released one (run 10). The frozen check of release 1.1 starts
+make, byte for byte the released one (runs 10 and 13). The frozen check of release 1.1 starts
 from that layout. To sign release 1.0 off again, clone commit 2422842 and run
 `make signoff` in the clone, as run 9 did.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per accepted descriptor | at most 5 | 4.034 | 11, `+test=workload` |
-| Cycles per grant | at most 5 | 4.030 | 11, `+test=workload` |
-| Completion to next grant, uncontended | at most 12 cycles | 10 | 11, `+test=latency` |
-| Setup slack, func and mbist, SS / FF | at least 0 | +70.3 / +270.9 ps | 11 |
-| Setup slack, shift, SS / FF | at least 0 | +5,377 / +5,509 ps | 11 |
-| Hold slack, every mode, SS / FF | at least 0 | +20.7 / +4.1 ps | 11 |
-| Router violations, DRC, LVS | none | 0, 0, pass | 11 |
-| Static IR drop at the workload's power | at most 2.4% | 1.43% | 11 |
-| Static IR drop at 1.25 times, per rail | at most 3% | VDD 1.76%, VSS 1.60% | 11, `doc/ir_report.rst` |
-| Workload power | | 36.7 mW, 25.5 mW of it in macros | 11 |
-| SLVT share | at most 28% | 1.20% | 11 |
-| Starting utilization of the L | 46% | 46.0% (48.2% routed, spares included) | 11 |
-| Die area (bounding box) | at most 68,411 um2 | 68,410 um2 | 11 |
-| Placed instances | about 50,000 | 52,286 (+4.6%), plus 1,593 spare and tie cells | 11 |
-| Spare cells | a plan of its own | 59 clusters, 1,357 spares and 236 tie cells, 180.6 um2 | 11 |
-| Frozen against release 1.0 | only the spares change | 1,593 cells added, none moved, resized or removed | 11 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.4% | 11 |
-| Mutants caught, all and control | 85%, 70% | 90%, 95% | 11 |
-| Clock skew, clk and axi_clk, SS | | 32.5, 8.9 ps | 11 |
-| Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes; 118 spare flops off the chains | 11 |
-| Memory BIST on the final netlist | all nine macros | pass | 11 |
+| Cycles per accepted descriptor | at most 5 | 4.034 | 13, `+test=workload` |
+| Cycles per grant | at most 5 | 4.030 | 13, `+test=workload` |
+| Completion to next grant, uncontended | at most 12 cycles | 10 | 13, `+test=latency` |
+| Setup slack, func and mbist, SS / FF | at least 0 | +70.3 / +270.9 ps | 13 |
+| Setup slack, shift, SS / FF | at least 0 | +5,377 / +5,509 ps | 13 |
+| Hold slack, every mode, SS / FF | at least 0 | +20.7 / +4.1 ps | 13 |
+| Router violations, DRC, LVS | none | 0, 0, pass | 13 |
+| Static IR drop at the workload's power | at most 2.4% | 1.43% | 13 |
+| Static IR drop at 1.25 times, per rail | at most 3% | VDD 1.76%, VSS 1.60% | 13, `doc/ir_report.rst` |
+| Workload power | | 36.7 mW, 25.5 mW of it in macros | 13 |
+| SLVT share | at most 28% | 1.20% | 13 |
+| Starting utilization of the L | 46% | 46.0% (48.2% routed, spares included) | 13 |
+| Die area (bounding box) | at most 68,411 um2 | 68,410 um2 | 13 |
+| Placed instances | about 50,000 | 52,286 (+4.6%), plus 1,593 spare and tie cells | 13 |
+| Spare cells | a plan of its own | 59 clusters, 1,357 spares and 236 tie cells, 180.6 um2 | 13 |
+| Frozen, release 1.1 against 1.0 | only the spares change | 1,593 cells added, none moved, resized or removed | 13 |
+| Frozen, release 1.2 against 1.1 | no cell added, removed, resized or moved | none; 18 nets rerouted; base layers and V4 to M9 unchanged | 13 |
+| Spares used by release 1.2 | one gate for each error counter | 4 (2 AO22x1, 2 OR2x2) | 13 |
+| Masks changed by release 1.2 | metal only | V1, M2, V2, M3, V3, M4 | 13, `make eco-layers` |
+| Error counters stop at bit 31 | interface, Registers | counter bench passes on the patched RTL and the final netlist, fails on release 1.1's | 13 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.4% | 13 |
+| Mutants caught, all and control | 85%, 70% | 90%, 95%; 13 of 13 of the changed lines | 13 |
+| Clock skew, clk and axi_clk, SS | | 32.5, 8.9 ps | 13 |
+| Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes; 118 spare flops off the chains | 13 |
+| Memory BIST on the final netlist | all nine macros | pass | 13 |
 
 The outline is a polygon in a 274.212 x 249.480 um box with the northeast
 136.026 x 123.660 um notched out (`doc/specification.rst`, RTL freeze). The grant
@@ -71,25 +96,33 @@ FIFO depth is 6, chosen by the sizing rule in run 2.
 
 ## Status
 
-Closed: the whole sign-off passes in every mode at SS, TT and FF, with the figures in
-`runs/signoff.csv`, and release 1.1 is held to release 1.0 by the frozen check. The
-design is 4.6% over the planned 50,000 instances, since the scan chains are ordered
-by clock leaf and hold repair pads only the ends that miss
-(`runs/07-scan-hold-cause.rst`); the spares come on top of that count. The engines'
-rule for completions and the block's behaviour with a forged live tag are defined and
-tested (review row VF-1). The hand-off views come from `make views`
+Closed: the whole sign-off passes in every mode at SS, TT and FF for releases 1.1 and
+1.2, with the figures in `runs/signoff.csv`. Release 1.1 is held to release 1.0 and
+release 1.2 to release 1.1 by their frozen checks. The design is 4.6% over the planned
+50,000 instances, since the scan chains are ordered by clock leaf and hold repair pads
+only the ends that miss (`runs/07-scan-hold-cause.rst`); the spares come on top of that
+count. The engines' rule for completions and the block's behaviour with a forged live
+tag are defined and tested (review row VF-1). The router reached four spares in the
+register block through the finished wiring of release 1.1, on M2 to M4 alone, with no
+violation (run 12). The hand-off views come from `make views` and `make eco-views`
 (`doc/integration.rst`), and the pin order is in `doc/pin_order.rst`.
 
 Open:
 - Four mutants survive (`runs/08-closure-signoff.rst`). Three change no output by
   reading, and `make formal` proves that the fourth, in the intake, cannot be reached.
-  The sign-off command could not prove any of them equivalent.
+  The sign-off command could not prove any of them equivalent. The draw of release 1.2
+  took no mutant from its changed lines, which `make counter-mutants` covers instead.
 - DRC ran on the windows that the sign-off command chooses, not on the whole die.
 - The Liberty models time the `func` mode alone.
-- No fix has yet been made from the spares, so the router's access to them through the
-  finished wiring is not shown, and their reach of 300 um is an estimate.
+- The spares' reach of 300 um is an estimate: the fix of release 1.2 took spares within
+  18 um of the logic it changed, and no spare flop or long route has been tried.
 - While unused, the spares are untestable, and a spare flop that a fix takes into use
   stands off the scan chains (118 flops, 0.85% of the block's).
+- The registers do not tell the releases apart (review row CR-2), so software must learn
+  from the chip whether an error counter stops.
+- The counter bench cannot show from the ports in which cycle a counter stops, so a
+  clearing write in exactly the stopping cycle is checked only as one of the cycles
+  around it (`runs/12-counter-stop-eco.rst`).
 
 ## Building and testing
 
@@ -99,16 +132,22 @@ The test command, which CI runs, is:
 
 It runs the bench, the design rules, mutants and coverage beside the flow through
 placement, then the floorplan and scan check, equivalence of the placed netlist with
-the RTL and the early sign-off on the placed design. It prints what ran and what
-passed, and takes about 10 minutes.
+the RTL and the early sign-off on the placed design. For release 1.2 it patches a copy
+of the RTL and testbench, runs the counter stop bench on it, and runs the design rules
+and the bench of `signoff/jorunna_qps_eco1.toml` on the patched copy. It prints what
+ran and what passed, and takes about 10 minutes.
 
-`make signoff` rebuilds everything from the sources to GDS and the hand-off views,
-rebuilds release 1.0 beside them for the frozen check, runs the whole sign-off, and
-then the project's own checks. Other targets:
+`make signoff` rebuilds everything from the sources to GDS and the hand-off views of
+releases 1.1 and 1.2, rebuilds release 1.0 beside them for the frozen check, and runs
+the whole sign-off and then the project's own checks, for release 1.1 and then for
+release 1.2. Release 1.2's files and configuration expect the build folder at `build`.
+Other targets:
 `make synth`, `make place`, `make route`, `make spares`, `make final`, `make views`,
 `make release-1.0`, `make sim-checks`, `make figures`, `make fpcheck`,
 `make spare_check`, `make picture`, `make spare_picture`, `make pin_order`,
-`make spare_map`,
+`make spare_map`, `make eco-final`, `make eco-views`, `make eco-checks`,
+`make eco-layers`, `make eco-endpoints`, `make eco-liberty`, `make eco-picture`,
+`make counter-sim-rtl`, `make counter-sim-netlist`, `make counter-mutants`,
 and, outside CI, `make model` (the protocol models) and `make formal` (the intake
 proof). `build/` holds every result and is never committed.
 
@@ -123,7 +162,8 @@ route, simulation and equivalence run on the tools named in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers and what happens when requests meet.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/pin_order.rst`: every port in its order along each edge.
-- `doc/spare_map.csv`: every spare cell with its place (generated).
+- `doc/spare_map.csv`: every spare cell of release 1.1 with its place (generated).
+- `doc/spare_map_1.2.csv`: the same for release 1.2, with the net that each used spare drives (generated).
 - `doc/ir_report.rst`: the static IR drop per rail at the stated power.
 - `doc/design_review.rst`: the review table.
 - `runs/`: the table of runs and a record of each run that decided something.
