@@ -27,8 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
 include checks/checks.mk
-include eco/eco.mk
-include eco/counter_sim.mk
+include tests/counter.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -53,9 +52,7 @@ ci:
 	step "floorplan and scan check" $(MAKE) fpcheck; \
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
-	step "release 1.2: counter bench on the patched RTL" $(MAKE) counter-sim-rtl; \
-	step "release 1.2: design rules and bench on the patched RTL" \
-	  $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench; \
+	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \
@@ -78,42 +75,43 @@ formal:
 	  tests/formal/intake_properties.vh $(FORMAL_DIR)/
 	cd $(FORMAL_DIR) && sby -f intake.sby | tail -3 && grep -q PASS intake/status
 
-# Rebuild release 1.0 from its commit in a folder of its own
-# Its final layout is the start of the sign-off's frozen check. The commit's own make runs there
-# with its own build folder and at the thread count that built the release, so that it gives
-# the released layout exactly, whatever this make was given.
-RELEASE_1_0_COMMIT := 2422842
-RELEASE_1_0_DIR := $(BUILD)/release-1.0
-RELEASE_1_0_DEF := $(RELEASE_1_0_DIR)/build/final/jorunna_qps.def
-.PHONY: release-1.0
-release-1.0: $(RELEASE_1_0_DEF)
-$(RELEASE_1_0_DEF):
-	rm -rf $(RELEASE_1_0_DIR)
-	mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
-	@echo "release 1.0: building commit $(RELEASE_1_0_COMMIT) in $(RELEASE_1_0_DIR), log in $(RELEASE_1_0_DIR)/make.log"
-	cd $(RELEASE_1_0_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) BUILD=build THREADS=8 final \
+# Rebuild a release from its commit in a folder of its own
+# The commit's own make runs there with its own build folder and at the thread count that built
+# the release, so that it gives the released layout byte for byte, whatever this make was given.
+# Release 1.2 is release 1.1 changed by a metal-only ECO, so its make builds both.
+define release_rule
+RELEASE_$(1)_DIR := $$(BUILD)/release-$(2)
+RELEASE_$(1)_DEF := $$(RELEASE_$(1)_DIR)/build/$(5)/jorunna_qps.def
+.PHONY: release-$(2)
+release-$(2): $$(RELEASE_$(1)_DEF)
+$$(RELEASE_$(1)_DEF):
+	rm -rf $$(RELEASE_$(1)_DIR)
+	mkdir -p $$(RELEASE_$(1)_DIR)
+	git archive $(3) | tar -x -C $$(RELEASE_$(1)_DIR)
+	@echo "release $(2): building commit $(3) in $$(RELEASE_$(1)_DIR), log in $$(RELEASE_$(1)_DIR)/make.log"
+	cd $$(RELEASE_$(1)_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $$(MAKE) BUILD=build THREADS=8 $(4) \
 	  > make.log 2>&1 || { tail -20 make.log; exit 1; }
+endef
+$(eval $(call release_rule,1_0,1.0,2422842,final,final))
+$(eval $(call release_rule,1_1,1.1,90f7393,final,final))
+$(eval $(call release_rule,1_2,1.2,8e29998,eco-views,eco1/final))
 
-# Rebuild every result from the sources to GDS and the hand-off views of releases 1.1 and 1.2,
-# with release 1.0 beside them for the frozen check of release 1.1, and the patched RTL and its
-# synthesis for release 1.2's function and equivalence checks. Then run the whole sign-off
-# and the project's own checks, first on release 1.1's final netlist and layout, then on those of
-# release 1.2, whose frozen check starts from release 1.1.
-signoff: views eco-views eco-synth $(RELEASE_1_0_DEF)
+# Rebuild every result from the sources to GDS and the hand-off views of release 1.3, with
+# release 1.2 beside it for the frozen check. Then run the whole sign-off and the project's own
+# checks on release 1.3's final netlist and layout.
+signoff: views $(RELEASE_1_2_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \
+	$(MAKE) counter-sim-rtl || status=1; \
+	$(MAKE) counter-sim-netlist || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) fpcheck || status=1; \
 	$(MAKE) spare_check || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of
 # every mode, the pin order and the spare map
-# Those of release 1.2 are made by eco-views, in build/eco1/final/views.
 views: handoff
 
 clean:

@@ -113,12 +113,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# release 1.1 against release 1.0
+# release 1.3 against release 1.2
+# The logic is gated anew and laid out again on the same floorplan, so only the boundary is kept.
 [frozen]
-start = "$build/release-1.0/build/final/jorunna_qps.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "release 1.1 adds the spare cells and their tie cells to release 1.0's placement and routing, and changes nothing else"
+start = "$build/release-1.2/build/eco1/final/jorunna_qps.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 adds clock gates to the RTL and lays the block out again on release 1.2's floorplan, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.2 for chip integration"
+
+# logic power, at least 20% below release 1.2's 11.200 mW (36.704 mW in all, 25.504 mW of it the
+# macros, both from release 1.2's sign-off)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.960
 
 # generated documents, committed from the release layout
 [[rebuilt]]

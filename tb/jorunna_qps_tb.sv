@@ -873,7 +873,7 @@ module jorunna_qps_tb;
     if (data != model.db_accepted)
       fail($sformatf("%s: DB_ACCEPTED %0d, expected %0d", what, data, model.db_accepted));
     read_reg(REG_DB_PI_DROPPED, data);
-    if (data != model.db_pi_dropped)
+    if (!model.error_count_agrees(data, model.db_pi_dropped, STEP_DB_PI_DROPPED))
       fail($sformatf("%s: DB_PI_DROPPED %0d, expected %0d", what, data, model.db_pi_dropped));
     read_reg(REG_GRANTS, data);
     if (data != model.grants)
@@ -882,13 +882,13 @@ module jorunna_qps_tb;
     if (data != model.cpl_credited)
       fail($sformatf("%s: CPL_CREDITED %0d, expected %0d", what, data, model.cpl_credited));
     read_reg(REG_CPL_DROPPED, data);
-    if (data != model.cpl_dropped)
+    if (!model.error_count_agrees(data, model.cpl_dropped, STEP_CPL_DROPPED))
       fail($sformatf("%s: CPL_DROPPED %0d, expected %0d", what, data, model.cpl_dropped));
     read_reg(REG_CPL_OVERRUN, data);
-    if (data != model.cpl_overrun)
+    if (!model.error_count_agrees(data, model.cpl_overrun, STEP_CPL_OVERRUN))
       fail($sformatf("%s: CPL_OVERRUN %0d, expected %0d", what, data, model.cpl_overrun));
     read_reg(REG_CPL_IGNORED, data);
-    if (data != model.cpl_ignored)
+    if (!model.error_count_agrees(data, model.cpl_ignored, STEP_CPL_IGNORED))
       fail($sformatf("%s: CPL_IGNORED %0d, expected %0d", what, data, model.cpl_ignored));
     $display("COUNTERS [cycle %0d] %s: accepted %0d, pi dropped %0d, grants %0d, credited %0d, dropped %0d, overrun %0d, ignored %0d",
              cycle, what, model.db_accepted, model.db_pi_dropped, model.grants, model.cpl_credited,
@@ -1796,7 +1796,7 @@ module jorunna_qps_tb;
       end else if (overrun_after == overrun_before && dropped_after - dropped_before == 1) begin
         phase($sformatf("DR-1: port %0d register was drained and refilled in one cycle; the copy was dropped as a duplicate", port));
         model.cpl_overrun--;
-        model.cpl_dropped++;
+        model.cpl_dropped = model.count_error(model.cpl_dropped);
       end else begin
         fail($sformatf("DR-1: a second completion one cycle later on port %0d moved CPL_OVERRUN by %0d and CPL_DROPPED by %0d",
                        port, overrun_after - overrun_before, dropped_after - dropped_before));
@@ -2282,7 +2282,7 @@ module jorunna_qps_tb;
                        dropped_after - dropped_before, ignored_after - ignored_before));
       if (ignored_after != ignored_before) begin
         model.cpl_dropped--;
-        model.cpl_ignored++;
+        model.cpl_ignored = model.count_error(model.cpl_ignored);
       end
       if (resp == RESP_OKAY) begin
         accepted = 1'b1;

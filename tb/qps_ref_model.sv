@@ -30,6 +30,12 @@ package qps_ref_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h4A515053;
 
+  // largest step of each error counter in one register-clock cycle
+  localparam int STEP_DB_PI_DROPPED = 2;
+  localparam int STEP_CPL_DROPPED = 4;
+  localparam int STEP_CPL_OVERRUN = 16;
+  localparam int STEP_CPL_IGNORED = 16;
+
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -137,6 +143,20 @@ package qps_ref_pkg;
       cpl_ignored = 0;
     endfunction
 
+    // Count one event in an error counter, which stops once bit 31 is set
+    function bit [31:0] count_error(bit [31:0] value);
+      return value[31] ? value : value + 32'd1;
+    endfunction
+
+    // Compare an error counter with its expected value
+    // The block adds two core cycles of events at once, so a counter can stop up to its largest
+    // step less one above 0x80000000, where the model stops at 0x80000000 itself.
+    function bit error_count_agrees(bit [31:0] value, bit [31:0] expected, int largest_step);
+      if (!expected[31])
+        return value == expected;
+      return value[31] && value <= 32'h7FFF_FFFF + 32'(largest_step);
+    endfunction
+
     // Apply a core reset or the reinitialization after BIST
     function void core_reset();
       for (int c = 0; c < CONNECTIONS; c++) begin
@@ -168,7 +188,7 @@ package qps_ref_pkg;
       pi = desc[15:0];
       db_accepted++;
       if (pi_baseline[conn] && pi != last_pi[conn] + 16'd1) begin
-        db_pi_dropped++;
+        db_pi_dropped = count_error(db_pi_dropped);
         return 1'b0;
       end
       pi_baseline[conn] = 1'b1;
@@ -255,11 +275,11 @@ package qps_ref_pkg;
       tag = word[7:0];
       conn = word[18:8];
       if (kind == KIND_OVERRUN) begin
-        cpl_overrun++;
+        cpl_overrun = count_error(cpl_overrun);
         return OUTCOME_OVERRUN;
       end
       if (ignoring) begin
-        cpl_ignored++;
+        cpl_ignored = count_error(cpl_ignored);
         return OUTCOME_IGNORE;
       end
 
@@ -285,7 +305,7 @@ package qps_ref_pkg;
       end
       if (genuine)
         genuine_dropped++;
-      cpl_dropped++;
+      cpl_dropped = count_error(cpl_dropped);
       return OUTCOME_DROP;
     endfunction
 

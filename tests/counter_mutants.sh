@@ -1,18 +1,17 @@
 #!/bin/bash
-# Mutants of the counter stop change
+# Mutants of the counter stop rule
 
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-eco_src=${ECO_SRC:-$build/eco1/src}
-work=$build/eco1/mutants
+work=$build/counter_mutants
 make=${MAKE:-make}
 csr=rtl/qps_csr.v
 
 stops="localparam [COUNTERS-1:0] STOPS = 7'b1110010;"
 enable="assign counter_enable = ~axi_rst_n | counter_clear[c] | ((|increment) & ~(STOPS[c] & value[31]));"
 
-# Each mutant replaces one changed line of the copy
+# Each mutant replaces one line of the stop rule in a copy
 names=()
 froms=()
 tos=()
@@ -45,19 +44,19 @@ run_bench() {
   "$make" -s counter-sim-rtl COUNTER_RTL_DIR="$rtl_dir" COUNTER_SIM_DIR="$sim_dir" > "$sim_dir.log" 2>&1
 }
 
-# Check the changed copy
-[ -s "$eco_src/$csr" ] || fail "no changed copy in $eco_src (make eco-source)"
+# Check the lines that the mutants replace
+[ -s "$csr" ] || fail "no $csr"
 for line in "$stops" "$enable"; do
-  [ "$(grep -cF -- "$line" "$eco_src/$csr")" -eq 1 ] || fail "the changed line is not in $eco_src/$csr exactly once: $line"
+  [ "$(grep -cF -- "$line" "$csr")" -eq 1 ] || fail "the stop rule line is not in $csr exactly once: $line"
 done
 rm -rf "$work"
 mkdir -p "$work"
 
-# The changed RTL itself must pass
-echo "counter mutants: control run on $eco_src/rtl"
-if ! run_bench "$eco_src/rtl" "$work/control"; then
+# The RTL itself must pass
+echo "counter mutants: control run on rtl"
+if ! run_bench rtl "$work/control"; then
   tail -5 "$work/control.log"
-  fail "the changed RTL fails the bench, so no mutant can be judged"
+  fail "the RTL fails the bench, so no mutant can be judged"
 fi
 echo "counter mutants: control passes"
 
@@ -68,7 +67,7 @@ for index in "${!names[@]}"; do
   name=${names[$index]}
   dir=$work/$name
   mkdir -p "$dir"
-  cp -r "$eco_src/rtl" "$dir/"
+  cp -r rtl "$dir/"
 
   # Apply the mutant to exactly one line
   if ! FROM="${froms[$index]}" TO="${tos[$index]}" python3 - "$dir/$csr" <<'EOF'

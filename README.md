@@ -25,16 +25,18 @@ block's descriptor cache.
 | 1.0 | 2422842 | the first signed-off layout | `runs/08-closure-signoff.rst`, `runs/09-release-1.0.rst` |
 
 Release 1.2 changes the function of release 1.1 in its metal layers alone: the four
-error counters stop once their bit 31 is set (`doc/interface.rst`, Registers). The ECO
-stage `eco/counter_stop.tcl` takes two AO22 and two OR2 spares from the committed spare
-map, wires them into the counters' clock-gate enables and routes the 18 changed nets on
-M2 to M4. No cell is added, removed, resized or moved, and only the masks V1, M2, V2,
-M3, V3 and M4 differ from release 1.1. The RTL and testbench changes are patches in
-`eco/`, which make applies to a copy, and release 1.2 has its own sign-off
-configuration, `signoff/jorunna_qps_eco1.toml`, whose frozen check holds base layers,
-placement, pins, pin order, outline, clock tree and every layer from V4 up to release
-1.1. `make eco-views` writes its hand-off views into `build/eco1/final/views`, and
-`doc/integration.rst` says what changed for chip integration.
+error counters stop once their bit 31 is set (`doc/interface.rst`, Registers). Its ECO
+stage took two AO22 and two OR2 spares from the committed spare map, wired them into the
+counters' clock-gate enables and routed the 18 changed nets on M2 to M4. No cell was
+added, removed, resized or moved, and only the masks V1, M2, V2, M3, V3 and M4 differ
+from release 1.1. The RTL change is now part of `rtl/` itself, and the testbench with
+it is the one in `tb/`.
+
+The head is work towards release 1.3, a power recovery that gates the logic's clocks
+anew and lays the block out again on release 1.2's floorplan, with the same boundary.
+Its target is logic power (the workload's power less the macros') at least 20% below
+release 1.2's 11.200 mW, a goal of `signoff/jorunna_qps.toml`. Until release 1.3 is
+signed off, the figures below are release 1.2's, from run 13 on commit 8e29998.
 
 Release 1.1 is release 1.0's placement and routing with spare cells added by the
 spare stage (`flow/spares.tcl`) and the wires near them routed again (390 nets). The
@@ -56,11 +58,14 @@ in run 11. Power and IR
 figures, and every timing figure through the SRAMs, rest on the macros' typical-only
 views and are estimates.
 
-Release 1.0 stays buildable from committed files: `make release-1.0` extracts commit
-2422842 into `build/release-1.0` and builds its layout there with that commit's own
-make, byte for byte the released one (runs 10 and 13). The frozen check of release 1.1 starts
-from that layout. To sign release 1.0 off again, clone commit 2422842 and run
-`make signoff` in the clone, as run 9 did.
+Every release stays buildable from committed files. `make release-1.0`,
+`make release-1.1` and `make release-1.2` extract commits 2422842, 90f7393 and 8e29998
+into `build/release-1.0`, `build/release-1.1` and `build/release-1.2` and build each
+release's final layout there with that commit's own make (`make final`, and for release
+1.2 `make eco-views`, which builds release 1.1 and its ECO with the 1.2 views), byte for
+byte the released one. The frozen check of the head starts from release 1.2's layout. To
+sign a release off again, clone its commit and run `make signoff` in the clone, as runs
+9, 11 and 13 did.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -132,21 +137,16 @@ The test command, which CI runs, is:
 
 It runs the bench, the design rules, mutants and coverage beside the flow through
 placement, then the floorplan and scan check, equivalence of the placed netlist with
-the RTL and the early sign-off on the placed design. For release 1.2 it patches a copy
-of the RTL and testbench, runs the counter stop bench on it, and runs the design rules
-and the bench of `signoff/jorunna_qps_eco1.toml` on the patched copy. It prints what
-ran and what passed, and takes about 10 minutes.
+the RTL and the early sign-off on the placed design, and the counter stop bench on the
+RTL. It prints what ran and what passed, and takes about 10 minutes.
 
 `make signoff` rebuilds everything from the sources to GDS and the hand-off views of
-releases 1.1 and 1.2, rebuilds release 1.0 beside them for the frozen check, and runs
-the whole sign-off and then the project's own checks, for release 1.1 and then for
-release 1.2. Release 1.2's files and configuration expect the build folder at `build`.
-Other targets:
+the head, rebuilds release 1.2 beside it for the frozen check, and runs the whole
+sign-off and then the project's own checks. Other targets:
 `make synth`, `make place`, `make route`, `make spares`, `make final`, `make views`,
-`make release-1.0`, `make sim-checks`, `make figures`, `make fpcheck`,
-`make spare_check`, `make picture`, `make spare_picture`, `make pin_order`,
-`make spare_map`, `make eco-final`, `make eco-views`, `make eco-checks`,
-`make eco-layers`, `make eco-endpoints`, `make eco-liberty`, `make eco-picture`,
+`make release-1.0`, `make release-1.1`, `make release-1.2`, `make sim-checks`,
+`make figures`, `make fpcheck`, `make spare_check`, `make picture`,
+`make spare_picture`, `make pin_order`, `make spare_map`,
 `make counter-sim-rtl`, `make counter-sim-netlist`, `make counter-mutants`,
 and, outside CI, `make model` (the protocol models) and `make formal` (the intake
 proof). `build/` holds every result and is never committed.
