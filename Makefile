@@ -108,6 +108,7 @@ signoff: views $(RELEASE_1_2_DEF)
 	$(MAKE) figures || status=1; \
 	$(MAKE) fpcheck || status=1; \
 	$(MAKE) spare_check || status=1; \
+	$(MAKE) floorplan_compare || status=1; \
 	exit $$status
 
 # Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of

@@ -47,3 +47,37 @@ spare_check:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(PYTHON) checks/spare_check.py flow/spare_plan.tcl $(CHECK_DEF) $(PLATFORM_DIR)/lef $(SPARE_CHECK_ARGS) 2>&1 \
 	  | tee $(CHECKS_DIR)/spare_check.log
+
+# Floorplan against the release it keeps: outline, rows, macro places and power grid
+FLOORPLAN_REFERENCE ?= $(RELEASE_1_2_DEF)
+.PHONY: floorplan_compare
+floorplan_compare:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) checks/floorplan_compare.py $(FLOORPLAN_REFERENCE) $(CHECK_DEF) 2>&1 \
+	  | tee $(CHECKS_DIR)/floorplan_compare.log
+
+# Logic power by unit and class, clock-gating coverage and the ungated register banks
+# The inputs are a sign-off run's power table, activity and report, and the netlist it judged.
+CHECK_ACTIVITY ?= $(BUILD)/signoff/jorunna_qps/activity/activity.tcl
+CHECK_REPORT ?= $(BUILD)/signoff/jorunna_qps/report.json
+.PHONY: power_breakdown power_breakdown_cases
+power_breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 checks/power_breakdown.py --table $(CHECK_POWER) --activity $(CHECK_ACTIVITY) \
+	  --netlist $(CHECK_NETLIST) --report $(CHECK_REPORT) --lef-dir $(PLATFORM_DIR)/lef \
+	  --liberty-dir $(ASAP7_LIB_DIR) --out $(CHECKS_DIR)/power 2>&1 | tee $(CHECKS_DIR)/power_breakdown.log
+
+# Run the breakdown on spoiled inputs, each of which must fail
+power_breakdown_cases:
+	BUILD=$(BUILD) NETLIST=$(CHECK_NETLIST) POWER_TABLE=$(CHECK_POWER) ACTIVITY=$(CHECK_ACTIVITY) \
+	  REPORT=$(CHECK_REPORT) bash tests/power_breakdown_cases.sh
+
+# Map of the logic power over the floorplan, before and after, for the run record
+# It builds nothing. The release before is given as LABEL DEF TABLE INSTANCES_CSV, the last two
+# from its own sign-off run and breakdown.
+POWER_BEFORE ?=
+POWER_LABEL ?= release 1.3
+.PHONY: power_map
+power_map:
+	$(PYTHON) checks/power_picture.py --lef-dir $(PLATFORM_DIR)/lef $(if $(POWER_BEFORE),--release $(POWER_BEFORE)) \
+	  --release "$(POWER_LABEL)" $(CHECK_DEF) $(CHECK_POWER) $(CHECKS_DIR)/power/instances.csv doc/power_map.png
