@@ -489,3 +489,116 @@ in what the documents tell a user or a verifier.
        registers, on the RTL and on the netlist.
      - ``counter_stop_tb`` (``make counter-sim-rtl``,
        ``make counter-sim-netlist``)
+
+
+Release 1.3 plan review
+=======================
+
+The plan of the power recovery (*Jorunna-QPS Specification*, section Power
+recovery, as first written) was reviewed against the requirements and the
+architecture alone, before any RTL change, by working cases through it:
+exact enables under each reset, the sweep, BIST and scan, the gates'
+timing, the port budgets, the target's arithmetic and what the tests can
+see. It found the eight faults below. The review found sound the target
+arithmetic of 8.960 mW, enables of the form load OR reset in every reset
+and first-cycle case, scan with the test enable on ``scan_en``, the
+latencies, and IR, which can only fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - The plan never added up its saving. Its banks load once in five
+       cycles, so a gated flop there still costs about a fifth of an
+       ungated one, and with the late banks left ungated the named banks
+       give about 2.16 mW against the 2.24 mW needed.
+     - serious
+     - The breakdown (run 14) gives each bank's power and change rate, and
+       the clock nets of the ungated flops (most of 2.97 mW) fall with
+       them. The gates cover every bank that the breakdown supports, late
+       banks included (PR-3), and the run record adds up the saving.
+     - ``goals`` of sign-off (``logic_power_mw``), run record of release
+       1.3
+   * - PR-2
+     - Nothing proves an enable exact. A scheduler write-word enable built
+       from grant, completion and reset alone misses the register block's
+       limit write, the sweep and the reinitialization after a March, and
+       writes a stale word to the connection. The locked bench sees that
+       only by chance, and a gating test that reads its loads off release
+       1.3 itself is circular.
+     - serious
+     - A lockstep test runs release 1.2's RTL beside release 1.3's on the
+       bench's inputs and compares every newly gated bank and every output
+       in every cycle, on the workload, each reset alone, BIST, errors and
+       directed cases. Mutants tie an enable to 1 or drop its reset term.
+       The final netlist is proved equal to release 1.2's RTL.
+     - ``make gating-test``, ``make gating-mutants``, equivalence run of
+       release 1.3
+   * - PR-3
+     - A pending-list entry also loads in place when a completion or limit
+       write matches its connection, which is the bypass compare itself,
+       and the wait list's park decision comes from the limit check. No
+       earlier condition is exact, and the plan forbade a wider one, so
+       these 624 flops would stay ungated.
+     - serious
+     - Where the exact condition is late, the gate may take an earlier
+       condition that covers it, with the bank's own hold multiplexer kept
+       under the gate. The bank still changes in exactly the cycles in
+       which it changed. The specification's gates table marks such banks.
+     - ``make gating-test``
+   * - PR-4
+     - The doorbell register and the completion input registers load on
+       their ports' valid pins, so their gates' enables come from pins with
+       470 ps and 590 ps outside the block, less the gate's earlier clock.
+     - minor
+     - The enables take the valid pin through as few gates as the capture
+       condition allows. The sign-off's timing checks the path from each
+       input port, with its budget as input delay, into the gate's enable
+       as a clock gating check, so a miss fails sign-off.
+     - ``slack`` of sign-off
+   * - PR-5
+     - Masking the grant push data at its root with the push adds two
+       transitions a push, about as many as it saves on deep queues and
+       twice as many on one-descriptor traffic.
+     - minor
+     - The push data is held quiet only if the gates fall short, and then
+       per port with that port's push. The breakdown gives the data's nets
+       0.33 mW.
+     - run record of release 1.3
+   * - PR-6
+     - The plan's figures disagreed: 5,300 flops at 1.07 uW is 5.67 mW, the
+       units named add to 4,977 flops, and the specification named the
+       tail-word register and the pending list as gated while the plan
+       listed them as ungated.
+     - minor
+     - The breakdown counts 5,078 ungated flops and 5.350 mW of flop clock
+       pins. Release 1.2 did not gate the doorbell register, the tail-word
+       register or the pending list, so the specification was wrong about
+       it. Its list of gates is corrected, and release 1.3 gates them.
+     - run 14, ``make power_breakdown``
+   * - PR-7
+     - The frozen check keeps only ports, pins, pin order and outline,
+       while the plan promises the same macro placement, power grid and
+       bumps, and release 1.2's final layout is no committed file.
+     - minor
+     - ``make release-1.2`` rebuilds release 1.2's layout from its commit
+       with that commit's own make, and ``make floorplan_compare`` holds
+       the new layout's outline, rows, macro places and power grid to it.
+       The bump feed points are the committed ``flow/bumps.toml``.
+     - ``make floorplan_compare`` (failed on a macro moved by 0.27 um)
+   * - PR-8
+     - The plan left out the documents and records the change needs, and
+       its power goal should be a locked limit.
+     - minor
+     - The specification, this table, a run record and the README are
+       updated. The power goal is a target of this change and stays in the
+       sign-off configuration, out of the limits, which hold the
+       specification's targets.
+     - run record of release 1.3
+

@@ -784,12 +784,86 @@ and the extracted routed layout of run 4 (0.9 ps at the 90th percentile,
 layout take the rest. Hold repair may use the kit's HB delay cells, one of
 which gives the delay of two or three buffers.
 
-Clock gates are ICG cells behind ``qps_clock_gate``, on the doorbell
-register, the grant FIFO entries, the FIFO pair and front buffers, the
-tail-word register, the pending list and the register block's registers
-and counters. Their test enable is ``scan_en``. The measured chain
-lengths and the result of the scan shift simulation through every chain
-are given in the README.
+Clock gates are ICG cells behind ``qps_clock_gate``. Their test enable is
+``scan_en``, so every gate passes the clock while the chains shift.
+Release 1.2 had 84 of them, on the grant FIFO entries and output
+registers, the pair and front buffers of the ingress and completion FIFOs
+and the register block's registers and counters. This
+text had also named the doorbell register, the tail-word register and the
+pending list, which release 1.2 did not gate (*Jorunna-QPS Design Review*,
+row PR-6). Release 1.3 adds the gates of the next section. The measured
+chain lengths and the result of the scan shift simulation through every
+chain are given in the README.
+
+
+Power recovery
+==============
+
+Release 1.2 draws 11.200 mW in its logic on the sign-off workload, besides
+25.504 mW in the macros, whose clocks stay ungated. Release 1.3 must bring
+the logic below 8.960 mW, 20% less, with the same ports, pins, pin order,
+outline, macro placement, power grid and bumps, so that chip integration
+needs no change. The breakdown of release 1.2 (``make power_breakdown``,
+run 14) finds most of the logic power in the clock pins of the 5,078 flops
+that have no clock gate (5.1 mW) and in the clock nets that reach them
+(part of the clock tree's 2.97 mW). An ungated flop costs about 1.0 uW at
+its clock pin and about as much again in its share of the clock nets. The
+logic leaks 0.059 mW, so no Vt change is made.
+
+Clock gates on rarely loaded banks
+----------------------------------
+
+The banks of the scheduler, queue manager, completion unit and intake that
+load only on a grant, an enqueue or a completion are put behind clock
+gates, in the order of the power they save. A gate's enable is the
+condition under which its bank was written in release 1.2, with the
+bank's synchronous reset ORed in, so that the bank loads in exactly the
+cycles in which it loaded before and still resets. The bank then loads its
+next value unconditionally under the gated clock. Array entries that load
+apart get a gate each. The 256-bit maps of the completion unit get one
+gate for each group of bits, enabled when any bit of the group is written,
+and each bit keeps its own hold.
+
+Where a bank's exact load condition is only known late in the cycle, from
+a macro's read data and the bypass compare, the gate may take an earlier
+condition that covers it, and the bank keeps its own hold multiplexer
+under the gate. Such a bank still changes in exactly the cycles in which
+it changed before, and the gates table says which banks these are.
+
+An enable must meet the gate's setup at 850 MHz, with 3% uncertainty and
+5% OCV, although the gate's clock arrives earlier than its flops'. The
+enables therefore come from registers through a few gates. An input
+register's gate may be enabled from its port's valid pin, and the port's
+budget then holds for the gate as for the register. No pipeline stage is
+added, so the one-cycle context bypass and the completion-to-grant loop
+keep their cycles. A bank of fewer than about eight flops, or one that
+loads in most cycles, gets no gate, because a gate's own clock pin costs
+about 0.5 uW.
+
+Clock tree, data and hold cells
+-------------------------------
+
+The clock tree is built again under the new gates, with each gate placed
+by the placer near its registers, and its power, skew and insertion delay
+are compared with release 1.2's. The grant push data, which reaches every
+grant FIFO entry, switches 0.33 mW of nets in release 1.2. It is held
+quiet only if the other changes fall short, because a mask at its root
+would add toggles on one-descriptor traffic. The hold cells of release 1.2
+draw 0.029 mW. Their clock branches and paths are traced, and the tree is
+changed where their cause lies in it.
+
+Verification of the gates
+-------------------------
+
+The locked testbench cannot see a gate that opens in a cycle in which its
+bank's value does not matter. A lockstep test therefore runs the testbench
+with release 1.3's RTL and, beside it, release 1.2's RTL on the same
+inputs, and compares every bank behind a new gate and every output in
+every cycle, on the workload, each reset alone, the BIST runs, the error
+cases and the directed cases (``make gating-test``). Mutants that tie a
+new enable to 1 or take the reset out of it must make the test fail
+(``make gating-mutants``). The final netlist of release 1.3 is also proved
+equal to release 1.2's RTL.
 
 
 Memory BIST
