@@ -34,7 +34,7 @@ module qps_completion (
 
   // Input registers
   reg  [7:0]   input_full;
-  reg  [191:0] input_data;
+  wire [191:0] input_data;
   reg  [7:0]   overrun_seen;
   reg  [7:0]   ignored_seen;
   reg  [7:0]   input_stale;
@@ -60,11 +60,14 @@ module qps_completion (
   reg          mark_stale;
   reg  [2:0]   mark_port;
   reg  [23:0]  mark_cpl;
-  reg  [255:0] pending_map;
-  reg  [255:0] pass_map;
+  wire [255:0] pending_map;
+  wire [255:0] pass_map;
+  wire [15:0]  group_dup;
   wire         mark_dup;
   wire         mark_push;
   wire         mark_taken;
+  wire         mark_load;
+  wire         mark_clk;
 
   // Completion queue
   reg  [2:0]   pair_count;
@@ -123,6 +126,8 @@ module qps_completion (
   wire [7:0]   inflight_addr;
   wire [63:0]  inflight_wdata;
   wire [63:0]  inflight_rdata;
+  wire         write_load;
+  wire         write_clk;
 
   // Check stage
   reg          check_valid;
@@ -138,6 +143,8 @@ module qps_completion (
   wire         done_record;
   wire         check_match;
   wire         pass;
+  wire         check_load;
+  wire         check_clk;
 
   // Done stage
   reg          done_valid;
@@ -145,6 +152,8 @@ module qps_completion (
   reg          done_dup;
   reg  [7:0]   done_tag;
   reg          drop_event;
+  wire         done_tag_load;
+  wire         done_tag_clk;
 
   // Credit queue
   reg  [2:0]   credit_slots;
@@ -156,7 +165,7 @@ module qps_completion (
   wire [2:0]   credit_push_at;
 
   // Tag map
-  reg  [255:0] tag_map;
+  wire [255:0] tag_map;
   reg          tag_avail_q;
   reg  [7:0]   tag_next_q;
   reg  [8:0]   free_count;
@@ -166,6 +175,10 @@ module qps_completion (
   wire [3:0]   first_group;
   wire [3:0]   first_index;
   wire         take_now;
+  wire         tag_next_load;
+  wire         tag_next_clk;
+  wire         free_count_load;
+  wire         free_count_clk;
 
   integer n;
   genvar i;
@@ -212,13 +225,30 @@ module qps_completion (
     end
   end
 
-  always @(posedge clk) begin
-    for (n = 0; n < 8; n = n + 1) begin
-      if (cpl_valid[n] & (~input_full[n] | grant[n])) begin
-        input_data[n*24 +: 24] <= cpl_data[n*24 +: 24];
+  // Gate each port's data register with its capture
+  // Keep the enable one gate from the cpl_valid pin, because it must fit the port's input budget.
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_input_data
+      wire        input_load;
+      wire        input_clk;
+      reg  [23:0] data;
+
+      assign input_load = cpl_valid[i] & (~input_full[i] | grant[i]);
+
+      qps_clock_gate u_input_data_gate (
+        .clk     (clk),
+        .en      (input_load),
+        .test_en (scan_en),
+        .gclk    (input_clk)
+      );
+
+      always @(posedge input_clk) begin
+        data <= cpl_data[i*24 +: 24];
       end
+
+      assign input_data[i*24 +: 24] = data;
     end
-  end
+  endgenerate
 
   // Mark completions whose tag is taken again before they are checked. The
   // table then holds the new owner's entry, while the completion belongs to an
@@ -293,31 +323,64 @@ module qps_completion (
     end
   end
 
-  always @(posedge clk) begin
-    if (winner_valid) begin
-      mark_port <= winner_port;
-      mark_cpl <= winner_cpl;
-      mark_stale <= winner_stale;
-    end
+  // Gate the pending-map stage with the arbiter's grant
+  assign mark_load = winner_valid;
+
+  qps_clock_gate u_mark_gate (
+    .clk     (clk),
+    .en      (mark_load),
+    .test_en (scan_en),
+    .gclk    (mark_clk)
+  );
+
+  always @(posedge mark_clk) begin
+    mark_port <= winner_port;
+    mark_cpl <= winner_cpl;
+    mark_stale <= winner_stale;
   end
 
-  assign mark_dup = pending_map[mark_cpl[7:0]];
+  assign mark_dup = group_dup[mark_cpl[7:4]];
   assign mark_taken = take_now & (mark_cpl[7:0] == tag_next_q);
 
-  // Set at arrival and clear once the check is done
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pending_map <= 256'd0;
-    end else begin
-      for (n = 0; n < 256; n = n + 1) begin
-        if (mark_valid & ~mark_dup & (mark_cpl[7:0] == n[7:0])) begin
-          pending_map[n] <= 1'b1;
-        end else if (done_valid & ~done_dup & (done_tag == n[7:0])) begin
-          pending_map[n] <= 1'b0;
+  // Set at arrival and clear once the check is done, sixteen tags to a gate
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_pending_map
+      wire        pending_load;
+      wire        pending_clk;
+      reg  [15:0] bits;
+      integer     b;
+
+      // Look up the duplicate in two steps and give the gate only the first, to keep its enable shallow
+      assign group_dup[i] = bits[mark_cpl[3:0]];
+
+      assign pending_load = ~rst_n
+                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i))
+                          | (done_valid & ~done_dup & (done_tag[7:4] == i));
+
+      qps_clock_gate u_pending_map_gate (
+        .clk     (clk),
+        .en      (pending_load),
+        .test_en (scan_en),
+        .gclk    (pending_clk)
+      );
+
+      always @(posedge pending_clk) begin
+        if (!rst_n) begin
+          bits <= 16'd0;
+        end else begin
+          for (b = 0; b < 16; b = b + 1) begin
+            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b)) begin
+              bits[b] <= 1'b1;
+            end else if (done_valid & ~done_dup & (done_tag == i * 16 + b)) begin
+              bits[b] <= 1'b0;
+            end
+          end
         end
       end
+
+      assign pending_map[i*16 +: 16] = bits;
     end
-  end
+  endgenerate
 
   // Queue entries that cannot be read at once
   assign push_entry = {mark_stale | mark_taken, mark_dup, mark_port, mark_cpl};
@@ -483,14 +546,21 @@ module qps_completion (
     end
   end
 
-  always @(posedge clk) begin
-    if (take_now) begin
-      write_tag <= tag_next_q;
-      write_conn <= tag_take_conn;
-      write_port <= tag_take_port;
-      write_pi <= tag_take_pi;
-      write_time <= issue_time;
-    end
+  assign write_load = take_now;
+
+  qps_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    write_tag <= tag_next_q;
+    write_conn <= tag_take_conn;
+    write_port <= tag_take_port;
+    write_pi <= tag_take_pi;
+    write_time <= issue_time;
   end
 
   // Give the write priority over reads
@@ -526,14 +596,23 @@ module qps_completion (
     end
   end
 
-  always @(posedge clk) begin
+  assign check_load = front_read | direct;
+
+  qps_clock_gate u_check_gate (
+    .clk     (clk),
+    .en      (check_load),
+    .test_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always @(posedge check_clk) begin
     if (front_read) begin
       check_stale <= head_entry[28];
       check_dup <= head_entry[27];
       check_port <= head_entry[26:24];
       check_conn <= head_entry[18:8];
       check_tag <= head_entry[7:0];
-    end else if (direct) begin
+    end else begin
       check_stale <= winner_stale;
       check_dup <= 1'b0;
       check_port <= winner_port;
@@ -568,20 +647,48 @@ module qps_completion (
     end
   end
 
-  always @(posedge clk) begin
-    if (check_valid) begin
-      done_tag <= check_tag;
-    end
+  assign done_tag_load = check_valid;
+
+  qps_clock_gate u_done_tag_gate (
+    .clk     (clk),
+    .en      (done_tag_load),
+    .test_en (scan_en),
+    .gclk    (done_tag_clk)
+  );
+
+  always @(posedge done_tag_clk) begin
+    done_tag <= check_tag;
   end
 
   // Record the outcome for duplicates still queued behind it
-  always @(posedge clk) begin
-    for (n = 0; n < 256; n = n + 1) begin
-      if (done_record & (done_tag == n[7:0])) begin
-        pass_map[n] <= done_free;
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_pass_map
+      wire        pass_load;
+      wire        pass_clk;
+      reg  [15:0] bits;
+      integer     b;
+
+      assign pass_load = done_record & (done_tag[7:4] == i);
+
+      qps_clock_gate u_pass_map_gate (
+        .clk     (clk),
+        .en      (pass_load),
+        .test_en (scan_en),
+        .gclk    (pass_clk)
+      );
+
+      // The gate carries the group, so a bit needs only its index
+      always @(posedge pass_clk) begin
+        for (b = 0; b < 16; b = b + 1) begin
+          if (done_tag[3:0] == b) begin
+            bits[b] <= done_free;
+          end
+        end
       end
+
+      assign pass_map[i*16 +: 16] = bits;
     end
-  end
+  endgenerate
 
   assign ev_cpl_drop = drop_event;
 
@@ -630,13 +737,29 @@ module qps_completion (
   always @(posedge clk) begin
     if (!rst_n) begin
       tag_avail_q <= 1'b0;
-      tag_next_q <= 8'd0;
     end else if (tag_avail_q) begin
       if (take_now | (mark_valid & (mark_cpl[7:0] == tag_next_q))) begin
         tag_avail_q <= 1'b0;
       end
     end else begin
       tag_avail_q <= (group_free != 16'd0) & ~(mark_valid & ({first_group, first_index} == mark_cpl[7:0]));
+    end
+  end
+
+  // Load the next tag only while none is offered
+  assign tag_next_load = ~rst_n | ~tag_avail_q;
+
+  qps_clock_gate u_tag_next_gate (
+    .clk     (clk),
+    .en      (tag_next_load),
+    .test_en (scan_en),
+    .gclk    (tag_next_clk)
+  );
+
+  always @(posedge tag_next_clk) begin
+    if (!rst_n) begin
+      tag_next_q <= 8'd0;
+    end else begin
       tag_next_q <= {first_group, first_index};
     end
   end
@@ -644,27 +767,59 @@ module qps_completion (
   assign tag_avail = tag_avail_q;
   assign tag_next = tag_next_q;
 
-  // Mark taken tags and free the checked ones
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tag_map <= 256'd0;
-    end else begin
-      for (n = 0; n < 256; n = n + 1) begin
-        if (take_now & (tag_next_q == n[7:0])) begin
-          tag_map[n] <= 1'b1;
-        end else if (done_free & (done_tag == n[7:0])) begin
-          tag_map[n] <= 1'b0;
+  // Mark taken tags and free the checked ones, sixteen tags to a gate
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_tag_map
+      wire        tag_load;
+      wire        tag_clk;
+      reg  [15:0] bits;
+      integer     b;
+
+      assign tag_load = ~rst_n
+                      | (take_now & (tag_next_q[7:4] == i))
+                      | (done_free & (done_tag[7:4] == i));
+
+      qps_clock_gate u_tag_map_gate (
+        .clk     (clk),
+        .en      (tag_load),
+        .test_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        if (!rst_n) begin
+          bits <= 16'd0;
+        end else begin
+          for (b = 0; b < 16; b = b + 1) begin
+            if (take_now & (tag_next_q == i * 16 + b)) begin
+              bits[b] <= 1'b1;
+            end else if (done_free & (done_tag == i * 16 + b)) begin
+              bits[b] <= 1'b0;
+            end
+          end
         end
       end
-    end
-  end
 
-  always @(posedge clk) begin
+      assign tag_map[i*16 +: 16] = bits;
+    end
+  endgenerate
+
+  // Count only when a take and a free do not meet
+  assign free_count_load = ~rst_n | (take_now ^ done_free);
+
+  qps_clock_gate u_free_count_gate (
+    .clk     (clk),
+    .en      (free_count_load),
+    .test_en (scan_en),
+    .gclk    (free_count_clk)
+  );
+
+  always @(posedge free_count_clk) begin
     if (!rst_n) begin
       free_count <= 9'd256;
-    end else if (take_now & ~done_free) begin
+    end else if (take_now) begin
       free_count <= free_count - 9'd1;
-    end else if (done_free & ~take_now) begin
+    end else begin
       free_count <= free_count + 9'd1;
     end
   end
