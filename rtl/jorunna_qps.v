@@ -238,6 +238,7 @@ module jorunna_qps #(
   qps_queue_mgr u_qm (
     .clk            (clk),
     .rst_n          (unit_rst_n),
+    .scan_en        (scan_en),
     .enq_valid      (enq_valid),
     .enq_ready      (enq_ready),
     .enq_conn       (enq_conn),

@@ -32,6 +32,7 @@ module qps_intake (
   reg          db_full;
   reg  [122:0] db_entry;
   wire         db_accept;
+  wire         db_entry_clock;
 
   // Write pairs
   reg  [2:0]   pair_count;
@@ -46,6 +47,10 @@ module qps_intake (
   reg  [5:0]   write_address;
   reg  [5:0]   read_address;
   reg          read_pending;
+  wire         write_address_load;
+  wire         read_address_load;
+  wire         write_address_clock;
+  wire         read_address_clock;
   wire         ram_ce;
   wire         ram_we;
   wire [5:0]   ram_addr;
@@ -86,10 +91,16 @@ module qps_intake (
   assign db_accept = db_valid & db_ready;
 
   // Capture the doorbell next to the pins
-  always @(posedge clk) begin
-    if (db_accept) begin
-      db_entry <= {db_conn, db_desc};
-    end
+  // Keep the gate's enable to the handshake alone, because db_valid arrives 470 ps into the cycle.
+  qps_clock_gate u_db_entry_gate (
+    .clk     (clk),
+    .en      (db_accept),
+    .test_en (scan_en),
+    .gclk    (db_entry_clock)
+  );
+
+  always @(posedge db_entry_clock) begin
+    db_entry <= {db_conn, db_desc};
   end
 
   always @(posedge clk) begin
@@ -195,18 +206,44 @@ module qps_intake (
   always @(posedge clk) begin
     if (!rst_n) begin
       word_count <= 7'd0;
-      write_address <= 6'd0;
-      read_address <= 6'd0;
       read_pending <= 1'b0;
     end else begin
       word_count <= word_count + {6'd0, do_write} - {6'd0, do_read};
-      if (do_write) begin
-        write_address <= write_address + 6'd1;
-      end
-      if (do_read) begin
-        read_address <= read_address + 6'd1;
-      end
       read_pending <= do_read;
+    end
+  end
+
+  // Step each address behind its own gate
+  assign write_address_load = ~rst_n | do_write;
+  assign read_address_load = ~rst_n | do_read;
+
+  qps_clock_gate u_write_address_gate (
+    .clk     (clk),
+    .en      (write_address_load),
+    .test_en (scan_en),
+    .gclk    (write_address_clock)
+  );
+
+  qps_clock_gate u_read_address_gate (
+    .clk     (clk),
+    .en      (read_address_load),
+    .test_en (scan_en),
+    .gclk    (read_address_clock)
+  );
+
+  always @(posedge write_address_clock) begin
+    if (!rst_n) begin
+      write_address <= 6'd0;
+    end else begin
+      write_address <= write_address + 6'd1;
+    end
+  end
+
+  always @(posedge read_address_clock) begin
+    if (!rst_n) begin
+      read_address <= 6'd0;
+    end else begin
+      read_address <= read_address + 6'd1;
     end
   end
 

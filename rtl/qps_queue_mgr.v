@@ -3,6 +3,7 @@
 module qps_queue_mgr (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // enqueue port
     input  wire         enq_valid,
@@ -54,13 +55,28 @@ module qps_queue_mgr (
     // Sweep the table after reset
 
     reg  [10:0] sweep_count;
+    wire        sweep_count_load = ~rst_n | ~sweep_done;
+    wire        sweep_count_clock;
+
+    qps_clock_gate u_sweep_count_gate (
+        .clk     (clk),
+        .en      (sweep_count_load),
+        .test_en (scan_en),
+        .gclk    (sweep_count_clock)
+    );
+
+    always @(posedge sweep_count_clock) begin
+        if (!rst_n) begin
+            sweep_count <= 11'd0;
+        end else begin
+            sweep_count <= sweep_count + 11'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            sweep_count <= 11'd0;
             sweep_done <= 1'b0;
         end else if (!sweep_done) begin
-            sweep_count <= sweep_count + 11'd1;
             if (sweep_count == 11'd2047) begin
                 sweep_done <= 1'b1;
             end
@@ -85,8 +101,8 @@ module qps_queue_mgr (
     // Dequeue request queue
 
     reg  [REQUEST_DEPTH-1:0] request_valid;
-    reg  [10:0]              request_conn [0:REQUEST_DEPTH-1];
-    reg  [9:0]               request_slot [0:REQUEST_DEPTH-1];
+    wire [10:0]              request_conn [0:REQUEST_DEPTH-1];
+    wire [9:0]               request_slot [0:REQUEST_DEPTH-1];
     wire                     request_pop;
 
     // Enqueue stage and pool write registers
@@ -101,12 +117,13 @@ module qps_queue_mgr (
 
     // Link queue
     // Each entry rewrites the old tail's whole pool word with the new next pointer, since the pool has no write mask.
+    // Only the head entry holds the old tail's descriptor, from its read to its write.
     reg [1:0]   link_valid;
     reg         link_phase_data;
     reg         link_phase_write;
     reg [9:0]   link_tail [0:1];
     reg [9:0]   link_next [0:1];
-    reg [111:0] link_desc [0:1];
+    reg [111:0] link_desc;
 
     // Free list
     reg [9:0]  cache_slot [0:CACHE_DEPTH-1];
@@ -191,12 +208,20 @@ module qps_queue_mgr (
 
     // Keep the address of each read, so the compares start from a register
     reg  [10:0] read_conn;
+    wire        read_conn_load = context_ce & ~context_we;
+    wire        read_conn_clock;
 
-    always @(posedge clk) begin
-        if (context_ce & ~context_we) begin
-            read_conn <= context_addr;
-        end
+    qps_clock_gate u_read_conn_gate (
+        .clk     (clk),
+        .en      (read_conn_load),
+        .test_en (scan_en),
+        .gclk    (read_conn_clock)
+    );
+
+    always @(posedge read_conn_clock) begin
+        read_conn <= context_addr;
     end
+
     reg [WRITE_DEPTH-1:0] write_hit;
     reg [WRITE_DEPTH-1:0] write_newest;
     reg [38:0]            bypass_word;
@@ -241,11 +266,19 @@ module qps_queue_mgr (
     end
 
     // Capture whatever the port offers; stage 1 uses it only after an issue
-    always @(posedge clk) begin
-        if (enq_valid) begin
-            enq_stage_desc <= enq_desc;
-            enq_stage_pi_before <= enq_desc[15:0] - 16'd1;
-        end
+    wire enq_stage_load = enq_valid;
+    wire enq_stage_clock;
+
+    qps_clock_gate u_enq_stage_gate (
+        .clk     (clk),
+        .en      (enq_stage_load),
+        .test_en (scan_en),
+        .gclk    (enq_stage_clock)
+    );
+
+    always @(posedge enq_stage_clock) begin
+        enq_stage_desc <= enq_desc;
+        enq_stage_pi_before <= enq_desc[15:0] - 16'd1;
     end
 
     always @(posedge clk) begin
@@ -266,10 +299,18 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        if (request_head_valid) begin
-            deq_stage_slot <= request_head_slot;
-        end
+    wire deq_stage_slot_load = request_head_valid;
+    wire deq_stage_slot_clock;
+
+    qps_clock_gate u_deq_stage_slot_gate (
+        .clk     (clk),
+        .en      (deq_stage_slot_load),
+        .test_en (scan_en),
+        .gclk    (deq_stage_slot_clock)
+    );
+
+    always @(posedge deq_stage_slot_clock) begin
+        deq_stage_slot <= request_head_slot;
     end
 
     assign request_pop = deq_issue & request_valid[0];
@@ -293,12 +334,20 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        if (deq_stage_valid) begin
-            deq_resp_desc <= deq_word[111:0];
-            deq_resp_next <= deq_next;
-            deq_resp_empty <= (word_depth == 11'd1);
-        end
+    wire deq_resp_load = deq_stage_valid;
+    wire deq_resp_clock;
+
+    qps_clock_gate u_deq_resp_gate (
+        .clk     (clk),
+        .en      (deq_resp_load),
+        .test_en (scan_en),
+        .gclk    (deq_resp_clock)
+    );
+
+    always @(posedge deq_resp_clock) begin
+        deq_resp_desc <= deq_word[111:0];
+        deq_resp_next <= deq_next;
+        deq_resp_empty <= (word_depth == 11'd1);
     end
 
     // Push and pop the context writes
@@ -376,18 +425,46 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < REQUEST_DEPTH - 1; i = i + 1) begin
-            if (request_pop) begin
-                request_conn[i] <= request_conn[i+1];
-                request_slot[i] <= request_slot[i+1];
+    // Gate each entry on its own write
+    wire [REQUEST_DEPTH-1:0] request_load;
+
+    genvar e;
+    generate
+        for (e = 0; e < REQUEST_DEPTH; e = e + 1) begin : g_request
+            wire       take_push;
+            wire       entry_clock;
+            reg [10:0] conn;
+            reg [9:0]  slot;
+
+            assign take_push = request_push & (request_fill[1:0] == e);
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (request_load[e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            if (e < REQUEST_DEPTH - 1) begin : g_shift
+                assign request_load[e] = request_pop | take_push;
+
+                always @(posedge entry_clock) begin
+                    conn <= take_push ? deq_conn : request_conn[e+1];
+                    slot <= take_push ? deq_slot : request_slot[e+1];
+                end
+            end else begin : g_last
+                assign request_load[e] = take_push;
+
+                always @(posedge entry_clock) begin
+                    conn <= deq_conn;
+                    slot <= deq_slot;
+                end
             end
+
+            assign request_conn[e] = conn;
+            assign request_slot[e] = slot;
         end
-        if (request_push) begin
-            request_conn[request_fill[1:0]] <= deq_conn;
-            request_slot[request_fill[1:0]] <= deq_slot;
-        end
-    end
+    endgenerate
 
     // Arbitrate the pool banks
 
@@ -450,7 +527,7 @@ module qps_queue_mgr (
                                (bank_link[b] ? link_tail[0][7:0] :
                                (bank_refill[b] ? list_head[7:0] : spill_slot[7:0])));
             assign bank_wdata = bank_desc[b] ? {6'd0, 10'd0, desc_data} :
-                                (bank_link[b] ? {6'd0, link_next[0], link_desc[0]} :
+                                (bank_link[b] ? {6'd0, link_next[0], link_desc} :
                                 {6'd0, list_head, 112'd0});
 
             qps_sram_256x128 u_bank (
@@ -505,7 +582,6 @@ module qps_queue_mgr (
     reg         link_write_next;
     reg [9:0]   link_tail_next [0:1];
     reg [9:0]   link_next_next [0:1];
-    reg [111:0] link_desc_next [0:1];
 
     always @(*) begin
         link_valid_next = 2'd0;
@@ -515,17 +591,12 @@ module qps_queue_mgr (
         link_tail_next[1] = link_tail[1];
         link_next_next[0] = link_next[0];
         link_next_next[1] = link_next[1];
-        link_desc_next[0] = link_desc[0];
-        link_desc_next[1] = link_desc[1];
 
         // Advance the head entry
         if (link_keep[0]) begin
             link_valid_next[0] = 1'b1;
             link_data_next = link_go & link_wants_read;
             link_write_next = link_phase_write | link_read_data;
-            if (link_read_data) begin
-                link_desc_next[0] = pool_rdata[link_bank*128 +: 112];
-            end
         end
 
         // Move the second entry up when the head leaves
@@ -570,8 +641,21 @@ module qps_queue_mgr (
         link_tail[1] <= link_tail_next[1];
         link_next[0] <= link_next_next[0];
         link_next[1] <= link_next_next[1];
-        link_desc[0] <= link_desc_next[0];
-        link_desc[1] <= link_desc_next[1];
+    end
+
+    // Take the old tail's descriptor when its read data returns to a kept head entry
+    wire link_desc_load = link_keep[0] & link_read_data;
+    wire link_desc_clock;
+
+    qps_clock_gate u_link_desc_gate (
+        .clk     (clk),
+        .en      (link_desc_load),
+        .test_en (scan_en),
+        .gclk    (link_desc_clock)
+    );
+
+    always @(posedge link_desc_clock) begin
+        link_desc <= pool_rdata[link_bank*128 +: 112];
     end
 
     // Update the free-pointer cache and the threaded free list
@@ -616,10 +700,20 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
+    wire fresh_count_load = ~rst_n | refill_from_fresh;
+    wire fresh_count_clock;
+
+    qps_clock_gate u_fresh_count_gate (
+        .clk     (clk),
+        .en      (fresh_count_load),
+        .test_en (scan_en),
+        .gclk    (fresh_count_clock)
+    );
+
+    always @(posedge fresh_count_clock) begin
         if (!rst_n) begin
             fresh_count <= 11'd0;
-        end else if (refill_from_fresh) begin
+        end else begin
             fresh_count <= fresh_count + 11'd1;
         end
     end
@@ -651,14 +745,24 @@ module qps_queue_mgr (
     wire [10:0] list_count_up = list_count + 11'd1;
     wire [10:0] list_count_down = list_count - 11'd1;
 
-    always @(posedge clk) begin
+    wire list_load = ~rst_n | refill_wait | spill_write;
+    wire list_clock;
+
+    qps_clock_gate u_list_gate (
+        .clk     (clk),
+        .en      (list_load),
+        .test_en (scan_en),
+        .gclk    (list_clock)
+    );
+
+    always @(posedge list_clock) begin
         if (!rst_n) begin
             list_head <= 10'd0;
             list_count <= 11'd0;
         end else if (refill_wait) begin
             list_head <= pool_rdata[list_bank*128 + 112 +: 10];
             list_count <= list_count_down;
-        end else if (spill_write) begin
+        end else begin
             list_head <= spill_slot;
             list_count <= list_count_up;
         end
