@@ -31,6 +31,8 @@ module qps_grant_port #(
   wire                 fifo_pop;
   wire                 out_load;
   wire                 out_clk;
+  wire                 pointer_load;
+  wire                 pointer_clk;
   integer              n;
 
   // Take the output register whenever it is free or handed over
@@ -71,8 +73,18 @@ module qps_grant_port #(
     end
   end
 
+  // Gate the pointers' clock, since the FIFO is used only while the output register is held
+  assign pointer_load = ~rst_n | fifo_push | fifo_pop;
+
+  qps_clock_gate u_pointer_gate (
+    .clk     (clk),
+    .en      (pointer_load),
+    .test_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
   // Advance the pointers
-  always @(posedge clk) begin
+  always @(posedge pointer_clk) begin
     if (!rst_n) begin
       head <= 3'd0;
       tail <= 3'd0;
