@@ -28,6 +28,7 @@ include flow/flow.mk
 include flow/back.mk
 include checks/checks.mk
 include tests/counter.mk
+include tests/gating/gating.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -95,6 +96,17 @@ endef
 $(eval $(call release_rule,1_0,1.0,2422842,final,final))
 $(eval $(call release_rule,1_1,1.1,90f7393,final,final))
 $(eval $(call release_rule,1_2,1.2,8e29998,eco-views,eco1/final))
+
+# Run release 1.2's power check in its own folder, for the breakdown and power map of release 1.3
+# The check needs release 1.2's patched copy of the RTL and testbench, which its make writes.
+RELEASE_1_2_SIGNOFF := $(RELEASE_1_2_DIR)/build/signoff/power
+.PHONY: release-1.2-power
+release-1.2-power: $(RELEASE_1_2_SIGNOFF)/power/instances.tsv
+$(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
+	@echo "release 1.2: power check in $(RELEASE_1_2_DIR), log in $(RELEASE_1_2_DIR)/power.log"
+	cd $(RELEASE_1_2_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) BUILD=build eco-source > power.log 2>&1 \
+	  && $(SIGNOFF) run signoff/jorunna_qps_eco1.toml -D build=build --only power --out build/signoff/power \
+	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of release 1.3, with
 # release 1.2 beside it for the frozen check. Then run the whole sign-off and the project's own

@@ -1,0 +1,56 @@
+# Lockstep clock-gate check
+
+GATING_DIR      ?= $(BUILD)/gating
+GATING_RTL_DIR  ?= rtl
+GATING_RTL       = $(patsubst rtl/%,$(GATING_RTL_DIR)/%,$(RTL))
+GATING_RELEASE  ?= 8d0525e
+GATING_OLD      ?= $(GATING_DIR)/release-1.2
+GATING_CHECKER   = $(GATING_DIR)/checker
+GATING_MAP      ?= tests/gating/counterparts.txt
+GATING_TESTS    ?= $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATING_BENCH     = tb/qps_ref_model.sv tb/jorunna_qps_tb.sv
+GATING_STOP     ?=
+
+.PHONY: gating-checker gating-test gating-mutants
+
+# Take release 1.2's RTL from its commit
+$(GATING_OLD)/design.json:
+	rm -rf $(GATING_OLD)
+	mkdir -p $(GATING_OLD)
+	git archive $(GATING_RELEASE) rtl design.json | tar -x -C $(GATING_OLD)
+
+# Write the checker and the renamed copy of release 1.2
+gating-checker: $(GATING_OLD)/design.json
+	@rm -rf $(GATING_CHECKER)
+	@echo "gating: release 1.2 from $(GATING_RELEASE), RTL under test in $(GATING_RTL_DIR)"
+	@python3 tests/gating/make_checker.py --old $(GATING_OLD) --map $(GATING_MAP) --out $(GATING_CHECKER) \
+	  $(GATING_RTL)
+
+# Run each test with release 1.2 in lockstep beside the RTL, then add up the gates' counts
+# GATING_STOP=1 ends the loop at the first failing test, which is all that a mutant needs.
+gating-test: gating-checker
+	@passed=(); failed=(); logs=(); \
+	for test in $(GATING_TESTS); do \
+	  echo "gating: running $$test"; \
+	  rm -rf $(GATING_DIR)/$$test; \
+	  if $(SIMULATE) gating jorunna_qps_tb $(GATING_DIR)/$$test $(SIM_MODELS) $(GATING_BENCH) \
+	      $$(cat $(GATING_CHECKER)/files.txt) $(GATING_RTL) +test=$$test $(SIM_ARGS) > $(GATING_DIR)/$$test.out 2>&1; \
+	  then passed+=($$test); else failed+=($$test); fi; \
+	  logs+=($(GATING_DIR)/$$test/gating.log); \
+	  grep -h -e '^MISMATCH' -e '^gating: ' $(GATING_DIR)/$$test.out | grep -v ' log in ' | sed 's/^/  /'; \
+	  if [ -n "$(GATING_STOP)" ] && [ $${#failed[@]} -gt 0 ]; then break; fi; \
+	done; \
+	echo "gating: cycles open and cycles changed of each new gate, over the tests run"; \
+	printf '  %-64s %10s %10s\n' gate open changed; \
+	cat "$${logs[@]}" 2>/dev/null | awk '/^GATE / { \
+	    if (!($$2 in open)) order[++count] = $$2; open[$$2] += $$3; changed[$$2] += $$4 } \
+	  END { for (k = 1; k <= count; k++) { gate = order[k]; \
+	    note = open[gate] == 0 ? "  never open" : (changed[gate] == 0 ? "  never changed" : ""); \
+	    printf "  %-64s %10d %10d%s\n", gate, open[gate], changed[gate], note } }'; \
+	echo "gating: $${#passed[@]} passed, $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \
+	[ $${#failed[@]} -eq 0 ]
+
+# Run the check on mutants of each new gate's enable
+gating-mutants: $(GATING_OLD)/design.json
+	BUILD=$(BUILD) GATING_DIR=$(GATING_DIR) GATING_OLD=$(GATING_OLD) GATING_RTL_DIR=$(GATING_RTL_DIR) \
+	  GATING_MAP=$(GATING_MAP) bash tests/gating/gating_mutants.sh
