@@ -49,6 +49,7 @@ module qps_queue_mgr (
     localparam CACHE_DEPTH = 8;
 
     integer i;
+    genvar  e;
 
     // Enqueue context word: {spare, baseline set, tail 10, depth 11, producer index 16}
 
@@ -88,8 +89,8 @@ module qps_queue_mgr (
     // Context write queue, oldest first
 
     reg  [WRITE_DEPTH-1:0] write_valid;
-    reg  [10:0]            write_conn [0:WRITE_DEPTH-1];
-    reg  [38:0]            write_word [0:WRITE_DEPTH-1];
+    wire [10:0]            write_conn [0:WRITE_DEPTH-1];
+    wire [38:0]            write_word [0:WRITE_DEPTH-1];
     wire                   write_push;
     wire [10:0]            write_push_conn;
     wire [38:0]            write_push_word;
@@ -121,12 +122,12 @@ module qps_queue_mgr (
     reg [1:0]   link_valid;
     reg         link_phase_data;
     reg         link_phase_write;
-    reg [9:0]   link_tail [0:1];
-    reg [9:0]   link_next [0:1];
+    wire [9:0]  link_tail [0:1];
+    wire [9:0]  link_next [0:1];
     reg [111:0] link_desc;
 
     // Free list
-    reg [9:0]  cache_slot [0:CACHE_DEPTH-1];
+    wire [9:0] cache_slot [0:CACHE_DEPTH-1];
     reg [3:0]  cache_count;
     reg [10:0] fresh_count;
     reg [9:0]  list_head;
@@ -137,8 +138,8 @@ module qps_queue_mgr (
 
     // Activation queue
     reg [1:0]  activation_valid;
-    reg [10:0] activation_conn [0:1];
-    reg [9:0]  activation_slot [0:1];
+    wire [10:0] activation_conn [0:1];
+    wire [9:0]  activation_slot [0:1];
 
     // Dequeue stage
     reg        deq_stage_valid;
@@ -382,18 +383,45 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < WRITE_DEPTH - 1; i = i + 1) begin
-            if (write_pop) begin
-                write_conn[i] <= write_conn[i+1];
-                write_word[i] <= write_word[i+1];
+    // Gate each entry on its own write
+    wire [WRITE_DEPTH-1:0] write_load;
+
+    generate
+        for (e = 0; e < WRITE_DEPTH; e = e + 1) begin : g_write
+            wire       take_push;
+            wire       entry_clock;
+            reg [10:0] conn;
+            reg [38:0] word;
+
+            assign take_push = write_push & (write_fill[1:0] == e);
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (write_load[e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            if (e < WRITE_DEPTH - 1) begin : g_shift
+                assign write_load[e] = write_pop | take_push;
+
+                always @(posedge entry_clock) begin
+                    conn <= take_push ? write_push_conn : write_conn[e+1];
+                    word <= take_push ? write_push_word : write_word[e+1];
+                end
+            end else begin : g_last
+                assign write_load[e] = take_push;
+
+                always @(posedge entry_clock) begin
+                    conn <= write_push_conn;
+                    word <= write_push_word;
+                end
             end
+
+            assign write_conn[e] = conn;
+            assign write_word[e] = word;
         end
-        if (write_push) begin
-            write_conn[write_fill[1:0]] <= write_push_conn;
-            write_word[write_fill[1:0]] <= write_push_word;
-        end
-    end
+    endgenerate
 
     // Push and pop the dequeue requests
 
@@ -428,7 +456,6 @@ module qps_queue_mgr (
     // Gate each entry on its own write
     wire [REQUEST_DEPTH-1:0] request_load;
 
-    genvar e;
     generate
         for (e = 0; e < REQUEST_DEPTH; e = e + 1) begin : g_request
             wire       take_push;
@@ -561,11 +588,19 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        if (enq_accept) begin
-            desc_slot <= allocated_slot;
-            desc_data <= enq_stage_desc;
-        end
+    wire desc_load = enq_accept;
+    wire desc_clock;
+
+    qps_clock_gate u_desc_gate (
+        .clk     (clk),
+        .en      (desc_load),
+        .test_en (scan_en),
+        .gclk    (desc_clock)
+    );
+
+    always @(posedge desc_clock) begin
+        desc_slot <= allocated_slot;
+        desc_data <= enq_stage_desc;
     end
 
     // Advance the link queue
@@ -580,17 +615,11 @@ module qps_queue_mgr (
     reg [1:0]   link_valid_next;
     reg         link_data_next;
     reg         link_write_next;
-    reg [9:0]   link_tail_next [0:1];
-    reg [9:0]   link_next_next [0:1];
 
     always @(*) begin
         link_valid_next = 2'd0;
         link_data_next = 1'b0;
         link_write_next = 1'b0;
-        link_tail_next[0] = link_tail[0];
-        link_tail_next[1] = link_tail[1];
-        link_next_next[0] = link_next[0];
-        link_next_next[1] = link_next[1];
 
         // Advance the head entry
         if (link_keep[0]) begin
@@ -605,8 +634,6 @@ module qps_queue_mgr (
                 link_valid_next[1] = 1'b1;
             end else begin
                 link_valid_next[0] = 1'b1;
-                link_tail_next[0] = link_tail[1];
-                link_next_next[0] = link_next[1];
             end
         end
 
@@ -614,12 +641,8 @@ module qps_queue_mgr (
         if (enq_link) begin
             if (link_valid_next[0]) begin
                 link_valid_next[1] = 1'b1;
-                link_tail_next[1] = word_tail;
-                link_next_next[1] = allocated_slot;
             end else begin
                 link_valid_next[0] = 1'b1;
-                link_tail_next[0] = word_tail;
-                link_next_next[0] = allocated_slot;
             end
         end
     end
@@ -636,12 +659,40 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        link_tail[0] <= link_tail_next[0];
-        link_tail[1] <= link_tail_next[1];
-        link_next[0] <= link_next_next[0];
-        link_next[1] <= link_next_next[1];
-    end
+    // Gate each entry on its own write
+    wire [1:0] link_load;
+    assign link_load[0] = ~link_keep[0] & (link_keep[1] | enq_link);
+    assign link_load[1] = enq_link & (link_keep[0] | link_keep[1]);
+
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_link
+            wire      entry_clock;
+            reg [9:0] tail;
+            reg [9:0] next;
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (link_load[e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            if (e == 0) begin : g_head
+                always @(posedge entry_clock) begin
+                    tail <= link_keep[1] ? link_tail[1] : word_tail;
+                    next <= link_keep[1] ? link_next[1] : allocated_slot;
+                end
+            end else begin : g_second
+                always @(posedge entry_clock) begin
+                    tail <= word_tail;
+                    next <= allocated_slot;
+                end
+            end
+
+            assign link_tail[e] = tail;
+            assign link_next[e] = next;
+        end
+    endgenerate
 
     // Take the old tail's descriptor when its read data returns to a kept head entry
     wire link_desc_load = link_keep[0] & link_read_data;
@@ -687,18 +738,35 @@ module qps_queue_mgr (
     end
 
     // Pop from the top and push above the new top
-    always @(posedge clk) begin
-        if (slot_alloc & refill_push) begin
-            cache_slot[cache_top[2:0]] <= refill_slot;
-        end else if (slot_free & refill_push) begin
-            cache_slot[cache_count[2:0]] <= deq_stage_slot;
-            cache_slot[cache_above[2:0]] <= refill_slot;
-        end else if (slot_free) begin
-            cache_slot[cache_count[2:0]] <= deq_stage_slot;
-        end else if (refill_push) begin
-            cache_slot[cache_count[2:0]] <= refill_slot;
+    // A refill beside an allocation takes the popped top, and one beside a free goes above the freed slot.
+    wire [CACHE_DEPTH-1:0] cache_load;
+
+    generate
+        for (e = 0; e < CACHE_DEPTH; e = e + 1) begin : g_cache
+            wire      take_free;
+            wire      take_refill;
+            wire      entry_clock;
+            reg [9:0] slot;
+
+            assign take_free = slot_free & ~(slot_alloc & refill_push) & (cache_count[2:0] == e);
+            assign take_refill = refill_push & (slot_alloc ? (cache_top[2:0] == e) :
+                                                (slot_free ? (cache_above[2:0] == e) : (cache_count[2:0] == e)));
+            assign cache_load[e] = take_free | take_refill;
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (cache_load[e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                slot <= take_free ? deq_stage_slot : refill_slot;
+            end
+
+            assign cache_slot[e] = slot;
         end
-    end
+    endgenerate
 
     wire fresh_count_load = ~rst_n | refill_from_fresh;
     wire fresh_count_clock;
@@ -736,10 +804,18 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        if (spill_take) begin
-            spill_slot <= cache_slot[cache_top[2:0]];
-        end
+    wire spill_slot_load = spill_take;
+    wire spill_slot_clock;
+
+    qps_clock_gate u_spill_slot_gate (
+        .clk     (clk),
+        .en      (spill_slot_load),
+        .test_en (scan_en),
+        .gclk    (spill_slot_clock)
+    );
+
+    always @(posedge spill_slot_clock) begin
+        spill_slot <= cache_slot[cache_top[2:0]];
     end
 
     wire [10:0] list_count_up = list_count + 11'd1;
@@ -771,15 +847,23 @@ module qps_queue_mgr (
     wire [10:0] free_slots_up = free_slots + 11'd1;
     wire [10:0] free_slots_down = free_slots - 11'd1;
 
-    always @(posedge clk) begin
+    wire free_slots_load = ~rst_n | slot_free | slot_alloc;
+    wire free_slots_clock;
+
+    qps_clock_gate u_free_slots_gate (
+        .clk     (clk),
+        .en      (free_slots_load),
+        .test_en (scan_en),
+        .gclk    (free_slots_clock)
+    );
+
+    always @(posedge free_slots_clock) begin
         if (!rst_n) begin
             free_slots <= 11'd1024;
+        end else if (slot_free) begin
+            free_slots <= free_slots_up;
         end else begin
-            if (slot_free) begin
-                free_slots <= free_slots_up;
-            end else if (slot_alloc) begin
-                free_slots <= free_slots_down;
-            end
+            free_slots <= free_slots_down;
         end
     end
 
@@ -801,20 +885,40 @@ module qps_queue_mgr (
         end
     end
 
-    always @(posedge clk) begin
-        if (activation_pop) begin
-            activation_conn[0] <= activation_valid[1] ? activation_conn[1] : read_conn;
-            activation_slot[0] <= activation_valid[1] ? activation_slot[1] : allocated_slot;
-            activation_conn[1] <= read_conn;
-            activation_slot[1] <= allocated_slot;
-        end else if (enq_activate & activation_valid[0]) begin
-            activation_conn[1] <= read_conn;
-            activation_slot[1] <= allocated_slot;
-        end else if (enq_activate) begin
-            activation_conn[0] <= read_conn;
-            activation_slot[0] <= allocated_slot;
+    // Gate each entry on its own write
+    wire [1:0] activation_load;
+    assign activation_load[0] = activation_pop | (enq_activate & ~activation_valid[0]);
+    assign activation_load[1] = activation_pop | (enq_activate & activation_valid[0]);
+
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_activation
+            wire       entry_clock;
+            reg [10:0] conn;
+            reg [9:0]  slot;
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (activation_load[e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            if (e == 0) begin : g_head
+                always @(posedge entry_clock) begin
+                    conn <= (activation_pop & activation_valid[1]) ? activation_conn[1] : read_conn;
+                    slot <= (activation_pop & activation_valid[1]) ? activation_slot[1] : allocated_slot;
+                end
+            end else begin : g_second
+                always @(posedge entry_clock) begin
+                    conn <= read_conn;
+                    slot <= allocated_slot;
+                end
+            end
+
+            assign activation_conn[e] = conn;
+            assign activation_slot[e] = slot;
         end
-    end
+    endgenerate
 
     // Report idle with every slot free
 
