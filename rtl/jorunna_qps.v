@@ -275,6 +275,7 @@ module jorunna_qps #(
   ) u_sched (
     .clk                   (clk),
     .rst_n                 (unit_rst_n),
+    .scan_en               (scan_en),
     .cfg_grant_enable      (cfg_grant_enable),
     .cfg_default_limit     (cfg_default_limit),
     .act_valid             (act_valid),

@@ -5,6 +5,7 @@ module qps_scheduler #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // configuration
     input  wire         cfg_grant_enable,
@@ -87,22 +88,36 @@ module qps_scheduler #(
     localparam [3:0] CREDIT_FULL = GRANT_FIFO_DEPTH + 1;
 
     integer i;
+    genvar  g;
 
     // Schedule word: {spare 4, successor round, state 2, ring link 11, limit-1 5, outstanding 6, head 10}
 
     // Sweep the table after reset
 
-    reg [10:0] sweep_count;
+    reg  [10:0] sweep_count;
+    wire        sweep_count_load = ~rst_n | ~sweep_done;
+    wire        sweep_count_clk;
+
+    qps_clock_gate u_sweep_count_gate (
+        .clk     (clk),
+        .en      (sweep_count_load),
+        .test_en (scan_en),
+        .gclk    (sweep_count_clk)
+    );
+
+    always @(posedge sweep_count_clk) begin
+        if (!rst_n) begin
+            sweep_count <= 11'd0;
+        end else begin
+            sweep_count <= sweep_count + 11'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            sweep_count <= 11'd0;
             sweep_done <= 1'b0;
-        end else if (!sweep_done) begin
-            sweep_count <= sweep_count + 11'd1;
-            if (sweep_count == 11'd2047) begin
-                sweep_done <= 1'b1;
-            end
+        end else if (!sweep_done && (sweep_count == 11'd2047)) begin
+            sweep_done <= 1'b1;
         end
     end
 
@@ -145,17 +160,17 @@ module qps_scheduler #(
     reg        check_join_round;
 
     // Connections waiting for resolution, oldest first
-    reg [FLIGHT_DEPTH-1:0] flight_valid;
-    reg [10:0]             flight_conn [0:FLIGHT_DEPTH-1];
-    reg [38:0]             flight_word [0:FLIGHT_DEPTH-1];
-    reg [1:0]              flight_action [0:FLIGHT_DEPTH-1];
-    reg [FLIGHT_DEPTH-1:0] flight_join_round;
+    reg  [FLIGHT_DEPTH-1:0] flight_valid;
+    wire [10:0]             flight_conn [0:FLIGHT_DEPTH-1];
+    wire [38:0]             flight_word [0:FLIGHT_DEPTH-1];
+    wire [1:0]              flight_action [0:FLIGHT_DEPTH-1];
+    reg  [FLIGHT_DEPTH-1:0] flight_join_round;
 
     // Dequeue responses, oldest first
-    reg [RESPONSE_DEPTH-1:0] response_valid;
-    reg [111:0]              response_desc [0:RESPONSE_DEPTH-1];
-    reg [9:0]                response_next [0:RESPONSE_DEPTH-1];
-    reg [RESPONSE_DEPTH-1:0] response_empty;
+    reg  [RESPONSE_DEPTH-1:0] response_valid;
+    wire [111:0]              response_desc [0:RESPONSE_DEPTH-1];
+    wire [9:0]                response_next [0:RESPONSE_DEPTH-1];
+    reg  [RESPONSE_DEPTH-1:0] response_empty;
 
     // Unparked connection joining the ring through the table
     reg        join_valid;
@@ -163,11 +178,11 @@ module qps_scheduler #(
     reg [38:0] join_word;
 
     // Wait lists of passed-over connections, one a port, threaded through the ring link
-    reg [8:0]               wait_count [0:7];
-    reg [7:0]               wait_head [0:7];
-    reg [7:0]               wait_tail [0:7];
-    reg [38:0]              wait_word [0:7];
-    reg [3:0]               wait_out [0:7];
+    wire [8:0]              wait_count [0:7];
+    wire [7:0]              wait_head [0:7];
+    wire [7:0]              wait_tail [0:7];
+    wire [38:0]             wait_word [0:7];
+    reg  [3:0]              wait_out [0:7];
     reg [PENDING_DEPTH-1:0] pending_returned;
 
     // Update stage for completions, limit accesses and returns
@@ -394,6 +409,12 @@ module qps_scheduler #(
     wire [38:0] update_word = {read_word[38:35], read_word[34], (update_unpark ? STATE_PENDING : read_state), read_word[31:21],
                           update_new_limit, update_outstanding, read_head};
 
+    // Decide a change to a live copy from the live word alone
+    // Wherever a live copy is hit, the read word is the live word, so this equals update_changes there.
+    // The clock-gate enables of the live copies use it to stay clear of the macro's read data.
+    wire        live_credit = update_completion & (live_word[15:10] != 6'd0);
+    wire        live_changes = live_credit | (update_limit_access & update_write);
+
     // Send an unparked connection to the pending list, or through the table when it is full
     wire        act_push;
     wire        update_to_pending = update_unpark & ((pending_count + {3'd0, act_push}) <= 4'd7);
@@ -460,26 +481,43 @@ module qps_scheduler #(
         end
     end
 
-    always @(posedge clk) begin
-        if (lim_req & ~limit_taken & ~lim_ack) begin
-            limit_conn <= lim_conn;
-            limit_write <= lim_write;
-            limit_value <= lim_value;
-        end
+    // Capture a new request until the core takes it
+    wire limit_load = lim_req & ~limit_taken & ~lim_ack;
+    wire limit_clk;
+
+    qps_clock_gate u_limit_gate (
+        .clk     (clk),
+        .en      (limit_load),
+        .test_en (scan_en),
+        .gclk    (limit_clk)
+    );
+
+    always @(posedge limit_clk) begin
+        limit_conn <= lim_conn;
+        limit_write <= lim_write;
+        limit_value <= lim_value;
     end
 
     // Report a listed connection as pending and the tail as on the ring
-    always @(posedge clk) begin
-        if (update_limit_access) begin
-            lim_rdata_outstanding <= read_outstanding;
-            lim_rdata_limit <= update_new_limit;
-            if (read_pending_listed) begin
-                lim_rdata_state <= STATE_PENDING;
-            end else if (read_in_tail) begin
-                lim_rdata_state <= STATE_RING;
-            end else begin
-                lim_rdata_state <= update_unpark ? STATE_PENDING : read_state;
-            end
+    wire lim_rdata_load = update_limit_access;
+    wire lim_rdata_clk;
+
+    qps_clock_gate u_lim_rdata_gate (
+        .clk     (clk),
+        .en      (lim_rdata_load),
+        .test_en (scan_en),
+        .gclk    (lim_rdata_clk)
+    );
+
+    always @(posedge lim_rdata_clk) begin
+        lim_rdata_outstanding <= read_outstanding;
+        lim_rdata_limit <= update_new_limit;
+        if (read_pending_listed) begin
+            lim_rdata_state <= STATE_PENDING;
+        end else if (read_in_tail) begin
+            lim_rdata_state <= STATE_RING;
+        end else begin
+            lim_rdata_state <= update_unpark ? STATE_PENDING : read_state;
         end
     end
 
@@ -600,16 +638,25 @@ module qps_scheduler #(
         end
     end
 
-    always @(posedge clk) begin
-        if (select_take) begin
-            check_from_table <= candidate_table;
-            check_from_ring <= want_ring & ~ring_single;
-            check_use_slot <= ~want_ring;
-            check_conn <= candidate_conn;
-            check_slot <= pending_slot[0];
-            check_word <= want_ring ? tail_word : pending_word[0];
-            check_join_round <= select_join_round;
-        end
+    // Capture the selected connection
+    wire check_load = select_take;
+    wire check_clk;
+
+    qps_clock_gate u_check_gate (
+        .clk     (clk),
+        .en      (check_load),
+        .test_en (scan_en),
+        .gclk    (check_clk)
+    );
+
+    always @(posedge check_clk) begin
+        check_from_table <= candidate_table;
+        check_from_ring <= want_ring & ~ring_single;
+        check_use_slot <= ~want_ring;
+        check_conn <= candidate_conn;
+        check_slot <= pending_slot[0];
+        check_word <= want_ring ? tail_word : pending_word[0];
+        check_join_round <= select_join_round;
     end
 
     always @(posedge clk) begin
@@ -667,45 +714,100 @@ module qps_scheduler #(
     wire [11:0] ring_count_up = ring_count + 12'd1;
     wire [11:0] ring_count_down = ring_count - 12'd1;
 
-    always @(posedge clk) begin
+    wire head_from_check = check_valid & check_from_ring;
+
+    // Count an append or a selection from the ring; both together leave the count as it is
+    wire ring_count_load = ~rst_n | (resolve_append ^ select_ring);
+    wire ring_count_clk;
+
+    qps_clock_gate u_ring_count_gate (
+        .clk     (clk),
+        .en      (ring_count_load),
+        .test_en (scan_en),
+        .gclk    (ring_count_clk)
+    );
+
+    always @(posedge ring_count_clk) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
-            head_wait <= 1'b0;
-            head_conn <= 11'd0;
-            head_round <= 1'b0;
             ring_count <= 12'd0;
-            tail_conn <= 11'd0;
         end else begin
-            if (resolve_append & ~select_ring) begin
-                ring_count <= ring_count_up;
-            end else if (select_ring & ~resolve_append) begin
-                ring_count <= ring_count_down;
-            end
-            if (select_ring) begin
-                head_valid <= 1'b0;
-                head_wait <= ~ring_single;
-            end else if (check_valid & check_from_ring) begin
-                head_valid <= 1'b1;
-                head_wait <= 1'b0;
-                head_conn <= check_word_now[31:21];
-                head_round <= check_word_now[34];
-            end else if (append_to_empty) begin
-                head_valid <= 1'b1;
-                head_conn <= append_conn;
-                head_round <= append_round;
-            end
-            if (resolve_append) begin
-                tail_conn <= append_conn;
-            end
+            ring_count <= resolve_append ? ring_count_up : ring_count_down;
         end
     end
 
     always @(posedge clk) begin
-        if (resolve_append) begin
-            tail_word <= append_word;
-        end else if (update_to_tail) begin
-            tail_word <= update_word;
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            head_wait <= 1'b0;
+        end else begin
+            if (select_ring) begin
+                head_valid <= 1'b0;
+                head_wait <= ~ring_single;
+            end else if (head_from_check) begin
+                head_valid <= 1'b1;
+                head_wait <= 1'b0;
+            end else if (append_to_empty) begin
+                head_valid <= 1'b1;
+            end
         end
+    end
+
+    // Load the head from the checked word or from an append to the empty ring
+    wire head_conn_load = ~rst_n | (~select_ring & (head_from_check | append_to_empty));
+    wire head_conn_clk;
+
+    qps_clock_gate u_head_conn_gate (
+        .clk     (clk),
+        .en      (head_conn_load),
+        .test_en (scan_en),
+        .gclk    (head_conn_clk)
+    );
+
+    always @(posedge head_conn_clk) begin
+        if (!rst_n) begin
+            head_conn <= 11'd0;
+            head_round <= 1'b0;
+        end else if (head_from_check) begin
+            head_conn <= check_word_now[31:21];
+            head_round <= check_word_now[34];
+        end else begin
+            head_conn <= append_conn;
+            head_round <= append_round;
+        end
+    end
+
+    // Load the tail connection on each append
+    wire tail_conn_load = ~rst_n | resolve_append;
+    wire tail_conn_clk;
+
+    qps_clock_gate u_tail_conn_gate (
+        .clk     (clk),
+        .en      (tail_conn_load),
+        .test_en (scan_en),
+        .gclk    (tail_conn_clk)
+    );
+
+    always @(posedge tail_conn_clk) begin
+        if (!rst_n) begin
+            tail_conn <= 11'd0;
+        end else begin
+            tail_conn <= append_conn;
+        end
+    end
+
+    // Load the tail word on an append, or on a change to the tail's connection
+    wire tail_word_load = resolve_append | (live_changes & read_in_tail);
+    wire tail_word_clk;
+
+    qps_clock_gate u_tail_word_gate (
+        .clk     (clk),
+        .en      (tail_word_load),
+        .test_en (scan_en),
+        .gclk    (tail_word_clk)
+    );
+
+    always @(posedge tail_word_clk) begin
+        tail_word <= resolve_append ? append_word : update_word;
     end
 
     // Hold a connection joining through the table
@@ -863,35 +965,19 @@ module qps_scheduler #(
     reg [FLIGHT_DEPTH-1:0] flight_valid_next;
     reg [FLIGHT_DEPTH-1:0] flight_join_round_next;
     reg [3:0]              flight_put;
-    reg [10:0]             flight_conn_next [0:FLIGHT_DEPTH-1];
-    reg [38:0]             flight_word_next [0:FLIGHT_DEPTH-1];
-    reg [1:0]              flight_action_next [0:FLIGHT_DEPTH-1];
 
     always @(*) begin
         flight_put = flight_fill;
         flight_valid_next = flight_valid;
         flight_join_round_next = flight_join_round;
-        for (i = 0; i < FLIGHT_DEPTH; i = i + 1) begin
-            flight_conn_next[i] = flight_conn[i];
-            flight_word_next[i] = flight_word[i];
-            flight_action_next[i] = flight_action[i];
-        end
         if (flight_pop) begin
-            for (i = 0; i < FLIGHT_DEPTH - 1; i = i + 1) begin
-                flight_conn_next[i] = flight_conn[i+1];
-                flight_word_next[i] = flight_word[i+1];
-                flight_action_next[i] = flight_action[i+1];
-            end
             flight_valid_next = flight_valid >> 1;
             flight_join_round_next = flight_join_round >> 1;
             flight_put = flight_put - 4'd1;
         end
         if (check_valid) begin
-            flight_conn_next[flight_put[1:0]] = check_conn;
-            flight_word_next[flight_put[1:0]] = check_new_word;
-            flight_action_next[flight_put[1:0]] = check_action;
-            flight_join_round_next[flight_put[1:0]] = check_join_round;
             flight_valid_next[flight_put[1:0]] = 1'b1;
+            flight_join_round_next[flight_put[1:0]] = check_join_round;
         end
     end
 
@@ -905,12 +991,58 @@ module qps_scheduler #(
 
     always @(posedge clk) begin
         flight_join_round <= flight_join_round_next;
+    end
+
+    // Load an entry from the check on a push, or from the entry above on a shift
+    reg [FLIGHT_DEPTH-1:0] flight_push_here;
+    reg [FLIGHT_DEPTH-1:0] flight_load;
+    reg [10:0]             flight_conn_next [0:FLIGHT_DEPTH-1];
+    reg [38:0]             flight_word_next [0:FLIGHT_DEPTH-1];
+    reg [1:0]              flight_action_next [0:FLIGHT_DEPTH-1];
+
+    always @(*) begin
         for (i = 0; i < FLIGHT_DEPTH; i = i + 1) begin
-            flight_conn[i] <= flight_conn_next[i];
-            flight_word[i] <= flight_word_next[i];
-            flight_action[i] <= flight_action_next[i];
+            flight_push_here[i] = check_valid & (flight_put[1:0] == i[1:0]);
+            flight_load[i] = flight_push_here[i] | (flight_pop & (i < FLIGHT_DEPTH - 1));
+            flight_conn_next[i] = check_conn;
+            flight_word_next[i] = check_new_word;
+            flight_action_next[i] = check_action;
+        end
+        for (i = 0; i < FLIGHT_DEPTH - 1; i = i + 1) begin
+            if (!flight_push_here[i]) begin
+                flight_conn_next[i] = flight_conn[i+1];
+                flight_word_next[i] = flight_word[i+1];
+                flight_action_next[i] = flight_action[i+1];
+            end
         end
     end
+
+    // Store each entry behind its own clock gate
+    generate
+        for (g = 0; g < FLIGHT_DEPTH; g = g + 1) begin : g_flight
+            wire        entry_clk;
+            reg  [10:0] conn;
+            reg  [38:0] word;
+            reg  [1:0]  action;
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (flight_load[g]),
+                .test_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                conn <= flight_conn_next[g];
+                word <= flight_word_next[g];
+                action <= flight_action_next[g];
+            end
+
+            assign flight_conn[g] = conn;
+            assign flight_word[g] = word;
+            assign flight_action[g] = action;
+        end
+    endgenerate
 
     // Queue the dequeue responses
 
@@ -921,8 +1053,6 @@ module qps_scheduler #(
     reg [RESPONSE_DEPTH-1:0] response_valid_next;
     reg [RESPONSE_DEPTH-1:0] response_empty_next;
     reg [3:0]                response_put;
-    reg [111:0]              response_desc_next [0:RESPONSE_DEPTH-1];
-    reg [9:0]                response_next_next [0:RESPONSE_DEPTH-1];
 
     always @(*) begin
         response_put = 4'd0;
@@ -931,24 +1061,14 @@ module qps_scheduler #(
         end
         response_valid_next = response_valid;
         response_empty_next = response_empty;
-        for (i = 0; i < RESPONSE_DEPTH; i = i + 1) begin
-            response_desc_next[i] = response_desc[i];
-            response_next_next[i] = response_next[i];
-        end
         if (response_shift) begin
-            for (i = 0; i < RESPONSE_DEPTH - 1; i = i + 1) begin
-                response_desc_next[i] = response_desc[i+1];
-                response_next_next[i] = response_next[i+1];
-            end
             response_valid_next = response_valid >> 1;
             response_empty_next = response_empty >> 1;
             response_put = response_put - 4'd1;
         end
         if (response_push) begin
-            response_desc_next[response_put[1:0]] = deq_resp_desc;
-            response_next_next[response_put[1:0]] = deq_resp_next;
-            response_empty_next[response_put[1:0]] = deq_resp_empty;
             response_valid_next[response_put[1:0]] = 1'b1;
+            response_empty_next[response_put[1:0]] = deq_resp_empty;
         end
     end
 
@@ -962,11 +1082,52 @@ module qps_scheduler #(
 
     always @(posedge clk) begin
         response_empty <= response_empty_next;
+    end
+
+    // Load an entry from the port on a push, or from the entry above on a shift
+    reg [RESPONSE_DEPTH-1:0] response_push_here;
+    reg [RESPONSE_DEPTH-1:0] response_load;
+    reg [111:0]              response_desc_next [0:RESPONSE_DEPTH-1];
+    reg [9:0]                response_next_next [0:RESPONSE_DEPTH-1];
+
+    always @(*) begin
         for (i = 0; i < RESPONSE_DEPTH; i = i + 1) begin
-            response_desc[i] <= response_desc_next[i];
-            response_next[i] <= response_next_next[i];
+            response_push_here[i] = response_push & (response_put[1:0] == i[1:0]);
+            response_load[i] = response_push_here[i] | (response_shift & (i < RESPONSE_DEPTH - 1));
+            response_desc_next[i] = deq_resp_desc;
+            response_next_next[i] = deq_resp_next;
+        end
+        for (i = 0; i < RESPONSE_DEPTH - 1; i = i + 1) begin
+            if (!response_push_here[i]) begin
+                response_desc_next[i] = response_desc[i+1];
+                response_next_next[i] = response_next[i+1];
+            end
         end
     end
+
+    // Store each entry behind its own clock gate
+    generate
+        for (g = 0; g < RESPONSE_DEPTH; g = g + 1) begin : g_response
+            wire         entry_clk;
+            reg  [111:0] desc;
+            reg  [9:0]   next;
+
+            qps_clock_gate u_gate (
+                .clk     (clk),
+                .en      (response_load[g]),
+                .test_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                desc <= response_desc_next[g];
+                next <= response_next_next[g];
+            end
+
+            assign response_desc[g] = desc;
+            assign response_next[g] = next;
+        end
+    endgenerate
 
     // Update the wait lists
 
@@ -978,14 +1139,8 @@ module qps_scheduler #(
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (!rst_n) begin
-                wait_count[i] <= 9'd0;
                 wait_out[i] <= 4'd0;
             end else begin
-                if (resolve_wait && (resolve_port == i[2:0]) && !(wait_pop && (update_port == i[2:0]))) begin
-                    wait_count[i] <= wait_count[i] + 9'd1;
-                end else if ((update_return && (update_port == i[2:0])) && !(resolve_wait && (resolve_port == i[2:0]))) begin
-                    wait_count[i] <= wait_count[i] - 9'd1;
-                end
                 if (return_read && (return_port == i[2:0]) && !(((return_done && (return_done_port == i[2:0])) || (return_joined && (update_port == i[2:0]))))) begin
                     wait_out[i] <= wait_out[i] + 4'd1;
                 end else if (((return_done && (return_done_port == i[2:0])) || (return_joined && (update_port == i[2:0]))) && !(return_read && (return_port == i[2:0]))) begin
@@ -995,26 +1150,83 @@ module qps_scheduler #(
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            if (resolve_wait && (resolve_port == i[2:0])) begin
-                wait_tail[i] <= resolve_conn[10:3];
-                wait_word[i] <= wait_entry;
-                if ((wait_count[i] == 9'd0) || ((wait_count[i] == 9'd1) && update_return && (update_port == i[2:0]))) begin
-                    wait_head[i] <= resolve_conn[10:3];
-                end else if (update_return && (update_port == i[2:0])) begin
-                    wait_head[i] <= read_word[31:24];
-                end
-            end else begin
-                if (update_return && (update_port == i[2:0])) begin
-                    wait_head[i] <= read_word[31:24];
-                end
-                if (update_to_wait && (update_port == i[2:0])) begin
-                    wait_word[i] <= update_word;
+    // Keep each port's list behind its own clock gates
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_wait
+            reg  [8:0]  count;
+            reg  [7:0]  head;
+            reg  [7:0]  tail;
+            reg  [38:0] word;
+            wire        count_clk;
+            wire        head_clk;
+            wire        tail_clk;
+            wire        word_clk;
+
+            wire        push = resolve_wait & (resolve_port == g);
+            wire        pop = update_return & (update_port == g);
+            wire        count_load = ~rst_n | (push ^ pop);
+            wire        head_load = pop | (push & (count == 9'd0));
+            wire        tail_load = push;
+            wire        word_load = push | (live_changes & read_in_wait & (update_port == g));
+
+            qps_clock_gate u_count_gate (
+                .clk     (clk),
+                .en      (count_load),
+                .test_en (scan_en),
+                .gclk    (count_clk)
+            );
+
+            qps_clock_gate u_head_gate (
+                .clk     (clk),
+                .en      (head_load),
+                .test_en (scan_en),
+                .gclk    (head_clk)
+            );
+
+            qps_clock_gate u_tail_gate (
+                .clk     (clk),
+                .en      (tail_load),
+                .test_en (scan_en),
+                .gclk    (tail_clk)
+            );
+
+            qps_clock_gate u_word_gate (
+                .clk     (clk),
+                .en      (word_load),
+                .test_en (scan_en),
+                .gclk    (word_clk)
+            );
+
+            // Count a push or a pop; both together leave the count as it is
+            always @(posedge count_clk) begin
+                if (!rst_n) begin
+                    count <= 9'd0;
+                end else begin
+                    count <= push ? (count + 9'd1) : (count - 9'd1);
                 end
             end
+
+            // Take the pushed connection into an empty list, else the popped one's successor
+            always @(posedge head_clk) begin
+                head <= (push & ((count == 9'd0) | ((count == 9'd1) & pop))) ? resolve_conn[10:3] : read_word[31:24];
+            end
+
+            // Append at the tail
+            always @(posedge tail_clk) begin
+                tail <= resolve_conn[10:3];
+            end
+
+            // Keep the tail's live word
+            always @(posedge word_clk) begin
+                word <= push ? wait_entry : update_word;
+            end
+
+            assign wait_count[g] = count;
+            assign wait_head[g] = head;
+            assign wait_tail[g] = tail;
+            assign wait_word[g] = word;
         end
-    end
+    endgenerate
 
     // Reserve a tag for each selection
     // A held completion waits for its connection's grant, so that grant must never wait for a tag.
