@@ -34,6 +34,8 @@ set_case_analysis $scan_enable_value [get_ports scan_en]
 if {[info exists bist_select_value]} {
   # bist_en is a register, static for a whole March, and its QN pin carries the inverse.
   set_case_analysis [expr {1 - $bist_select_value}] [get_pins {u_mbist.bist_en$_DFFE_PP_/QN}]
+  # Forget the select, so that a mode read after this one in the same session leaves it free.
+  unset bist_select_value
 }
 
 # Drive and load every port

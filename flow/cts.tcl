@@ -110,9 +110,11 @@ proc ungated_leaves {} {
 }
 
 # Hang the memories on the register tree
-# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest
-# ungated leaf buffer, so the macro is clocked with the registers around it. The macro's 25 fF on
-# the leaf net itself would slow that leaf's edge past the clock slew limit.
+# Each macro clock pin gets a buffer of its own beside it, fed from the input of the buffer that
+# drives the nearest ungated leaf buffer. The macro's 25 fF on the leaf net itself would slow that
+# leaf's edge past the clock slew limit. Tapping one level above the leaf clocks the macro about
+# 30 ps at FF ahead of the registers that write it, which the macros' 50 ps input hold needs:
+# clocked with its writers or after them, as in release 1.2, 784 macro inputs needed delay cells.
 set leaves [ungated_leaves]
 puts "cts: [llength $leaves] ungated leaf nets"
 foreach entry $macro_clock_pins {
@@ -134,6 +136,11 @@ foreach entry $macro_clock_pins {
   $iterm connect $net
   set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
   set parent [$input getNet]
+  set upper [driver_of $parent]
+  if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set upper_input [lindex [lmap term [[$upper getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set parent [$upper_input getNet]
+  }
   set pin_name [get_full_name [get_pins -of_objects [get_cells $macro_name] -filter "name == clk"]]
   set location [list [expr {double($pin_x) / $dbu + 2.0}] [expr {double($pin_y) / $dbu}]]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin_name -location $location \
