@@ -840,6 +840,114 @@ keep their cycles. A bank of fewer than about eight flops, or one that
 loads in most cycles, gets no gate, because a gate's own clock pin costs
 about 0.5 uW.
 
+Gates of release 1.3
+--------------------
+
+Release 1.3 adds 152 gates over 3,699 flops. Every enable is the bank's
+exact load condition of release 1.2, so no bank of the table keeps a hold
+multiplexer under its gate, except where the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 8 40 16
+
+   * - Unit
+     - Gates and banks
+     - Flops
+     - Enable
+     - Notes
+   * - ``u_sched``
+     - ``g_response[k].u_gate``: response entry k (descriptor and next
+       slot), k 0 to 3
+     - 488
+     - a push lands in entry k, or a pop shifts the queue (entries 0 to 2)
+     -
+   * - ``u_sched``
+     - ``g_flight[k].u_gate``: flight entry k (connection, word, action)
+     - 200
+     - the check stage pushes into entry k, or a pop shifts (entries 0 to
+       2)
+     - the entries' join-round and empty bits shift a 0 in on a pop and
+       stay ungated
+   * - ``u_sched``
+     - ``g_wait[p]``: word, count, head and tail gates of port p's wait
+       list
+     - 512
+     - a push onto port p's list, a pop from it, or a credit or limit
+       write that changes its tail's live word, and reset for the count
+     -
+   * - ``u_sched``
+     - ``u_check_gate``, ``u_tail_word_gate``, ``u_limit_gate``,
+       ``u_lim_rdata_gate``, ``u_ring_count_gate``, ``u_head_conn_gate``,
+       ``u_tail_conn_gate``, ``u_sweep_count_gate``
+     - 177
+     - a selection taken, an append, a change to the tail's word, a new
+       limit request, a limit access answered, and reset or the sweep for
+       the counters and the ring's ends
+     -
+   * - ``u_qm``
+     - ``u_enq_stage_gate``, ``u_desc_gate``, ``u_deq_resp_gate``,
+       ``u_link_desc_gate``, ``u_deq_stage_slot_gate``: the descriptor
+       stages
+     - 495
+     - an offered enqueue, an accepted enqueue, a dequeue in its data
+       stage, the pool's data for the kept link, a request at the head
+     -
+   * - ``u_qm``
+     - ``g_request[e]``, ``g_write[e]``, ``g_cache[e]``,
+       ``g_activation[e]``, ``g_link[e]``: entries of the request and
+       write queues, the free-pointer cache, the activation and link
+       registers
+     - 446
+     - a push into entry e or a pop that shifts it
+     - request entry 3 and write entry 3 never open on the bench
+   * - ``u_qm``
+     - ``u_list_gate``, ``u_sweep_count_gate``, ``u_read_conn_gate``,
+       ``u_fresh_count_gate``, ``u_free_slots_gate``,
+       ``u_spill_slot_gate``
+     - 75
+     - a free-list refill or spill, the sweep, a context read, a slot
+       freed or taken, and reset
+     -
+   * - ``u_cpl``
+     - ``g_pending_map[i]``, ``g_tag_map[i]``, ``g_pass_map[i]``: 16
+       groups of 16 bits of each map
+     - 768
+     - a bit of group i is set or cleared (tag bits 7:4 equal i), and
+       reset for the pending and tag maps
+     - each bit keeps its own set and clear under the group's gate
+   * - ``u_cpl``
+     - ``g_input_data[e].u_input_data_gate``: port e's input register
+     - 192
+     - ``cpl<e>_valid`` with the register free or drained, one gate from
+       the pin
+     -
+   * - ``u_cpl``
+     - ``u_write_gate``, ``u_mark_gate``, ``u_check_gate``,
+       ``u_done_tag_gate``, ``u_free_count_gate``, ``u_tag_next_gate``
+     - 131
+     - a tag taken, the arbiter's winner, the check's read, the done
+       stage, and reset for the counters
+     -
+   * - ``u_intake``
+     - ``u_db_entry_gate``, ``u_write_address_gate``,
+       ``u_read_address_gate``
+     - 135
+     - the doorbell handshake, one gate from the ``db_valid`` pin, and a
+       macro write or read
+     -
+   * - ``g_grant[e].u_port``
+     - ``u_pointer_gate``: the FIFO's head, tail and count
+     - 80
+     - a push into the FIFO, a pop from it, or reset
+     - the pointers keep their own holds under the gate
+
+The scheduler's pending list, write and join words (about 600 flops) keep
+their clocks. Whether they load is decided by the schedule table's read
+word through the bypass compare, late in the cycle, and their saving is
+not needed for the target. The flops left ungated in every unit are
+listed by ``make power_breakdown``.
+
 Clock tree, data and hold cells
 -------------------------------
 
