@@ -968,7 +968,11 @@ bank's value does not matter. A lockstep test therefore runs the testbench
 with release 1.3's RTL and, beside it, release 1.2's RTL on the same
 inputs, and compares every bank behind a new gate and every output in
 every cycle, on the workload, each reset alone, the BIST runs, the error
-cases and the directed cases (``make gating-test``). Mutants that tie a
+cases and the directed cases (``make gating-test``). A bank that keeps its
+own hold under its gate hides a wrong enable from that comparison, so
+``tests/gating/enables.txt`` gives each such gate the condition under
+which release 1.2 wrote its bank, over release 1.2's signals, and the test
+holds the gate's enable equal to it in every cycle. Mutants that tie a
 new enable to 1 or take the reset out of it must make the test fail
 (``make gating-mutants``). The final netlist of release 1.3 is also proved
 equal to release 1.2's RTL.

@@ -7,6 +7,7 @@ GATING_RELEASE  ?= 8d0525e
 GATING_OLD      ?= $(GATING_DIR)/release-1.2
 GATING_CHECKER   = $(GATING_DIR)/checker
 GATING_MAP      ?= tests/gating/counterparts.txt
+GATING_ENABLES  ?= tests/gating/enables.txt
 GATING_TESTS    ?= $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATING_BENCH     = tb/qps_ref_model.sv tb/jorunna_qps_tb.sv
 GATING_STOP     ?=
@@ -23,8 +24,8 @@ $(GATING_OLD)/design.json:
 gating-checker: $(GATING_OLD)/design.json
 	@rm -rf $(GATING_CHECKER)
 	@echo "gating: release 1.2 from $(GATING_RELEASE), RTL under test in $(GATING_RTL_DIR)"
-	@python3 tests/gating/make_checker.py --old $(GATING_OLD) --map $(GATING_MAP) --out $(GATING_CHECKER) \
-	  $(GATING_RTL)
+	@python3 tests/gating/make_checker.py --old $(GATING_OLD) --map $(GATING_MAP) --enables $(GATING_ENABLES) \
+	  --out $(GATING_CHECKER) $(GATING_RTL)
 
 # Run each test with release 1.2 in lockstep beside the RTL, then add up the gates' counts
 # GATING_STOP=1 ends the loop at the first failing test, which is all that a mutant needs.
@@ -40,17 +41,20 @@ gating-test: gating-checker
 	  grep -h -e '^MISMATCH' -e '^gating: ' $(GATING_DIR)/$$test.out | grep -v ' log in ' | sed 's/^/  /'; \
 	  if [ -n "$(GATING_STOP)" ] && [ $${#failed[@]} -gt 0 ]; then break; fi; \
 	done; \
-	echo "gating: cycles open and cycles changed of each new gate, over the tests run"; \
-	printf '  %-64s %10s %10s\n' gate open changed; \
+	echo "gating: cycles open and cycles changed of each new gate, cycles in which its reference is 1 and"; \
+	echo "gating: cycles in which the enable or the reference is unknown and not compared, over the tests run"; \
+	printf '  %-64s %10s %10s %10s %10s\n' gate open changed reference unknown; \
 	cat "$${logs[@]}" 2>/dev/null | awk '/^GATE / { \
-	    if (!($$2 in open)) order[++count] = $$2; open[$$2] += $$3; changed[$$2] += $$4 } \
+	    if (!($$2 in open)) order[++count] = $$2; open[$$2] += $$3; changed[$$2] += $$4; \
+	    if ($$5 == "-") { reference[$$2] = "-"; unknown[$$2] = "-" } \
+	    else { reference[$$2] += $$5; unknown[$$2] += $$6 } } \
 	  END { for (k = 1; k <= count; k++) { gate = order[k]; \
 	    note = open[gate] == 0 ? "  never open" : (changed[gate] == 0 ? "  never changed" : ""); \
-	    printf "  %-64s %10d %10d%s\n", gate, open[gate], changed[gate], note } }'; \
+	    printf "  %-64s %10d %10d %10s %10s%s\n", gate, open[gate], changed[gate], reference[gate], unknown[gate], note } }'; \
 	echo "gating: $${#passed[@]} passed, $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \
 	[ $${#failed[@]} -eq 0 ]
 
 # Run the check on mutants of each new gate's enable
 gating-mutants: $(GATING_OLD)/design.json
 	BUILD=$(BUILD) GATING_DIR=$(GATING_DIR) GATING_OLD=$(GATING_OLD) GATING_RTL_DIR=$(GATING_RTL_DIR) \
-	  GATING_MAP=$(GATING_MAP) bash tests/gating/gating_mutants.sh
+	  GATING_MAP=$(GATING_MAP) GATING_ENABLES=$(GATING_ENABLES) bash tests/gating/gating_mutants.sh

@@ -8,6 +8,7 @@ work=${GATING_DIR:-$build/gating}/mutants
 old=${GATING_OLD:-$build/gating/release-1.2}
 rtl_dir=${GATING_RTL_DIR:-rtl}
 map=${GATING_MAP:-tests/gating/counterparts.txt}
+enables=${GATING_ENABLES:-tests/gating/enables.txt}
 match=${GATING_MUTANTS:-.}
 make=${MAKE:-make}
 
@@ -21,8 +22,8 @@ fail() {
 run_check() {
   local rtl=$1
   local dir=$2
-  "$make" -s gating-test GATING_RTL_DIR="$rtl" GATING_DIR="$dir" GATING_OLD="$old" GATING_MAP="$map" GATING_STOP=1 \
-    > "$dir.log" 2>&1
+  "$make" -s gating-test GATING_RTL_DIR="$rtl" GATING_DIR="$dir" GATING_OLD="$old" GATING_MAP="$map" \
+    GATING_ENABLES="$enables" GATING_STOP=1 > "$dir.log" 2>&1
 }
 
 rm -rf "$work"
@@ -42,8 +43,8 @@ rtl=$(python3 -c '
 import json, sys
 print(" ".join(p.replace("rtl/", sys.argv[1] + "/", 1) for p in json.load(open("design.json"))["files"]))
 ' "$rtl_dir")
-python3 tests/gating/make_checker.py --old "$old" --map "$map" --out "$work/checker" --mutants "$work/copies" $rtl \
-  > "$work/copies.log" 2>&1 || { tail -5 "$work/copies.log"; fail "the mutants could not be written"; }
+python3 tests/gating/make_checker.py --old "$old" --map "$map" --enables "$enables" --out "$work/checker" \
+  --mutants "$work/copies" $rtl > "$work/copies.log" 2>&1 || { tail -5 "$work/copies.log"; fail "the mutants could not be written"; }
 
 caught=0
 survived=0

@@ -167,6 +167,52 @@ def lvalues(tokens, path=""):
     return [(tokens[0].text, selects)]
 
 
+def target_key(name, selects):
+    return (name, tuple(join(select) for select in selects))
+
+
+def keeps_itself(lhs, rhs):
+    """Tell whether a right-hand side is a choice one of whose arms is the target itself."""
+    while len(rhs) > 2 and rhs[0].text == "(" and matching(rhs, 0) == len(rhs) - 1:
+        rhs = rhs[1:-1]
+    if [t.text for t in rhs] == [t.text for t in lhs]:
+        return True
+    depth = 0
+    for k, token in enumerate(rhs):
+        if token.text in OPEN:
+            depth += 1
+        elif token.text in CLOSE:
+            depth -= 1
+        elif depth == 0 and token.text == "?":
+            arms = split(rhs[k + 1:], ":")
+            if len(arms) < 2:
+                return False
+            first = arms[0]
+            second = rhs[k + 1 + len(first) + 1:]
+            return keeps_itself(lhs, first) or keeps_itself(lhs, second)
+    return False
+
+
+def reset_branch(tokens):
+    """Tell which branch of an if is taken in reset, where its condition tests only a reset."""
+    while len(tokens) > 2 and tokens[0].text == "(" and matching(tokens, 0) == len(tokens) - 1:
+        tokens = tokens[1:-1]
+    texts = [t.text for t in tokens]
+    negated = False
+    if len(texts) == 2 and texts[0] in ("!", "~"):
+        name, negated = texts[1], True
+    elif len(texts) == 3 and texts[1] in ("==", "===") and re.fullmatch(r"(1'b)?0", texts[2]):
+        name, negated = texts[0], True
+    elif len(texts) == 1:
+        name = texts[0]
+    else:
+        return None
+    if not re.fullmatch(r"[A-Za-z_]\w*", name) or not re.search(r"rst|reset", name, re.I):
+        return None
+    active_low = re.search(r"_[nb]$", name) is not None
+    return "then" if active_low == negated else "else"
+
+
 # ---------------------------------------------------------------------------
 # Constant expressions
 
@@ -328,9 +374,10 @@ class Assign:
 
 
 class Always:
-    def __init__(self, events, targets):
+    def __init__(self, events, targets, held):
         self.events = events
         self.targets = targets
+        self.held = held
 
 
 class Loop:
@@ -569,76 +616,110 @@ class Parser:
                 self.take()
                 events.append(("any", []))
         targets = []
-        self.statement(targets)
-        scope.items.append(Always(events, targets))
+        always = self.statement(targets)
+
+        # A whole register that only its reset assigns is not held where a select of it is always assigned
+        held = []
+        for name, selects in targets:
+            key = target_key(name, selects)
+            if key in always or (not selects and any(k[0] == name for k in always)):
+                continue
+            if key not in [target_key(*t) for t in held]:
+                held.append((name, selects))
+        scope.items.append(Always(events, targets, held))
 
     def statement(self, targets):
-        """Take one statement and note the targets of its nonblocking assignments."""
+        """Take one statement and note the targets of its nonblocking assignments.
+
+        Give the keys of the targets that the statement assigns on every path, where the branch
+        of a reset test does not count as a path.
+        """
         text = self.peek()
         if text == "begin":
             self.take()
             if self.peek() == ":":
                 self.take(":")
                 self.take()
+            always = set()
             while self.peek() != "end":
                 if self.peek() in DECL_WORDS:
                     self.until((";",))
                     self.take(";")
                 else:
-                    self.statement(targets)
+                    always |= self.statement(targets)
             self.take("end")
             if self.peek() == ":":
                 self.take(":")
                 self.take()
-        elif text == "if":
+            return always
+        if text == "if":
             self.take()
-            self.balanced("(")
-            self.statement(targets)
-            if self.peek() == "else":
+            reset = reset_branch(self.balanced("("))
+            then_always = self.statement(targets)
+            else_always = set()
+            has_else = self.peek() == "else"
+            if has_else:
                 self.take()
-                self.statement(targets)
-        elif text in ("for", "while", "repeat"):
+                else_always = self.statement(targets)
+            if reset == "then":
+                return else_always
+            if reset == "else":
+                return then_always
+            return then_always & else_always if has_else else set()
+        if text in ("for", "while", "repeat"):
             self.take()
             self.balanced("(")
-            self.statement(targets)
-        elif text in ("forever", "unique", "priority"):
+            body = self.statement(targets)
+            return body if text == "for" else set()
+        if text in ("forever", "unique", "priority"):
             self.take()
-            self.statement(targets)
-        elif text in ("case", "casez", "casex"):
+            return self.statement(targets)
+        if text in ("case", "casez", "casex"):
             self.take()
             self.balanced("(")
+            branches = []
+            has_default = False
             while self.peek() != "endcase":
                 if self.peek() == "default":
+                    has_default = True
                     self.take()
                     if self.peek() == ":":
                         self.take(":")
                 else:
                     self.until((":",))
                     self.take(":")
-                self.statement(targets)
+                branches.append(self.statement(targets))
             self.take("endcase")
-        elif text in ("@", "#"):
+            if not has_default or not branches:
+                return set()
+            return set.intersection(*branches)
+        if text in ("@", "#"):
             self.take()
             if self.peek() == "(":
                 self.balanced("(")
             else:
                 self.take()
-            self.statement(targets)
-        elif text == ";":
+            return self.statement(targets)
+        if text == ";":
             self.take()
-        else:
-            tokens = self.until((";",))
-            self.take(";")
-            depth = 0
-            for k, token in enumerate(tokens):
-                if token.text in OPEN:
-                    depth += 1
-                elif token.text in CLOSE:
-                    depth -= 1
-                elif depth == 0 and token.text in ("<=", "="):
-                    if token.text == "<=":
-                        targets.extend(lvalues(tokens[:k], self.path))
-                    break
+            return set()
+        tokens = self.until((";",))
+        self.take(";")
+        depth = 0
+        for k, token in enumerate(tokens):
+            if token.text in OPEN:
+                depth += 1
+            elif token.text in CLOSE:
+                depth -= 1
+            elif depth == 0 and token.text in ("<=", "="):
+                if token.text == "<=":
+                    found = lvalues(tokens[:k], self.path)
+                    targets.extend(found)
+                    if keeps_itself(tokens[:k], tokens[k + 1:]):
+                        return set()
+                    return {target_key(name, selects) for name, selects in found}
+                break
+        return set()
 
     def generate_for(self, scope):
         self.take("for")
@@ -949,6 +1030,8 @@ class Gate:
         self.inst = inst
         self.path = path
         self.pairs = []
+        self.held = []
+        self.reference = None
 
     def enable(self):
         return join(self.inst.connections["en"])
@@ -987,6 +1070,20 @@ def gated_registers(gate):
     # Keep a whole register where a slice of it is listed too
     wholes = {(id(s.scope), s.base) for s in found.values() if not s.selects}
     return [s for s in found.values() if not s.selects or (id(s.scope), s.base) not in wholes]
+
+
+def held_registers(gate):
+    """List the registers that the gate's own always blocks leave unassigned on some path."""
+    gclk = gate.inst.connections["gclk"]
+    held = []
+    for here, process in gate.instance.processes:
+        if not any(edge == "posedge" and same_net(here, tokens, gate.scope, gclk) for edge, tokens in process.events):
+            continue
+        for name, selects in process.held:
+            text = name + "".join("[%s]" % join(select) for select in selects)
+            if text not in held:
+                held.append(text)
+    return [text for text in held if "[" in text or not any(h.startswith(text + "[") for h in held)]
 
 
 def read_map(path):
@@ -1081,6 +1178,144 @@ def counterpart(gate, signal, old_found, listed):
 
 
 # ---------------------------------------------------------------------------
+# Enable references
+
+class Reference:
+    def __init__(self, where, gate, pattern, variables, expression, tokens):
+        self.where = where
+        self.gate = gate
+        self.pattern = pattern
+        self.variables = variables
+        self.expression = expression
+        self.tokens = tokens
+        self.used = False
+
+
+def pattern_regex(where, pattern):
+    """Turn a gate path with * or a variable for an index into a regular expression."""
+    regex = ""
+    variables = []
+    for part in re.split(r"(\[[^\]]*\])", pattern):
+        if not part.startswith("["):
+            if not re.fullmatch(r"[A-Za-z0-9_.]*", part):
+                raise GatingError("%s: cannot read the gate %s" % (where, pattern))
+            regex += re.escape(part)
+            continue
+        index = part[1:-1].strip()
+        if index == "*":
+            regex += r"\[\d+\]"
+        elif re.fullmatch(r"\d+", index):
+            regex += re.escape("[%s]" % index)
+        elif re.fullmatch(r"[A-Za-z_]\w*", index) and index not in variables:
+            variables.append(index)
+            regex += r"\[(?P<%s>\d+)\]" % index
+        else:
+            raise GatingError("%s: cannot read the index [%s] of %s" % (where, index, pattern))
+    return re.compile(regex), variables
+
+
+def read_enables(path):
+    """Read the enable references: a gate's path, then its bank's write condition in release 1.2."""
+    found = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            where = "%s:%d" % (path, number)
+            words = text.split(None, 1)
+            if len(words) != 2:
+                raise GatingError("%s: expected a gate and an expression" % where)
+            regex, variables = pattern_regex(where, words[0])
+            tokens = tokenize(where, words[1])
+            depth = 0
+            for token in tokens:
+                if token.text in OPEN:
+                    depth += 1
+                elif token.text in CLOSE:
+                    depth -= 1
+                if depth < 0 or token.text in (".", ";", "=", "@", "#", "'") or token.kind == "string":
+                    raise GatingError("%s: cannot read the expression %s" % (where, words[1]))
+            if depth != 0:
+                raise GatingError("%s: unbalanced brackets in %s" % (where, words[1]))
+            found.append(Reference(where, words[0], regex, variables, words[1], tokens))
+    return found
+
+
+def parent_rel(rel):
+    depth = 0
+    cut = -1
+    for k, char in enumerate(rel):
+        if char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+        elif char == "." and depth == 0:
+            cut = k
+    return rel[:cut] if cut >= 0 else ""
+
+
+def reference_text(gate, reference, bindings, old_found):
+    """Write a reference as an expression over release 1.2's signals in the gate's module."""
+    instance = gate.instance
+    old = old_found.get(instance.path)
+    if old is None or old.module.name != instance.module.name:
+        raise GatingError("release 1.2 has no %s at %s" % (instance.module.name, instance.path or "the top"))
+    old_scopes = {s.rel: s for s in old.scopes}
+    rel = gate.scope.rel
+    while rel not in old_scopes:
+        rel = parent_rel(rel)
+    scope = old_scopes[rel]
+
+    # Give each name release 1.2's signal, or the value of an index or a parameter
+    out = []
+    for token in reference.tokens:
+        if token.kind != "name" or token.text.startswith("$"):
+            out.append(token)
+        elif token.text in bindings:
+            out.append(Token(str(bindings[token.text]), "number"))
+        else:
+            found, decl = scope.lookup(token.text)
+            if decl is not None:
+                out.append(Token("shadow." + old.name(found, token.text), "name"))
+            elif token.text in scope.env:
+                out.append(Token(str(scope.env[token.text]), "number"))
+            else:
+                raise GatingError("%s: release 1.2's %s at %s has no signal %s"
+                                  % (reference.where, old.module.name, old.path or "the top", token.text))
+    return join(out)
+
+
+def attach_references(gates, references, old_found, path):
+    """Give each gate its reference and list every line or gate that is wrong."""
+    problems = []
+    for reference in references:
+        for gate in gates:
+            match = reference.pattern.fullmatch(gate.path)
+            if not match:
+                continue
+            reference.used = True
+            if gate.reference is not None:
+                problems.append("gate %s has two references, at %s and %s"
+                                % (gate.path, gate.reference[0].where, reference.where))
+                continue
+            bindings = {name: int(match.group(name)) for name in reference.variables}
+            try:
+                gate.reference = (reference, reference_text(gate, reference, bindings, old_found))
+            except GatingError as error:
+                gate.reference = (reference, None)
+                if str(error) not in problems:
+                    problems.append(str(error))
+        if not reference.used:
+            problems.append("%s: %s matches no new clock gate" % (reference.where, reference.gate))
+    for gate in gates:
+        if gate.held and gate.reference is None:
+            problems.append("gate %s has no reference in %s, and its bank keeps its own hold (%s)"
+                            % (gate.path, path or "an enable list", ", ".join(gate.held)))
+    return problems
+
+
+# ---------------------------------------------------------------------------
 # Release 1.2 copy with renamed modules
 
 def rename_copy(paths, names, out_dir):
@@ -1140,6 +1375,9 @@ def checker_text(gates, old_top, old_instance, new_ports):
               "  string failure = \"\";",
               "  int open_cycles [GATES];",
               "  int changed_cycles [GATES];",
+              "  int reference_cycles [GATES];",
+              "  int unknown_cycles [GATES];",
+              "  logic reference [GATES];",
               "  bit loose [GATES];"]
     for k, gate in enumerate(gates):
         lines.append("  logic [%d:0] bank_%d;" % (sum(p[3] for p in gate.pairs) - 1, k))
@@ -1169,6 +1407,15 @@ def checker_text(gates, old_top, old_instance, new_ports):
               "    $display(\"MISMATCH [cycle %0d] gate %s register %s: RTL %s, release 1.2 %s\",",
               "             %s.cycle, gate, register, dut_value, shadow_value);" % BENCH,
               "    $finish;",
+              "  endtask", "",
+              "  task automatic enable_mismatch(string gate, logic enable, logic expected);",
+              "    if (failed)",
+              "      return;",
+              "    failed = 1'b1;",
+              "    failure = $sformatf(\"gate %s, enable\", gate);",
+              "    $display(\"MISMATCH [cycle %0d] gate %s enable: RTL %b, release 1.2 reference %b\",",
+              "             %s.cycle, gate, enable, expected);" % BENCH,
+              "    $finish;",
               "  endtask", ""]
 
     lines += ["  // Check each register's width once", "  initial begin",
@@ -1180,15 +1427,31 @@ def checker_text(gates, old_top, old_instance, new_ports):
         for register, dut_text, shadow_text, width in gate.pairs:
             lines += ["    if ($bits(%s) != %d || $bits(%s) != %d)" % (dut_text, width, shadow_text, width),
                       "      mismatch(\"%s\", \"%s\", \"width\", \"width\");" % (gate.path, register)]
+        if gate.reference is not None:
+            lines += ["    if ($bits(%s) != 1)" % gate.reference[1],
+                      "      mismatch(\"%s\", \"enable reference\", \"1 bit\", $sformatf(\"%%0d bits\", $bits(%s)));"
+                      % (gate.path, gate.reference[1])]
     lines += ["  end", ""]
 
-    lines += ["  // Take each enable at its gate's rising edge, ahead of the registers' update"]
+    lines += ["  // Take each enable at its gate's rising edge, ahead of the registers' update",
+              "  // Where a gate has a reference, its enable must equal release 1.2's write condition in every",
+              "  // cycle in which both are known."]
     for k, gate in enumerate(gates):
-        lines += ["  always @(posedge %s.%s.clk)" % (DUT, gate.path),
-                  "    if (%s.%s.en === 1'b1)" % (DUT, gate.path),
+        enable = "%s.%s.en" % (DUT, gate.path)
+        lines += ["  always @(posedge %s.%s.clk) begin" % (DUT, gate.path),
+                  "    if (%s === 1'b1)" % enable,
                   "      open_cycles[%d]++;" % k,
-                  "    else if (%s.%s.en !== 1'b0 && !strict)" % (DUT, gate.path),
+                  "    else if (%s !== 1'b0 && !strict)" % enable,
                   "      loose[%d] = 1'b1;" % k]
+        if gate.reference is not None:
+            lines += ["    reference[%d] = %s;" % (k, gate.reference[1]),
+                      "    if (reference[%d] === 1'b1)" % k,
+                      "      reference_cycles[%d]++;" % k,
+                      "    if ($isunknown(reference[%d]) || $isunknown(%s))" % (k, enable),
+                      "      unknown_cycles[%d]++;" % k,
+                      "    else if (%s !== reference[%d])" % (enable, k),
+                      "      enable_mismatch(\"%s\", %s, reference[%d]);" % (gate.path, enable, k)]
+        lines.append("  end")
     lines.append("")
 
     lines += ["  // Compare the banks and the outputs after every rising edge",
@@ -1219,8 +1482,12 @@ def checker_text(gates, old_top, old_instance, new_ports):
     lines += ["  // Print the table and the verdict", "  final begin", "    int bench_errors;",
               "    $display(\"gating: %0d cycles compared\", cycles);"]
     for k, gate in enumerate(gates):
-        lines.append("    $display(\"GATE %%-64s %%10d %%10d\", \"%s\", open_cycles[%d], changed_cycles[%d]);"
-                     % (gate.path, k, k))
+        if gate.reference is None:
+            lines.append("    $display(\"GATE %%-64s %%10d %%10d %%10s %%10s\", \"%s\", open_cycles[%d], changed_cycles[%d],"
+                         " \"-\", \"-\");" % (gate.path, k, k))
+        else:
+            lines.append("    $display(\"GATE %%-64s %%10d %%10d %%10d %%10d\", \"%s\", open_cycles[%d], changed_cycles[%d],"
+                         " reference_cycles[%d], unknown_cycles[%d]);" % (gate.path, k, k, k, k))
     lines += ["    bench_errors = %s.bench_errors + %s.model.errors;" % (BENCH, BENCH),
               "    if (failed) begin",
               "      $display(\"gating: the RTL differs from release 1.2 at %s\", failure);",
@@ -1315,6 +1582,7 @@ def main():
     parser.add_argument("--old", required=True, help="folder with release 1.2's design.json and rtl/")
     parser.add_argument("--out", required=True, help="build folder for the checker and the renamed copy")
     parser.add_argument("--map", help="list of release 1.2 counterparts that the names do not give")
+    parser.add_argument("--enables", help="list of the new gates' enables as release 1.2's write conditions")
     parser.add_argument("--mutants", help="folder for copies of the RTL with one enable changed")
     parser.add_argument("rtl", nargs="+", help="RTL files under test")
     args = parser.parse_args()
@@ -1322,6 +1590,7 @@ def main():
     try:
         # Read and expand both designs
         listed = read_map(args.map) if args.map else {}
+        references = read_enables(args.enables) if args.enables else []
         with open(os.path.join(args.old, "design.json")) as handle:
             design = json.load(handle)
         top = design["top"]
@@ -1359,6 +1628,11 @@ def main():
         for (module, register), (_, used) in sorted(listed.items()):
             if not used:
                 problems.append("the listed register %s of %s is not clocked by a new gate" % (register, module))
+
+        # Find the banks that keep their own hold, and give each gate its enable reference
+        for gate in gates:
+            gate.held = held_registers(gate)
+        problems += attach_references(gates, references, old_found, args.enables)
         for problem in problems:
             print("gating: %s" % problem)
         if problems:
@@ -1375,10 +1649,19 @@ def main():
         with open(os.path.join(args.out, "gates.txt"), "w") as handle:
             for gate in gates:
                 handle.write("%s\ten %s\n" % (gate.path, gate.enable()))
+                if gate.reference is not None:
+                    handle.write("  reference\t%s\n" % gate.reference[1])
                 for register, _, shadow, width in gate.pairs:
                     handle.write("  %s\t%s\t%d bits\n" % (register, shadow[len("shadow."):], width))
         for gate in gates:
-            print("gating: %s (en %s): %s" % (gate.path, gate.enable(), ", ".join(p[0] for p in gate.pairs)))
+            notes = ["en %s" % gate.enable()]
+            if gate.held:
+                notes.append("hold in %s" % ", ".join(gate.held))
+            if gate.reference is not None:
+                notes.append("reference at %s" % gate.reference[0].where)
+            print("gating: %s (%s): %s" % (gate.path, "; ".join(notes), ", ".join(p[0] for p in gate.pairs)))
+        print("gating: %d new gates keep a hold in their banks, %d have an enable reference"
+              % (sum(1 for g in gates if g.held), sum(1 for g in gates if g.reference is not None)))
         print("gating: checker in %s" % checker)
 
         if args.mutants:
