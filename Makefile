@@ -54,6 +54,7 @@ ci:
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
+	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \
