@@ -153,6 +153,68 @@ foreach entry $macro_clock_pins {
     $macro_name [$own getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# Clock the port registers' gates one level higher
+# A register behind a clock gate is clocked later than the ungated ones by the gate and its own
+# tree, while an input port's budget counts from the mean arrival. So a gated register that takes
+# an input port directly needs delay cells on every bit at FF (about 400 for the doorbell and
+# completion inputs). Its gate instead takes the clock from the input of the buffer that drives it.
+proc port_driven {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+      lappend registers $inst
+    } elseif {[string match BUF* $master_name] || [string match INV* $master_name]} {
+      set registers [concat $registers [gated_registers [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $registers
+}
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port_registers 0
+  foreach register [gated_registers [[$inst findITerm GCLK] getNet]] {
+    if {[port_driven [$register findITerm D]]} {
+      incr port_registers
+    }
+  }
+  if {!$port_registers} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver [driver_of [$clock_pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  incr raised
+  puts "cts: [$inst getName] clocked from [$upper getName], $port_registers registers on input ports"
+}
+puts "cts: $raised port register gates clocked one level higher"
+
 # Buffer small gated clocks
 # A clock gate that drives a few registers directly is left without a tree by the tree builder,
 # so each such net gets one buffer of its own.
