@@ -8,12 +8,12 @@ CHECK_SPEF ?= $(BUILD)/final/jorunna_qps.spef
 CHECK_POWER ?= $(BUILD)/signoff/jorunna_qps/power/instances.tsv
 CHECK_BUMPS ?= flow/bumps.toml
 
-.PHONY: figures ir_report clock_report layout_figures added_cells spare_check
+.PHONY: figures ir_report clock_report layout_figures added_cells hold_cells spare_check
 
 # Judge the layout as it stands
 # These targets build nothing, so that a figure is always that of the named files. A missing
 # file fails the check.
-figures: layout_figures clock_report ir_report added_cells
+figures: layout_figures clock_report ir_report added_cells hold_cells
 
 # Static IR drop by rail at 1.25 times the workload's power
 ir_report:
@@ -81,3 +81,9 @@ POWER_LABEL ?= release 1.3
 power_map:
 	$(PYTHON) checks/power_picture.py --lef-dir $(PLATFORM_DIR)/lef $(if $(POWER_BEFORE),--release $(POWER_BEFORE)) \
 	  --release "$(POWER_LABEL)" $(CHECK_DEF) $(CHECK_POWER) $(CHECKS_DIR)/power/instances.csv doc/power_map.png
+
+# Hold cells by what their chain ends on: scan inputs, macro inputs, registers that take a port
+hold_cells:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 checks/hold_cells.py $(CHECK_NETLIST) --csv $(CHECKS_DIR)/hold_cells.csv 2>&1 \
+	  | tee $(CHECKS_DIR)/hold_cells.log
