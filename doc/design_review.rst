@@ -461,7 +461,7 @@ in what the documents tell a user or a verifier.
        recognize.
      - minor
      - The text now says four structures. The ECO stage fails on any other.
-     - ``eco/counter_stop.tcl``
+     - ``eco/counter_stop.tcl`` of release 1.2
    * - CR-4
      - The AO22 of ``CPL_DROPPED`` has four inputs for three operands. With
        A2 left tied low, the enable becomes reset OR clear OR NOT bit 31.

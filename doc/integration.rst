@@ -222,6 +222,49 @@ given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
 
+Changes from release 1.2
+========================
+
+Release 1.3 has release 1.2's function, counter stop included, with 152 more
+clock gates, and is laid out again on release 1.2's floorplan. Its ports,
+pin shapes, pin order, outline, macro places, power grid and bumps are
+release 1.2's (the sign-off's frozen check and ``make floorplan_compare``,
+run 15), and the LEF is byte for byte release 1.2's. Nothing changes for
+chip integration but the figures below and the views written from the new
+layout: netlist, GDS, SPEF, Liberty, the mode SDC files and the spare map.
+
+The workload's power falls from 36.70 mW to 32.23 mW, all of it in the
+logic, which falls from 11.20 mW to 6.72 mW. The static drop at 1.25 times
+the power falls from 11.11 to 10.85 mV on VDD and from 10.09 to 9.28 mV on
+VSS (``doc/ir_report.rst``). These figures are estimates.
+
+The Liberty models move, because the clock reaches the port registers
+through new gates and a new tree. The largest moves over the table are
+these (run 15, ``checks/liberty_compare.py``, new minus old):
+
+==================================  ===================  ===================
+Figure                              SS, median and most  FF, median and most
+==================================  ===================  ===================
+hold constraint, ``cpl<e>_data``    +26 ps, +84 ps       +10 ps, +32 ps
+hold constraint, ``cpl<e>_valid``   +37 ps, +101 ps      +12 ps, +44 ps
+hold constraint, ``db_desc``        +20 ps, +56 ps       +9 ps, +26 ps
+setup constraint, ``cpl<e>_data``   -41 ps, +78 ps       -20 ps, +37 ps
+setup constraint, ``db_valid``      -210 ps              -111 ps
+clock to ``gnt<e>_data``            +24 ps, +221 ps      +11 ps, +109 ps
+clock to ``gnt<e>_valid``           +89 ps, +125 ps      +30 ps, +47 ps
+clock to ``s_axi_awready``          +129 ps, +140 ps     +18 ps, +22 ps
+==================================  ===================  ===================
+
+The port budgets of the specification still hold inside the block at every
+corner, as sign-off checks them, so these moves matter only where the chip
+had timed the block from release 1.2's models. Replace the models and time
+the grant and completion interfaces again.
+
+The spare map lists 1,674 spare and tie cells in 62 clusters of the new
+placement, none of them in use. Release 1.2's map and its used spares do
+not apply to release 1.3.
+
+
 Changes from release 1.1
 ========================
 
@@ -244,9 +287,10 @@ for the reference pins of the port budgets. The netlist, GDS and SPEF
 carry the new connections. The Liberty models moved by at most 3.5 ps at
 SS and 1.8 ps at FF, on the setup and hold constraints of ``s_axi_bready``,
 and by under 1.5 ps elsewhere (run 12). Power and IR drop are those of
-release 1.1 to within 0.1 uW and 0.01 mV. ``make eco-views`` writes the
-views of release 1.2 into ``build/eco1/final/views``, with the spare map
-of release 1.2, in which each used spare gives the net that it drives.
+release 1.1 to within 0.1 uW and 0.01 mV. ``make release-1.2`` builds
+commit 8e29998, whose make writes the views of release 1.2 into
+``build/release-1.2/build/eco1/final/views``, with the spare map of release
+1.2, in which each used spare gives the net that it drives.
 
 
 Changes from release 1.0

@@ -951,14 +951,36 @@ listed by ``make power_breakdown``.
 Clock tree, data and hold cells
 -------------------------------
 
-The clock tree is built again under the new gates, with each gate placed
-by the placer near its registers, and its power, skew and insertion delay
-are compared with release 1.2's. The grant push data, which reaches every
-grant FIFO entry, switches 0.33 mW of nets in release 1.2. It is held
-quiet only if the other changes fall short, because a mask at its root
-would add toggles on one-descriptor traffic. The hold cells of release 1.2
-draw 0.029 mW. Their clock branches and paths are traced, and the tree is
-changed where their cause lies in it.
+The tree builder builds a tree under each gate, with the gate placed by the
+placer near its registers, and balances the gates' clock pins with the
+ungated registers. A gated register is therefore clocked later than an
+ungated one by the gate and its own tree. Two kinds of path care about
+that, and the clock stage changes both:
+
+- A memory's inputs need 50 ps of hold. In release 1.2 each macro's clock
+  buffer was fed from the input of the nearest ungated leaf buffer, so the
+  macro was clocked with or after the registers that write it, and 795 of
+  release 1.2's 991 functional hold cells stood before its macros. The
+  buffer is now fed one tree level higher, so the macro is clocked ahead
+  of its writers.
+- An input port's budget counts from the mean clock arrival. The doorbell
+  register and the completion input registers are now gated, so they were
+  clocked after that mean and every input bit needed delay cells at FF. The
+  gate of a register that takes an input port directly is clocked one tree
+  level higher.
+
+The flow also read the three mode files in one session at the clock stage,
+and the BIST select that the ``mbist`` file sets stayed set when the
+functional file was read again, so that stage timed no functional path
+into a macro. The common constraints now forget the select once they have
+used it. The hold cells that remain are given by ``make hold_cells`` and
+their power by ``make power_breakdown``. The figures of release 1.3 against
+release 1.2 are in the README.
+
+The grant push data, which reaches every grant FIFO entry, switches
+0.33 mW of nets in release 1.2. It is not held quiet, because the gates met
+the target without it and a mask at its root would add toggles on
+one-descriptor traffic.
 
 Verification of the gates
 -------------------------
@@ -1390,7 +1412,8 @@ carry out, which synthesis did not keep, or a compare of the counter with
 but that reroutes the enable net, whose route reaches M5, so the AO22 keeps
 every change under M5.
 
-The ECO stage is ``eco/counter_stop.tcl``. It starts from release 1.1's
+The ECO stage of release 1.2 is ``eco/counter_stop.tcl`` at commit 8e29998,
+which ``make release-1.2`` builds. It starts from release 1.1's
 final database and finds by name the counters' clock gates, their enable
 nets and drivers, the bit-31 registers and the increment registers. It
 chooses each counter's form from the driver's cell and the nets on its
@@ -1402,9 +1425,9 @@ every changed net is held to M2 to M4. The stage then writes its own
 database, DEF and netlist under ``build/eco1``, the final stage writes the
 parasitics and GDS as for release 1.1, and ``make eco-views`` writes the
 hand-off views and the spare map of release 1.2, in which each used spare
-gives the net it drives. The RTL and testbench changes are patches in
-``eco/``, which make applies to a copy in ``build/eco1/src``. That copy is
-simulated, and synthesized only as the reference for equivalence.
+gives the net it drives. The RTL and testbench changes were patches in
+``eco/``, which that commit's make applies to a copy in ``build/eco1/src``.
+From release 1.3 on, both are part of ``rtl/`` and the locked testbench.
 
 The stop takes 2^31 events, far more than a simulation can give, so the
 counter bench of the patch (``counter_stop_tb``) preloads each counter a
