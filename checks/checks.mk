@@ -76,11 +76,12 @@ power_breakdown_cases:
 # It builds nothing. The release before is given as LABEL DEF TABLE INSTANCES_CSV, the last two
 # from its own sign-off run and breakdown.
 POWER_BEFORE ?=
-POWER_LABEL ?= release 1.3
+POWER_LABEL ?= 1.3
 .PHONY: power_map
 power_map:
-	$(PYTHON) checks/power_picture.py --lef-dir $(PLATFORM_DIR)/lef $(if $(POWER_BEFORE),--release $(POWER_BEFORE)) \
-	  --release "$(POWER_LABEL)" $(CHECK_DEF) $(CHECK_POWER) $(CHECKS_DIR)/power/instances.csv doc/power_map.png
+	$(PYTHON) checks/power_picture.py doc/power_map.png --lef-dir $(PLATFORM_DIR)/lef \
+	  $(if $(POWER_BEFORE),--release $(POWER_BEFORE)) \
+	  --release "$(POWER_LABEL)" $(CHECK_DEF) $(CHECK_POWER) $(CHECKS_DIR)/power/instances.csv
 
 # Hold cells by what their chain ends on: scan inputs, macro inputs, registers that take a port
 hold_cells:
