@@ -537,9 +537,11 @@ latencies, and IR, which can only fall.
        bench's inputs and compares every newly gated bank and every output
        in every cycle, on the workload, each reset alone, BIST, errors and
        directed cases. Mutants tie an enable to 1 or drop its reset term.
-       The final netlist is proved equal to release 1.2's RTL.
-     - ``make gating-test``, ``make gating-mutants``, equivalence run of
-       release 1.3
+       An equivalence run of release 1.3's netlist against release 1.2's
+       RTL was planned. It ended twice without a verdict, so the
+       lockstep test stands in for it.
+     - ``make gating-test``, ``make gating-mutants``, run 15 (no proof
+       against release 1.2)
    * - PR-3
      - A pending-list entry also loads in place when a completion or limit
        write matches its connection, which is the bypass compare itself,

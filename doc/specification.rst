@@ -996,8 +996,11 @@ own hold under its gate hides a wrong enable from that comparison, so
 which release 1.2 wrote its bank, over release 1.2's signals, and the test
 holds the gate's enable equal to it in every cycle. Mutants that tie a
 new enable to 1 or take the reset out of it must make the test fail
-(``make gating-mutants``). The final netlist of release 1.3 is also proved
-equal to release 1.2's RTL.
+(``make gating-mutants``). No proof ties release 1.3 to release 1.2's
+RTL. The equivalence checker gave no verdict on the whole block, because
+the new gates leave it no register correspondence, so the lockstep test
+stands in for that proof. The final netlist is proved equal to release
+1.3's own RTL by the sign-off.
 
 
 Memory BIST
