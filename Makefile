@@ -29,6 +29,7 @@ include flow/back.mk
 include checks/checks.mk
 include tests/counter.mk
 include tests/gating/gating.mk
+include tests/extra_benches.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -55,6 +56,7 @@ ci:
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
 	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
+	step "extra benches on their mutants" $(MAKE) extra-bench-mutants; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \

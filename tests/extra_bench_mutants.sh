@@ -1,0 +1,105 @@
+#!/bin/bash
+# Mutants answered by the extra benches
+
+set -u
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+work=$build/extra_bench_mutants
+make=${MAKE:-make}
+
+# Each mutant replaces one line of one file in a copy of rtl/ and must fail its bench
+names=()
+benches=()
+files=()
+froms=()
+tos=()
+add() {
+  names+=("$1")
+  benches+=("$2")
+  files+=("$3")
+  froms+=("$4")
+  tos+=("$5")
+}
+completion=rtl/qps_completion.v
+scheduler=rtl/qps_scheduler.v
+pass_load="      assign pass_load = done_record & (done_tag[7:4] == i);"
+mark_bits="            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b)) begin"
+mark_load="                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i))"
+pop="            wire        pop = update_return & (update_port == g);"
+push="            wire        push = resolve_wait & (resolve_port == g);"
+add pass_map_3_on_2 completion_tags "$completion" "$pass_load" \
+  "      assign pass_load = done_record & (done_tag[7:4] == ((i == 3) ? 2 : i));"
+add pending_map_1_never_marks completion_tags "$completion" "$mark_bits" \
+  "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & (i != 1)) begin"
+add pending_map_1_gate_shut completion_tags "$completion" "$mark_load" \
+  "                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i) & (i != 1))"
+add wait_4_pops_on_0 wait_lists "$scheduler" "$pop" \
+  "            wire        pop = update_return & (update_port == ((g == 4) ? 0 : g));"
+add wait_1_pops_on_6 wait_lists "$scheduler" "$pop" \
+  "            wire        pop = update_return & (update_port == ((g == 1) ? 6 : g));"
+add wait_0_pushes_on_4 wait_lists "$scheduler" "$push" \
+  "            wire        push = resolve_wait & (resolve_port == ((g == 0) ? 4 : g));"
+add wait_6_pushes_on_7 wait_lists "$scheduler" "$push" \
+  "            wire        push = resolve_wait & (resolve_port == ((g == 6) ? 7 : g));"
+
+fail() {
+  echo "extra bench mutants: $1"
+  echo "extra bench mutants: FAIL"
+  exit 1
+}
+
+# Run one bench on one copy of rtl/
+run_bench() {
+  local bench=$1
+  local rtl_dir=$2
+  local sim_dir=$3
+  "$make" -s "extra-bench-$bench" EXTRA_RTL_DIR="$rtl_dir" EXTRA_SIM_DIR="$sim_dir" > "$sim_dir.log" 2>&1
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# Check that the RTL passes both benches
+for bench in completion_tags wait_lists; do
+  echo "extra bench mutants: control run of $bench on rtl"
+  if ! run_bench "$bench" rtl "$work/control_$bench"; then
+    tail -5 "$work/control_$bench.log"
+    fail "the RTL fails $bench, so no mutant can be judged"
+  fi
+done
+
+caught=0
+survived=0
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  bench=${benches[$index]}
+  dir=$work/$name
+  mkdir -p "$dir"
+  cp -r rtl "$dir/"
+
+  # Apply the mutant to exactly one line
+  if ! FROM="${froms[$index]}" TO="${tos[$index]}" python3 - "$dir/${files[$index]}" <<'PY'
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+if text.count(os.environ["FROM"] + "\n") != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(os.environ["FROM"] + "\n", os.environ["TO"] + "\n"))
+PY
+  then
+    fail "$name: the line to change is not in ${files[$index]} exactly once"
+  fi
+
+  # Expect the bench to fail
+  if run_bench "$bench" "$dir/rtl" "$dir/sim"; then
+    echo "extra bench mutants: $name survives $bench"
+    survived=$((survived + 1))
+  else
+    echo "extra bench mutants: $name caught by $bench: $(grep -m1 '^ERROR' "$dir/sim/$bench/bench.log" || tail -1 "$dir/sim.log")"
+    caught=$((caught + 1))
+  fi
+done
+
+echo "extra bench mutants: $caught caught, $survived survived of ${#names[@]}"
+[ "$survived" -eq 0 ] || fail "$survived mutants survive"
+echo "extra bench mutants: PASS"
