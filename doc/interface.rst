@@ -14,7 +14,7 @@ Ports
 =====
 
 The top-level module is ``jorunna_qps`` with the parameter
-``GRANT_FIFO_DEPTH`` (4, legal from 2 to 8). The ports are declared in the
+``GRANT_FIFO_DEPTH`` (6, legal from 2 to 8). The ports are declared in the
 order of the tables, with the grant and completion ports of engine 0
 first, then those of engine 1, and so on to engine 7.
 
@@ -319,7 +319,8 @@ A completion is credited only when all of the following hold:
 - the connection of the grant that carried the tag equals the completion's
   connection,
 - the port on which it arrives is the port of that grant,
-- no earlier completion with the same tag is still being processed,
+- no earlier completion with the same tag that is still being processed
+  is credited,
 - the connection's outstanding count is above 0.
 
 A credited completion frees its tag, lowers its connection's outstanding
