@@ -63,7 +63,7 @@ input_ns = [0.0, 1.060]
 output_ns = [0.0, 1.060]
 
 # benches of their own beside the locked testbench, for cases that it never reaches
-# duplicate completions of one tag while the first is queued, in tag groups 1 and 3
+# a duplicate completion of every tag while the first is still queued
 [[extra_bench]]
 top = "completion_tags_tb"
 files = ["tb/qps_macro_fault_pkg.sv", "tb/macros/fakeram7_2048x39.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_128x64.v", "tests/completion_tags_tb.sv"]

@@ -5,11 +5,12 @@
 module completion_tags_tb;
 
   localparam bit [15:0] STATUS_ADDRESS = 16'h0008;
+  localparam bit [15:0] DEFAULT_LIMIT_ADDRESS = 16'h000C;
   localparam bit [15:0] LIMIT_SEL_ADDRESS = 16'h0010;
   localparam bit [15:0] LIMIT_ADDRESS = 16'h0014;
   localparam bit [15:0] COUNTER_ADDRESS = 16'h0020;
   localparam bit [15:0] FREE_TAGS_ADDRESS = 16'h0040;
-  localparam int TIMEOUT_CYCLES = 20000;
+  localparam int TIMEOUT_CYCLES = 60000;
 
   // counter indexes, in address order from DB_ACCEPTED
   localparam int DB_ACCEPTED = 0;
@@ -20,15 +21,24 @@ module completion_tags_tb;
   localparam int CPL_OVERRUN = 5;
   localparam int CPL_IGNORED = 6;
 
+  // connections 0 to 255, one tag each, limit 1
+  localparam int TAGS = 256;
+  localparam int CONNECTIONS = TAGS;
+  localparam int DESCRIPTORS_EACH = 3;
+
   // traffic
   localparam bit [10:0] FORGED_CONNECTION = 11'd2000;
-  localparam int SETTLE_CYCLES = 64;
   localparam int ROUND_CYCLES = 8;
-  localparam int STALL_GRANTS = 120;
-  localparam int LEAD_ROUNDS = 4;
-  localparam int SECOND_ROUNDS = 6;
-  localparam int TAIL_ROUNDS = 10;
+  localparam int BACKLOG_GRANTS = 120;
+  localparam int LEAD_ROUNDS = TAGS / 8 + 4;
+  localparam int CASE_ROUNDS = 2;
+  localparam int DUPLICATE_ROUNDS = 5;
+  localparam int TAIL_ROUNDS = 4;
+  localparam int FORGED_AHEAD = 64;
+  localparam int FORGED_SPAN = 64;
+  localparam int REFORGED_CASES = 12;
   localparam int DRAIN_CYCLES = 512;
+  localparam int STEP_CYCLES = 4000;
 
   // clocks: axi_clk rises with every other clk rising edge
   real period_ns = 1.176;
@@ -288,11 +298,6 @@ module completion_tags_tb;
     expect_value(counter_name(index), data, expected);
   endtask
 
-  task automatic clear_counters();
-    for (int index = DB_ACCEPTED; index <= CPL_IGNORED; index++)
-      write_register(COUNTER_ADDRESS + 16'(4 * index), 32'h0, counter_name(index));
-  endtask
-
   task automatic expect_free_tags(input int expected);
     logic [31:0] data;
     read_register(FREE_TAGS_ADDRESS, data, "FREE_TAGS");
@@ -308,11 +313,6 @@ module completion_tags_tb;
     expect_value($sformatf("LIMIT limit of connection %0d", connection), 32'(data[5:0]), 32'(limit));
   endtask
 
-  task automatic set_limit(input bit [10:0] connection, input int limit);
-    write_register(LIMIT_SEL_ADDRESS, 32'(connection), "LIMIT_SEL");
-    write_register(LIMIT_ADDRESS, 32'(limit), "LIMIT");
-  endtask
-
   task automatic wait_core_ready();
     logic [31:0] status;
     do
@@ -321,137 +321,186 @@ module completion_tags_tb;
     $display("tags: core ready at clk cycle %0d", clk_cycles);
   endtask
 
-  // Offer one descriptor with the connection's next producer index and wait for its transfer
-  bit [15:0] producer_index [bit [10:0]];
-
-  task automatic enqueue(input bit [10:0] connection);
-    if (!producer_index.exists(connection))
-      producer_index[connection] = 16'd0;
-    @(posedge clk);
-    #(drive_delay);
-    db_valid = 1'b1;
-    db_conn = connection;
-    db_desc = {80'd0, 5'd0, connection, producer_index[connection]};
-    do
+  // Wait for a count to reach its expected value
+  task automatic wait_for(input string what, ref int count, input int expected);
+    int start;
+    start = clk_cycles;
+    while (count < expected && clk_cycles - start < STEP_CYCLES)
       @(posedge clk);
-    while (db_ready !== 1'b1);
-    #(drive_delay);
-    db_valid = 1'b0;
-    producer_index[connection]++;
+    if (count < expected)
+      fail($sformatf("%s: %0d, expected %0d", what, count, expected));
   endtask
 
-  // Take every grant, as an engine that holds its ready high
+  // Offer each connection's descriptors back to back, in connection order
+  // A connection's later descriptors must arrive while its first one is still queued or granted:
+  // once every tag is held, no grant is made, and new activations wait until the intake stops.
+  int accepted = 0;
+
+  task automatic enqueue_all();
+    @(posedge clk);
+    #(drive_delay);
+    for (int connection = 0; connection < CONNECTIONS; connection++) begin
+      for (int index = 0; index < DESCRIPTORS_EACH; index++) begin
+        db_valid = 1'b1;
+        db_conn = 11'(connection);
+        db_desc = {80'd0, 5'd0, 11'(connection), 16'(index)};
+        do
+          @(posedge clk);
+        while (db_ready !== 1'b1);
+        accepted++;
+        #(drive_delay);
+      end
+    end
+    db_valid = 1'b0;
+  endtask
+
+  // Take every grant, as engines that hold their ready high
   typedef struct {
     bit [10:0] connection;
     bit [7:0] tag;
     int cycle;
   } grant_t;
 
-  grant_t granted [8][$];
+  grant_t grants_of [CONNECTIONS][$];
+  grant_t to_complete [8][$];
+  bit engines_complete = 1'b0;
   int grants_taken = 0;
 
+  // cases in the order of the first grants, one for each tag
+  bit [7:0] case_tag [$];
+  bit [10:0] case_connection [$];
+  int duplicate_cycle [TAGS];
+  bit tag_seen [TAGS];
+
   always @(posedge clk) begin
+    grant_t grant;
     for (int e = 0; e < 8; e++) begin
       if (gnt_valid[e] === 1'b1 && gnt_ready[e] === 1'b1) begin
-        granted[e].push_back('{gnt_data[e][122:112], gnt_data[e][130:123], clk_cycles});
+        grant = '{gnt_data[e][122:112], gnt_data[e][130:123], clk_cycles};
         grants_taken++;
+        if (grant.connection >= CONNECTIONS || grant.connection % 8 != e) begin
+          fail($sformatf("grant of connection %0d on port %0d", grant.connection, e));
+        end else begin
+          if (grants_of[grant.connection].size() == 0) begin
+            if (tag_seen[grant.tag])
+              fail($sformatf("first grant of connection %0d carries tag %0d, which another first grant holds",
+                             grant.connection, grant.tag));
+            tag_seen[grant.tag] = 1'b1;
+            case_tag.push_back(grant.tag);
+            case_connection.push_back(grant.connection);
+          end
+          grants_of[grant.connection].push_back(grant);
+          if (engines_complete)
+            to_complete[e].push_back(grant);
+        end
       end
     end
   end
 
-  task automatic wait_grants(input int count, input string what);
-    int start;
-    start = clk_cycles;
-    while (grants_taken < count && clk_cycles - start < 4000)
-      @(posedge clk);
-    if (grants_taken < count)
-      fail($sformatf("%s: %0d grants taken, expected %0d", what, grants_taken, count));
-  endtask
-
-  // Complete every grant taken, on its own port, one a port every nine cycles
-  task automatic complete_grants();
-    bit pending;
-    grant_t grant;
-    do begin
-      pending = 1'b0;
-      @(posedge clk);
-      #(drive_delay);
-      for (int e = 0; e < 8; e++) begin
-        if (granted[e].size() > 0) begin
-          grant = granted[e].pop_front();
-          cpl_valid[e] = 1'b1;
-          cpl_data[e] = {5'd0, grant.connection, grant.tag};
-        end
-        pending |= granted[e].size() > 0;
-      end
-      @(posedge clk);
-      #(drive_delay);
-      cpl_valid = '0;
-      wait_cycles(7);
-    end while (pending);
-  endtask
-
-  // Fill the tag space with grants of connections on the other ports
-  int filler_count = 0;
-
-  function automatic bit [10:0] filler_connection(input int index, input int skip_port);
-    int port;
-    port = index % 7;
-    if (port >= skip_port)
-      port++;
-    return 11'(16 + 8 * ((index / 7) % 2) + port);
+  // Name a held tag whose case is far off
+  function automatic bit [7:0] forged_tag(input int current_case, input int index);
+    int target;
+    target = current_case + FORGED_AHEAD + index % FORGED_SPAN;
+    if (target >= case_tag.size())
+      target = target % case_tag.size();
+    return case_tag[target];
   endfunction
-
-  task automatic enqueue_fillers(input int count, input int skip_port);
-    repeat (count) begin
-      enqueue(filler_connection(filler_count, skip_port));
-      filler_count++;
-    end
-  endtask
 
   // Present completions on all ports every eight cycles
   // Together the ports arrive as fast as the block drains them, so the backlog built by the grants
-  // made meanwhile stays until the ports stop. The target's two completions go out on its port
-  // once every tag is held, six rounds apart, and every other completion is forged with a
-  // connection that holds no grant.
-  bit all_tags_held;
-  int forged_count;
-  int second_cycle;
-  bit [7:0] forged_tags [$];
+  // made meanwhile stays while the ports go on. Each tag in turn gets its holder's completion and,
+  // DUPLICATE_ROUNDS later, a duplicate, both behind the backlog. Each case's second grant adds to
+  // the backlog, so one forged completion is left out for each case. Every other completion is
+  // forged with a connection that holds no grant and names a tag whose case is far off.
+  // Before the cases every tag is forged once, and each case's tag is forged again REFORGED_CASES
+  // cases later, once its duplicate has been checked. The latest completion of every other tag is
+  // then a dropped one, so a block that judges a duplicate by another tag's outcome credits it.
+  bit setup_done = 1'b0;
+  int forged_count = 0;
+  int omitted_count = 0;
 
-  task automatic present_rounds(input bit [10:0] target, input bit [7:0] tag);
-    int port;
+  task automatic present_rounds();
     int round;
-    int first_round;
-    int forged_index;
-    bit [23:0] word;
-    string which;
-    port = target % 8;
+    int start_round;
+    int last_round;
+    int offset;
+    int current_case;
+    int port;
+    int omit_port;
+    int first_index;
+    int duplicate_index;
+    int sweep_index;
+    bit [7:0] used;
+    bit [23:0] words [8];
     round = 0;
-    first_round = -1;
-    forged_index = 0;
-    while (first_round < 0 || round < first_round + TAIL_ROUNDS) begin
-      if (first_round < 0 && all_tags_held && round >= LEAD_ROUNDS)
-        first_round = round;
+    start_round = -1;
+    last_round = -1;
+    current_case = 0;
+    sweep_index = 0;
+    $display("tags: completions on all ports from clk cycle %0d", clk_cycles);
+    while (last_round < 0 || round <= last_round) begin
+      if (start_round < 0 && setup_done) begin
+        start_round = round + LEAD_ROUNDS;
+        last_round = start_round + CASE_ROUNDS * (TAGS - 1) + DUPLICATE_ROUNDS + TAIL_ROUNDS;
+      end
+      used = '0;
+      omit_port = -1;
+      first_index = -1;
+      duplicate_index = -1;
+      offset = round - start_round;
+
+      // Place the first completion of a case
+      if (start_round >= 0 && offset >= 0 && offset % CASE_ROUNDS == 0 && offset / CASE_ROUNDS < TAGS) begin
+        first_index = offset / CASE_ROUNDS;
+        current_case = first_index;
+        port = case_connection[first_index] % 8;
+        words[port] = {5'd0, case_connection[first_index], case_tag[first_index]};
+        used[port] = 1'b1;
+        omit_port = (port + 4) % 8;
+        if (first_index >= REFORGED_CASES) begin
+          port = (port + 2) % 8;
+          words[port] = {5'd0, FORGED_CONNECTION, case_tag[first_index - REFORGED_CASES]};
+          used[port] = 1'b1;
+          forged_count++;
+        end
+      end
+
+      // Place the duplicate of an earlier case
+      offset = round - start_round - DUPLICATE_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % CASE_ROUNDS == 0 && offset / CASE_ROUNDS < TAGS) begin
+        duplicate_index = offset / CASE_ROUNDS;
+        port = case_connection[duplicate_index] % 8;
+        if (used[port] || port == omit_port)
+          fail($sformatf("round %0d: two completions on port %0d", round, port));
+        words[port] = {5'd0, case_connection[duplicate_index], case_tag[duplicate_index]};
+        used[port] = 1'b1;
+      end
+
+      // Forge the rest, sweeping every tag before the cases
+      for (int e = 0; e < 8; e++) begin
+        if (!used[e] && e != omit_port) begin
+          if (start_round >= 0 && round < start_round && sweep_index < TAGS) begin
+            words[e] = {5'd0, FORGED_CONNECTION, case_tag[sweep_index]};
+            sweep_index++;
+          end else begin
+            words[e] = {5'd0, FORGED_CONNECTION, forged_tag(current_case, forged_count)};
+          end
+          forged_count++;
+        end
+      end
+      if (omit_port >= 0)
+        omitted_count++;
+
       @(posedge clk);
       #(drive_delay);
       for (int e = 0; e < 8; e++) begin
-        if (e == port && first_round >= 0 && (round == first_round || round == first_round + SECOND_ROUNDS)) begin
-          word = {5'd0, target, tag};
-          which = "first";
-          if (round != first_round) begin
-            which = "second";
-            second_cycle = clk_cycles + 1;
-          end
-          $display("tags: %s completion of tag %0d on port %0d at clk cycle %0d", which, tag, port, clk_cycles + 1);
-        end else begin
-          word = {5'd0, FORGED_CONNECTION, forged_tags[forged_index % forged_tags.size()]};
-          forged_index++;
-          forged_count++;
-        end
-        cpl_valid[e] = 1'b1;
-        cpl_data[e] = word;
+        cpl_valid[e] = (e != omit_port);
+        cpl_data[e] = words[e];
       end
+      if (first_index >= 0 && first_index % 16 == 0)
+        $display("tags: cases %0d to %0d from clk cycle %0d", first_index, first_index + 15, clk_cycles + 1);
+      if (duplicate_index >= 0)
+        duplicate_cycle[duplicate_index] = clk_cycles + 1;
       @(posedge clk);
       #(drive_delay);
       cpl_valid = '0;
@@ -460,138 +509,183 @@ module completion_tags_tb;
     end
   endtask
 
-  // Complete one tag of a group twice, behind a backlog of forged completions
-  task automatic test_duplicate(input int group, input bit [10:0] target);
-    int port;
-    int base_grants;
-    int hold_count;
-    int presented;
-    int first_index;
-    int second_index;
+  // Check each case at the ports: one second grant, on its own tag, after the duplicate
+  // With all other tags held, the first completion frees the only tag that the second grant can
+  // take. The duplicate was presented before that grant was given the tag, so it must be dropped
+  // and leave the outstanding count at the limit, and no third grant may leave.
+  task automatic check_cases();
+    bit [10:0] connection;
     bit [7:0] tag;
     grant_t second;
-
-    port = target % 8;
-    $display("tags: duplicate completion of a tag in group %0d (tags %0d to %0d) by connection %0d on port %0d",
-             group, 16 * group, 16 * group + 15, target, port);
-    clear_counters();
-    set_limit(target, 1);
-    expect_limit_word(target, 0, 1);
-    base_grants = grants_taken;
-
-    // Hold every tag below the group
-    hold_count = 16 * group;
-    filler_count = 0;
-    enqueue_fillers(hold_count, port);
-    wait_grants(base_grants + hold_count, "grants below the group");
-    forged_tags.delete();
-    for (int e = 0; e < 8; e++)
-      foreach (granted[e][g])
-        forged_tags.push_back(granted[e][g].tag);
-    $display("tags: %0d tags held by other connections, forged completions name them", forged_tags.size());
-
-    // Give the target one grant and park a second descriptor behind its limit of 1
-    enqueue(target);
-    enqueue(target);
-    wait_grants(base_grants + hold_count + 1, "first grant of the target");
-    wait_cycles(SETTLE_CYCLES);
-    first_index = -1;
-    second_index = -1;
-    foreach (granted[port][g])
-      if (granted[port][g].connection == target)
-        if (first_index < 0)
-          first_index = g;
-        else
-          second_index = g;
-    checks++;
-    if (first_index < 0 || second_index >= 0) begin
-      fail($sformatf("connection %0d with limit 1 took %0d grants, expected 1", target, granted[port].size()));
-      return;
-    end
-    tag = granted[port][first_index].tag;
-    $display("tags: connection %0d holds tag %0d, its second descriptor waits", target, tag);
-    checks++;
-    if (tag / 16 != group)
-      fail($sformatf("the target's tag %0d is outside group %0d, so the case is not reached", tag, group));
-
-    // Take the rest of the tags while a completion backlog builds
-    // With all 256 tags held, the target's second grant can only take the tag that its first
-    // completion frees.
-    forged_count = 0;
-    all_tags_held = 1'b0;
-    enqueue_fillers(255 - hold_count - STALL_GRANTS, port);
-    wait_grants(base_grants + 256 - STALL_GRANTS, "grants before the backlog");
-    $display("tags: completions on all ports from clk cycle %0d, %0d more grants meanwhile", clk_cycles, STALL_GRANTS);
-    fork
-      present_rounds(target, tag);
-      begin
-        enqueue_fillers(STALL_GRANTS, port);
-        wait_grants(base_grants + 256, "grants during the backlog");
-        $display("tags: all 256 tags held at clk cycle %0d", clk_cycles);
-        all_tags_held = 1'b1;
+    int reached;
+    int lead;
+    int least_lead;
+    int most_lead;
+    reached = 0;
+    least_lead = -1;
+    most_lead = -1;
+    for (int index = 0; index < TAGS; index++) begin
+      connection = case_connection[index];
+      tag = case_tag[index];
+      checks++;
+      if (grants_of[connection].size() < 2) begin
+        fail($sformatf("tag %0d: no second grant for connection %0d after its first completion", tag, connection));
+        continue;
       end
-    join
-    $display("tags: %0d forged completions presented, draining", forged_count);
-    wait_cycles(DRAIN_CYCLES);
-
-    // Expect the second grant on the freed tag, the only free one, after the second completion
-    // The target's port holds no other grant, so the second grant was given its tag in the cycle
-    // before it left. A completion presented up to that cycle is dropped.
-    second_index = -1;
-    foreach (granted[port][g])
-      if (granted[port][g].connection == target && g != first_index)
-        second_index = g;
-    checks++;
-    if (second_index < 0) begin
-      fail($sformatf("no second grant for connection %0d after its first completion", target));
-      return;
+      second = grants_of[connection][1];
+      checks++;
+      if (second.tag != tag) begin
+        fail($sformatf("tag %0d: the second grant of connection %0d carries tag %0d, expected the only free tag, so the case is not reached",
+                       tag, connection, second.tag));
+        continue;
+      end
+      checks++;
+      if (second.cycle <= duplicate_cycle[index]) begin
+        fail($sformatf("tag %0d: the second grant left at clk cycle %0d, not after the duplicate at %0d, so the case is not reached",
+                       tag, second.cycle, duplicate_cycle[index]));
+        continue;
+      end
+      reached++;
+      lead = second.cycle - duplicate_cycle[index];
+      if (least_lead < 0 || lead < least_lead)
+        least_lead = lead;
+      if (lead > most_lead)
+        most_lead = lead;
+      checks++;
+      for (int g = 2; g < grants_of[connection].size(); g++)
+        fail($sformatf("tag %0d: duplicate credited, connection %0d with limit 1 took grant %0d with tag %0d at clk cycle %0d",
+                       tag, connection, g + 1, grants_of[connection][g].tag, grants_of[connection][g].cycle));
     end
-    second = granted[port][second_index];
-    $display("tags: second grant with tag %0d at clk cycle %0d", second.tag, second.cycle);
-    checks++;
-    if (second.tag != tag)
-      fail($sformatf("the second grant carries tag %0d, expected %0d, the only free tag", second.tag, tag));
-    checks++;
-    if (second.cycle <= second_cycle)
-      fail($sformatf("the second grant left at clk cycle %0d, not after the second completion at %0d, so the case is not reached",
-                     second.cycle, second_cycle));
-
-    // Expect a credit for the first completion only
-    presented = forged_count + 2;
-    $display("tags: counters with the second grant outstanding");
-    expect_counter(CPL_CREDITED, 1);
-    expect_counter(CPL_DROPPED, presented - 1);
-    expect_counter(CPL_OVERRUN, 0);
-    expect_counter(CPL_IGNORED, 0);
-    expect_counter(GRANTS, 257);
-    expect_free_tags(0);
-    expect_limit_word(target, 1, 1);
-
-    // Complete the second grant and every filler, each once
-    granted[port].delete(first_index);
-    complete_grants();
-    wait_cycles(DRAIN_CYCLES);
-    presented += 256;
-    $display("tags: counters after every grant is completed");
-    expect_counter(CPL_CREDITED, 257);
-    expect_counter(CPL_DROPPED, presented - 257);
-    expect_counter(CPL_OVERRUN, 0);
-    expect_counter(GRANTS, 257);
-    expect_counter(DB_ACCEPTED, 257);
-    expect_counter(DB_PI_DROPPED, 0);
-    expect_free_tags(256);
-    expect_limit_word(target, 0, 1);
+    $display("tags: %0d of %0d tags had their second grant after the duplicate, %0d to %0d clk cycles after it",
+             reached, TAGS, least_lead, most_lead);
   endtask
 
+  // Check every connection's LIMIT word, printing only a mismatch
+  task automatic check_all_limits(input int outstanding);
+    logic [31:0] data;
+    int matched;
+    matched = 0;
+    for (int connection = 0; connection < CONNECTIONS; connection++) begin
+      write_register(LIMIT_SEL_ADDRESS, 32'(connection), "LIMIT_SEL");
+      read_register(LIMIT_ADDRESS, data, "LIMIT");
+      checks++;
+      if (data[13:8] !== 6'(outstanding) || data[5:0] !== 6'd1)
+        fail($sformatf("LIMIT of connection %0d reads outstanding %0d and limit %0d, expected %0d and 1",
+                       connection, data[13:8], data[5:0], outstanding));
+      else
+        matched++;
+    end
+    $display("tags:   LIMIT outstanding %0d and limit 1 in %0d of %0d connections", outstanding, matched, CONNECTIONS);
+  endtask
+
+  // Complete every grant still outstanding, each once on its own port, one a port every eight cycles
+  int completed = 0;
+
+  task automatic complete_outstanding(input int expected);
+    grant_t grant;
+    int start;
+    for (int connection = 0; connection < CONNECTIONS; connection++)
+      for (int g = 1; g < grants_of[connection].size(); g++)
+        to_complete[connection % 8].push_back(grants_of[connection][g]);
+    engines_complete = 1'b1;
+    start = clk_cycles;
+    while (completed < expected && clk_cycles - start < STEP_CYCLES) begin
+      @(posedge clk);
+      #(drive_delay);
+      for (int e = 0; e < 8; e++) begin
+        if (to_complete[e].size() > 0) begin
+          grant = to_complete[e].pop_front();
+          cpl_valid[e] = 1'b1;
+          cpl_data[e] = {5'd0, grant.connection, grant.tag};
+          completed++;
+        end
+      end
+      @(posedge clk);
+      #(drive_delay);
+      cpl_valid = '0;
+      wait_cycles(ROUND_CYCLES - 2);
+    end
+    if (completed < expected)
+      fail($sformatf("%0d grants completed, expected %0d", completed, expected));
+  endtask
+
+  // Present completions once the last first grants begin
+  bit setup_start = 1'b0;
+  bit presenting_done = 1'b0;
+
   initial begin
-    $display("tags: resetting both domains");
+    wait (setup_start);
+    wait (grants_taken >= TAGS - BACKLOG_GRANTS);
+    present_rounds();
+    presenting_done = 1'b1;
+  end
+
+  // Check that every tag is held before the cases start
+  initial begin
+    wait (setup_start);
+    wait_for("descriptors accepted", accepted, DESCRIPTORS_EACH * CONNECTIONS);
+    wait_for("first grants", grants_taken, TAGS);
+    $display("tags: all %0d tags held, %0d descriptors accepted, at clk cycle %0d", TAGS, accepted, clk_cycles);
+    checks++;
+    if (case_tag.size() != TAGS)
+      fail($sformatf("%0d connections hold a tag, expected %0d", case_tag.size(), TAGS));
+    if (errors != 0)
+      finish_run();
+    setup_done = 1'b1;
+  end
+
+  initial begin
+    int presented;
+
+    // Give every connection limit 1 in the core's sweep
+    $display("tags: resetting both domains, DEFAULT_LIMIT 1 before the core leaves reset");
     repeat (16) @(posedge clk);
     #(drive_delay);
-    rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    write_register(DEFAULT_LIMIT_ADDRESS, 32'd1, "DEFAULT_LIMIT");
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b1;
     wait_core_ready();
-    test_duplicate(1, 11'd13);
-    test_duplicate(3, 11'd14);
+    expect_limit_word(11'd0, 0, 1);
+    expect_limit_word(11'(CONNECTIONS - 1), 0, 1);
+
+    // Hold every tag, one to a connection, with two descriptors waiting behind each
+    // The last BACKLOG_GRANTS first grants are made while the ports present completions.
+    $display("tags: %0d descriptors for each of %0d connections", DESCRIPTORS_EACH, CONNECTIONS);
+    setup_start = 1'b1;
+    enqueue_all();
+    wait (presenting_done && setup_done);
+    presented = forged_count + 2 * TAGS;
+    $display("tags: %0d forged completions presented, %0d left out, draining", forged_count, omitted_count);
+    wait_cycles(DRAIN_CYCLES);
+
+    // Expect a credit for each first completion only
+    check_cases();
+    $display("tags: counters with the second grants outstanding");
+    expect_counter(CPL_CREDITED, TAGS);
+    expect_counter(CPL_DROPPED, presented - TAGS);
+    expect_counter(CPL_OVERRUN, 0);
+    expect_counter(CPL_IGNORED, 0);
+    expect_counter(GRANTS, 2 * TAGS);
+    expect_free_tags(0);
+    check_all_limits(1);
+
+    // Complete the second and third grants, each once
+    complete_outstanding((DESCRIPTORS_EACH - 1) * CONNECTIONS);
+    wait_cycles(DRAIN_CYCLES);
+    presented += completed;
+    $display("tags: counters after every grant is completed");
+    expect_counter(CPL_CREDITED, DESCRIPTORS_EACH * CONNECTIONS);
+    expect_counter(CPL_DROPPED, presented - DESCRIPTORS_EACH * CONNECTIONS);
+    expect_counter(CPL_OVERRUN, 0);
+    expect_counter(CPL_IGNORED, 0);
+    expect_counter(GRANTS, DESCRIPTORS_EACH * CONNECTIONS);
+    expect_counter(DB_ACCEPTED, DESCRIPTORS_EACH * CONNECTIONS);
+    expect_counter(DB_PI_DROPPED, 0);
+    expect_free_tags(TAGS);
+    expect_limit_word(11'd0, 0, 1);
+    expect_limit_word(11'(CONNECTIONS - 1), 0, 1);
     finish_run();
   end
 

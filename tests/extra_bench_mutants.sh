@@ -33,6 +33,12 @@ add pending_map_1_never_marks completion_tags "$completion" "$mark_bits" \
   "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & (i != 1)) begin"
 add pending_map_1_gate_shut completion_tags "$completion" "$mark_load" \
   "                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i) & (i != 1))"
+add pending_map_18_never_marks completion_tags "$completion" "$mark_bits" \
+  "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 1) && (b == 2))) begin"
+add pending_map_157_never_marks completion_tags "$completion" "$mark_bits" \
+  "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 9) && (b == 13))) begin"
+add pending_map_0_never_marks completion_tags "$completion" "$mark_bits" \
+  "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 0) && (b == 0))) begin"
 add wait_4_pops_on_0 wait_lists "$scheduler" "$pop" \
   "            wire        pop = update_return & (update_port == ((g == 4) ? 0 : g));"
 add wait_1_pops_on_6 wait_lists "$scheduler" "$pop" \
