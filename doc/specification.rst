@@ -1303,7 +1303,9 @@ On the release 1.0 layout this gives 59 clusters: 27 on the base grid,
 two more at the register block, 12 at the scheduler, 14 at the completion
 return and four at the intake. That is 1,357 spares and 236 tie cells,
 1,593 cells of 180.6 um2 in all. Measured against release 1.0, that is
-3.0% of its instances and 2.0% of its standard-cell area. The count follows
+3.0% of its instances and 2.0% of its standard-cell area. The same plan
+on the release 1.3 layout gives 62 clusters, 1,674 spare and tie cells
+of 189.8 um2, among them 124 spare flops. The count follows
 from the fixes above. The largest, a saturating counter or an 11-bit mux,
 takes four clusters, and each of the four units has at least four
 clusters within 20 um of the middle of its registers, so it can take such
@@ -1342,7 +1344,8 @@ unless the fix also opens a hop of a chain and links it in.
 This costs scan coverage. While unused, the 1,357 spares cannot be tested,
 because their inputs are tied, and they do nothing. A spare flop that a
 fix takes into use is not scanned, and neither is the logic that only it
-observes. The 118 spare flops come to 0.85% of the block's 13,926 flops.
+observes. The 118 spare flops of release 1.1 come to 0.85% of the
+block's 13,926 flops, and the 124 of release 1.3 to 0.89%.
 
 Stage and map
 -------------
