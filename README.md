@@ -44,9 +44,11 @@ Every release stays buildable from committed files. `make release-1.0`,
 into `build/release-1.0`, `build/release-1.1` and `build/release-1.2` and build each
 release's final layout there with that commit's own make at eight threads (`make final`,
 and for release 1.2 `make eco-views`, which builds release 1.1 and its metal-only ECO
-with the 1.2 views). Each gives the released layout byte for byte. Release 1.3 is built
-by `make final` and `make views` on the head, whose later commits change only documents. To sign a release off again, clone its
-commit and run `make signoff` in the clone, as runs 9, 11, 13 and 16 did.
+with the 1.2 views). Each gives the released layout byte for byte. Release 1.3 is
+commit 5f58460, and the later commits change only documents, so `make final` and
+`make views` on the head build it. To sign a release off again, clone its commit and
+run `make signoff` in the clone, as runs 9, 11 and 13 did. Run 16 did it in two steps,
+because the benches beside the locked one came after its clone (`runs/16-release-1.3.rst`).
 
 Run 16 built release 1.3 with `make signoff` from a clean clone and an empty build
 folder, and signed it off. The figures below are from run 16 unless the table says
@@ -75,8 +77,8 @@ macros' typical-only views and are estimates.
 | Hold cells off the scan inputs | | 609 | 991 |
 | Clock skew, clk and axi_clk, SS | | 65.9, 37.0 ps | 32.5, 9.0 ps |
 | Frozen against release 1.2 | same boundary | ports, pins, pin order and outline equal | |
-| Coverage, lines and branches | at least 90% | 99.3%, 99.5% | 99.7%, 99.4% |
-| Mutants caught, all and control | 85%, 70% | 90%, 85% (83.3%, 85% by the locked testbench alone) | 90%, 95% |
+| Coverage, lines and branches | at least 90% | 99.5%, 99.8% (99.3%, 99.5% by the locked testbench alone) | 99.7%, 99.4% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 85% (83.3%, 85% by the locked testbench alone) | 90%, 95% |
 | Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes; 124 spare flops off the chains | the same, 118 spare flops |
 | Memory BIST on the final netlist | all nine macros | pass | pass |
 
@@ -102,7 +104,7 @@ Open:
   release the sign-off counts the locked testbench only, which catches 25 of the 30
   drawn mutants, one below the bar of 26. Two benches beside it
   (`tests/wait_lists_tb.sv`, `tests/completion_tags_tb.sv`) catch mutants 17, 22 and 24,
-  which is 90% outside a release. Mutants 21 and 29 set a bit that no output reads (bit
+  which is 28 of 30 (93.3%) outside a release. Mutants 21 and 29 set a bit that no output reads (bit
   23 of a completion queue entry and a spare bit of the schedule word), but the
   sign-off's proof of that stops at its CPU limit, with or without a larger `patience`.
   Release 1.3 is therefore signed off by `make signoff` but not by `--release`.
