@@ -1002,6 +1002,14 @@ the new gates leave it no register correspondence, so the lockstep test
 stands in for that proof. The final netlist is proved equal to release
 1.3's own RTL by the sign-off.
 
+Two benches beside the locked testbench reach cases that it never makes,
+through the ports alone, and the sign-off's mutant and coverage checks run
+them too. ``tests/wait_lists_tb.sv`` stalls every engine in turn and in
+pairs, so that every port's wait list fills and drains.
+``tests/completion_tags_tb.sv`` presents, for each of the 256 tags, a
+completion and a duplicate of it while the first is still queued, and
+expects the duplicate to be dropped.
+
 
 Memory BIST
 ===========
