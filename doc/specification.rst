@@ -1007,8 +1007,9 @@ through the ports alone, and the sign-off's mutant and coverage checks run
 them too. ``tests/wait_lists_tb.sv`` stalls every engine in turn and in
 pairs, so that every port's wait list fills and drains.
 ``tests/completion_tags_tb.sv`` presents, for each of the 256 tags, a
-completion and a duplicate of it while the first is still queued, and
-expects the duplicate to be dropped.
+forged completion, the holder's completion and a duplicate of it, all
+while the forged one is still queued. It expects the holder's completion
+to be credited and the duplicate to be dropped.
 
 
 Memory BIST

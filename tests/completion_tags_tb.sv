@@ -37,6 +37,9 @@ module completion_tags_tb;
   localparam int FORGED_AHEAD = 64;
   localparam int FORGED_SPAN = 64;
   localparam int REFORGED_CASES = 12;
+  localparam int EARLY_ROUNDS = 3;
+  localparam int NEIGHBOUR_ROUNDS = 3;
+  localparam int TAG_STRIDE = 16;
   localparam int DRAIN_CYCLES = 512;
   localparam int STEP_CYCLES = 4000;
 
@@ -366,11 +369,13 @@ module completion_tags_tb;
   bit engines_complete = 1'b0;
   int grants_taken = 0;
 
-  // cases in the order of the first grants, one for each tag
+  // cases in steps of TAG_STRIDE tags, one for each tag
+  bit [7:0] first_tag [$];
+  bit [10:0] holder [TAGS];
+  bit tag_seen [TAGS];
   bit [7:0] case_tag [$];
   bit [10:0] case_connection [$];
   int duplicate_cycle [TAGS];
-  bit tag_seen [TAGS];
 
   always @(posedge clk) begin
     grant_t grant;
@@ -386,8 +391,8 @@ module completion_tags_tb;
               fail($sformatf("first grant of connection %0d carries tag %0d, which another first grant holds",
                              grant.connection, grant.tag));
             tag_seen[grant.tag] = 1'b1;
-            case_tag.push_back(grant.tag);
-            case_connection.push_back(grant.connection);
+            holder[grant.tag] = grant.connection;
+            first_tag.push_back(grant.tag);
           end
           grants_of[grant.connection].push_back(grant);
           if (engines_complete)
@@ -397,24 +402,37 @@ module completion_tags_tb;
     end
   end
 
-  // Name a held tag whose case is far off
+  // Name a held tag whose case is far off, or before the cases one far down the grant order
   function automatic bit [7:0] forged_tag(input int current_case, input int index);
     int target;
     target = current_case + FORGED_AHEAD + index % FORGED_SPAN;
-    if (target >= case_tag.size())
-      target = target % case_tag.size();
-    return case_tag[target];
+    if (case_tag.size() == 0)
+      return first_tag[target % first_tag.size()];
+    return case_tag[target % case_tag.size()];
+  endfunction
+
+  function automatic int free_port(input bit [7:0] used, input int omit_port);
+    for (int e = 0; e < 8; e++)
+      if (!used[e] && e != omit_port)
+        return e;
+    return -1;
   endfunction
 
   // Present completions on all ports every eight cycles
   // Together the ports arrive as fast as the block drains them, so the backlog built by the grants
-  // made meanwhile stays while the ports go on. Each tag in turn gets its holder's completion and,
-  // DUPLICATE_ROUNDS later, a duplicate, both behind the backlog. Each case's second grant adds to
-  // the backlog, so one forged completion is left out for each case. Every other completion is
-  // forged with a connection that holds no grant and names a tag whose case is far off.
-  // Before the cases every tag is forged once, and each case's tag is forged again REFORGED_CASES
-  // cases later, once its duplicate has been checked. The latest completion of every other tag is
-  // then a dropped one, so a block that judges a duplicate by another tag's outcome credits it.
+  // made meanwhile stays while the ports go on. Each tag in turn gets a forged completion, its
+  // holder's completion EARLY_ROUNDS later and a duplicate DUPLICATE_ROUNDS after that, all three
+  // behind the backlog. The forged one is dropped, so the holder's completion must be credited
+  // although it follows a completion with its tag, and the duplicate must be dropped.
+  // Each case's second grant adds to the backlog, so one forged completion is left out for each
+  // case. Every other completion is forged with a connection that holds no grant and names a tag
+  // whose case is far off. Before the cases every tag is forged once, and each case's tag is forged
+  // again REFORGED_CASES cases later, once its duplicate has been checked. The latest completion of
+  // every other tag is then a dropped one, so a block that judges a duplicate by another tag's
+  // outcome credits it. The cases take the tags in steps of TAG_STRIDE, so tags close in value are
+  // far apart in time, and between each case's credit and its duplicate a neighbouring tag (that of
+  // the case TAG_STRIDE on) is forged. A block that judges the duplicate by its neighbour's outcome
+  // then credits it as well.
   bit setup_done = 1'b0;
   int forged_count = 0;
   int omitted_count = 0;
@@ -429,6 +447,8 @@ module completion_tags_tb;
     int omit_port;
     int first_index;
     int duplicate_index;
+    int early_index;
+    int neighbour_index;
     int sweep_index;
     bit [7:0] used;
     bit [23:0] words [8];
@@ -447,6 +467,8 @@ module completion_tags_tb;
       omit_port = -1;
       first_index = -1;
       duplicate_index = -1;
+      early_index = -1;
+      neighbour_index = -1;
       offset = round - start_round;
 
       // Place the first completion of a case
@@ -474,6 +496,34 @@ module completion_tags_tb;
           fail($sformatf("round %0d: two completions on port %0d", round, port));
         words[port] = {5'd0, case_connection[duplicate_index], case_tag[duplicate_index]};
         used[port] = 1'b1;
+      end
+
+      // Forge a case's tag ahead of its holder's completion
+      offset = round - start_round + EARLY_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % CASE_ROUNDS == 0 && offset / CASE_ROUNDS < TAGS) begin
+        early_index = offset / CASE_ROUNDS;
+        port = free_port(used, omit_port);
+        if (port < 0)
+          fail($sformatf("round %0d: no port left for the forged completion of case %0d", round, early_index));
+        else begin
+          words[port] = {5'd0, FORGED_CONNECTION, case_tag[early_index]};
+          used[port] = 1'b1;
+          forged_count++;
+        end
+      end
+
+      // Forge a neighbouring tag between a credit and its duplicate
+      offset = round - start_round - NEIGHBOUR_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % CASE_ROUNDS == 0 && offset / CASE_ROUNDS < TAGS) begin
+        neighbour_index = offset / CASE_ROUNDS;
+        port = free_port(used, omit_port);
+        if (port < 0)
+          fail($sformatf("round %0d: no port left for the neighbour of case %0d", round, neighbour_index));
+        else begin
+          words[port] = {5'd0, FORGED_CONNECTION, case_tag[(neighbour_index + TAG_STRIDE) % TAGS]};
+          used[port] = 1'b1;
+          forged_count++;
+        end
       end
 
       // Forge the rest, sweeping every tag before the cases
@@ -510,9 +560,10 @@ module completion_tags_tb;
   endtask
 
   // Check each case at the ports: one second grant, on its own tag, after the duplicate
-  // With all other tags held, the first completion frees the only tag that the second grant can
-  // take. The duplicate was presented before that grant was given the tag, so it must be dropped
-  // and leave the outstanding count at the limit, and no third grant may leave.
+  // The forged completion ahead of the holder's is dropped, so the holder's must be credited. With
+  // all other tags held, it frees the only tag that the second grant can take. The duplicate was
+  // presented before that grant was given the tag, so it must be dropped and leave the outstanding
+  // count at the limit, and no third grant may leave.
   task automatic check_cases();
     bit [10:0] connection;
     bit [7:0] tag;
@@ -529,7 +580,8 @@ module completion_tags_tb;
       tag = case_tag[index];
       checks++;
       if (grants_of[connection].size() < 2) begin
-        fail($sformatf("tag %0d: no second grant for connection %0d after its first completion", tag, connection));
+        fail($sformatf("tag %0d: no second grant for connection %0d, so its completion behind a dropped one was not credited",
+                       tag, connection));
         continue;
       end
       second = grants_of[connection][1];
@@ -627,10 +679,16 @@ module completion_tags_tb;
     wait_for("first grants", grants_taken, TAGS);
     $display("tags: all %0d tags held, %0d descriptors accepted, at clk cycle %0d", TAGS, accepted, clk_cycles);
     checks++;
-    if (case_tag.size() != TAGS)
-      fail($sformatf("%0d connections hold a tag, expected %0d", case_tag.size(), TAGS));
+    if (first_tag.size() != TAGS)
+      fail($sformatf("%0d connections hold a tag, expected %0d", first_tag.size(), TAGS));
     if (errors != 0)
       finish_run();
+
+    // Order the cases by tag as 0, 16 to 240, then 1, 17 and on
+    for (int index = 0; index < TAGS; index++) begin
+      case_tag.push_back(8'((index % TAG_STRIDE) * (TAGS / TAG_STRIDE) + index / TAG_STRIDE));
+      case_connection.push_back(holder[case_tag[index]]);
+    end
     setup_done = 1'b1;
   end
 

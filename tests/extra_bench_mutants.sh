@@ -25,8 +25,10 @@ scheduler=rtl/qps_scheduler.v
 pass_load="      assign pass_load = done_record & (done_tag[7:4] == i);"
 mark_bits="            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b)) begin"
 mark_load="                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i))"
+pass_bits="          if (done_tag[3:0] == b) begin"
 pop="            wire        pop = update_return & (update_port == g);"
 push="            wire        push = resolve_wait & (resolve_port == g);"
+count="                    count <= push ? (count + 9'd1) : (count - 9'd1);"
 add pass_map_3_on_2 completion_tags "$completion" "$pass_load" \
   "      assign pass_load = done_record & (done_tag[7:4] == ((i == 3) ? 2 : i));"
 add pending_map_1_never_marks completion_tags "$completion" "$mark_bits" \
@@ -39,6 +41,12 @@ add pending_map_157_never_marks completion_tags "$completion" "$mark_bits" \
   "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 9) && (b == 13))) begin"
 add pending_map_0_never_marks completion_tags "$completion" "$mark_bits" \
   "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 0) && (b == 0))) begin"
+add pass_map_182_on_group completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) | ((i == 11) && (b == 6))) begin"
+add pass_map_32_never_written completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) & !((i == 2) && (b == 0))) begin"
+add pass_map_200_never_written completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) & !((i == 12) && (b == 8))) begin"
 add wait_4_pops_on_0 wait_lists "$scheduler" "$pop" \
   "            wire        pop = update_return & (update_port == ((g == 4) ? 0 : g));"
 add wait_1_pops_on_6 wait_lists "$scheduler" "$pop" \
@@ -47,6 +55,12 @@ add wait_0_pushes_on_4 wait_lists "$scheduler" "$push" \
   "            wire        push = resolve_wait & (resolve_port == ((g == 0) ? 4 : g));"
 add wait_6_pushes_on_7 wait_lists "$scheduler" "$push" \
   "            wire        push = resolve_wait & (resolve_port == ((g == 6) ? 7 : g));"
+add wait_0_count_bit_4_stuck wait_lists "$scheduler" "$count" \
+  "                    count <= (push ? (count + 9'd1) : (count - 9'd1)) & ((g == 0) ? 9'h1EF : 9'h1FF);"
+add wait_5_count_bit_5_stuck wait_lists "$scheduler" "$count" \
+  "                    count <= (push ? (count + 9'd1) : (count - 9'd1)) & ((g == 5) ? 9'h1DF : 9'h1FF);"
+add wait_3_count_bit_4_stuck wait_lists "$scheduler" "$count" \
+  "                    count <= (push ? (count + 9'd1) : (count - 9'd1)) & ((g == 3) ? 9'h1EF : 9'h1FF);"
 
 fail() {
   echo "extra bench mutants: $1"

@@ -12,7 +12,7 @@ module wait_lists_tb;
   localparam bit [15:0] FREE_SLOTS_ADDRESS = 16'h003C;
   localparam bit [15:0] FREE_TAGS_ADDRESS = 16'h0040;
   localparam bit [31:0] ID_VALUE = 32'h4A515053;
-  localparam int TIMEOUT_CYCLES = 60000;
+  localparam int TIMEOUT_CYCLES = 150000;
   localparam int STEP_CYCLES = 4000;
   localparam int SETTLE_CYCLES = 64;
 
@@ -33,6 +33,15 @@ module wait_lists_tb;
   localparam int TRAFFIC_CONNECTIONS = 2;
   localparam int LEAST_WAITING = 3;
   localparam int RANDOM_READY_CYCLES = 200;
+
+  // connections of a stalled port in a long list, above those of the sets
+  // 136 connections leave 129 waiting, so the list length passes 128. The stride must be coprime with
+  // the list size, and the traffic connections take the port's last 15 numbers.
+  localparam int LONG_FIRST = 105;
+  localparam int LONG_CONNECTIONS = 136;
+  localparam int LONG_STRIDE = 37;
+  localparam int LONG_TRAFFIC_CONNECTIONS = 15;
+  localparam int LONG_TRAFFIC_EVERY = 4;
 
   // clocks: axi_clk rises with every other clk rising edge
   real period_ns = 1.176;
@@ -320,6 +329,7 @@ module wait_lists_tb;
   bit [15:0] next_index [2048];
   bit [18:0] to_complete [8][$];
   bit tag_out [256];
+  bit [10:0] grant_order [8][$];
   int owed [8];
   int enqueued_total = 0;
   int completions_total = 0;
@@ -371,6 +381,13 @@ module wait_lists_tb;
                            expected[connection][0][15:0]));
           void'(expected[connection].pop_front());
           owed[connection[2:0]]--;
+        end
+        if (grant_order[e].size() > 0) begin
+          checks++;
+          if (connection !== grant_order[e][0])
+            fail($sformatf("port %0d: connection %0d granted out of turn, expected connection %0d",
+                           e, connection, grant_order[e][0]));
+          void'(grant_order[e].pop_front());
         end
         if (tag_out[tag])
           fail($sformatf("port %0d: connection %0d granted with tag %0d, which is still outstanding", e, connection, tag));
@@ -594,6 +611,78 @@ module wait_lists_tb;
     check_drained(what);
   endtask
 
+  // Number the long list connections out of order, so that neighbours in the list lie far apart
+  function automatic bit [10:0] long_connection_of(int port, int index);
+    return 11'(8 * (LONG_FIRST + (index * LONG_STRIDE) % LONG_CONNECTIONS) + port);
+  endfunction
+
+  function automatic bit [10:0] long_traffic_of(int port, int index);
+    return 11'(8 * (LONG_FIRST + LONG_CONNECTIONS + index % LONG_TRAFFIC_CONNECTIONS) + port);
+  endfunction
+
+  // Check that a stalled port holds its grants and every other connection of the list waits
+  task automatic check_long_list(input int p, input string what);
+    logic [31:0] word;
+    int outstanding;
+    int waiting;
+    outstanding = 0;
+    waiting = 0;
+    checks++;
+    if (gnt_valid[p] !== 1'b1)
+      fail($sformatf("%s: port %0d offers no grant while it stalls", what, p));
+    for (int index = 0; index < LONG_CONNECTIONS; index++) begin
+      bit [10:0] connection;
+      connection = long_connection_of(p, index);
+      read_limit(connection, word);
+      outstanding += word[13:8];
+      checks++;
+      if (expected[connection].size() != 1)
+        fail($sformatf("%s: connection %0d has %0d descriptors, expected 1", what, connection,
+                       expected[connection].size()));
+      else if (word[13:8] == 0) begin
+        waiting++;
+        if (word[17:16] !== 2'd2)
+          fail($sformatf("%s: connection %0d holds no grant for its descriptor but reads state %0d, expected 2",
+                         what, connection, word[17:16]));
+      end
+    end
+    checks++;
+    if (outstanding != PORT_GRANTS)
+      fail($sformatf("%s: port %0d connections hold %0d grants, expected %0d", what, p, outstanding, PORT_GRANTS));
+    checks++;
+    if (waiting != LONG_CONNECTIONS - PORT_GRANTS)
+      fail($sformatf("%s: %0d connections of port %0d wait, expected %0d", what, waiting, p,
+                     LONG_CONNECTIONS - PORT_GRANTS));
+    $display("wait lists: %s: port %0d holds %0d grants, %0d connections wait", what, p, outstanding, waiting);
+  endtask
+
+  // Stall one port until a long list waits for it, then release it
+  // Each connection has one descriptor, so the port grants them in the order of their enqueues.
+  task automatic stall_long(input int p);
+    int traffic_port;
+    string what;
+    traffic_port = (p + 5) % 8;
+    what = $sformatf("port %0d long list", p);
+    $display("wait lists: %s: port %0d stalls, %0d connections queue for it, port %0d keeps granting",
+             what, p, LONG_CONNECTIONS, traffic_port);
+    set_ready(8'(1 << p), 1'b0);
+    for (int index = 0; index < LONG_CONNECTIONS; index++) begin
+      grant_order[p].push_back(long_connection_of(p, index));
+      enqueue(long_connection_of(p, index));
+      if (index % LONG_TRAFFIC_EVERY == 0)
+        enqueue(long_traffic_of(traffic_port, index / LONG_TRAFFIC_EVERY));
+    end
+    wait_granted(~8'(1 << p), {what, " traffic"});
+    check_counts(PORT_GRANTS, {what, " stalled"});
+    check_long_list(p, {what, " stalled"});
+    stop_on_errors();
+
+    $display("wait lists: %s released", what);
+    set_ready(8'(1 << p), 1'b1);
+    wait_granted(8'hFF, {what, " released"});
+    check_drained(what);
+  endtask
+
   initial begin
     string test;
     logic [31:0] data;
@@ -629,6 +718,10 @@ module wait_lists_tb;
     stall_two(4, 0, 10);
     stall_two(2, 5, 11);
     stall_two(7, 3, 12);
+
+    // Stall each port alone behind a long wait list
+    for (int p = 0; p < 8; p++)
+      stall_long(p);
 
     expect_counter(CPL_IGNORED, 32'd0, "at the end");
     finish_run();
