@@ -25,6 +25,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 14  14-power-breakdown            analysis    -          -      -       -        -    -
 15  15-power-recovery             sign-off    +68.9      0      +6.7    0        0    49,923 inst.
 16  16-release-1.3                release     +68.9      0      +6.7    0        0    49,923 inst.
+17  17-release-1.3-signoff        release     +68.9      0      +6.7    0        0    49,923 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -38,4 +39,5 @@ use and no cell added or moved, and run 13 rebuilt releases 1.0, 1.1 and 1.2 fro
 clean clone. Run 14 broke release 1.2's logic power down before release 1.3, and run 15
 laid release 1.3 out and signed it off with every check passing but ``mutants``. Run 16
 rebuilt release 1.3 from a clean clone and signed it off with two benches beside the
-locked one. DRC counts markers outside the rules that stock blocks break.
+locked one, and run 17 signed off release 1.3's commit from a clean clone after the
+benches had been extended. DRC counts markers outside the rules that stock blocks break.

@@ -19,7 +19,7 @@ block's descriptor cache.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 1.3 | 5f58460 | release 1.2's function with 152 more clock gates, laid out again on release 1.2's floorplan and boundary | `runs/14-power-breakdown.rst`, `runs/15-power-recovery.rst`, `runs/16-release-1.3.rst` |
+| 1.3 | bf2235b | release 1.2's function with 152 more clock gates, laid out again on release 1.2's floorplan and boundary | `runs/14-power-breakdown.rst`, `runs/15-power-recovery.rst`, `runs/16-release-1.3.rst`, `runs/17-release-1.3-signoff.rst` |
 | 1.2 | 8e29998 | release 1.1 with the error counters stopping at bit 31, a metal-only change made from four of its spares | `runs/12-counter-stop-eco.rst`, `runs/13-release-1.2.rst` |
 | 1.1 | 90f7393 | release 1.0 with 1,593 spare and tie cells in its free sites, for a later metal-only fix | `runs/10-spare-cells.rst`, `runs/11-release-1.1.rst` |
 | 1.0 | 2422842 | the first signed-off layout | `runs/08-closure-signoff.rst`, `runs/09-release-1.0.rst` |
@@ -45,15 +45,15 @@ into `build/release-1.0`, `build/release-1.1` and `build/release-1.2` and build 
 release's final layout there with that commit's own make at eight threads (`make final`,
 and for release 1.2 `make eco-views`, which builds release 1.1 and its metal-only ECO
 with the 1.2 views). Each gives the released layout byte for byte. Release 1.3 is
-commit 5f58460, and the later commits change only documents, so `make final` and
+commit bf2235b, and the later commits change only documents, so `make final` and
 `make views` on the head build it. To sign a release off again, clone its commit and
-run `make signoff` in the clone, as runs 9, 11 and 13 did. Run 16 did it in two steps,
-because the benches beside the locked one came after its clone (`runs/16-release-1.3.rst`).
+run `make signoff` in the clone, as runs 9, 11, 13 and 17 did.
 
-Run 16 built release 1.3 with `make signoff` from a clean clone and an empty build
-folder, and signed it off. The figures below are from run 16 unless the table says
-otherwise. Power and IR figures, and every timing figure through the SRAMs, rest on the
-macros' typical-only views and are estimates.
+Run 17 built release 1.3 with `make signoff` from a clean clone of bf2235b and an empty
+build folder, and signed it off. The figures below are from run 17 unless the table
+says otherwise, and equal run 16's but for the control mutants. Power and IR figures,
+and every timing figure through the SRAMs, rest on the macros' typical-only views and
+are estimates.
 
 | Target | Specification | Release 1.3 | Release 1.2 (run 13) |
 |---|---|---|---|
@@ -78,7 +78,7 @@ macros' typical-only views and are estimates.
 | Clock skew, clk and axi_clk, SS | | 65.9, 37.0 ps | 32.5, 9.0 ps |
 | Frozen against release 1.2 | same boundary | ports, pins, pin order and outline equal | |
 | Coverage, lines and branches | at least 90% | 99.5%, 99.8% (99.3%, 99.5% by the locked testbench alone) | 99.7%, 99.4% |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 85% (83.3%, 85% by the locked testbench alone) | 90%, 95% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (83.3%, 85% by the locked testbench alone) | 90%, 95% |
 | Scan chains | 16, full scan | 15 chains of 904 or 905 flops on clk, one of 361 on axi_clk; shift passes; 124 spare flops off the chains | the same, 118 spare flops |
 | Memory BIST on the final netlist | all nine macros | pass | pass |
 
@@ -90,21 +90,21 @@ and `doc/power_map.png` shows where the logic power went, by unit over the floor
 
 ## Status
 
-The figures of this README come from run 16, on commit 5f58460, and run 15, on the
-same layout (the RTL, flow and constraints of commit 7c3b52b).
+The figures of this README come from run 17, on commit bf2235b, and runs 15 and 16,
+on the same layout (the RTL, flow and constraints of commit 7c3b52b).
 
 Closed: release 1.3's whole sign-off, `make signoff` on a clean clone, ends in
 SIGNOFF PASS in every mode at SS, TT and FF, with `frozen` judged against release 1.2
-and every project check passing (run 16). The logic power target is met with 40.0%
+and every project check passing (run 17). The logic power target is met with 40.0%
 against the 20% asked, and no other figure moved past its limit. Releases 1.0, 1.1
 and 1.2 stay signed off at their commits and rebuild byte for byte from them.
 
 Open:
-- `signoff run signoff/jorunna_qps.toml --release` fails on `mutants` alone (run 16). At a
+- `signoff run signoff/jorunna_qps.toml --release` fails on `mutants` alone (run 17). At a
   release the sign-off counts the locked testbench only, which catches 25 of the 30
   drawn mutants, one below the bar of 26. Two benches beside it
   (`tests/wait_lists_tb.sv`, `tests/completion_tags_tb.sv`) catch mutants 17, 22 and 24,
-  which is 28 of 30 (93.3%) outside a release. Mutants 21 and 29 set a bit that no output reads (bit
+  which is 28 of 30 (93.3%) outside a release, and every mutant of the control draw. Mutants 21 and 29 set a bit that no output reads (bit
   23 of a completion queue entry and a spare bit of the schedule word), but the
   sign-off's proof of that stops at its CPU limit, with or without a larger `patience`.
   Release 1.3 is therefore signed off by `make signoff` but not by `--release`.
