@@ -124,10 +124,11 @@ signoff: views $(RELEASE_1_2_DEF)
 	$(MAKE) fpcheck || status=1; \
 	$(MAKE) spare_check || status=1; \
 	$(MAKE) floorplan_compare || status=1; \
+	$(MAKE) liberty_check || status=1; \
 	exit $$status
 
-# Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty at SS and FF, the SDC of
-# every mode, the pin order and the spare map
+# Hand-off views in build/final/views: GDS, netlist, SPEF, LEF, Liberty of every mode at SS and FF,
+# the SDC of every mode, the pin order and the spare map
 views: handoff
 
 clean:

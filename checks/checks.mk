@@ -88,3 +88,44 @@ hold_cells:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 checks/hold_cells.py $(CHECK_NETLIST) --csv $(CHECKS_DIR)/hold_cells.csv 2>&1 \
 	  | tee $(CHECKS_DIR)/hold_cells.log
+
+# Liberty models against the block's own port timing in each mode and corner
+# Each session times the final database and SPEF in one mode at one corner, and the comparison
+# reads every setup, hold and delay arc of the model at zero slew and the given output load. A
+# model may be optimistic by no more than its rounding and its load tables between 5.76 and
+# 11.52 fF give (0.7 ps on release 1.3). It may be pessimistic by more, because the model writer
+# reads the setup at the clock-gate enables of the valid inputs, and in shift at the grant counters,
+# up to 5.1 ps above the timer's own path at SS.
+LIBERTY_CHECK_DB ?= $(BUILD)/final/jorunna_qps.odb
+LIBERTY_CHECK_SPEF ?= $(CHECK_SPEF)
+LIBERTY_CHECK_VIEWS ?= $(BUILD)/final/views
+LIBERTY_CHECK_LOAD ?= 10
+LIBERTY_CHECK_OPTIMISTIC ?= 1
+LIBERTY_CHECK_PESSIMISTIC ?= 6
+LIBERTY_CHECK_DIR := $(CHECKS_DIR)/liberty
+LIBERTY_CHECK_MODELS := func_slow func_fast shift_slow shift_fast mbist_slow mbist_fast
+.PHONY: liberty_check liberty_check_mutant
+
+liberty_check:
+	@mkdir -p $(LIBERTY_CHECK_DIR)
+	@status=0; for model in $(LIBERTY_CHECK_MODELS); do \
+	  rm -f $(LIBERTY_CHECK_DIR)/$$model.tsv; \
+	  echo "liberty_check: mode $${model%_*} at the $${model#*_} corner, log in $(LIBERTY_CHECK_DIR)/$$model.log"; \
+	  $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(LIBERTY_CHECK_DB) SPEF=$(LIBERTY_CHECK_SPEF) \
+	    MODE=$${model%_*} CORNER=$${model#*_} LOAD=$(LIBERTY_CHECK_LOAD) WORK_DIR=$(LIBERTY_CHECK_DIR) \
+	    OUT=$(LIBERTY_CHECK_DIR)/$$model.tsv $(PNR) -exit checks/liberty_mode_check.tcl \
+	    > $(LIBERTY_CHECK_DIR)/$$model.log 2>&1 || status=1; \
+	  grep '^liberty_mode_check: ' $(LIBERTY_CHECK_DIR)/$$model.log; \
+	  $(PYTHON) checks/liberty_mode_check.py $(LIBERTY_CHECK_VIEWS)/jorunna_qps_$$model.lib \
+	    $(LIBERTY_CHECK_DIR)/$$model.tsv --label $$model --load $(LIBERTY_CHECK_LOAD) \
+	    --optimistic $(LIBERTY_CHECK_OPTIMISTIC) --pessimistic $(LIBERTY_CHECK_PESSIMISTIC) \
+	    --csv $(LIBERTY_CHECK_DIR)/$$model.csv || status=1; \
+	done; \
+	echo "liberty_check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# Run the comparison on spoiled copies of one model, each of which must fail
+liberty_check_mutant:
+	LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) MODEL=$(LIBERTY_CHECK_VIEWS)/jorunna_qps_func_slow.lib \
+	  TIMING=$(LIBERTY_CHECK_DIR)/func_slow.tsv LOAD=$(LIBERTY_CHECK_LOAD) \
+	  OPTIMISTIC=$(LIBERTY_CHECK_OPTIMISTIC) PESSIMISTIC=$(LIBERTY_CHECK_PESSIMISTIC) \
+	  PYTHON=$(PYTHON) bash checks/liberty_check_mutants.sh

@@ -357,14 +357,14 @@ is written, and a view that fails its check is removed.
        box, so the DMA block must be allowed to overlap the macro's box in
        the notch. No routing over the block and no antenna data.
    * - Liberty
-     - ``jorunna_qps_slow.lib`` (SS, 0.63 V, 100 C),
-       ``jorunna_qps_fast.lib`` (FF, 0.77 V, 0 C)
+     - ``jorunna_qps_MODE_CORNER.lib``, one for each of the modes
+       ``func``, ``shift`` and ``mbist`` at each of the corners ``slow``
+       (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), six in all
      - the final database and SPEF, each in a session that reads only its
-       own corner's cells, timed by the ``func`` constraints less their
+       own corner's cells, timed by ``constraints/MODE.sdc`` less its
        ``set_driving_cell`` lines
-     - the ``shift`` and ``mbist`` modes, and the input drive, which the
-       chip supplies. ``mbist`` holds the BIST select at 1 and times a
-       subset of the paths that ``func`` times.
+     - the input drive, which the chip supplies, the clock uncertainty
+       and the port budgets. See Timing models below.
    * - SDC
      - ``jorunna_qps_func.sdc``, ``jorunna_qps_shift.sdc``,
        ``jorunna_qps_mbist.sdc``
@@ -398,3 +398,198 @@ derated by 10% each way at every corner, and is an estimate. The port arcs
 of the Liberty models end at the registers next to the pins, but the
 internal timing that the models take as closed includes paths through the
 macros, and flat timing with the SDC times those paths directly.
+
+
+Timing models
+-------------
+
+The block has one Liberty model for each mode at each corner. Each model
+is the block's port timing in its own mode, so you choose the model by
+the mode and the corner of each analysis of the chip, and time it with
+the chip's constraints for that same mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chip analysis
+     - SS model
+     - FF model
+     - The block's pins in that analysis
+   * - Functional
+     - ``jorunna_qps_func_slow.lib``
+     - ``jorunna_qps_func_fast.lib``
+     - ``test_mode`` and ``scan_en`` at 0, functional clocks
+   * - Scan shift
+     - ``jorunna_qps_shift_slow.lib``
+     - ``jorunna_qps_shift_fast.lib``
+     - ``test_mode`` and ``scan_en`` at 1, both clocks at 100 MHz
+   * - Memory BIST
+     - ``jorunna_qps_mbist_slow.lib``
+     - ``jorunna_qps_mbist_fast.lib``
+     - ``test_mode`` and ``scan_en`` at 0, functional clocks
+
+Load exactly one model of the block in each analysis. The ``func`` model
+in a shift analysis, for example, gives the resets no hold arc and no
+path to the outputs, and the SS model in an FF analysis hides hold
+misses at the chip. Hold ``test_mode`` and ``scan_en`` at the values of
+the table, because each model was written with them held there and has
+no arc on them. Earlier hand-offs named the ``func`` models
+``jorunna_qps_slow.lib`` and ``jorunna_qps_fast.lib``. The files are the
+same but for the library name, which is now ``jorunna_qps_func_slow`` and
+``jorunna_qps_func_fast``, so replace both names in your scripts.
+
+Each arc counts from the clock edge at the block's clock pin, and its
+tables start at zero slew at the port. The setup and hold figures carry
+the block's own derate and no clock uncertainty, which your constraints
+add. The clock-to-output and input-to-output delays carry no derate,
+because your timer derates them as cell delays, so derate the block's cell
+as the mode SDC derates cells (0.95 early and 1.05 late). Each delay arc
+comes as a late group and an early group, the early one marked by an
+``sdf_cond``. Both corners of a mode hold the same arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 11 25 25
+
+   * - Ports
+     - Count
+     - Clock
+     - ``func`` and ``mbist``
+     - ``shift``
+   * - Descriptor inputs ``db_valid``, ``db_conn``, ``db_desc``
+     - 124
+     - ``clk``
+     - 124 setup, 124 hold
+     - the same
+   * - Descriptor output ``db_ready``
+     - 1
+     - ``clk``
+     - 1 clock to output
+     - the same, and 1 from ``rst_n``
+   * - Grant inputs ``gnt<e>_ready``
+     - 8
+     - ``clk``
+     - 8 setup, 8 hold
+     - the same
+   * - Grant outputs ``gnt<e>_valid``, ``gnt<e>_data``
+     - 1,056
+     - ``clk``
+     - 1,056 clock to output
+     - the same, and 8 from ``rst_n`` to the valids
+   * - Completion inputs ``cpl<e>_valid``, ``cpl<e>_data``
+     - 200
+     - ``clk``
+     - 200 setup, 200 hold
+     - the same
+   * - AXI4-Lite inputs
+     - 73
+     - ``axi_clk``
+     - 46 setup, 46 hold
+     - the same
+   * - AXI4-Lite outputs
+     - 41
+     - ``axi_clk``
+     - 39 clock to output
+     - the same, and 5 from ``axi_rst_n``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 30
+     - ``clk``
+     - 15 setup, 15 hold, 15 clock to output
+     - the same
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2
+     - ``axi_clk``
+     - 1 setup, 1 hold, 1 clock to output
+     - the same
+   * - ``rst_n``, ``axi_rst_n``
+     - 2
+     - own clock
+     - 1 setup each
+     - 1 setup, 1 hold each
+   * - ``test_mode``, ``scan_en``
+     - 2
+     -
+     - none
+     - none
+   * - ``clk``, ``axi_clk``
+     - 2
+     -
+     - minimum period, minimum pulse width, early and late clock tree path
+     - the same
+
+The 27 AXI4-Lite inputs without an arc are those that the register block
+never reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
+``s_axi_wdata[31:11]``, ``s_axi_wstrb[3:2]``), and the 2 outputs without
+one are the constant ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``. The
+AXI4-Lite ports have arcs to ``axi_clk`` alone and every other
+functional port to ``clk`` alone. The scan pins keep their arcs in every
+mode, because the scan flops' scan-input setup is timed whatever
+``scan_en`` holds.
+
+In ``func`` and ``mbist`` each reset has only the setup arc of its
+synchronizer's first flop, which needs no timing from the chip (see
+Resets). In ``shift`` the raw resets act on the logic, so each gets a hold
+arc, and ``rst_n`` reaches ``db_ready`` and the eight ``gnt<e>_valid`` and
+``axi_rst_n`` reaches ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` without a
+register. The functional ports keep their arcs and figures in ``shift``,
+but for the clock to these same outputs, which is 18 to 84 ps shorter at
+SS, and the setup of three ``gnt<e>_ready``, which is 5 ps longer.
+
+The BIST has no port of its own. It is started and read over AXI4-Lite,
+and ``mbist`` differs from ``func`` only by holding the BIST select at 1,
+which switches paths into the macros and none at a port. The ``mbist``
+models are therefore equal to the ``func`` models at both corners, arc for
+arc and value for value. They are handed over as models of their own, so
+that each mode of the chip reads its own.
+
+``make liberty_check`` compares every model with the block's own timing.
+For each mode and corner, a session of its own times the final database
+and SPEF with that mode's constraints, no driving cell, no clock
+uncertainty, a zero delay on each port against each clock in turn and
+10 fF on each output. The comparison reads every setup, hold, clock-to-output
+and input-to-output arc of the model at that point, and fails on an arc
+that the timing lacks, on a path that the model lacks, or on a model or
+report that is missing or cannot be read. A model may be up to 1 ps more
+optimistic than the timing, which covers its rounding and its load tables,
+and up to 6 ps more pessimistic. The model writer reads the setup at the
+clock-gate enables of the valid inputs, and in ``shift`` at the grant
+counters, a few ps above the timer, always on the safe side. The clock
+arcs are not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Model
+     - Figures
+     - Most optimistic
+     - Most pessimistic
+   * - ``jorunna_qps_func_slow.lib``
+     - 6,028
+     - 0.56 ps, clock to ``gnt6_data[78]``
+     - 2.29 ps, setup of ``s_axi_awvalid``
+   * - ``jorunna_qps_func_fast.lib``
+     - 6,028
+     - 0.67 ps, clock to ``gnt6_data[78]``
+     - 1.23 ps, setup of ``s_axi_arvalid``
+   * - ``jorunna_qps_shift_slow.lib``
+     - 6,088
+     - 0.56 ps, clock to ``gnt6_data[78]``
+     - 5.14 ps, setup of ``gnt1_ready``
+   * - ``jorunna_qps_shift_fast.lib``
+     - 6,088
+     - 0.67 ps, clock to ``gnt6_data[78]``
+     - 2.73 ps, setup of ``gnt1_ready``
+   * - ``jorunna_qps_mbist_slow.lib``
+     - 6,028
+     - 0.56 ps, clock to ``gnt6_data[78]``
+     - 2.29 ps, setup of ``s_axi_awvalid``
+   * - ``jorunna_qps_mbist_fast.lib``
+     - 6,028
+     - 0.67 ps, clock to ``gnt6_data[78]``
+     - 1.23 ps, setup of ``s_axi_arvalid``
+
+The figures are those of release 1.3's layout. A figure counts one table
+of one arc, rise or fall, so each setup, hold or delay arc gives two.

@@ -64,8 +64,10 @@ $(FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sha $(SPARES
 HANDOFF_DIR := $(FINAL_DIR)/views
 HANDOFF_WORK := $(FINAL_DIR)/handoff
 HANDOFF_MODES := func shift mbist
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/jorunna_qps,.gds .v .spef .lef _slow.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc)) \
-  $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/spare_map.csv
+HANDOFF_CORNERS := slow fast
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/jorunna_qps_$(mode)_%.lib))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/jorunna_qps,.gds .v .spef .lef $(HANDOFF_MODES:%=_%.sdc)) \
+  $(HANDOFF_LIBS) $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/spare_map.csv
 HANDOFF_ENV = $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb SPEF=$(FINAL_DIR)/jorunna_qps.spef \
   SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK)
 
@@ -86,10 +88,10 @@ $(HANDOFF_DIR)/jorunna_qps.v: $(FINAL_GDS)
 	  echo "views: $(FINAL_DIR)/jorunna_qps.v holds fill, decap or tap cells"; exit 1; fi
 	cp $(FINAL_DIR)/jorunna_qps.v $@
 
-# Write the timing model of one corner in the functional mode
+# Write the timing model of one mode at one corner, named jorunna_qps_MODE_CORNER.lib
 $(HANDOFF_DIR)/jorunna_qps_%.lib: $(BUILD)/stamps/handoff_scripts.sha $(BUILD)/stamps/sdc.sha $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_WORK)
-	set -o pipefail; $(HANDOFF_ENV) VIEW=liberty CORNER=$* \
+	set -o pipefail; $(HANDOFF_ENV) VIEW=liberty MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
 
 # Write one mode's constraints with every value resolved

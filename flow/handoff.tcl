@@ -8,9 +8,13 @@ set out_dir $::env(OUT_DIR)
 set work_dir $::env(WORK_DIR)
 file mkdir $out_dir $work_dir
 
-# Timing model of one corner
+# Timing model of one mode at one corner
 if {$view eq "liberty"} {
+  set mode $::env(MODE)
   set corner $::env(CORNER)
+  if {$mode ni {func shift mbist} || $corner ni {slow fast}} {
+    error "handoff: no timing model for mode '$mode' at corner '$corner'"
+  }
 
   # Read one corner alone
   # With both corners in one session the fast view would take the slow clock-to-output.
@@ -27,8 +31,9 @@ if {$view eq "liberty"} {
   read_spef $::env(SPEF)
 
   # Copy the constraints without driving cells
-  # A driving cell's delay would be counted into every arc of the timing model.
-  set sdc_copy $work_dir/sdc_$corner
+  # A driving cell's delay would be counted into every arc of the timing model. Each model has its
+  # own copy, so that models written side by side never share one.
+  set sdc_copy $work_dir/sdc_${mode}_$corner
   file mkdir $sdc_copy
   foreach file [glob $sdc_dir/*.sdc] {
     set input [open $file]
@@ -42,13 +47,14 @@ if {$view eq "liberty"} {
     close $output
   }
 
-  # Time the final layout in the functional mode
+  # Time the final layout in this mode
   set ::clock_tree_built 1
-  read_sdc $sdc_copy/func.sdc
+  read_sdc $sdc_copy/$mode.sdc
 
-  # Write the timing model of this corner
-  write_timing_model -library_name jorunna_qps_$corner -cell_name jorunna_qps $out_dir/jorunna_qps_$corner.lib
-  puts "handoff: wrote $out_dir/jorunna_qps_$corner.lib"
+  # Write the timing model
+  set lib_file $out_dir/jorunna_qps_${mode}_$corner.lib
+  write_timing_model -library_name jorunna_qps_${mode}_$corner -cell_name jorunna_qps $lib_file
+  puts "handoff: wrote $lib_file"
 }
 
 # Constraints of one mode, with every value resolved
