@@ -29,7 +29,7 @@ include flow/back.mk
 include checks/checks.mk
 include tests/counter.mk
 include tests/gating/gating.mk
-include tests/extra_benches.mk
+include tests/bench_runs.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -56,7 +56,7 @@ ci:
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
 	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
-	step "extra benches on their mutants" $(MAKE) extra-bench-mutants; \
+	step "wait list and completion tag runs on their mutants" $(MAKE) bench-runs-mutants; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \

@@ -72,7 +72,9 @@
       "+test=bist",
       "+test=directed",
       "+test=backlog",
-      "+test=stall"
+      "+test=stall",
+      "+test=wait_lists",
+      "+test=completion_tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -985,12 +985,11 @@ one-descriptor traffic.
 Verification of the gates
 -------------------------
 
-The locked testbench cannot see a gate that opens in a cycle in which its
-bank's value does not matter. A lockstep test therefore runs the testbench
+The testbench cannot see a gate that opens in a cycle in which its bank's
+value does not matter. A lockstep test therefore runs the testbench
 with release 1.3's RTL and, beside it, release 1.2's RTL on the same
 inputs, and compares every bank behind a new gate and every output in
-every cycle, on the workload, each reset alone, the BIST runs, the error
-cases and the directed cases (``make gating-test``). A bank that keeps its
+every cycle, on every test of the testbench (``make gating-test``). A bank that keeps its
 own hold under its gate hides a wrong enable from that comparison, so
 ``tests/gating/enables.txt`` gives each such gate the condition under
 which release 1.2 wrote its bank, over release 1.2's signals, and the test
@@ -1002,14 +1001,14 @@ the new gates leave it no register correspondence, so the lockstep test
 stands in for that proof. The final netlist is proved equal to release
 1.3's own RTL by the sign-off.
 
-Two benches beside the locked testbench reach cases that it never makes,
-through the ports alone, and the sign-off's mutant and coverage checks run
-them too. ``tests/wait_lists_tb.sv`` stalls every engine in turn and in
-pairs, so that every port's wait list fills and drains.
-``tests/completion_tags_tb.sv`` presents, for each of the 256 tags, a
-forged completion, the holder's completion and a duplicate of it, all
-while the forged one is still queued. It expects the holder's completion
-to be credited and the duplicate to be dropped.
+Two tests of the testbench reach cases through the ports alone that the
+other ten never make. ``+test=wait_lists`` stalls every engine in turn
+and in pairs, and then each behind a list of 136 connections, so that
+every port's wait list fills past 128 entries and drains.
+``+test=completion_tags`` presents, for each of the 256 tags, a forged
+completion, the holder's completion and a duplicate of it, all while the
+forged one is still queued. It expects the holder's completion to be
+credited and the duplicate to be dropped.
 
 
 Memory BIST

@@ -62,19 +62,6 @@ modes = ["shift"]
 input_ns = [0.0, 1.060]
 output_ns = [0.0, 1.060]
 
-# benches of their own beside the locked testbench, for cases that it never reaches
-# a duplicate completion of every tag while the first is still queued
-[[extra_bench]]
-top = "completion_tags_tb"
-files = ["tb/qps_macro_fault_pkg.sv", "tb/macros/fakeram7_2048x39.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_128x64.v", "tests/completion_tags_tb.sv"]
-plusargs = ["+test=completion_tags"]
-
-# engines that stall one or two ports at a time, so that every port's wait list fills and drains
-[[extra_bench]]
-top = "wait_lists_tb"
-files = ["tb/qps_macro_fault_pkg.sv", "tb/macros/fakeram7_2048x39.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_128x64.v", "tests/wait_lists_tb.sv"]
-plusargs = ["+test=wait_lists"]
-
 # macros with the project's own behavioural models
 [[macro]]
 name = "fakeram7_2048x39"

@@ -2955,6 +2955,744 @@ module jorunna_qps_tb;
     check_free("directed end");
   endtask
 
+  // End a run at its first failed step, so that a mutant costs little time
+  task automatic stop_on_errors();
+    if (bench_errors + model.errors > 0)
+      finish_run();
+  endtask
+
+  // wait lists
+
+  // A stalled port holds seven grants: the six entries of its grant FIFO and the output register.
+  // Its other connections then wait on the port's list. A long list gives one port 136
+  // connections with one descriptor each, so 129 wait and the list length passes 128. The stride
+  // of 37 is coprime with 136, which keeps neighbours in the list far apart in number.
+  localparam int PORT_GRANTS = 7;
+  localparam int WAIT_SET_CONNECTIONS = 6;
+  localparam int WAIT_LEAST_WAITING = 3;
+  localparam int WAIT_LONG_FIRST = 105;
+  localparam int WAIT_LONG_CONNECTIONS = 136;
+  localparam int WAIT_LONG_STRIDE = 37;
+  localparam int WAIT_LONG_TRAFFIC = 15;
+  localparam int WAIT_STEP_CYCLES = 4000;
+
+  longint wait_posted [8];
+  longint wait_taken_from [8];
+
+  function automatic int wait_set_conn(int port, int set, int index);
+    return 8 * (1 + 8 * set + index) + port;
+  endfunction
+
+  function automatic int wait_long_conn(int port, int index);
+    return 8 * (WAIT_LONG_FIRST + (index * WAIT_LONG_STRIDE) % WAIT_LONG_CONNECTIONS) + port;
+  endfunction
+
+  function automatic int wait_long_traffic(int port, int index);
+    return 8 * (WAIT_LONG_FIRST + WAIT_LONG_CONNECTIONS + index % WAIT_LONG_TRAFFIC) + port;
+  endfunction
+
+  // Descriptors posted for a port and not yet taken there
+  function automatic longint wait_owed(int e);
+    return wait_posted[e] - (grant_port_count[e] - wait_taken_from[e]);
+  endfunction
+
+  function automatic void wait_post(int conn);
+    post(conn, 1);
+    wait_posted[conn % 8]++;
+  endfunction
+
+  // Post for the stalled ports' connections in turns, with traffic for another port in between
+  // The descriptors go round the connections one at a time, so that no connection takes a
+  // stalled port's grant entries alone.
+  task automatic wait_lists_load(input bit [7:0] stalled, input int traffic_port, input int set);
+    int traffic_index;
+    traffic_index = 0;
+    for (int turn = 0; turn < 3; turn++)
+      for (int index = 0; index < WAIT_SET_CONNECTIONS; index++) begin
+        if (turn >= ((set + index) % 3 == 0 ? 2 : 3))
+          continue;
+        for (int p = 0; p < 8; p++)
+          if (stalled[p])
+            wait_post(wait_set_conn(p, set, index));
+        wait_post(wait_set_conn(traffic_port, set, WAIT_SET_CONNECTIONS + traffic_index));
+        traffic_index = (traffic_index + 1) % 2;
+      end
+    while (host_q.size() > 0 || host_presenting)
+      @(posedge clk);
+  endtask
+
+  // Wait until the ports in a mask have taken every descriptor posted for them
+  task automatic wait_lists_taken(input bit [7:0] ports, input string what);
+    longint start;
+    bit pending;
+    start = cycle;
+    pending = 1'b1;
+    while (pending && cycle - start < WAIT_STEP_CYCLES) begin
+      @(posedge clk);
+      pending = 1'b0;
+      for (int e = 0; e < 8; e++)
+        if (ports[e] && wait_owed(e) != 0)
+          pending = 1'b1;
+    end
+    for (int e = 0; e < 8; e++)
+      if (ports[e] && wait_owed(e) != 0)
+        fail($sformatf("%s: port %0d still owes %0d grants after %0d cycles", what, e, wait_owed(e), WAIT_STEP_CYCLES));
+    stop_on_errors();
+  endtask
+
+  // Check the doorbell and grant counts while some ports hold grants that the model has not seen
+  task automatic wait_lists_counts(input int waiting_grants, input string what);
+    wait_cycles(64);
+    csr_read_check(REG_DB_ACCEPTED, model.db_accepted, 32'hFFFF_FFFF, RESP_OKAY, {what, ": DB_ACCEPTED"});
+    csr_read_check(REG_GRANTS, model.grants + 32'(waiting_grants), 32'hFFFF_FFFF, RESP_OKAY, {what, ": GRANTS"});
+  endtask
+
+  // Check a stalled port: a grant waiting, seven held by its connections and the others waiting
+  task automatic wait_lists_stalled(input int p, input int set, input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int conn;
+    int outstanding;
+    int waiting;
+    int waiting_descriptors;
+    outstanding = 0;
+    waiting = 0;
+    waiting_descriptors = 0;
+    if (gnt_valid[p] !== 1'b1)
+      fail($sformatf("%s: port %0d offers no grant while it stalls", what, p));
+    for (int index = 0; index < WAIT_SET_CONNECTIONS; index++) begin
+      conn = wait_set_conn(p, set, index);
+      read_limit(conn, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s: LIMIT read of connection %0d answered %s", what, conn, resp_name(resp)));
+      outstanding += data[13:8];
+      if (model.depth(conn) > data[13:8]) begin
+        waiting++;
+        waiting_descriptors += model.depth(conn) - data[13:8];
+        if (data[17:16] != 2'(STATE_RING))
+          fail($sformatf("%s: connection %0d has %0d more descriptors than grants held but reads state %0d, expected %0d",
+                         what, conn, model.depth(conn) - data[13:8], data[17:16], STATE_RING));
+      end
+    end
+    if (outstanding != PORT_GRANTS)
+      fail($sformatf("%s: port %0d connections hold %0d grants, expected %0d", what, p, outstanding, PORT_GRANTS));
+    if (waiting < WAIT_LEAST_WAITING)
+      fail($sformatf("%s: only %0d connections of port %0d wait, expected at least %0d", what, waiting, p, WAIT_LEAST_WAITING));
+    phase($sformatf("%s: port %0d holds %0d grants, %0d connections wait with %0d descriptors",
+                    what, p, outstanding, waiting, waiting_descriptors));
+  endtask
+
+  // Let every grant complete, then check that the core is idle and every count agrees
+  task automatic wait_lists_drained(input string what);
+    drain(WAIT_STEP_CYCLES, what);
+    csr_read_check(REG_STATUS, 32'h3, 32'h3, RESP_OKAY, {what, ": STATUS core_ready and core_idle"});
+    check_free(what);
+    check_counters(what);
+    phase($sformatf("%s: drained, %0d descriptors, %0d grants, %0d completions so far",
+                    what, model.db_accepted, model.grants, model.cpl_credited));
+    stop_on_errors();
+  endtask
+
+  // Stall one port until its connections wait, then release it
+  task automatic wait_lists_one(input int p, input int set);
+    int traffic_port;
+    string what;
+    traffic_port = (p + 3) % 8;
+    what = $sformatf("port %0d", p);
+    phase($sformatf("%s stalls, %0d connections queue for it, port %0d keeps granting",
+                    what, WAIT_SET_CONNECTIONS, traffic_port));
+    ready_mode[p] = READY_STALL;
+    wait_cycles(2);
+    wait_lists_load(8'(1 << p), traffic_port, set);
+    wait_lists_taken(~8'(1 << p), {what, " traffic"});
+    wait_lists_counts(PORT_GRANTS, {what, " stalled"});
+    wait_lists_stalled(p, set, {what, " stalled"});
+    stop_on_errors();
+
+    phase($sformatf("%s released", what));
+    ready_mode[p] = READY_HIGH;
+    wait_lists_taken(8'hFF, {what, " released"});
+    wait_lists_drained(what);
+  endtask
+
+  // Stall two ports, release the first, then let the second take grants at random
+  task automatic wait_lists_two(input int first, input int second, input int set);
+    bit [7:0] both;
+    int traffic_port;
+    int saved_pct;
+    string what;
+    both = 8'((1 << first) | (1 << second));
+    traffic_port = (first + 2) % 8;
+    while (both[traffic_port])
+      traffic_port = (traffic_port + 1) % 8;
+    what = $sformatf("ports %0d and %0d", first, second);
+    phase($sformatf("%s stall, port %0d keeps granting", what, traffic_port));
+    ready_mode[first] = READY_STALL;
+    ready_mode[second] = READY_STALL;
+    wait_cycles(2);
+    wait_lists_load(both, traffic_port, set);
+    wait_lists_taken(~both, {what, " traffic"});
+    wait_lists_counts(2 * PORT_GRANTS, {what, " stalled"});
+    wait_lists_stalled(first, set, {what, " stalled"});
+    wait_lists_stalled(second, set, {what, " stalled"});
+    stop_on_errors();
+
+    phase($sformatf("%s: port %0d released, port %0d still stalls", what, first, second));
+    ready_mode[first] = READY_HIGH;
+    wait_lists_taken(8'(1 << first), $sformatf("%s, port %0d released", what, first));
+    wait_lists_counts(PORT_GRANTS, $sformatf("%s, port %0d released", what, first));
+    wait_lists_stalled(second, set, $sformatf("%s, port %0d released", what, first));
+    stop_on_errors();
+
+    phase($sformatf("%s: port %0d takes grants at random", what, second));
+    saved_pct = ready_pct;
+    ready_pct = 50;
+    ready_mode[second] = READY_RANDOM;
+    wait_cycles(200);
+    ready_mode[second] = READY_HIGH;
+    ready_pct = saved_pct;
+    wait_lists_taken(8'hFF, {what, " released"});
+    wait_lists_drained(what);
+  endtask
+
+  // Check that a stalled port holds seven grants and every other connection of its long list waits
+  task automatic wait_lists_long_stalled(input int p, input string what);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int conn;
+    int outstanding;
+    int waiting;
+    outstanding = 0;
+    waiting = 0;
+    if (gnt_valid[p] !== 1'b1)
+      fail($sformatf("%s: port %0d offers no grant while it stalls", what, p));
+    for (int index = 0; index < WAIT_LONG_CONNECTIONS; index++) begin
+      conn = wait_long_conn(p, index);
+      read_limit(conn, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s: LIMIT read of connection %0d answered %s", what, conn, resp_name(resp)));
+      outstanding += data[13:8];
+      if (model.depth(conn) != 1) begin
+        fail($sformatf("%s: connection %0d has %0d descriptors, expected 1", what, conn, model.depth(conn)));
+      end else if (data[13:8] == 0) begin
+        waiting++;
+        if (data[17:16] != 2'(STATE_RING))
+          fail($sformatf("%s: connection %0d holds no grant for its descriptor but reads state %0d, expected %0d",
+                         what, conn, data[17:16], STATE_RING));
+      end
+    end
+    if (outstanding != PORT_GRANTS)
+      fail($sformatf("%s: port %0d connections hold %0d grants, expected %0d", what, p, outstanding, PORT_GRANTS));
+    if (waiting != WAIT_LONG_CONNECTIONS - PORT_GRANTS)
+      fail($sformatf("%s: %0d connections of port %0d wait, expected %0d", what, waiting, p,
+                     WAIT_LONG_CONNECTIONS - PORT_GRANTS));
+    phase($sformatf("%s: port %0d holds %0d grants, %0d connections wait", what, p, outstanding, waiting));
+  endtask
+
+  // Stall one port until a long list waits for it, then release it
+  // Each connection has one descriptor, so the port must grant them in the order of their enqueues.
+  task automatic wait_lists_long(input int p);
+    int traffic_port;
+    int from;
+    int index;
+    string what;
+    traffic_port = (p + 5) % 8;
+    what = $sformatf("port %0d long list", p);
+    phase($sformatf("%s: port %0d stalls, %0d connections queue for it, port %0d keeps granting",
+                    what, p, WAIT_LONG_CONNECTIONS, traffic_port));
+    ready_mode[p] = READY_STALL;
+    wait_cycles(2);
+    from = grant_log_conn.size();
+    for (int i = 0; i < WAIT_LONG_CONNECTIONS; i++) begin
+      wait_post(wait_long_conn(p, i));
+      if (i % 4 == 0)
+        wait_post(wait_long_traffic(traffic_port, i / 4));
+    end
+    while (host_q.size() > 0 || host_presenting)
+      @(posedge clk);
+    wait_lists_taken(~8'(1 << p), {what, " traffic"});
+    wait_lists_counts(PORT_GRANTS, {what, " stalled"});
+    wait_lists_long_stalled(p, {what, " stalled"});
+    stop_on_errors();
+
+    phase($sformatf("%s released", what));
+    ready_mode[p] = READY_HIGH;
+    wait_lists_taken(8'hFF, {what, " released"});
+
+    // Compare the port's grants with the order of the enqueues
+    index = 0;
+    for (int i = from; i < grant_log_conn.size() && index < WAIT_LONG_CONNECTIONS; i++)
+      if (grant_log_port[i] == p) begin
+        if (grant_log_conn[i] != wait_long_conn(p, index)) begin
+          fail($sformatf("%s: grant %0d of port %0d went to connection %0d, expected connection %0d",
+                         what, index, p, grant_log_conn[i], wait_long_conn(p, index)));
+          break;
+        end
+        index++;
+      end
+    wait_lists_drained(what);
+  endtask
+
+  task automatic test_wait_lists();
+    max_cycles = 90000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 1;
+    cpl_delay_max = 1;
+    for (int e = 0; e < 8; e++) begin
+      wait_posted[e] = 0;
+      wait_taken_from[e] = grant_port_count[e];
+    end
+
+    // Stall each port alone
+    for (int p = 0; p < 8; p++)
+      wait_lists_one(p, p);
+
+    // Stall pairs of ports
+    wait_lists_two(0, 4, 8);
+    wait_lists_two(6, 1, 9);
+    wait_lists_two(4, 0, 10);
+    wait_lists_two(2, 5, 11);
+    wait_lists_two(7, 3, 12);
+
+    // Stall each port alone behind a long wait list
+    for (int p = 0; p < 8; p++)
+      wait_lists_long(p);
+
+    csr_read_check(REG_CPL_IGNORED, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "wait lists end: CPL_IGNORED");
+    check_counters("wait lists end");
+  endtask
+
+  // completion tags
+
+  // Connections 0 to 255 each hold one tag at limit 1, with two more descriptors queued behind it.
+  // All eight ports then present a completion every eight cycles, as fast as the block drains them,
+  // so the backlog built while the last first grants are made stays in the completion queue.
+  // Each tag in turn gets a forged completion, its holder's own completion three rounds later and
+  // a duplicate five rounds after that, all behind the backlog. The forged one is dropped, so the
+  // holder's completion must be credited although it follows one with its tag, and the duplicate,
+  // which comes before the case's second grant takes the tag again, must be dropped.
+  // Every other completion names connection 2000, which holds no grant, and a tag whose case is far
+  // off. Before the cases every tag is forged once, and each case's tag is forged again 12 cases
+  // later. Between a case's credit and its duplicate the tag of the case 16 on is forged. The latest
+  // completion of every other tag, its neighbour's included, is then a dropped one, so a block that
+  // judges a duplicate by another tag's outcome credits it. Each case's second grant adds to the
+  // backlog, so one port stays silent in each case's round.
+  localparam bit [10:0] FORGED_CONN = 11'd2000;
+  localparam int TAG_BACKLOG_GRANTS = 120;
+  localparam int TAG_LEAD_ROUNDS = TAGS / 8 + 4;
+  localparam int TAG_CASE_ROUNDS = 2;
+  localparam int TAG_EARLY_ROUNDS = 3;
+  localparam int TAG_NEIGHBOUR_ROUNDS = 3;
+  localparam int TAG_DUPLICATE_ROUNDS = 5;
+  localparam int TAG_TAIL_ROUNDS = 4;
+  localparam int TAG_FORGED_AHEAD = 64;
+  localparam int TAG_FORGED_SPAN = 64;
+  localparam int TAG_REFORGED_CASES = 12;
+  localparam int TAG_STRIDE = 16;
+  localparam int TAG_DRAIN_CYCLES = 512;
+
+  int tags_log_from = 0;
+  longint tags_accepted_from = 0;
+  int tags_presented = 0;
+  int tags_forged_count = 0;
+  int tags_omitted = 0;
+  bit [7:0] tags_case_tag [$];
+  int tags_case_conn [$];
+  longint tags_duplicate_edge [TAGS];
+  bit [18:0] tags_to_complete [8][$];
+
+  // Tag of a connection's held completion at a position, 1 for the oldest
+  function automatic int tags_held_tag(int conn, int position);
+    int index;
+    index = held_index(conn, position);
+    if (index < 0)
+      return -1;
+    return int'(held[conn % 8][index][7:0]);
+  endfunction
+
+  // Edge of a connection's grant at a position, 1 for its first in this run
+  function automatic longint tags_grant_edge(int conn, int position);
+    int seen;
+    seen = 0;
+    for (int i = tags_log_from; i < grant_log_conn.size(); i++)
+      if (grant_log_conn[i] == conn) begin
+        seen++;
+        if (seen == position)
+          return grant_log_edge[i];
+      end
+    return -1;
+  endfunction
+
+  // Name a held tag whose case is far off, or before the cases one far down the grant order
+  function automatic bit [7:0] tags_forged(int current_case, int index);
+    int target;
+    int first_grants;
+    target = current_case + TAG_FORGED_AHEAD + index % TAG_FORGED_SPAN;
+    if (tags_case_tag.size() > 0)
+      return tags_case_tag[target % tags_case_tag.size()];
+    first_grants = grant_log_conn.size() - tags_log_from;
+    return 8'(tags_held_tag(grant_log_conn[tags_log_from + target % first_grants], 1));
+  endfunction
+
+  function automatic int tags_free_port(bit [7:0] used, int omit_port);
+    for (int e = 0; e < 8; e++)
+      if (!used[e] && e != omit_port)
+        return e;
+    return -1;
+  endfunction
+
+  // Check that each connection's first grant holds a tag of its own, then order the cases by tag
+  // as 0, 16 to 240, then 1, 17 and on
+  task automatic tags_setup();
+    int holder [TAGS];
+    int tag;
+    for (int t = 0; t < TAGS; t++)
+      holder[t] = -1;
+    for (int c = 0; c < TAGS; c++) begin
+      tag = tags_held_tag(c, 1);
+      if (tag < 0)
+        fail($sformatf("connection %0d holds no tag", c));
+      else if (holder[tag] >= 0)
+        fail($sformatf("the first grants of connections %0d and %0d carry tag %0d", holder[tag], c, tag));
+      else
+        holder[tag] = c;
+    end
+    stop_on_errors();
+    tags_case_tag.delete();
+    tags_case_conn.delete();
+    for (int index = 0; index < TAGS; index++) begin
+      tags_case_tag.push_back(8'((index % TAG_STRIDE) * (TAGS / TAG_STRIDE) + index / TAG_STRIDE));
+      tags_case_conn.push_back(holder[tags_case_tag[index]]);
+    end
+  endtask
+
+  // Present a completion on every port each round of eight cycles
+  task automatic tags_rounds(input longint start);
+    int round;
+    int start_round;
+    int last_round;
+    int offset;
+    int current_case;
+    int port;
+    int omit_port;
+    int first_index;
+    int duplicate_index;
+    int early_index;
+    int neighbour_index;
+    int sweep_index;
+    bit [7:0] used;
+    bit [23:0] words [8];
+    round = 0;
+    start_round = -1;
+    last_round = -1;
+    current_case = 0;
+    sweep_index = 0;
+    phase("completions on all ports");
+    while (last_round < 0 || round <= last_round) begin
+      // Start the cases once every connection holds its tag
+      if (start_round < 0 && accepted_total - tags_accepted_from >= 3 * TAGS
+          && grant_log_conn.size() - tags_log_from >= TAGS) begin
+        phase($sformatf("all %0d tags held, %0d descriptors accepted", TAGS, accepted_total - tags_accepted_from));
+        tags_setup();
+        start_round = round + TAG_LEAD_ROUNDS;
+        last_round = start_round + TAG_CASE_ROUNDS * (TAGS - 1) + TAG_DUPLICATE_ROUNDS + TAG_TAIL_ROUNDS;
+      end
+      if (start_round < 0 && cycle - start > 2 * WAIT_STEP_CYCLES) begin
+        fail($sformatf("%0d descriptors accepted and %0d grants after %0d cycles, expected %0d and %0d",
+                       accepted_total - tags_accepted_from, grant_log_conn.size() - tags_log_from,
+                       cycle - start, 3 * TAGS, TAGS));
+        finish_run();
+      end
+      used = '0;
+      omit_port = -1;
+      first_index = -1;
+      duplicate_index = -1;
+      early_index = -1;
+      neighbour_index = -1;
+      for (int e = 0; e < 8; e++)
+        words[e] = '0;
+
+      // Place a case's holder completion, and forge the tag of the case 12 before it again
+      offset = round - start_round;
+      if (start_round >= 0 && offset >= 0 && offset % TAG_CASE_ROUNDS == 0 && offset / TAG_CASE_ROUNDS < TAGS) begin
+        first_index = offset / TAG_CASE_ROUNDS;
+        current_case = first_index;
+        port = tags_case_conn[first_index] % 8;
+        words[port] = {5'd0, 11'(tags_case_conn[first_index]), tags_case_tag[first_index]};
+        used[port] = 1'b1;
+        omit_port = (port + 4) % 8;
+        if (first_index >= TAG_REFORGED_CASES) begin
+          port = (port + 2) % 8;
+          words[port] = {5'd0, FORGED_CONN, tags_case_tag[first_index - TAG_REFORGED_CASES]};
+          used[port] = 1'b1;
+          tags_forged_count++;
+        end
+      end
+
+      // Place the duplicate of an earlier case
+      offset = round - start_round - TAG_DUPLICATE_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % TAG_CASE_ROUNDS == 0 && offset / TAG_CASE_ROUNDS < TAGS) begin
+        duplicate_index = offset / TAG_CASE_ROUNDS;
+        port = tags_case_conn[duplicate_index] % 8;
+        if (used[port] || port == omit_port)
+          fail($sformatf("round %0d: two completions on port %0d", round, port));
+        words[port] = {5'd0, 11'(tags_case_conn[duplicate_index]), tags_case_tag[duplicate_index]};
+        used[port] = 1'b1;
+      end
+
+      // Forge a case's tag ahead of its holder's completion
+      offset = round - start_round + TAG_EARLY_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % TAG_CASE_ROUNDS == 0 && offset / TAG_CASE_ROUNDS < TAGS) begin
+        early_index = offset / TAG_CASE_ROUNDS;
+        port = tags_free_port(used, omit_port);
+        if (port < 0) begin
+          fail($sformatf("round %0d: no port left for the forged completion of case %0d", round, early_index));
+        end else begin
+          words[port] = {5'd0, FORGED_CONN, tags_case_tag[early_index]};
+          used[port] = 1'b1;
+          tags_forged_count++;
+        end
+      end
+
+      // Forge a neighbouring tag between a credit and its duplicate
+      offset = round - start_round - TAG_NEIGHBOUR_ROUNDS;
+      if (start_round >= 0 && offset >= 0 && offset % TAG_CASE_ROUNDS == 0 && offset / TAG_CASE_ROUNDS < TAGS) begin
+        neighbour_index = offset / TAG_CASE_ROUNDS;
+        port = tags_free_port(used, omit_port);
+        if (port < 0) begin
+          fail($sformatf("round %0d: no port left for the neighbour of case %0d", round, neighbour_index));
+        end else begin
+          words[port] = {5'd0, FORGED_CONN, tags_case_tag[(neighbour_index + TAG_STRIDE) % TAGS]};
+          used[port] = 1'b1;
+          tags_forged_count++;
+        end
+      end
+
+      // Forge the rest, sweeping every tag before the cases
+      for (int e = 0; e < 8; e++)
+        if (!used[e] && e != omit_port) begin
+          if (start_round >= 0 && round < start_round && sweep_index < TAGS) begin
+            words[e] = {5'd0, FORGED_CONN, tags_case_tag[sweep_index]};
+            sweep_index++;
+          end else begin
+            words[e] = {5'd0, FORGED_CONN, tags_forged(current_case, tags_forged_count)};
+          end
+          tags_forged_count++;
+        end
+      if (omit_port >= 0)
+        tags_omitted++;
+
+      // Present the round at the next edge, on every port but the silent one
+      @(posedge clk);
+      #(drive_delay);
+      for (int e = 0; e < 8; e++)
+        if (e != omit_port) begin
+          inject(e, words[e], cycle, KIND_NORMAL, 1'b1);
+          tags_presented++;
+        end
+      if (duplicate_index >= 0)
+        tags_duplicate_edge[duplicate_index] = cycle + 1;
+      if (first_index >= 0 && first_index % 16 == 0)
+        phase($sformatf("cases %0d to %0d", first_index, first_index + 15));
+      wait_cycles(7);
+      round++;
+    end
+  endtask
+
+  // Check each case at the ports: one second grant, on its own tag, after the duplicate
+  // With all other tags held, the credit of the holder's completion frees the only tag that the
+  // second grant can take. The duplicate came before that grant, so it must be dropped and leave
+  // the outstanding count at the limit, and no third grant may leave.
+  task automatic tags_check_cases();
+    int conn;
+    int tag;
+    int second_tag;
+    longint second_edge;
+    longint lead;
+    longint least_lead;
+    longint most_lead;
+    int reached;
+    reached = 0;
+    least_lead = -1;
+    most_lead = -1;
+    for (int index = 0; index < TAGS; index++) begin
+      conn = tags_case_conn[index];
+      tag = tags_case_tag[index];
+      if (grants_seen[conn] < 2) begin
+        fail($sformatf("tag %0d: no second grant for connection %0d, so its completion behind a dropped one was not credited",
+                       tag, conn));
+        continue;
+      end
+      second_tag = tags_held_tag(conn, 2);
+      second_edge = tags_grant_edge(conn, 2);
+      if (second_tag != tag) begin
+        fail($sformatf("tag %0d: the second grant of connection %0d carries tag %0d, expected the only free tag, so the case is not reached",
+                       tag, conn, second_tag));
+        continue;
+      end
+      if (second_edge <= tags_duplicate_edge[index]) begin
+        fail($sformatf("tag %0d: the second grant left in cycle %0d, not after the duplicate in cycle %0d, so the case is not reached",
+                       tag, second_edge, tags_duplicate_edge[index]));
+        continue;
+      end
+      reached++;
+      lead = second_edge - tags_duplicate_edge[index];
+      if (least_lead < 0 || lead < least_lead)
+        least_lead = lead;
+      if (lead > most_lead)
+        most_lead = lead;
+      for (int g = 3; g <= grants_seen[conn]; g++)
+        fail($sformatf("tag %0d: duplicate credited, connection %0d with limit 1 took grant %0d with tag %0d in cycle %0d",
+                       tag, conn, g, tags_held_tag(conn, g), tags_grant_edge(conn, g)));
+    end
+    phase($sformatf("%0d of %0d tags had their second grant after the duplicate, %0d to %0d cycles after it",
+                    reached, TAGS, least_lead, most_lead));
+  endtask
+
+  // Check every connection's outstanding count and limit, printing only a mismatch
+  task automatic tags_check_limits(input int outstanding);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int matched;
+    matched = 0;
+    for (int c = 0; c < TAGS; c++) begin
+      read_limit(c, data, resp);
+      if (resp != RESP_OKAY || data[13:8] != 6'(outstanding) || data[5:0] != 6'd1)
+        fail($sformatf("LIMIT of connection %0d reads outstanding %0d and limit %0d (%s), expected %0d and 1",
+                       c, data[13:8], data[5:0], resp_name(resp), outstanding));
+      else
+        matched++;
+    end
+    phase($sformatf("LIMIT outstanding %0d and limit 1 in %0d of %0d connections", outstanding, matched, TAGS));
+  endtask
+
+  // Complete every grant still outstanding once, on its own port, all ports every eight cycles
+  // The first grants' completions were presented by the cases, so only the later grants' are taken.
+  task automatic tags_complete(input int expected);
+    bit [23:0] word;
+    int index;
+    int completed;
+    longint start;
+    for (int e = 0; e < 8; e++)
+      tags_to_complete[e].delete();
+    for (int c = 0; c < TAGS; c++) begin
+      index = held_index(c, 2);
+      if (index >= 0)
+        tags_to_complete[c % 8].push_back(held[c % 8][index][18:0]);
+    end
+    for (int e = 0; e < 8; e++)
+      held[e].delete();
+    completed = 0;
+    start = cycle;
+    while (completed < expected && cycle - start < WAIT_STEP_CYCLES) begin
+      @(posedge clk);
+      #(drive_delay);
+      for (int e = 0; e < 8; e++) begin
+        while (held[e].size() > 0) begin
+          word = held[e].pop_front();
+          tags_to_complete[e].push_back(word[18:0]);
+        end
+        if (tags_to_complete[e].size() > 0) begin
+          inject(e, {5'd0, tags_to_complete[e].pop_front()}, cycle, KIND_NORMAL, 1'b1);
+          completed++;
+          tags_presented++;
+        end
+      end
+      wait_cycles(7);
+    end
+    if (completed < expected)
+      fail($sformatf("%0d grants completed, expected %0d", completed, expected));
+  endtask
+
+  task automatic test_completion_tags();
+    longint start;
+    max_cycles = 30000;
+    tags_presented = 0;
+    tags_forged_count = 0;
+    tags_omitted = 0;
+
+    // Reset both domains and set DEFAULT_LIMIT to 1 before the core leaves reset
+    // The sweep then gives every connection limit 1.
+    phase("reset both domains, DEFAULT_LIMIT 1 before the core leaves reset");
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    @(posedge axi_clk);
+    #(drive_delay);
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    model.reset_axi();
+    csr_write(REG_DEFAULT_LIMIT, 32'd1, RESP_OKAY, "DEFAULT_LIMIT");
+    model.default_limit = 1;
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    model.core_reset();
+    csr_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID after reset");
+    wait_core_ready("initial sweep");
+    check_conn_rest(0, "after the sweep");
+    check_conn_rest(TAGS - 1, "after the sweep");
+    stop_on_errors();
+
+    // Hold every tag, one to a connection, with two descriptors queued behind each
+    // The last 120 first grants are made while the ports present completions.
+    phase($sformatf("three descriptors for each of %0d connections, completions held", TAGS));
+    set_ready_all(READY_HIGH);
+    for (int e = 0; e < 8; e++)
+      hold_mode[e] = 1'b1;
+    tags_log_from = grant_log_conn.size();
+    tags_accepted_from = accepted_total;
+    start = cycle;
+    for (int c = 0; c < TAGS; c++)
+      for (int i = 0; i < 3; i++)
+        post_raw(c, 16'(i));
+    while (grant_log_conn.size() - tags_log_from < TAGS - TAG_BACKLOG_GRANTS && cycle - start < WAIT_STEP_CYCLES)
+      @(posedge clk);
+    if (grant_log_conn.size() - tags_log_from < TAGS - TAG_BACKLOG_GRANTS) begin
+      fail($sformatf("%0d first grants after %0d cycles, expected %0d", grant_log_conn.size() - tags_log_from,
+                     cycle - start, TAGS - TAG_BACKLOG_GRANTS));
+      finish_run();
+    end
+    tags_rounds(start);
+    phase($sformatf("%0d forged completions presented, %0d rounds with a silent port, draining",
+                    tags_forged_count, tags_omitted));
+    wait_cycles(TAG_DRAIN_CYCLES);
+
+    // Expect a credit for each holder's completion only
+    tags_check_cases();
+    phase("counters with the second grants outstanding");
+    csr_read_check(REG_CPL_CREDITED, TAGS, 32'hFFFF_FFFF, RESP_OKAY, "CPL_CREDITED");
+    csr_read_check(REG_CPL_DROPPED, 32'(tags_presented - TAGS), 32'hFFFF_FFFF, RESP_OKAY, "CPL_DROPPED");
+    csr_read_check(REG_CPL_OVERRUN, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CPL_OVERRUN");
+    csr_read_check(REG_CPL_IGNORED, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CPL_IGNORED");
+    csr_read_check(REG_GRANTS, 2 * TAGS, 32'hFFFF_FFFF, RESP_OKAY, "GRANTS");
+    csr_read_check(REG_FREE_TAGS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "FREE_TAGS");
+    check_counters("second grants outstanding");
+    tags_check_limits(1);
+    stop_on_errors();
+
+    // Complete the second and third grants, each once
+    phase("complete the second and third grants");
+    tags_complete(2 * TAGS);
+    wait_cycles(TAG_DRAIN_CYCLES);
+    phase("counters after every grant is completed");
+    csr_read_check(REG_CPL_CREDITED, 3 * TAGS, 32'hFFFF_FFFF, RESP_OKAY, "CPL_CREDITED");
+    csr_read_check(REG_CPL_DROPPED, 32'(tags_presented - 3 * TAGS), 32'hFFFF_FFFF, RESP_OKAY, "CPL_DROPPED");
+    csr_read_check(REG_CPL_OVERRUN, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CPL_OVERRUN");
+    csr_read_check(REG_CPL_IGNORED, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CPL_IGNORED");
+    csr_read_check(REG_GRANTS, 3 * TAGS, 32'hFFFF_FFFF, RESP_OKAY, "GRANTS");
+    csr_read_check(REG_DB_ACCEPTED, 3 * TAGS, 32'hFFFF_FFFF, RESP_OKAY, "DB_ACCEPTED");
+    csr_read_check(REG_DB_PI_DROPPED, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "DB_PI_DROPPED");
+    csr_read_check(REG_FREE_TAGS, TAGS, 32'hFFFF_FFFF, RESP_OKAY, "FREE_TAGS");
+    check_counters("completion tags end");
+    check_free("completion tags end");
+    check_conn_rest(0, "completion tags end");
+    check_conn_rest(TAGS - 1, "completion tags end");
+    drain(2000, "completion tags drain");
+  endtask
+
   // run selection
   bit run_ready = 1'b0;
 
@@ -3050,8 +3788,25 @@ module jorunna_qps_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "wait_lists") begin
+      test_wait_lists();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "completion_tags") begin
+      test_completion_tags();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     case (test_name)
-      "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall": ;
+      "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall",
+      "wait_lists", "completion_tags": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -1,21 +1,21 @@
 #!/bin/bash
-# Mutants answered by the extra benches
+# Mutants answered by the wait list and completion tag tests
 
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-work=$build/extra_bench_mutants
+work=$build/bench_run_mutants
 make=${MAKE:-make}
 
-# Each mutant replaces one line of one file in a copy of rtl/ and must fail its bench
+# Each mutant replaces one line of one file in a copy of rtl/ and must fail its test
 names=()
-benches=()
+tests=()
 files=()
 froms=()
 tos=()
 add() {
   names+=("$1")
-  benches+=("$2")
+  tests+=("$2")
   files+=("$3")
   froms+=("$4")
   tos+=("$5")
@@ -25,6 +25,7 @@ scheduler=rtl/qps_scheduler.v
 pass_load="      assign pass_load = done_record & (done_tag[7:4] == i);"
 mark_bits="            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b)) begin"
 mark_load="                          | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i))"
+pass_bits="          if (done_tag[3:0] == b) begin"
 pop="            wire        pop = update_return & (update_port == g);"
 push="            wire        push = resolve_wait & (resolve_port == g);"
 count="                    count <= push ? (count + 9'd1) : (count - 9'd1);"
@@ -40,6 +41,12 @@ add pending_map_157_never_marks completion_tags "$completion" "$mark_bits" \
   "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 9) && (b == 13))) begin"
 add pending_map_0_never_marks completion_tags "$completion" "$mark_bits" \
   "            if (mark_valid & ~group_dup[i] & (mark_cpl[7:0] == i * 16 + b) & !((i == 0) && (b == 0))) begin"
+add pass_map_182_on_group completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) | ((i == 11) && (b == 6))) begin"
+add pass_map_32_never_written completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) & !((i == 2) && (b == 0))) begin"
+add pass_map_200_never_written completion_tags "$completion" "$pass_bits" \
+  "          if ((done_tag[3:0] == b) & !((i == 12) && (b == 8))) begin"
 add wait_4_pops_on_0 wait_lists "$scheduler" "$pop" \
   "            wire        pop = update_return & (update_port == ((g == 4) ? 0 : g));"
 add wait_1_pops_on_6 wait_lists "$scheduler" "$pop" \
@@ -56,36 +63,38 @@ add wait_3_count_bit_4_stuck wait_lists "$scheduler" "$count" \
   "                    count <= (push ? (count + 9'd1) : (count - 9'd1)) & ((g == 3) ? 9'h1EF : 9'h1FF);"
 
 fail() {
-  echo "extra bench mutants: $1"
-  echo "extra bench mutants: FAIL"
+  echo "bench run mutants: $1"
+  echo "bench run mutants: FAIL"
   exit 1
 }
 
-# Run one bench on one copy of rtl/
-run_bench() {
-  local bench=$1
+# Run one test of the testbench on one copy of rtl/
+run_test() {
+  local test=$1
   local rtl_dir=$2
   local sim_dir=$3
-  "$make" -s "extra-bench-$bench" EXTRA_RTL_DIR="$rtl_dir" EXTRA_SIM_DIR="$sim_dir" > "$sim_dir.log" 2>&1
+  "$make" -s "bench-run-$test" BENCH_RUN_RTL_DIR="$rtl_dir" BENCH_RUN_DIR="$sim_dir" > "$sim_dir.log" 2>&1
 }
 
 rm -rf "$work"
 mkdir -p "$work"
 
-# Check that the RTL passes both benches
-for bench in completion_tags wait_lists; do
-  echo "extra bench mutants: control run of $bench on rtl"
-  if ! run_bench "$bench" rtl "$work/control_$bench"; then
-    tail -5 "$work/control_$bench.log"
-    fail "the RTL fails $bench, so no mutant can be judged"
+# Check that the RTL passes both tests
+for test in wait_lists completion_tags; do
+  echo "bench run mutants: control run of $test on rtl"
+  if ! run_test "$test" rtl "$work/control_$test"; then
+    tail -5 "$work/control_$test.log"
+    fail "the RTL fails $test, so no mutant can be judged"
   fi
+  echo "bench run mutants: $(tail -1 "$work/control_$test.log")"
 done
 
 caught=0
-survived=0
+survived=()
+total=${#names[@]}
 for index in "${!names[@]}"; do
   name=${names[$index]}
-  bench=${benches[$index]}
+  test=${tests[$index]}
   dir=$work/$name
   mkdir -p "$dir"
   cp -r rtl "$dir/"
@@ -103,16 +112,17 @@ PY
     fail "$name: the line to change is not in ${files[$index]} exactly once"
   fi
 
-  # Expect the bench to fail
-  if run_bench "$bench" "$dir/rtl" "$dir/sim"; then
-    echo "extra bench mutants: $name survives $bench"
-    survived=$((survived + 1))
+  # Expect the test to fail
+  echo "bench run mutants: $((index + 1)) of $total, $name on $test"
+  if run_test "$test" "$dir/rtl" "$dir/sim"; then
+    echo "bench run mutants: $name survives $test"
+    survived+=("$name")
   else
-    echo "extra bench mutants: $name caught by $bench: $(grep -m1 '^ERROR' "$dir/sim/$bench/bench.log" || tail -1 "$dir/sim.log")"
+    echo "bench run mutants: $name caught: $(grep -m1 '^ERROR' "$dir/sim/$test/bench.log" || tail -1 "$dir/sim.log")"
     caught=$((caught + 1))
   fi
 done
 
-echo "extra bench mutants: $caught caught, $survived survived of ${#names[@]}"
-[ "$survived" -eq 0 ] || fail "$survived mutants survive"
-echo "extra bench mutants: PASS"
+echo "bench run mutants: $caught of $total caught"
+[ ${#survived[@]} -eq 0 ] || fail "${#survived[@]} survive: ${survived[*]}"
+echo "bench run mutants: PASS"

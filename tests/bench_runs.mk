@@ -1,0 +1,19 @@
+# Runs of the testbench on the RTL and on mutants
+
+BENCH_RUN_DIR     ?= $(SIM_DIR)/bench
+BENCH_RUN_RTL_DIR ?= rtl
+BENCH_RUN_RTL      = $(patsubst rtl/%,$(BENCH_RUN_RTL_DIR)/%,$(RTL))
+BENCH_RUN_FILES    = tb/qps_ref_model.sv tb/jorunna_qps_tb.sv
+BENCH_RUNS        := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-runs-mutants $(addprefix bench-run-,$(BENCH_RUNS))
+
+# Run one test of the testbench on the RTL, for example make bench-run-wait_lists
+# BENCH_RUN_RTL_DIR selects another copy of rtl/, such as a mutant.
+$(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%:
+	$(SIMULATE) bench jorunna_qps_tb $(BENCH_RUN_DIR)/$* $(SIM_MODELS) $(BENCH_RUN_FILES) $(BENCH_RUN_RTL) \
+	  +test=$* $(SIM_ARGS)
+
+# Run the wait list and completion tag tests on the mutants that they answer
+bench-runs-mutants:
+	BUILD=$(BUILD) MAKE="$(MAKE)" bash tests/bench_run_mutants.sh
