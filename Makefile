@@ -29,6 +29,7 @@ include flow/back.mk
 include checks/checks.mk
 include tests/counter.mk
 include tests/gating/gating.mk
+include tests/equiv/equiv.mk
 include tests/bench_runs.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
