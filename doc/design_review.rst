@@ -538,10 +538,11 @@ latencies, and IR, which can only fall.
        in every cycle, on the workload, each reset alone, BIST, errors and
        directed cases. Mutants tie an enable to 1 or drop its reset term.
        An equivalence run of release 1.3's netlist against release 1.2's
-       RTL was planned. It ended twice without a verdict, so the
-       lockstep test stands in for it.
-     - ``make gating-test``, ``make gating-mutants``, run 15 (no proof
-       against release 1.2)
+       RTL was planned. It ended twice without a verdict. Release 1.3.1
+       proves the RTL of both releases equal unit by unit, rows EQ-1 to
+       EQ-6.
+     - ``make gating-test``, ``make gating-mutants``, ``make unit-equiv``
+       (run 18)
    * - PR-3
      - A pending-list entry also loads in place when a completion or limit
        write matches its connection, which is the bypass compare itself,
@@ -604,3 +605,84 @@ latencies, and IR, which can only fall.
        specification's targets.
      - run record of release 1.3
 
+
+Release 1.3.1 review
+====================
+
+Release 1.3.1 completes release 1.3 without a layout change. Its rows come
+from release 1.3's sign-off and from the open items of release 1.3. The
+equivalence rows hold with ``scan_en`` at 0, an ideal gate and the macros
+cut at their wrappers (*Jorunna-QPS Specification*, section Verification
+of the gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB-1
+     - At a release the sign-off counts the mutants that the testbench
+       alone catches. It caught 25 of 30, below the bar of 26, because the
+       wait list and completion tag cases that catch mutants 17, 22 and 24
+       stood in two benches beside it.
+     - serious
+     - The two cases are the testbench's runs ``wait_lists`` and
+       ``completion_tags``, with the same stimulus and checks, and the
+       benches are gone. The testbench catches 28 of 30 and 20 of 20 in
+       control logic. Mutants 21 and 29 survive. They set bit 23 of a
+       completion FIFO pair entry and bit 35 of the schedule word, which no
+       output reads, and the sign-off's proof of that does not finish.
+     - ``--release`` of run 18, ``make bench-runs-mutants``
+   * - LB-1
+     - Chip integration times scan shift and memory BIST, but the block's
+       Liberty models held the ``func`` mode alone.
+     - minor
+     - A model of each mode at SS and FF, each written in a session of its
+       own. The delay arcs carry no derate, and the integration notes say
+       so.
+     - ``make liberty_check``, ``make liberty_check_mutant``
+   * - EQ-1
+     - ``qps_intake`` took 3 new gates and had no proof against release 1.2.
+     - serious
+     - Proved equal to release 1.2's RTL: 21 register pairs proved, bounded
+       check 13 cycles from reset.
+     - ``make unit-equiv`` (run 18)
+   * - EQ-2
+     - ``qps_queue_mgr`` took 31 new gates and had no proof against release
+       1.2.
+     - serious
+     - Proved equal to release 1.2's RTL: 63 register pairs proved, release
+       1.2's ``link_desc[0]`` paired with ``link_desc``
+       (``tests/gating/counterparts.txt``), bounded check 20 cycles.
+     - ``make unit-equiv`` (run 18)
+   * - EQ-3
+     - ``qps_scheduler`` took 48 new gates and had no proof against release
+       1.2.
+     - serious
+     - Proved equal to release 1.2's RTL: 163 register pairs proved, bounded
+       check 20 cycles.
+     - ``make unit-equiv`` (run 18)
+   * - EQ-4
+     - ``qps_completion`` took 62 new gates and had no proof against release
+       1.2.
+     - serious
+     - Proved equal to release 1.2's RTL: 112 register pairs proved, bounded
+       check 9 cycles.
+     - ``make unit-equiv`` (run 18)
+   * - EQ-5
+     - ``qps_grant_port`` took 1 new gate in each port and had no proof
+       against release 1.2.
+     - serious
+     - Proved equal to release 1.2's RTL: 12 register pairs proved at a
+       depth of 6, bounded check 18 cycles.
+     - ``make unit-equiv`` (run 18)
+   * - EQ-6
+     - ``qps_csr`` is the same file in both releases, and had no proof.
+     - minor
+     - Proved equal to release 1.2's RTL: 43 register pairs proved, bounded
+       check 20 cycles.
+     - ``make unit-equiv`` (run 18)

@@ -222,6 +222,18 @@ given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
 
+Changes from release 1.3
+========================
+
+Release 1.3.1 is release 1.3's layout, byte for byte, with a testbench
+that carries the wait list and completion tag tests and with Liberty
+models of every mode. Its netlist, GDS, SPEF, LEF, mode SDC files, pin
+order and spare map are release 1.3's. The ``func`` models hold the same
+arcs and figures as before, but their files and libraries are renamed
+``jorunna_qps_func_slow`` and ``jorunna_qps_func_fast``. Four models are
+new, for the ``shift`` and ``mbist`` modes (see Timing models).
+
+
 Changes from release 1.2
 ========================
 
@@ -591,5 +603,5 @@ arcs are not compared.
      - 0.67 ps, clock to ``gnt6_data[78]``
      - 1.23 ps, setup of ``s_axi_arvalid``
 
-The figures are those of release 1.3's layout. A figure counts one table
+The figures are those of release 1.3's layout in run 18. A figure counts one table
 of one arc, rise or fall, so each setup, hold or delay arc gives two.

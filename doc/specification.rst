@@ -986,19 +986,70 @@ Verification of the gates
 -------------------------
 
 The testbench cannot see a gate that opens in a cycle in which its bank's
-value does not matter. A lockstep test therefore runs the testbench
-with release 1.3's RTL and, beside it, release 1.2's RTL on the same
-inputs, and compares every bank behind a new gate and every output in
-every cycle, on every test of the testbench (``make gating-test``). A bank that keeps its
+value does not matter. Release 1.3's RTL is therefore proved equal to
+release 1.2's, unit by unit (``make unit-equiv``). A proof copy of
+``qps_clock_gate`` lets each flop behind a gate, on both sides, become an
+enable flop on the ungated clock, so that the registers of the two
+releases pair by name. Each memory wrapper is cut, with its inputs
+compared as outputs and one free read value given to both sides. An
+induction shows that every register and output pair that is equal in two
+cycles is equal in the next, and a bounded check from equal registers in
+reset covers the first cycles. The table gives the result of each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 18 32
+
+   * - Unit
+     - New gates
+     - Register pairs
+     - Result
+     - Bounded check from reset
+   * - ``qps_intake``
+     - 3
+     - 21
+     - proved
+     - 13 cycles
+   * - ``qps_queue_mgr``
+     - 31
+     - 63
+     - proved
+     - 20 cycles
+   * - ``qps_scheduler``
+     - 48
+     - 163
+     - proved
+     - 20 cycles
+   * - ``qps_completion``
+     - 62
+     - 112
+     - proved
+     - 9 cycles
+   * - ``qps_grant_port``
+     - 1
+     - 12
+     - proved
+     - 18 cycles
+   * - ``qps_csr``
+     - 0 (same file)
+     - 43
+     - proved
+     - 20 cycles
+
+The proof holds with ``scan_en`` at 0 and an ideal gate that takes its
+enable at the rising edge. The macros, the top level (whose only change
+is the ``scan_en`` wiring of the new gates) and the gate cell's own timing
+lie outside it. A copy with one grant FIFO entry's gate tied open must
+fail the proof (``make unit-equiv-mutant``). A lockstep test also runs
+release 1.3's RTL and release 1.2's RTL beside it on the same inputs, and
+compares every bank behind a new gate and every output in every cycle, on
+every test of the testbench (``make gating-test``). A bank that keeps its
 own hold under its gate hides a wrong enable from that comparison, so
 ``tests/gating/enables.txt`` gives each such gate the condition under
 which release 1.2 wrote its bank, over release 1.2's signals, and the test
 holds the gate's enable equal to it in every cycle. Mutants that tie a
 new enable to 1 or take the reset out of it must make the test fail
-(``make gating-mutants``). No proof ties release 1.3 to release 1.2's
-RTL. The equivalence checker gave no verdict on the whole block, because
-the new gates leave it no register correspondence, so the lockstep test
-stands in for that proof. The final netlist is proved equal to release
+(``make gating-mutants``). The final netlist is proved equal to release
 1.3's own RTL by the sign-off.
 
 Two tests of the testbench reach cases through the ports alone that the
@@ -1441,7 +1492,7 @@ parasitics and GDS as for release 1.1, and ``make eco-views`` writes the
 hand-off views and the spare map of release 1.2, in which each used spare
 gives the net it drives. The RTL and testbench changes were patches in
 ``eco/``, which that commit's make applies to a copy in ``build/eco1/src``.
-From release 1.3 on, both are part of ``rtl/`` and the locked testbench.
+From release 1.3 on, both are part of ``rtl/`` and the testbench.
 
 The stop takes 2^31 events, far more than a simulation can give, so the
 counter bench of the patch (``counter_stop_tb``) preloads each counter a
