@@ -129,3 +129,13 @@ liberty_check_mutant:
 	  TIMING=$(LIBERTY_CHECK_DIR)/func_slow.tsv LOAD=$(LIBERTY_CHECK_LOAD) \
 	  OPTIMISTIC=$(LIBERTY_CHECK_OPTIMISTIC) PESSIMISTIC=$(LIBERTY_CHECK_PESSIMISTIC) \
 	  PYTHON=$(PYTHON) bash checks/liberty_check_mutants.sh
+
+# Final GDS against another build of the same layout, record by record
+# GDS_DATES=1 sets aside the dates in the library and structure headers, which the GDS of
+# release 1.3 and earlier carries.
+GDS_REFERENCE ?=
+GDS_BUILT ?= $(FINAL_GDS)
+.PHONY: gds_compare
+gds_compare:
+	@test -n "$(GDS_REFERENCE)" || { echo "gds_compare: set GDS_REFERENCE to the GDS to compare with"; exit 1; }
+	$(PYTHON) checks/gds_compare.py $(if $(GDS_DATES),--ignore-dates) $(GDS_REFERENCE) $(GDS_BUILT)

@@ -58,6 +58,10 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-# Write the merged GDS
-layout.write(gds_out)
+# Write the merged GDS without dates
+# The library and structure headers would otherwise carry the time of writing, and no two builds
+# of one layout would be the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"merge_gds: wrote {gds_out}", flush=True)
