@@ -105,7 +105,9 @@ echo "unit-equiv $unit: bounded check to $bmc_depth cycles, at most ${bmc_limit}
 (cd "$out" && timeout "$bmc_limit" sby -f miter.sby > miter.log 2>&1)
 status=$?
 reached=$(grep -o 'Checking assertions in step [0-9]*' "$out/miter/logfile.txt" 2>/dev/null | tail -1 | awk '{print $5}')
+passed=$(( ${reached:-0} ))
 if grep -q 'DONE (PASS' "$out/miter.log"; then
+  passed=$bmc_depth
   bmc="$bmc_depth cycles passed"
 elif grep -q 'DONE (FAIL' "$out/miter.log"; then
   failed=$(grep -o 'miter.sv:[0-9]*' "$out/miter/logfile.txt" | sort -u | cut -d: -f2 \
@@ -117,9 +119,10 @@ else
   [ $status -eq 124 ] && bmc="$(( ${reached:-0} )) cycles passed in ${bmc_limit}s"
 fi
 
-# A proof needs the step and a first cycle that the bounded check passed
-# The step alone shows only that pairs once equal stay equal, so the first cycle closes the induction.
-if [ "$step_result" = PROVED ] && [ "${reached:-0}" -ge 1 ]; then
+# A proof needs the step and the first two cycles that the bounded check passed
+# The step shows only that pairs equal in two cycles stay equal in the next (equiv_induct -seq 2),
+# so the first two cycles close the induction.
+if [ "$step_result" = PROVED ] && [ "$passed" -ge 2 ]; then
   finish PROVED
 fi
 [ "$step_result" = FAILED ] && finish FAILED
