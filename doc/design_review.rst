@@ -671,14 +671,14 @@ of the gates).
        1.2.
      - serious
      - Proved equal to release 1.2's RTL: 112 register pairs proved, bounded
-       check 9 cycles.
+       check 10 cycles.
      - ``make unit-equiv`` (run 18)
    * - EQ-5
      - ``qps_grant_port`` took 1 new gate in each port and had no proof
        against release 1.2.
      - serious
      - Proved equal to release 1.2's RTL: 12 register pairs proved at a
-       depth of 6, bounded check 18 cycles.
+       depth of 6, bounded check 20 cycles.
      - ``make unit-equiv`` (run 18)
    * - EQ-6
      - ``qps_csr`` is the same file in both releases, and had no proof.

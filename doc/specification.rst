@@ -994,7 +994,8 @@ releases pair by name. Each memory wrapper is cut, with its inputs
 compared as outputs and one free read value given to both sides. An
 induction shows that every register and output pair that is equal in two
 cycles is equal in the next, and a bounded check from equal registers in
-reset covers the first cycles. The table gives the result of each unit.
+reset covers the first two cycles and more. The table gives the result of
+each unit in run 18.
 
 .. list-table::
    :header-rows: 1
@@ -1024,12 +1025,12 @@ reset covers the first cycles. The table gives the result of each unit.
      - 62
      - 112
      - proved
-     - 9 cycles
+     - 10 cycles
    * - ``qps_grant_port``
      - 1
      - 12
      - proved
-     - 18 cycles
+     - 20 cycles
    * - ``qps_csr``
      - 0 (same file)
      - 43

@@ -26,6 +26,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 15  15-power-recovery             sign-off    +68.9      0      +6.7    0        0    49,923 inst.
 16  16-release-1.3                release     +68.9      0      +6.7    0        0    49,923 inst.
 17  17-release-1.3-signoff        release     +68.9      0      +6.7    0        0    49,923 inst.
+18  18-release-1.3.1              release     +68.9      0      +6.7    0        0    49,923 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -40,4 +41,6 @@ clean clone. Run 14 broke release 1.2's logic power down before release 1.3, and
 laid release 1.3 out and signed it off with every check passing but ``mutants``. Run 16
 rebuilt release 1.3 from a clean clone and signed it off with two benches beside the
 locked one, and run 17 signed off release 1.3's commit from a clean clone after the
-benches had been extended. DRC counts markers outside the rules that stock blocks break.
+benches had been extended. Run 18 signed off release 1.3.1, release 1.3's layout with
+the two benches' tests in the testbench, and passed ``--release``. DRC counts markers
+outside the rules that stock blocks break.
