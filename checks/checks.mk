@@ -139,3 +139,23 @@ GDS_BUILT ?= $(FINAL_GDS)
 gds_compare:
 	@test -n "$(GDS_REFERENCE)" || { echo "gds_compare: set GDS_REFERENCE to the GDS to compare with"; exit 1; }
 	$(PYTHON) checks/gds_compare.py $(if $(GDS_DATES),--ignore-dates) $(GDS_REFERENCE) $(GDS_BUILT)
+
+# Setup endpoints by class at the slow corner, on the routed layout and on the placement
+# TIMING_MAP_BUILD names the build folder whose layout is timed with the constraints of the head,
+# and TIMING_MAP_SLACK the slack in ps below which an endpoint is counted.
+TIMING_MAP_BUILD ?= $(BUILD)
+TIMING_MAP_DIR ?= $(CHECKS_DIR)/timing_map
+TIMING_MAP_SLACK ?= 0
+.PHONY: timing_map
+timing_map:
+	@mkdir -p $(TIMING_MAP_DIR)
+	@status=0; \
+	echo "timing_map: routed layout of $(TIMING_MAP_BUILD), log in $(TIMING_MAP_DIR)/routed.log"; \
+	$(LAYOUT_ENV) MODE=func SLACK_MAX=$(TIMING_MAP_SLACK) NETLIST=$(TIMING_MAP_BUILD)/final/jorunna_qps.v SPEF=$(TIMING_MAP_BUILD)/final/jorunna_qps.spef \
+	  OUT=$(TIMING_MAP_DIR)/routed.tsv $(PNR) -exit checks/timing_map.tcl > $(TIMING_MAP_DIR)/routed.log 2>&1 || status=1; \
+	grep '^timing_map: ' $(TIMING_MAP_DIR)/routed.log; \
+	echo "timing_map: placement of $(TIMING_MAP_BUILD), log in $(TIMING_MAP_DIR)/placed.log"; \
+	$(LAYOUT_ENV) MODE=func SLACK_MAX=$(TIMING_MAP_SLACK) DB=$(TIMING_MAP_BUILD)/place/jorunna_qps.odb \
+	  OUT=$(TIMING_MAP_DIR)/placed.tsv $(PNR) -exit checks/timing_map.tcl > $(TIMING_MAP_DIR)/placed.log 2>&1 || status=1; \
+	grep '^timing_map: ' $(TIMING_MAP_DIR)/placed.log; \
+	exit $$status
