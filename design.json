@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.352,
-      "target_ns": 2.352
+      "period_ns": 2.0,
+      "target_ns": 2.0
     }
   ],
   "reset": {

@@ -5,8 +5,6 @@
 # counts as skew on every path between them. 5% of the period is the spread that sign-off
 # allows a port register from its clock's mean arrival, and it leaves the 3% setup
 # uncertainty whole.
-set clock_period_ps 1176.0
-set mean_bound_ps [expr {0.05 * $clock_period_ps}]
 set clocks {clk axi_clk}
 set corners {slow fast typical}
 set script [file normalize [info script]]
@@ -17,6 +15,15 @@ proc fail {message} {
   puts "clock_report: FAIL"
   exit 1
 }
+
+# Take the clk period from the functional constraints
+set handle [open $project/constraints/func.sdc]
+set text [read $handle]
+close $handle
+if {![regexp -line {^set clock_period ([0-9.]+)$} $text -> clock_period_ps]} {
+  fail "no clk period in constraints/func.sdc"
+}
+set mean_bound_ps [expr {0.05 * $clock_period_ps}]
 
 foreach name {PLATFORM_DIR NETLIST SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -6,14 +6,28 @@ set limit_pct 3.0
 set rails {VDD VSS}
 
 # Stated macro power for the analysis, in mW (estimates)
+# The figures are stated for the 850 MHz grade (1,176 ps).
 set macro_mw {fakeram7_2048x39 3.0 fakeram_256x128 3.0}
 set other_macro_mw 2.0
+set stated_period_ps 1176.0
 
 proc fail {message} {
   puts "ir_report: $message"
   puts "ir_report: FAIL"
   exit 1
 }
+
+# Scale the stated macro figures to the clk period of the functional constraints
+# A macro's power is almost all drawn on clock edges, so it is taken to grow with the clock.
+set project [file dirname [file dirname [file normalize [info script]]]]
+set handle [open $project/constraints/func.sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp -line {^set clock_period ([0-9.]+)$} $sdc_text -> clock_period_ps]} {
+  fail "no clk period in constraints/func.sdc"
+}
+set macro_clock_scale [expr {$stated_period_ps / $clock_period_ps}]
+puts [format "ir_report: clk period %.0f ps, stated macro figures scaled by %.3f" $clock_period_ps $macro_clock_scale]
 
 foreach name {PLATFORM_DIR DEF POWER BUMPS OUT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -116,8 +130,9 @@ close $stream
 puts "ir_report: read the power of $listed instances from $::env(POWER)"
 
 # Scale the power and set each instance's share
-# Every macro counts at its stated figure, in place of its simulated power. Fill, decap and tap
-# cells that the list leaves out or gives no power count as nothing.
+# Every macro counts at its stated figure scaled to the clock, or at its simulated power where
+# that is higher, as it is for the small macros at 1 GHz. Fill, decap and tap cells that the list
+# leaves out or gives no power count as nothing.
 set cell_mw 0.0
 set macro_total_mw 0.0
 set unlisted {}
@@ -129,7 +144,11 @@ foreach inst [$block getInsts] {
   set plain_name [string map {\\ {}} $name]
   if {[$master isBlock]} {
     set stated [expr {[dict exists $macro_mw $master_name] ? [dict get $macro_mw $master_name] : $other_macro_mw}]
-    set power_mw [expr {$power_scale * $stated}]
+    set stated [expr {$stated * $macro_clock_scale}]
+    if {![info exists workload_mw($plain_name)]} {
+      fail "macro $plain_name has no power in $::env(POWER)"
+    }
+    set power_mw [expr {$power_scale * max($stated, $workload_mw($plain_name))}]
     set macro_total_mw [expr {$macro_total_mw + $power_mw}]
   } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $master_name] \
     && (![info exists workload_mw($plain_name)] || $workload_mw($plain_name) == 0.0)} {

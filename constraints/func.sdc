@@ -1,8 +1,8 @@
 # Jorunna-QPS functional mode
 
 # Set the functional clocks
-set clock_period 1176
-set axi_clock_period 2352
+set clock_period 1000
+set axi_clock_period 2000
 set clock_setup_uncertainty 35.3
 set axi_clock_setup_uncertainty 70.6
 

@@ -15,7 +15,8 @@ The block is taken from RTL to GDS on ASAP7 at 850 MHz as one flat level,
 that size a hierarchy gains nothing, and the grant fan-out needs the whole
 south edge as one placement region. The specification's limits stand in
 ``signoff/jorunna_qps.limits.toml``, which the sign-off configuration
-``signoff/jorunna_qps.toml`` includes.
+``signoff/jorunna_qps.toml`` includes. Release 1.4 is a faster speed grade
+of the same block, with the core clock at 1 GHz (section Speed grade).
 
 .. list-table:: Targets
    :header-rows: 1
@@ -655,11 +656,11 @@ Clocks
      - Scan shift
      - Notes
    * - ``clk``
-     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns) in release 1.4, 850 MHz (1.176 ns) before
      - 100 MHz
      - core, BIST included
    * - ``axi_clk``
-     - 425 MHz (2.352 ns)
+     - 500 MHz (2.000 ns) in release 1.4, 425 MHz (2.352 ns) before
      - 100 MHz
      - register block, divided from ``clk`` at its source, rising edges on
        every other ``clk`` rising edge
@@ -668,8 +669,8 @@ The two clocks are synchronous and keep a fixed phase. Paths between them
 are timed as ordinary paths, the sign-off configuration lists them as
 related clocks, and no synchronizer stands between them. The register
 block counts core events on ``axi_clk`` by summing the two core cycles of
-each ``axi_clk`` cycle. ``axi_clk`` is 2.352 ns, twice the core period,
-rather than the 2.35294 ns of 425 MHz.
+each ``axi_clk`` cycle. ``axi_clk`` is always twice the core period. At
+850 MHz that is 2.352 ns rather than the 2.35294 ns of 425 MHz.
 
 Both clocks enter at the notch edges near the inside corner of the L. The
 core clock's tree spans both legs, from the context macros in the west leg
@@ -678,6 +679,83 @@ register block in the west leg. The port budgets count from the mean clock
 arrival at the registers, so the port registers must see their clock near
 that mean. The measured skew and insertion delay of both trees are given
 in the README.
+
+
+Speed grade
+===========
+
+Release 1.4 runs the core clock at 1 GHz. Its function, ports, outline,
+macro places, power grid and bumps are those of release 1.3.1, and the
+sign-off's ``frozen`` check holds its ports, pins, pin order and outline to
+release 1.3.1's rebuilt layout. The specification's limits, set for
+850 MHz, still hold, and two goals of the sign-off configuration bind the
+faster clocks (``period_ns`` is the period of ``clk`` in ``func``, and
+``period_axi_clk_ns`` that of ``axi_clk``).
+
+.. list-table:: Targets of the 1 GHz grade
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Target
+     - 1 GHz grade
+     - Derivation
+   * - ``clk`` in ``func`` and ``mbist``
+     - at most 1.000 ns
+     - the grade's clock
+   * - ``axi_clk`` in ``func`` and ``mbist``
+     - at most 2.000 ns
+     - divided by two at its source and synchronous, as before
+   * - Scan shift
+     - 100 MHz on both clocks
+     - unchanged, since the tester sets it
+   * - Setup uncertainty
+     - 35.3 ps on ``clk``, 70.6 ps on ``axi_clk``
+     - the limits' floor, 3% of the 850 MHz periods, which is 3.5% of the
+       new ones and so more than the 3% that the requirements ask
+   * - Hold uncertainty
+     - 8 ps
+     - unchanged
+   * - Port budgets outside the block
+     - descriptor 470 ps, completion 590 ps, grant 640 ps, AXI4-Lite
+       1,060 ps
+     - unchanged, because the neighbours' wires do not get faster
+   * - Sustained rate
+     - one enqueue and one grant every five cycles, 200 million each per
+       second
+     - the microarchitecture's rate at the new clock
+   * - Completion to next grant, and the bypass
+     - at most 12 cycles, and one cycle
+     - unchanged in cycles
+   * - Logic power on the workload
+     - at most 8.960 mW
+     - release 1.3's goal, kept at the faster clock (see below)
+   * - Static IR drop
+     - at most 2.4% at the workload's power, 3% per rail at 1.25 times it
+     - unchanged in per cent, at the power drawn at 1 GHz
+   * - SLVT share
+     - at most 28% of instances
+     - unchanged
+
+What is left inside the block for each port group is the period less the
+outside budget and the setup uncertainty. At 1 GHz that is 1,000 - 470 -
+35.3 = 495 ps for the descriptor port, 375 ps for completions, 325 ps for
+grants and 2,000 - 1,060 - 70.6 = 869 ps for AXI4-Lite, against 671, 551,
+501 and 1,221 ps at 850 MHz. The grant ready input is the tightest, because
+it drives the output register's load enable, the FIFO pop and the count
+within its 325 ps.
+
+Logic power grows with the clock. Release 1.3.1's logic drew 6.720 mW at
+850 MHz, which scales to about 7.9 mW at 1 GHz, so the 8.960 mW goal leaves
+about 1 mW for the faster and larger cells that the shorter period needs.
+
+Each macro's Liberty power with its clock running is 1.345 pJ on each
+clock edge and 0.13 mW of leakage, so 2.82 mW at 1 GHz against 2.42 mW at
+850 MHz. The sign-off analysis adds the limits' 0.6 mW to each 2048x39 and
+256x128 macro, which then count 3.42 mW. The project's own per-rail report
+at 1.25 times the workload's power scales the stated macro figures (3.0
+and 2.0 mW) by the clock ratio 1,176 / 1,000, to 3.53 and 2.35 mW, and
+takes a macro's simulated power where that is higher, as it is for the
+small macros (2.82 mW).
 
 
 Resets
@@ -1191,7 +1269,9 @@ Port budgets
 
 The budgets outside the block count from the mean clock arrival at the
 port registers. What is left inside the block is the period less the
-outside budget and the setup uncertainty (3% of the period).
+outside budget and the setup uncertainty (3% of the period). The table
+gives the 850 MHz grade. The 1 GHz grade keeps the outside budgets and
+leaves 495, 375, 325 and 869 ps inside (section Speed grade).
 
 .. list-table::
    :header-rows: 1
