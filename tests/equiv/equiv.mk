@@ -1,15 +1,17 @@
-# Unit equivalence with release 1.2
+# Unit equivalence with an earlier release
 
-EQUIV_DIR     ?= $(BUILD)/unit_equiv
-EQUIV_RELEASE ?= 8d0525e
-EQUIV_OLD      = $(EQUIV_DIR)/release-1.2
+# The reference is release 1.3.1's RTL (release 1.3.1 proved its units against release 1.2, 8d0525e).
+EQUIV_DIR      ?= $(BUILD)/unit_equiv
+EQUIV_RELEASE  ?= 3e72bb2
+EQUIV_NAME     ?= 1.3.1
+EQUIV_OLD       = $(EQUIV_DIR)/release-$(EQUIV_NAME)
 EQUIV_RTL     ?= rtl
 EQUIV_UNITS   := $(shell awk '!/^#/ && NF { print $$1 }' tests/equiv/units.txt)
 EQUIV_JOBS    ?= 4
 
 .PHONY: unit-equiv unit-equiv-mutant $(addprefix unit-equiv-,$(EQUIV_UNITS))
 
-# Take release 1.2's RTL from its commit
+# Take the reference release's RTL from its commit
 $(EQUIV_OLD)/rtl/jorunna_qps.v:
 	rm -rf $(EQUIV_OLD)
 	mkdir -p $(EQUIV_OLD)
@@ -17,14 +19,14 @@ $(EQUIV_OLD)/rtl/jorunna_qps.v:
 
 # Prove one unit
 $(addprefix unit-equiv-,$(EQUIV_UNITS)): unit-equiv-%: $(EQUIV_OLD)/rtl/jorunna_qps.v
-	@echo "unit-equiv $*: differs from release 1.2 in $$(cmp -s $(EQUIV_OLD)/rtl/$*.v $(EQUIV_RTL)/$*.v \
+	@echo "unit-equiv $*: differs from release $(EQUIV_NAME) in $$(cmp -s $(EQUIV_OLD)/rtl/$*.v $(EQUIV_RTL)/$*.v \
 	  && echo 'nothing, the file is the same' || echo "$$(diff $(EQUIV_OLD)/rtl/$*.v $(EQUIV_RTL)/$*.v | grep -c '^[<>]') lines")"
 	@tests/equiv/run_unit.sh $* $(EQUIV_OLD)/rtl $(EQUIV_RTL) $(EQUIV_DIR)/$*
 
 # Prove every unit, four at a time, and then print the table
 unit-equiv: $(EQUIV_OLD)/rtl/jorunna_qps.v
 	@$(MAKE) -k -j$(EQUIV_JOBS) --no-print-directory $(addprefix unit-equiv-,$(EQUIV_UNITS)); \
-	echo "unit-equiv: unit, method, result, step, bounded check, time, registers matched/unmatched under test/unmatched in release 1.2"; \
+	echo "unit-equiv: unit, method, result, step, bounded check, time, registers matched/unmatched under test/unmatched in release $(EQUIV_NAME)"; \
 	failed=0; \
 	for unit in $(EQUIV_UNITS); do \
 	  if [ -s $(EQUIV_DIR)/$$unit/result.txt ]; then \

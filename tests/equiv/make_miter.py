@@ -59,7 +59,7 @@ def main():
     add_outputs(out + "/gold.il", out + "/miter_gold.il", pairs)
     add_outputs(out + "/gate.il", out + "/miter_gate.il", pairs)
 
-    lines = ["// Miter of release 1.2 and the RTL under test", "",
+    lines = ["// Miter of the reference release and the RTL under test", "",
              "module miter (", "  input wire clk", ");", ""]
     inputs = [(n, w) for n, (d, w) in sorted(ports.items()) if d == "input" and n not in args.clock]
     outputs = [(n, w) for n, (d, w) in sorted(ports.items()) if d == "output"] + [(n, gold_widths[n]) for n in pairs]

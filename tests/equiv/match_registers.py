@@ -53,7 +53,7 @@ def main():
     if gold_ports != gate_ports:
         for name in sorted(set(gold_ports) | set(gate_ports)):
             if gold_ports.get(name) != gate_ports.get(name):
-                print("match_registers: port %s is %s in release 1.2 and %s under test"
+                print("match_registers: port %s is %s in the reference release and %s under test"
                       % (name, gold_ports.get(name), gate_ports.get(name)))
         return 1
 
@@ -76,12 +76,12 @@ def main():
     gold_matched, gold_unmatched = paired(gold_flops, gold_names, gate_names, gate_kept)
     gate_matched, gate_unmatched = paired(gate_flops, gate_names, gold_names, gold_kept)
     lines = [
-        "registers release-1.2 %d matched %d unmatched %d bits %d" % (
+        "registers reference %d matched %d unmatched %d bits %d" % (
             len(gold_flops), len(gold_matched), len(gold_unmatched), sum(w for _, w in gold_matched + gold_unmatched)),
         "registers under-test %d matched %d unmatched %d bits %d" % (
             len(gate_flops), len(gate_matched), len(gate_unmatched), sum(w for _, w in gate_matched + gate_unmatched)),
     ]
-    lines += ["unmatched release-1.2 %s %d" % item for item in gold_unmatched]
+    lines += ["unmatched reference %s %d" % item for item in gold_unmatched]
     lines += ["unmatched under-test %s %d" % item for item in gate_unmatched]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

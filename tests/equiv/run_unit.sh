@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of one unit with release 1.2
+# Equivalence of one unit with the reference release
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -28,7 +28,7 @@ finish() {
   local result=$1
   local seconds=$(( $(date +%s) - start ))
   local registers="-"
-  [ -s "$out/registers.txt" ] && registers=$(awk '/^registers release-1.2/ { g = $7 } /^registers under-test/ { m = $5; u = $7 }
+  [ -s "$out/registers.txt" ] && registers=$(awk '/^registers reference/ { g = $7 } /^registers under-test/ { m = $5; u = $7 }
     END { printf "%s/%s/%s", m, u, g }' "$out/registers.txt")
   printf '%s\t%s\t%s\t%s\t%s\t%ss\t%s\n' "$unit" "equiv_induct, bmc" "$result" "$step" "$bmc" "$seconds" "$registers" \
     > "$out/result.txt"
@@ -60,7 +60,7 @@ for side in gold gate; do
     finish FAILED
   fi
 done
-echo "unit-equiv $unit: $(awk '/^gates/ { print $2 }' "$out/gold.gates.txt") gates in release 1.2," \
+echo "unit-equiv $unit: $(awk '/^gates/ { print $2 }' "$out/gold.gates.txt") gates in the reference release," \
   "$(awk '/^gates/ { print $2 }' "$out/gate.gates.txt") under test, all made load enables"
 
 # Require every register that both sides name to take the same clock

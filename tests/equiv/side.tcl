@@ -30,7 +30,7 @@ yosys opt_clean
 yosys write_rtlil $out/$side.gated.il
 
 # Turn every flop behind a gate into an enable flop on the gate's own clock
-# Both sides are rewritten the same way, release 1.2's own 84 gates included.
+# Both sides are rewritten the same way, the reference release's own gates included.
 set rewrite [list python3 $here/rewrite_gates.py $out/$side.gated.il $out/$side.enabled.il --top $unit \
   --report $out/$side.gates.txt]
 foreach clock $::env(EQ_CLOCKS) {
