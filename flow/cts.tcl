@@ -240,9 +240,13 @@ puts "cts: $small_count gated clocks without a tree got a buffer"
 
 # Order each scan chain by clock leaf
 # Neighbours on one leaf net share their whole clock path, so reconvergence credit takes the 5%
-# derate off it and a direct hop from QN to SI meets hold at FF without a buffer. Each chain keeps
-# its flops and its synchronizer heads. A leaf's flops that lie close together on the old chain are
-# taken as one run, and the runs keep the old chain's course across the die.
+# derate off it and a direct hop from QN to SI meets hold at FF without a buffer. Between two leaves
+# the hop must cover the derate on the branches below their last shared buffer: with three or more
+# levels below it, about 70% of such hops took a delay cell, between sibling leaves about 10%. Each
+# chain keeps its flops and its synchronizer heads. A leaf's flops that lie close together on the
+# old chain are taken as one run, and the runs are visited depth first through the tree, so a hop
+# between leaves mostly joins siblings. At each node the nearest branch or run comes next, and a run
+# may be entered from either end, to keep the scan wires short.
 # Placement repair may have put buffers or inverter pairs between a QN and the next SI.
 proc scan_source {iterm} {
   set net [$iterm getNet]
@@ -277,6 +281,85 @@ proc scan_source {iterm} {
     error "cts: cannot trace the scan input of [[$iterm getInst] getName]"
   }
   return [list $kind $source $buffers]
+}
+
+proc clock_path {net} {
+  set path {}
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name] || [string match INV* $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    set path [linsert $path 0 [$inst getName]]
+  }
+  return $path
+}
+
+proc distance_from_cursor {locations} {
+  set best ""
+  foreach location $locations {
+    lassign $location x y
+    set distance [expr {abs($x - $::cursor_x) + abs($y - $::cursor_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc run_ends {run} {
+  return [list [[lindex $run 0] getLocation] [[lindex $run end] getLocation]]
+}
+
+proc walk_tree {node} {
+  set items {}
+  if {[dict exists $::runs_at $node]} {
+    foreach run [dict get $::runs_at $node] {
+      lappend items [list run $run]
+    }
+  }
+  if {[dict exists $::tree_children $node]} {
+    foreach child [dict get $::tree_children $node] {
+      lappend items [list node $child]
+    }
+  }
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] kind value
+      if {$kind eq "run"} {
+        set distance [distance_from_cursor [run_ends $value]]
+      } else {
+        set distance [distance_from_cursor [dict get $::node_ends $value]]
+      }
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] kind value
+    set items [lreplace $items $best $best]
+    if {$kind eq "node"} {
+      walk_tree $value
+      continue
+    }
+    lassign [run_ends $value] first last
+    if {[distance_from_cursor [list $last]] < [distance_from_cursor [list $first]]} {
+      set value [lreverse $value]
+    }
+    lappend ::walked {*}$value
+    lassign [[lindex $value end] getLocation] ::cursor_x ::cursor_y
+  }
 }
 
 proc from_reset_port {inst} {
@@ -351,19 +434,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     lappend runs $run
   }
-  set keyed {}
+
+  # Hang the runs on the clock tree
+  set tree_children [dict create]
+  set runs_at [dict create]
+  set node_ends [dict create]
   foreach run $runs {
-    set sum 0
-    foreach entry $run {
-      incr sum [lindex $entry 0]
+    set flops [lmap entry $run {lindex $entry 1}]
+    set path [concat root [clock_path [[[lindex $flops 0] findITerm CLK] getNet]]]
+    for {set level 1} {$level < [llength $path]} {incr level} {
+      set parent [lindex $path [expr {$level - 1}]]
+      set node [lindex $path $level]
+      if {![dict exists $tree_children $parent] || $node ni [dict get $tree_children $parent]} {
+        dict lappend tree_children $parent $node
+      }
     }
-    lappend keyed [list [expr {double($sum) / [llength $run]}] $run]
+    foreach node $path {
+      dict lappend node_ends $node {*}[run_ends $flops]
+    }
+    dict lappend runs_at [lindex $path end] $flops
   }
-  set new_order $heads
-  foreach item [lsort -real -index 0 $keyed] {
-    foreach entry [lindex $item 1] {
-      lappend new_order [lindex $entry 1]
-    }
+
+  # Walk the tree from the last head
+  lassign [[lindex $order [expr {max([llength $heads] - 1, 0)}]] getLocation] cursor_x cursor_y
+  set walked {}
+  walk_tree root
+  set new_order [concat $heads $walked]
+  if {[llength $new_order] != [llength $order]} {
+    error "cts: chain $index holds [llength $new_order] flops after ordering, [llength $order] before"
   }
 
   # Count the hops within one leaf
