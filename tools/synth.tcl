@@ -31,7 +31,9 @@ foreach file $liberty_files {
 # Flip-flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop) and latches are barred, because
 # every register is swapped for a scan flop after the floorplan. The scan flops themselves come in then.
 # The platform's fractional-drive cells stay out to ease routing, and no clock gate is inferred.
-set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# The full adder stays out because laypnr's write_timing_model drops its arc from CON to SN, so a
+# port path through one came out 3 ps short in the Liberty model (gnt6_ready at 1 GHz).
+set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *SDF* *x1p*_ASAP7* *xp*_ASAP7* *FAx1_ASAP7*}
 
 # Read the design
 read_rtl -top $top -parameter GRANT_FIFO_DEPTH=$grant_fifo_depth {*}$sources
