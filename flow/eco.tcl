@@ -40,6 +40,25 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # by 0.7 ps. The ECO therefore pads every endpoint that this timer reads under 10 ps.
 set eco_hold_target 10
 
+# Free the test pins for the electrical checks
+# test_mode and scan_en are held by case analysis in every mode, so the timer gives their nets no
+# slew, while sign-off judges the slew of every net. Slew and load are counted and repaired with
+# both pins free, and the constraints are read again before timing.
+proc free_test_pins {} {
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  set_mode func
+}
+
+proc hold_test_pins {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode $::sdc_dir/$mode.sdc
+  }
+  set_mode func
+}
+
 # Count what is left to repair
 proc count_violations {} {
   set count 0
@@ -51,8 +70,10 @@ proc count_violations {} {
       }
     }
   }
+  free_test_pins
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
+  hold_test_pins
   puts "eco: $count scenes miss setup or the hold target, $slew slew and $capacitance load violations"
   expr {$count + $slew + $capacitance}
 }
@@ -93,9 +114,11 @@ global_route -start_incremental
 # Each repair runs only where its own check misses, so that a hold patch leaves the other cells and
 # their wires as they are.
 set start [clock seconds]
+free_test_pins
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
   repair_design
 }
+hold_test_pins
 set setup_misses 0
 foreach mode $modes {
   foreach corner $corners {

@@ -51,6 +51,13 @@ if {$view eq "liberty"} {
   set ::clock_tree_built 1
   read_sdc $sdc_copy/$mode.sdc
 
+  # Limit the load on the outputs
+  # The model writer times a path that passes an output's own net at the largest load that the
+  # net allows, the driver's limit (184 fF on db_ready, which also feeds the descriptor gate) unless
+  # the design sets one. 15 fF covers the 10 fF port load and the nets' own capacitance, and each
+  # output of the model carries it as its limit.
+  set_max_capacitance 15 [current_design]
+
   # Write the timing model
   set lib_file $out_dir/jorunna_qps_${mode}_$corner.lib
   write_timing_model -library_name jorunna_qps_${mode}_$corner -cell_name jorunna_qps $lib_file
