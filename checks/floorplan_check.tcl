@@ -416,6 +416,8 @@ proc run_checks {} {
 
   # Trace the scan chains
   # Each scan flop's SI is driven, through buffers, by the previous flop's QN or by a scan_in port.
+  # Each chain shifts on one clock, chain 15 on axi_clk and the others on clk, as the interface
+  # gives them.
   set next [dict create]
   set scan_flops {}
   set plain_flops {}
@@ -469,6 +471,10 @@ proc run_checks {} {
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} {
       lappend chain_faults "chain $index mixes clocks $clocks"
+    }
+    set wanted [expr {$index == 15 ? "axi_clk" : "clk"}]
+    if {[llength $clocks] == 1 && $clocks ne $wanted} {
+      lappend chain_faults "chain $index shifts on $clocks, not $wanted"
     }
     if {[$last getName] in $synchronizer_inputs} {
       lappend chain_faults "chain $index ends on synchronizer input [$last getName]"

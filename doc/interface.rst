@@ -173,7 +173,8 @@ first, then those of engine 1, and so on to engine 7.
    * - ``scan_in``
      - in
      - 16
-     - one input for each scan chain
+     - one input for each scan chain; chains 0 to 14 shift on ``clk`` and
+       chain 15 on ``axi_clk``
    * - ``scan_out``
      - out
      - 16

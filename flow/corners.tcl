@@ -21,7 +21,9 @@ set corners {slow fast}
 set hold_margin 6
 
 # Keep repair to plain logic cells
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+# The clock inverters (CKINVDC) are left out too, because the scan chain tracing takes only BUF and
+# INV cells between a QN and the next SI (run 22's placement put a CKINVDCx20 there).
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE* CKINVDC*}
 
 # Repair hold with delay cells
 # The kit's HB delay cells fall under the bar on weak cells, but one of them gives the delay of a run

@@ -22,7 +22,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 
 # Keep repair to plain logic cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*}
+# The clock inverters stay out, as in the later stages.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE* CKINVDC*}
 
 # Connect the supplies of the scan buffers
 global_connect

@@ -114,8 +114,15 @@ foreach {clock count} $chain_counts {
   }
 }
 
-# Order the chains by height, as the scan pins are
+# Order the chains by height, as the scan pins are, with the axi_clk chains last
+# The interface gives the last scan pins to axi_clk, so its chains take them whatever the height
+# of their first flops. Run 22's flops put the axi_clk chain below the top clk chain.
 set chains [lsort -command {apply {{a b} {
+  set ka [expr {[lindex $a 0] eq "axi_clk"}]
+  set kb [expr {[lindex $b 0] eq "axi_clk"}]
+  if {$ka != $kb} {
+    return [expr {$ka - $kb}]
+  }
   set ya [lindex [center [lindex $a 1 0]] 1]
   set yb [lindex [center [lindex $b 1 0]] 1]
   expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}
