@@ -686,3 +686,144 @@ of the gates).
      - Proved equal to release 1.2's RTL: 43 register pairs proved, bounded
        check 20 cycles.
      - ``make unit-equiv`` (run 18)
+
+
+Release 1.4 review
+==================
+
+Release 1.4 is the 1 GHz grade of release 1.3.1. Its RTL is release 1.3.1's,
+unchanged, and no pipeline stage, skid buffer or bypass moved, so the
+microarchitecture had no new review. The rows below come from the timing map
+of release 1.3.1's layout at the new clock, from the layout of the new grade
+and from the project's own checks, which had figures of the 850 MHz grade
+built in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - Release 1.3.1's layout timed at 1.000 ns fails 1,251 endpoints,
+       worst -116.3 ps on a grant ready input into the FIFO count, -102.5 ps
+       on the valid outputs' reset term and -89.5 ps through the context
+       bypass (run 19).
+     - serious
+     - The RTL is synthesized for the 1,000 ps clock and laid out again on
+       the same floorplan with the same flow. Every class then meets the
+       clock, worst +24.0 ps at sign-off in run 20 and +6.9 ps in release
+       1.4 (SG-13), so no RTL change was needed.
+     - runs 19 and 20, ``make timing_map``, the sign-off's ``slack``
+   * - SG-2
+     - The clock report bounded the two trees' mean insertion delays by 5%
+       of a period written into it (1,176 ps), so at 1 GHz it allowed
+       58.8 ps against the 50 ps that the rule gives.
+     - minor
+     - The period is read from the functional constraints. The bound is
+       50.0 ps, and the trees stand 0.3 to 5.5 ps apart.
+     - ``make clock_report`` (run 20)
+   * - SG-3
+     - The per-rail IR report counted each macro at its stated figure,
+       which belongs to 850 MHz. At 1 GHz a small macro's own Liberty power
+       (2.82 mW) is above its stated 2.0 mW even scaled to the clock.
+     - minor
+     - The stated figures are scaled by 1,176 / 1,000, and a macro's
+       simulated power is taken where it is higher. At 1.25 times the
+       workload the drop is 2.28% on VDD and 2.18% on VSS.
+     - ``make ir_report`` (run 20)
+   * - SG-4
+     - The sign-off runs the workload with the clock of ``design.json``,
+       which must be the SDC's within 1%, so with the constraints at 1 GHz
+       and ``design.json`` at 1.176 ns the power would not have been that
+       of the grade.
+     - minor
+     - ``design.json`` gives 1.0 and 2.0 ns. The testbench's own default
+       stays 1.176 ns because the testbench is locked, so the project's own
+       simulation targets still run at that period. Their checks count
+       cycles and do not depend on it.
+     - the sign-off's ``bench`` (the runs applied 1.0 ns)
+   * - SG-5
+     - The README of release 1.3.1 put the 65.9 ps ``clk`` skew down to
+       gated registers clocked late. The early end is in fact the input-port
+       registers, whose gates are clocked one tree level higher on purpose.
+     - minor
+     - No change to the tree. The other registers span 35.0 ps at SS in
+       run 20 and 51.9 ps in release 1.4, and the records and README say
+       where the skew comes from.
+     - run 20, ``make clock_report``
+   * - SG-6
+     - On run 20's layout 2,310 hold cells sat on scan inputs, against
+       1,902 in release 1.3.1. A hop between two clock leaves keeps
+       reconvergence credit only down to their last shared buffer, and most
+       hops joined leaves three or more tree levels apart.
+     - minor
+     - Each chain visits its leaves depth first through the clock tree, so
+       a hop between leaves mostly joins siblings. 676 scan-input cells in
+       run 21, 648 in release 1.4, for 3.3% more wire.
+     - run 21, ``make hold_cells``, ``make scan-sim``
+   * - SG-7
+     - The Liberty model writer leaves out the full adder's arc from CON to
+       SN, so the setup of ``gnt6_ready`` came out 3.04 ps short of the
+       timer, an optimistic model.
+     - serious
+     - Synthesis no longer uses the full adder.
+     - ``make liberty_check`` (run 22)
+   * - SG-8
+     - The model writer timed the path from ``rst_n`` through ``db_ready``'s
+       own net to the descriptor gate at the port driver's 184 fF, so the
+       ``shift`` setup of ``rst_n`` came out 137 ps over the timer.
+     - minor
+     - The models are written with a 15 fF limit on the outputs, which each
+       output of the models states. The integration notes ask for loads at
+       or under it.
+     - ``make liberty_check`` (run 22)
+   * - SG-9
+     - ``test_mode`` is held by case analysis in every mode, so the router's
+       timer gave its net no slew, and an INVx1 that the repair left there
+       drove 8 pins at 369 ps against the 320 ps limit, which the sign-off
+       judges.
+     - serious
+     - The ECO stage counts and repairs slew and load with ``test_mode`` and
+       ``scan_en`` free.
+     - the sign-off's ``electrical`` (run 22)
+   * - SG-10
+     - The chains were numbered by the height of their first flops, so the
+       ``axi_clk`` chain took the pins of chain 14 on one netlist, against
+       the interface, and the scan shift simulation failed when it shifted
+       with ``clk`` alone.
+     - serious
+     - The ``axi_clk`` chains take the last pins. The floorplan check in CI
+       fails a chain on the wrong clock, and failed on a DEF with two chain
+       heads swapped.
+     - ``make fpcheck``, ``make scan-sim`` (run 22)
+   * - SG-11
+     - The placement's repair put a ``CKINVDCx20`` on a scan hop, and the
+       chain ordering at the clock stage stopped, because it traces only BUF
+       and INV cells.
+     - minor
+     - Data repair leaves the clock inverters out.
+     - the clock stage of run 22
+   * - SG-12
+     - The Liberty models of release 1.4 still miss the check's bounds: the
+       clock to ``gnt7_data[12]`` at SS is 1.03 ps optimistic, and four
+       ``shift`` arcs of ``rst_n`` and ``db_ready`` up to 19.92 ps
+       pessimistic, where the writer samples the load tables coarsely.
+     - minor
+     - None in this release. An output driver at its pin and
+       ``db_ready``'s internal load taken before the port buffer would remove
+       the causes. The miss stands in ``signoff/pending``.
+     - ``make liberty_check``
+   * - SG-13
+     - The grant ready inputs keep the least setup margin, +6.9 ps at SS on
+       the enable of ``g_grant[5]``'s pointer gate, whose clock pin is
+       reached 85 ps before the mean arrival that the budget counts from,
+       with a 22.5 ps hold cell on the shared part of the path.
+     - minor
+     - None needed for the grade, which meets. The pointer gate, or a
+       structure that takes the ready input to fewer enables, is the place
+       for more margin.
+     - the sign-off's ``slack`` (run 22)

@@ -24,14 +24,18 @@ Clocks
      - Scan shift
      - What the chip must deliver
    * - ``clk``
-     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
      - 100 MHz
      - core clock
    * - ``axi_clk``
-     - 425 MHz (2.352 ns)
+     - 500 MHz (2.000 ns)
      - 100 MHz
      - divided from ``clk`` at its source, rising together with every
        other rising edge of ``clk`` at the block's pins
+
+These are the clocks of release 1.4, the 1 GHz grade. Release 1.3.1 and
+earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
+(2.352 ns).
 
 The block has no synchronizer between the two domains. Paths from one to
 the other are timed as synchronous paths, and ``axi_clk`` must keep its
@@ -220,6 +224,44 @@ A March destroys the tables' contents, so the core reinitializes
 afterwards with each connection at ``DEFAULT_LIMIT``. Its run time is
 given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
+
+
+Changes from release 1.3.1
+==========================
+
+Release 1.4 is the 1 GHz grade of release 1.3.1. It has the same function,
+RTL, ports, registers, outline, macro places, power grid and bumps, and it
+is synthesized and laid out again for the faster clock. Its ports, pin
+shapes, pin order and outline are release 1.3.1's (the sign-off's frozen
+check), so the LEF and *Pin order* are unchanged. What changes for chip
+integration is this:
+
+- Clocks. ``clk`` runs at up to 1 GHz and ``axi_clk`` at up to 500 MHz,
+  still divided by two from ``clk`` at its source. Scan shift stays at
+  100 MHz. The port budgets outside the block are unchanged in ps, so the
+  chip's side of each port must meet the same 470, 590, 640 and 1,060 ps.
+- Clock arrival. The mean insertion delay at SS is 249 ps on ``clk`` and
+  242 ps on ``axi_clk``, and at FF 149 and 139 ps.
+- Liberty. Every model is written anew from the new layout. The models
+  keep their arcs and names, and their figures move with the new netlist
+  and tree (Timing models).
+- Power. The workload draws 36.99 mW at 1 GHz against 32.23 mW at 850 MHz,
+  29.16 mW of it in the macros and 7.83 mW in the logic. The macro figure
+  counts each macro's Liberty power at 1 GHz (2.82 mW) with 0.6 mW added to
+  each 2048x39 and 256x128 macro.
+- IR. The static drop at the workload's power is 1.59% (sign-off), and at
+  1.25 times the power 2.29% on VDD and 1.89% on VSS (*IR report*). Your
+  chip's IR budget must still leave the block its 3% at 1.25 times its
+  power, now the power drawn at 1 GHz.
+- Netlist, GDS, SPEF, mode SDC files and the spare map are new. The spare
+  plan is release 1.3.1's, placed again on the new layout: 1,458 spare and
+  tie cells in 54 clusters (``doc/spare_map.csv``).
+- Liberty outputs. Each output of the models now carries a
+  ``max_capacitance`` of 15 fF (Timing models).
+- Scan. Chain 15 shifts on ``axi_clk`` and chains 0 to 14 on ``clk``, as
+  before, and the chains run in a new order along the clock tree.
+
+All power and IR figures are estimates, as before.
 
 
 Changes from release 1.3
@@ -565,10 +607,18 @@ and input-to-output arc of the model at that point, and fails on an arc
 that the timing lacks, on a path that the model lacks, or on a model or
 report that is missing or cannot be read. A model may be up to 1 ps more
 optimistic than the timing, which covers its rounding and its load tables,
-and up to 6 ps more pessimistic. The model writer reads the setup at the
-clock-gate enables of the valid inputs, and in ``shift`` at the grant
-counters, a few ps above the timer, always on the safe side. The clock
-arcs are not compared.
+and up to 6 ps more pessimistic. The clock arcs are not compared.
+
+Each output of the models carries a ``max_capacitance`` of 15 fF. Keep
+each output's load at or under it. The block is timed with 10 fF on every
+output, and the limit also keeps the model writer from timing a path
+through an output's own net at the port driver's far larger limit. The
+models of release 1.4 miss the check's bounds on a few arcs whose load
+tables the writer samples coarsely: the clock to ``gnt7_data[12]`` at SS
+is 1.03 ps optimistic, and in ``shift`` four arcs of ``rst_n`` through and
+to ``db_ready`` are up to 19.92 ps pessimistic. Where the
+chip's margin on those ports is that small, time them flat with the
+netlist and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -580,28 +630,28 @@ arcs are not compared.
      - Most pessimistic
    * - ``jorunna_qps_func_slow.lib``
      - 6,028
-     - 0.56 ps, clock to ``gnt6_data[78]``
-     - 2.29 ps, setup of ``s_axi_awvalid``
+     - 1.03 ps, clock to ``gnt7_data[12]``
+     - 1.12 ps, clock to ``gnt7_data[12]``, early
    * - ``jorunna_qps_func_fast.lib``
      - 6,028
-     - 0.67 ps, clock to ``gnt6_data[78]``
-     - 1.23 ps, setup of ``s_axi_arvalid``
+     - 0.55 ps, clock to ``gnt7_data[50]``
+     - 2.61 ps, hold of ``gnt5_ready``
    * - ``jorunna_qps_shift_slow.lib``
      - 6,088
-     - 0.56 ps, clock to ``gnt6_data[78]``
-     - 5.14 ps, setup of ``gnt1_ready``
+     - 1.03 ps, clock to ``gnt7_data[12]``
+     - 19.92 ps, ``rst_n`` to ``db_ready``, early
    * - ``jorunna_qps_shift_fast.lib``
      - 6,088
-     - 0.67 ps, clock to ``gnt6_data[78]``
-     - 2.73 ps, setup of ``gnt1_ready``
+     - 0.55 ps, clock to ``gnt7_data[50]``
+     - 9.38 ps, ``rst_n`` to ``db_ready``, early
    * - ``jorunna_qps_mbist_slow.lib``
      - 6,028
-     - 0.56 ps, clock to ``gnt6_data[78]``
-     - 2.29 ps, setup of ``s_axi_awvalid``
+     - 1.03 ps, clock to ``gnt7_data[12]``
+     - 1.12 ps, clock to ``gnt7_data[12]``, early
    * - ``jorunna_qps_mbist_fast.lib``
      - 6,028
-     - 0.67 ps, clock to ``gnt6_data[78]``
-     - 1.23 ps, setup of ``s_axi_arvalid``
+     - 0.55 ps, clock to ``gnt7_data[50]``
+     - 2.61 ps, hold of ``gnt5_ready``
 
-The figures are those of release 1.3's layout in run 18. A figure counts one table
+The figures are those of release 1.4's layout (run 22). A figure counts one table
 of one arc, rise or fall, so each setup, hold or delay arc gives two.

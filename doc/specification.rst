@@ -847,13 +847,18 @@ The scan ports are in the RTL from the start, with ``scan_out`` tied low
 until stitching, so that RTL, netlist and LEF agree.
 
 Once the clock tree is built, each chain is put in a new order in which
-the flops of one leaf buffer follow each other. The chain keeps its flops,
-its synchronizer inputs at its head and its course across the die. A hop
-between flops on one leaf shares its whole clock path, so the 5% derate
-on that path cancels, and the hop meets hold at FF without a delay cell.
-The scan flop gives 31 ps from clock to QN at FF, against 8 ps of hold
-uncertainty and about 7 ps of SI hold time. Hops between leaves also
-carry the skew between the leaves, and most of them need one delay cell.
+the flops of one leaf buffer follow each other. The chain keeps its flops
+and its synchronizer inputs at its head. A hop between flops on one leaf
+shares its whole clock path, so the 5% derate on that path cancels, and
+the hop meets hold at FF without a delay cell. The scan flop gives 31 ps
+from clock to QN at FF, against 8 ps of hold uncertainty and about 7 ps of
+SI hold time. A hop between two leaves keeps the credit only down to their
+last shared buffer, and below it the derate costs 22 to 24 ps at FF. The
+runs of each leaf are therefore visited depth first through the clock
+tree, so that a hop between leaves mostly joins two leaves of one parent,
+and at each node the nearest branch or run comes next, to keep the scan
+wires short. Hops between leaves three or more levels apart still need a
+delay cell in about three cases of four.
 
 Hold repair aims at 6 ps of slack. This is the 99th percentile of the
 hold slack that endpoints under 40 ps lost between the clock tree stage

@@ -27,6 +27,10 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 16  16-release-1.3                release     +68.9      0      +6.7    0        0    49,923 inst.
 17  17-release-1.3-signoff        release     +68.9      0      +6.7    0        0    49,923 inst.
 18  18-release-1.3.1              release     +68.9      0      +6.7    0        0    49,923 inst.
+19  19-timing-map-1ghz            analysis    -116.3     -52480 -       -        -    49,923 inst.
+20  20-layout-1ghz                sign-off    +24.0      0      +7.8    0        0    50,095 inst.
+21  21-scan-order-tree            sign-off    +19.5      0      +7.7    0        0    48,534 inst.
+22  22-liberty-test-slew          sign-off    +6.9       0      +8.5    0        0    49,535 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -42,5 +46,10 @@ laid release 1.3 out and signed it off with every check passing but ``mutants``.
 rebuilt release 1.3 from a clean clone and signed it off with two benches beside the
 locked one, and run 17 signed off release 1.3's commit from a clean clone after the
 benches had been extended. Run 18 signed off release 1.3.1, release 1.3's layout with
-the two benches' tests in the testbench, and passed ``--release``. DRC counts markers
+the two benches' tests in the testbench, and passed ``--release``. Runs 19 to 22 are the
+1 GHz grade: run 19 timed release 1.3.1's layout at 1.000 ns, run 20 synthesized and laid
+the block out again for the new clock, run 21 ordered the scan chains along the clock tree,
+and run 22 changed the synthesis, the model writing, the chain numbering and the ECO for
+the Liberty models, the test pins and the scan chains, and gave release 1.4's layout. From
+run 19 on, timing is at the 1.000 ns clock. DRC counts markers
 outside the rules that stock blocks break.
