@@ -19,7 +19,7 @@ block's descriptor cache.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 1.4 | this commit | the 1 GHz speed grade: release 1.3.1's RTL synthesized and laid out again for a 1.000 ns core clock on release 1.3.1's floorplan and boundary | `runs/19-timing-map-1ghz.rst`, `runs/20-layout-1ghz.rst`, `runs/21-scan-order-tree.rst`, `runs/22-liberty-test-slew.rst`, `runs/23-release-1.4.rst` |
+| 1.4 | 72dbdb0 | the 1 GHz speed grade: release 1.3.1's RTL synthesized and laid out again for a 1.000 ns core clock on release 1.3.1's floorplan and boundary | `runs/19-timing-map-1ghz.rst`, `runs/20-layout-1ghz.rst`, `runs/21-scan-order-tree.rst`, `runs/22-liberty-test-slew.rst`, `runs/23-release-1.4.rst` |
 | 1.3.1 | 3e72bb2 | release 1.3's layout, its final DEF byte for byte, with the wait list and completion tag tests in the testbench, Liberty models of every mode and the gates proved equal to release 1.2's RTL unit by unit | `runs/18-release-1.3.1.rst` |
 | 1.3 | bf2235b | release 1.2's function with 152 more clock gates, laid out again on release 1.2's floorplan and boundary | `runs/14-power-breakdown.rst`, `runs/15-power-recovery.rst`, `runs/16-release-1.3.rst`, `runs/17-release-1.3-signoff.rst` |
 | 1.2 | 8e29998 | release 1.1 with the error counters stopping at bit 31, a metal-only change made from four of its spares | `runs/12-counter-stop-eco.rst`, `runs/13-release-1.2.rst` |
@@ -49,13 +49,15 @@ release 1.2 `make eco-views`, which builds release 1.1 and its metal-only ECO wi
 views). Each gives the released DEF byte for byte. Release 1.3's layout is release
 1.3.1's (DEF 69ad873a13f94dbd). `make final` on the head builds release 1.4. To sign a
 release off again, clone its commit and run `make signoff` in the clone, as runs 9, 11,
-13, 17, 18 and 23 did.
+13, 17, 18 and 23 did. Release 1.4 is commit 72dbdb0, and the later commits change only
+documents.
 
-The figures below are from run 22, on the layout of release 1.4, against run 18 on
-release 1.3.1's. Power and IR figures, and every timing figure through the SRAMs, rest on
+Run 23 built release 1.4 with `make signoff` from a clean clone of 72dbdb0 and an empty
+build folder, and its layout equals run 22's byte for byte. The figures below are from
+run 23, against run 18 on release 1.3.1's layout. Power and IR figures, and every timing figure through the SRAMs, rest on
 the macros' typical-only views and are estimates.
 
-| Target | Specification, 1 GHz grade | Release 1.4 (run 22) | Release 1.3.1 (run 18, 850 MHz) |
+| Target | Specification, 1 GHz grade | Release 1.4 (run 23) | Release 1.3.1 (run 18, 850 MHz) |
 |---|---|---|---|
 | Core clock `clk`, `axi_clk` (func, mbist) | at most 1.000 ns, 2.000 ns (goals `period_ns`, `period_axi_clk_ns`) | 1.000 ns, 2.000 ns | 1.176 ns, 2.352 ns |
 | Setup slack, func and mbist, SS / TT / FF | at least 0 | +6.9 / +97.8 / +147.2 ps | +68.9 / +200.1 / +269.8 ps |
@@ -92,15 +94,18 @@ where their logic power went, by unit over the floorplan.
 
 ## Status
 
-The figures of this README come from run 22, on the layout of release 1.4 (the RTL,
-flow and constraints of commit c52d1ff), and from run 18 for release 1.3.1.
+The figures of this README come from run 23, on commit 72dbdb0 (release 1.4), and from
+run 18 for release 1.3.1.
 
-Closed: release 1.4's whole sign-off ends in SIGNOFF PASS in every mode at SS, TT and
-FF with `clk` at 1.000 ns and `axi_clk` at 2.000 ns, with `frozen` judged against
-release 1.3.1, and `--record` wrote `runs/signoff.csv` (run 22). The logic power,
+Closed: release 1.4's whole sign-off, `make signoff` on a clean clone, ends in SIGNOFF
+PASS in every mode at SS, TT and FF with `clk` at 1.000 ns and `axi_clk` at 2.000 ns,
+with `frozen` judged against release 1.3.1, and `--record` and `--release` pass (run
+23). Every project check passes but `liberty_check` (see Open), so `make signoff` ends
+with a nonzero status and the Liberty models are the one part of the hand-off that is
+not signed off. The logic power,
 IR, SLVT, throughput and latency targets of the 1 GHz grade are met. Release 1.4's RTL
 is release 1.3.1's, proved unit by unit. Releases 1.0, 1.1, 1.2, 1.3 and 1.3.1 stay
-signed off at their commits and rebuild from them.
+signed off at their commits and rebuild from them byte for byte (run 23).
 
 Open:
 - `make liberty_check` fails. The models miss its bounds where the model writer
