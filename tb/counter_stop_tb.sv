@@ -33,7 +33,7 @@ module counter_stop_tb;
   localparam int BURST_DELAY = 8;
 
   // clocks: axi_clk rises with every other clk rising edge
-  real period_ns = 1.176;
+  real period_ns = 1.000;
   real drive_delay = 0.3;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;

@@ -7,7 +7,7 @@ module jorunna_qps_tb;
   import qps_ref_pkg::*;
 
   // clocks
-  real period_ns = 1.176;
+  real period_ns = 1.000;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
   bit axi_phase = 1'b0;

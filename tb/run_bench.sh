@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-period=1.176
+period=1.000
 if [ $# -gt 0 ]; then
   tests=("$@")
 else
