@@ -96,12 +96,16 @@ hold_cells:
 # 11.52 fF give (0.7 ps on release 1.3). It may be pessimistic by more, because the model writer
 # reads the setup at the clock-gate enables of the valid inputs, and in shift at the grant counters,
 # up to 5.1 ps above the timer's own path at SS.
+# The clock pins' minimum period, pulse widths and clock tree paths are the timer's own figures,
+# taken as the model writer takes them, so they may differ by no more than the model's rounding
+# to 0.01 ps, either way. A clock-pin figure missing from the model or the timing fails.
 LIBERTY_CHECK_DB ?= $(BUILD)/final/jorunna_qps.odb
 LIBERTY_CHECK_SPEF ?= $(CHECK_SPEF)
 LIBERTY_CHECK_VIEWS ?= $(BUILD)/final/views
 LIBERTY_CHECK_LOAD ?= 10
 LIBERTY_CHECK_OPTIMISTIC ?= 1
 LIBERTY_CHECK_PESSIMISTIC ?= 6
+LIBERTY_CHECK_CLOCK ?= 0.01
 LIBERTY_CHECK_DIR := $(CHECKS_DIR)/liberty
 LIBERTY_CHECK_MODELS := func_slow func_fast shift_slow shift_fast mbist_slow mbist_fast
 .PHONY: liberty_check liberty_check_mutant
@@ -119,7 +123,7 @@ liberty_check:
 	  $(PYTHON) checks/liberty_mode_check.py $(LIBERTY_CHECK_VIEWS)/jorunna_qps_$$model.lib \
 	    $(LIBERTY_CHECK_DIR)/$$model.tsv --label $$model --load $(LIBERTY_CHECK_LOAD) \
 	    --optimistic $(LIBERTY_CHECK_OPTIMISTIC) --pessimistic $(LIBERTY_CHECK_PESSIMISTIC) \
-	    --csv $(LIBERTY_CHECK_DIR)/$$model.csv || status=1; \
+	    --clock-bound $(LIBERTY_CHECK_CLOCK) --csv $(LIBERTY_CHECK_DIR)/$$model.csv || status=1; \
 	done; \
 	echo "liberty_check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
@@ -127,7 +131,7 @@ liberty_check:
 liberty_check_mutant:
 	LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) MODEL=$(LIBERTY_CHECK_VIEWS)/jorunna_qps_func_slow.lib \
 	  TIMING=$(LIBERTY_CHECK_DIR)/func_slow.tsv LOAD=$(LIBERTY_CHECK_LOAD) \
-	  OPTIMISTIC=$(LIBERTY_CHECK_OPTIMISTIC) PESSIMISTIC=$(LIBERTY_CHECK_PESSIMISTIC) \
+	  OPTIMISTIC=$(LIBERTY_CHECK_OPTIMISTIC) PESSIMISTIC=$(LIBERTY_CHECK_PESSIMISTIC) CLOCK=$(LIBERTY_CHECK_CLOCK) \
 	  PYTHON=$(PYTHON) bash checks/liberty_check_mutants.sh
 
 # Final GDS against another build of the same layout, record by record
