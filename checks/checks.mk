@@ -89,6 +89,17 @@ hold_cells:
 	set -o pipefail; python3 checks/hold_cells.py $(CHECK_NETLIST) --csv $(CHECKS_DIR)/hold_cells.csv 2>&1 \
 	  | tee $(CHECKS_DIR)/hold_cells.log
 
+# Driver, routed wire and load of every output port, with any other load on its net
+# The load is the SPEF's wire capacitance and the pins' at the slow corner.
+OUTPUT_PORTS_DB ?= $(BUILD)/final/jorunna_qps.odb
+OUTPUT_PORTS_SPEF ?= $(CHECK_SPEF)
+.PHONY: output_ports
+output_ports:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(OUTPUT_PORTS_DB) SPEF=$(OUTPUT_PORTS_SPEF) \
+	  OUT=$(CHECKS_DIR)/output_ports.csv $(PNR) -exit checks/output_ports.tcl 2>&1 \
+	  | grep --line-buffered -v '^\[INFO ODB' | tee $(CHECKS_DIR)/output_ports.log
+
 # Liberty models against the block's own port timing in each mode and corner
 # Each session times the final database and SPEF in one mode at one corner, and the comparison
 # reads every setup, hold and delay arc of the model at zero slew and the given output load. A
