@@ -511,6 +511,54 @@ proc run_checks {} {
   }
   result "scan outputs" [expr {[llength $end_faults] == 0}] "[expr {16 - [llength $end_faults]}] of 16 driven by their chain's last flop [lrange $end_faults 0 2]"
 
+  # Check the port buffers
+  # Each output is driven by one buffer next to its pin that drives the port alone, and each input
+  # that the logic reads meets one buffer near its pin; the clock ports and scan_en have their trees
+  # instead. The descriptor inputs stand over the ingress FIFO, so their buffers sit beside the macro,
+  # up to 20 um from the pin.
+  set output_reach 10.0
+  set input_reach 25.0
+  set shared {}
+  set far {}
+  set outputs 0
+  set inputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk axi_clk scan_en}} {
+      continue
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set iterms [$net getITerms]
+    if {!$output && [llength $iterms] == 0} {
+      continue
+    }
+    if {$output} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+      lappend shared "[$bterm getName] shares its net with [expr {[llength $iterms] - 1}] more pins"
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$iterm isOutputSignal] != $output} {
+      lappend shared "[$bterm getName] meets [[$inst getMaster] getName] [$inst getName]"
+      continue
+    }
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set distance [microns [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2) \
+      + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]]
+    if {$distance > ($output ? $output_reach : $input_reach)} {
+      lappend far [format "%s buffer %.1f um from its pin" [$bterm getName] $distance]
+    }
+  }
+  set port_faults [concat $shared $far]
+  result "port buffers" [expr {[llength $port_faults] == 0 && $outputs > 0}] \
+    "$outputs outputs on a buffer of their own within $output_reach um of the pin, $inputs inputs on one buffer within $input_reach um, [llength $port_faults] faults [lrange $port_faults 0 2]"
+
   # Check the routing layers
   # Pins stay on M7 or lower, M8 and M9 carry only the supplies, and the flow routes signals up to M7.
   set high_pins {}

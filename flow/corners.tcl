@@ -34,9 +34,83 @@ proc repair_hold {{margin ""}} {
   if {$margin eq ""} {
     set margin $::hold_margin
   }
+  set kept [concat [keep_enable_paths] [keep_port_buffers]]
   unset_dont_use [get_lib_cells $::hold_cells]
   repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use [get_lib_cells $::hold_cells]
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+}
+
+# Keep the input port buffers from hold repair
+# The repair would size a port buffer into a delay cell, and the buffer at each pin stays a buffer.
+# Its delay cells go after the buffer instead.
+proc keep_port_buffers {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+  }
+  return $kept
+}
+
+# Keep hold cells off the paths from data ports to clock-gate enables
+# A gate's enable is checked at the gate's own clock pin, a tree level ahead of its registers, so an
+# enable that a port drives has the least setup margin on the block. The registers behind the same
+# port logic are clocked later, and at FF they can need hold delay. Hold repair then puts one cell on
+# the shared trunk, which the enable pays for at SS as well (run 23: a 22.5 ps cell ahead of the
+# pointer gate of grant port 5, at +6.9 ps). Those nets are kept from the repair, so the cells go on
+# the branches to the registers that need them. The resets and test pins are left out: they reach
+# the enables only in test mode, where shift runs at 100 MHz.
+proc keep_enable_paths {} {
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+  set sources {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|axi_clk|scan_en|test_mode|rst_n|axi_rst_n|scan_in\[\d+\])$} [get_full_name $port]]} {
+      lappend sources $port
+    }
+  }
+  set cone [dict create]
+  foreach pin [get_fanin -to $enables -flat] {
+    dict set cone [get_full_name $pin] 1
+  }
+  set block [ord::get_db_block]
+  set kept {}
+  foreach pin [get_fanout -from $sources -flat] {
+    if {![dict exists $cone [get_full_name $pin]] || [get_property $pin is_port]} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [feeds_register_data $net]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  puts "repair_hold: [llength $kept] nets from data ports to [llength $enables] clock-gate enables kept from hold repair"
+  return $kept
+}
+
+# Tell whether a net reaches a register's data pin directly
+# Such a net stays free: the repair moves only the pins that need delay behind a new cell, so the
+# register gets its delay on a branch of its own while the enable keeps the net.
+proc feeds_register_data {net} {
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] in {D SI}} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Give each mode a scene at each corner
@@ -104,50 +178,25 @@ proc report_scan_enable {stage} {
   puts "$stage: scan_en tree has $count nets, largest fan-out $largest"
 }
 
-# Count the ports that meet logic with no buffer or inverter between
-proc report_port_buffers {stage} {
+# Stop on a port that meets logic directly
+# Placement puts a buffer at every port pin and keeps the port nets from repair, so a port that meets
+# anything but its buffer means a stage broke that.
+proc check_port_buffers {stage} {
   set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set input [expr {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]}]
-      set output [expr {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]}]
-      if {($input || $output) && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend bare [$bterm getName]
-        break
-      }
-    }
-  }
-  puts "$stage: [llength $bare] ports meet logic directly [lrange $bare 0 4]"
-}
-
-# Buffer the ports that meet logic directly
-# Every switching port meets a buffer or an inverter next to its pin, so the port's load and drive
-# do not depend on the logic behind it. The clock ports get the tree's root and scan_en has its tree.
-proc buffer_bare_ports {stage} {
-  set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk axi_clk scan_en}} {
       continue
     }
-    set bare 0
     foreach iterm [$net getITerms] {
-      set input [expr {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]}]
-      set output [expr {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]}]
-      if {($input || $output) && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength [$net getITerms]] > 1} {
+        lappend bare [$bterm getName]
+        break
       }
     }
-    if {$bare} {
-      set cell [expr {[$bterm getIoType] eq "INPUT" ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $cell \
-        -buffer_name port_buffer -net_name port_net
-      incr count
-    }
   }
-  puts "$stage: $count ports got a buffer"
+  if {[llength $bare]} {
+    error "$stage: [llength $bare] ports meet more than their buffer: [lrange $bare 0 4]"
+  }
+  puts "$stage: every port meets its buffer alone"
 }

@@ -26,10 +26,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $repair_dont_use
 
-# Buffer the ports that meet logic directly
-buffer_bare_ports cts
-detailed_placement
-
 # Take the memories off the clock
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
 # Their clock pins rejoin the register tree once it is built.
@@ -624,7 +620,7 @@ report_clock_trees cts
 report_stage_timing cts "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_scan_enable cts
-report_port_buffers cts
+check_port_buffers cts
 
 # Save the tree
 write_db $out_dir/jorunna_qps.odb

@@ -132,8 +132,6 @@ if {$setup_misses} {
 }
 repair_hold $eco_hold_target
 
-# Buffer again the ports whose buffer the repair took out
-buffer_bare_ports eco
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize the new and resized cells alone
@@ -210,5 +208,5 @@ write_spef $out_dir/jorunna_qps.spef
 read_spef $out_dir/jorunna_qps.spef
 report_stage_timing eco "after the ECO"
 count_violations
-report_port_buffers eco
+check_port_buffers eco
 puts "eco: done in [expr {[clock seconds] - $stage_start}] s"

@@ -38,5 +38,5 @@ puts "final: wrote $out_dir/jorunna_qps.spef in [expr {[clock seconds] - $start}
 report_stage_timing final "on extracted wires"
 report_clock_trees final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_port_buffers final
+check_port_buffers final
 puts "final: done in [expr {[clock seconds] - $stage_start}] s"

@@ -52,10 +52,9 @@ if {$view eq "liberty"} {
   read_sdc $sdc_copy/$mode.sdc
 
   # Limit the load on the outputs
-  # The model writer times a path that passes an output's own net at the largest load that the
-  # net allows, the driver's limit (184 fF on db_ready, which also feeds the descriptor gate) unless
-  # the design sets one. 15 fF covers the 10 fF port load and the nets' own capacitance, and each
-  # output of the model carries it as its limit.
+  # The model writer spreads each output's load table up to the limit, the driver's 184 fF unless
+  # the design sets one, which leaves few points near the 10 fF that the block is closed with.
+  # 15 fF keeps them close, and each output of the model carries it as its limit.
   set_max_capacitance 15 [current_design]
 
   # Write the timing model

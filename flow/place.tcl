@@ -35,6 +35,54 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.62 -random_seed 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Buffer every port at its pin
+# Each output is driven by a buffer beside its pin that drives the port alone, and each input that
+# the logic reads meets one buffer beside its pin, so the block's port loads, drives and timing
+# models do not depend on the logic behind them. Logic that reads an output's value takes it ahead
+# of the driver. The port nets are kept from repair in every later stage, so no repair can put a
+# load or a hold cell back on them; the clock ports get the tree's root and scan_en its own tree.
+set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set margin [expr {2 * $dbu}]
+set drivers 0
+set buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk axi_clk scan_en}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sources [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  if {($output && [llength $sources] == 0) || (!$output && [llength $loads] == 0)} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+  set port_net [odb::dbNet_create $block "port_net_[$bterm getId]"]
+  if {$output} {
+    set inst [odb::dbInst_create $block $output_master "port_driver_[$bterm getId]"]
+    incr drivers
+  } else {
+    set inst [odb::dbInst_create $block $input_master "port_buffer_[$bterm getId]"]
+    incr buffers
+  }
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect [expr {$output ? $net : $port_net}]
+  [$inst findITerm Y] connect [expr {$output ? $port_net : $net}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
+  if {$output} {
+    $inst setDoNotTouch 1
+  }
+}
+global_connect
+puts "place: $drivers output drivers and $buffers input buffers placed at their pins"
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 set start [clock seconds]
@@ -104,6 +152,29 @@ foreach mode $modes {
   report_checks -scenes ${mode}_slow -path_delay max -format full_clock_expanded
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Time the port groups against their budgets
+# The clocks are still ideal, so each budget counts from the clock edge itself.
+set port_groups {
+  "descriptor inputs" from {db_valid db_conn[*] db_desc[*]}
+  "descriptor ready" to {db_ready}
+  "register inputs" from {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}
+  "register outputs" to {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}
+}
+for {set engine 0} {$engine < 8} {incr engine} {
+  lappend port_groups "grant $engine ready" from [list gnt${engine}_ready]
+  lappend port_groups "grant $engine outputs" to [list gnt${engine}_valid gnt${engine}_data\[*\]]
+  lappend port_groups "completion $engine inputs" from [list cpl${engine}_valid cpl${engine}_data\[*\]]
+}
+foreach {label direction pattern} $port_groups {
+  set ports [get_ports $pattern]
+  set path [lindex [find_timing_paths -scenes func_slow -$direction $ports -path_delay max -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "place: no timed path $direction the $label"
+  }
+  set pin [get_property [expr {$direction eq "to" ? [get_property $path endpoint] : [get_property $path startpoint]}] full_name]
+  puts [format "place: %-20s %4d ports, worst setup slack %7.1f ps at %s" $label [llength $ports] [get_property $path slack] $pin]
+}
 
 # Check the constraints and supplies
 # Stop on any unconstrained endpoint, unclocked register or loop, and on any supply pin off its net.

@@ -62,8 +62,6 @@ foreach inst $scan_trunks {
 repair_timing -setup -setup_margin 5
 repair_hold
 
-# Buffer again the ports whose buffer the repair took out
-buffer_bare_ports route
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
@@ -122,5 +120,5 @@ read_spef $out_dir/jorunna_qps.spef
 report_stage_timing route "on extracted wires"
 report_clock_trees route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_port_buffers route
+check_port_buffers route
 puts "route: done in [expr {[clock seconds] - $stage_start}] s"
