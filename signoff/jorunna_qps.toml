@@ -113,13 +113,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# release 1.4 against release 1.3.1
-# The block is synthesized and laid out again for a 1.000 ns core clock on the same floorplan, so
-# only the boundary is kept.
+# release 1.4.1 against release 1.4
+# The block is laid out again with a buffer at every port, so only the boundary is kept.
 [frozen]
-start = "$build/release-1.3.1/build/final/jorunna_qps.def"
+start = "$build/release-1.4/build/final/jorunna_qps.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is the 1 GHz speed grade of release 1.3.1, synthesized and laid out again on release 1.3.1's floorplan, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.3.1 for chip integration"
+reason = "release 1.4.1 is release 1.4 laid out again from the same RTL with a buffer at every port pin, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.4 for chip integration"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.
@@ -130,6 +129,11 @@ max = 1.000
 [[goal]]
 figure = "period_axi_clk_ns"
 max = 2.000
+
+# setup margin: at least 2% of the clk period at SS in func
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
 
 # logic power, at least 20% below release 1.2's 11.200 mW (36.704 mW in all, 25.504 mW of it the
 # macros, both from release 1.2's sign-off)
