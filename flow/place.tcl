@@ -41,6 +41,8 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # models do not depend on the logic behind them. Logic that reads an output's value takes it ahead
 # of the driver. The port nets are kept from repair in every later stage, so no repair can put a
 # load or a hold cell back on them; the clock ports get the tree's root and scan_en its own tree.
+# The port's net keeps the port's name and the net behind the buffer takes a new one, since a
+# netlist writer joins a net to the port of the same name.
 set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
@@ -61,7 +63,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
-  set port_net [odb::dbNet_create $block "port_net_[$bterm getId]"]
+  set name [$net getName]
+  $net rename "port_core_[$bterm getId]"
+  set port_net [odb::dbNet_create $block $name]
   if {$output} {
     set inst [odb::dbInst_create $block $output_master "port_driver_[$bterm getId]"]
     incr drivers
