@@ -6,6 +6,9 @@ PNR     ?= laypnr
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
+# Timer settings of the sessions that write the timing models and check them
+PNR_TIMER_SETTINGS ?= tools/timer_settings.tcl
+
 # Synthesis settings
 ASAP7_LIB_DIR    ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 GRANT_FIFO_DEPTH ?= 6
