@@ -128,6 +128,7 @@ liberty_check:
 	  echo "liberty_check: mode $${model%_*} at the $${model#*_} corner, log in $(LIBERTY_CHECK_DIR)/$$model.log"; \
 	  $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(LIBERTY_CHECK_DB) SPEF=$(LIBERTY_CHECK_SPEF) \
 	    MODE=$${model%_*} CORNER=$${model#*_} LOAD=$(LIBERTY_CHECK_LOAD) WORK_DIR=$(LIBERTY_CHECK_DIR) \
+	    TIMER_SETTINGS=$(PNR_TIMER_SETTINGS) \
 	    OUT=$(LIBERTY_CHECK_DIR)/$$model.tsv $(PNR) -exit checks/liberty_mode_check.tcl \
 	    > $(LIBERTY_CHECK_DIR)/$$model.log 2>&1 || status=1; \
 	  grep '^liberty_mode_check: ' $(LIBERTY_CHECK_DIR)/$$model.log; \

@@ -9,7 +9,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {PLATFORM_DIR THREADS IN_DB SPEF MODE CORNER LOAD WORK_DIR OUT} {
+foreach name {PLATFORM_DIR THREADS IN_DB SPEF MODE CORNER LOAD WORK_DIR OUT TIMER_SETTINGS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -19,7 +19,7 @@ set corner $::env(CORNER)
 if {$mode ni {func shift mbist} || $corner ni {slow fast}} {
   fail "no mode '$mode' at corner '$corner'"
 }
-foreach path [list $::env(IN_DB) $::env(SPEF) $project/constraints/$mode.sdc] {
+foreach path [list $::env(IN_DB) $::env(SPEF) $::env(TIMER_SETTINGS) $project/constraints/$mode.sdc] {
   if {![file exists $path]} {
     fail "missing $path"
   }
@@ -55,7 +55,10 @@ source $platform_dir/setRC.tcl
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_copy/$mode.sdc
-puts "liberty_mode_check: $corner corner, mode $mode, read $::env(IN_DB)"
+
+# Time each input of a gate alone, as the sign-off and the model do
+source $::env(TIMER_SETTINGS)
+puts "liberty_mode_check: $corner corner, mode $mode, read $::env(IN_DB), timer settings $::env(TIMER_SETTINGS)"
 
 # List the clocks and the data ports
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]

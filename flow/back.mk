@@ -69,12 +69,12 @@ HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DI
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/jorunna_qps,.gds .v .spef .lef $(HANDOFF_MODES:%=_%.sdc)) \
   $(HANDOFF_LIBS) $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/spare_map.csv
 HANDOFF_ENV = $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb SPEF=$(FINAL_DIR)/jorunna_qps.spef \
-  SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK)
+  SDC_DIR=$(LAYOUT_SDC_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) TIMER_SETTINGS=$(PNR_TIMER_SETTINGS)
 
 .PHONY: handoff pin_order spare_map
 handoff: $(HANDOFF_VIEWS)
 
-$(eval $(call content_stamp,handoff_scripts,flow/handoff.tcl flow/views.tcl))
+$(eval $(call content_stamp,handoff_scripts,flow/handoff.tcl flow/views.tcl $(PNR_TIMER_SETTINGS)))
 
 # Copy the layout and the parasitics of the final stage
 $(HANDOFF_DIR)/jorunna_qps.gds $(HANDOFF_DIR)/jorunna_qps.spef: $(HANDOFF_DIR)/%: $(FINAL_GDS)

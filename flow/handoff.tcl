@@ -51,6 +51,10 @@ if {$view eq "liberty"} {
   set ::clock_tree_built 1
   read_sdc $sdc_copy/$mode.sdc
 
+  # Time each input of a gate alone, as the sign-off does
+  # The setting is the router's own, so it is kept with the tools.
+  source $::env(TIMER_SETTINGS)
+
   # Limit the load on the outputs
   # The model writer spreads each output's load table up to the limit, the driver's 184 fF unless
   # the design sets one, which leaves few points near the 10 fF that the block is closed with.
