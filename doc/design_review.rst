@@ -742,10 +742,11 @@ built in.
        of the grade.
      - minor
      - ``design.json`` gives 1.0 and 2.0 ns. The testbench's own default
-       stays 1.176 ns because the testbench is locked, so the project's own
-       simulation targets still run at that period. Their checks count
-       cycles and do not depend on it.
-     - the sign-off's ``bench`` (the runs applied 1.0 ns)
+       stayed 1.176 ns in release 1.4, because the testbench was locked.
+       Closed in release 1.4.1: every testbench and ``tb/run_bench.sh``
+       default to 1.000 ns, with ``axi_clk`` at 2.000 ns, and the cycle
+       counts are unchanged.
+     - the sign-off's ``bench`` (the runs applied 1.0 ns), run 24
    * - SG-5
      - The README of release 1.3.1 put the 65.9 ps ``clk`` skew down to
        gated registers clocked late. The early end is in fact the input-port
@@ -813,17 +814,116 @@ built in.
        ``shift`` arcs of ``rst_n`` and ``db_ready`` up to 19.92 ps
        pessimistic, where the writer samples the load tables coarsely.
      - minor
-     - None in this release. An output driver at its pin and
-       ``db_ready``'s internal load taken before the port buffer would remove
-       the causes. The miss stands in ``signoff/pending``.
-     - ``make liberty_check``
+     - None in release 1.4, where the miss stood in ``signoff/pending``.
+       Closed in release 1.4.1: each output has a driver of its own at its
+       pin, and the models are written and checked with each input of a
+       gate timed alone, which was the cause of the ``shift`` misses (row
+       PB-5).
+     - ``make liberty_check`` (run 24)
    * - SG-13
      - The grant ready inputs keep the least setup margin, +6.9 ps at SS on
        the enable of ``g_grant[5]``'s pointer gate, whose clock pin is
        reached 85 ps before the mean arrival that the budget counts from,
        with a 22.5 ps hold cell on the shared part of the path.
      - minor
-     - None needed for the grade, which meets. The pointer gate, or a
-       structure that takes the ready input to fewer enables, is the place
-       for more margin.
-     - the sign-off's ``slack`` (run 22)
+     - None needed for release 1.4, which met. Closed in release 1.4.1:
+       the hold cell and the second port buffer are gone from the ready
+       paths (rows PB-2 and PB-3), and the pointer gates' enables keep
+       +53.7 ps at worst. The RTL is unchanged.
+     - the sign-off's ``slack`` and the goal on ``setup_slack_func_SS_ns``
+       (run 24)
+
+
+Release 1.4.1 review
+====================
+
+Release 1.4.1 lays release 1.4's RTL out again with a buffer at every port
+pin. The RTL is unchanged, so the microarchitecture had no new review. The
+rows below come from the listing of release 1.4's outputs, its worst setup
+path, the new layout and the Liberty models' check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PB-1
+     - 1,085 of release 1.4's 1,114 outputs were driven by the inverter
+       after their register, up to 114 um of wire away, and the nets of
+       ``db_ready``, ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``
+       and ``s_axi_bresp[1]`` also fed logic inside the block. A port's load
+       and timing model then depend on the logic behind it.
+     - serious
+     - Placement puts a ``BUFx4f_ASAP7_75t_L`` beside every output pin,
+       driving the port alone, and one buffer beside every input pin that
+       the logic reads. The port nets and output drivers are kept from
+       repair, and each later stage stops if a port meets more than its
+       buffer.
+     - ``make output_ports``, ``make fpcheck`` (failed on a DEF with a
+       second load on ``db_ready``), run 24
+   * - PB-2
+     - Release 1.4's hold repair at global route put a 52.9 ps delay cell
+       on the shared trunk of ``gnt5_ready``, ahead of the pointer gate's
+       enable, to mend four registers clocked 50 ps after the mean arrival
+       at FF. Setup at SS fell from +25.0 to -15.5 ps in that step, and the
+       ECO left +6.9 ps.
+     - serious
+     - Hold repair leaves alone the nets from data ports to clock-gate
+       enables, unless a net reaches a register's data pin, where the
+       repair moves only the pins that need delay. A first try that kept
+       every such net left ``u_intake.db_full`` at -4.7 ps of hold.
+     - the sign-off's ``slack`` and the goal on ``setup_slack_func_SS_ns``
+       (+26.8 ps, run 24)
+   * - PB-3
+     - The clock stage's hold repair sized 177 input port buffers into
+       delay cells and left 9 inputs meeting logic, so the route stage put
+       a second buffer in front of 216 ports, 20 ps on ``gnt5_ready``.
+     - minor
+     - Hold repair leaves the input port buffers alone and puts its delay
+       after them.
+     - the stage check of every stage (failed on a placed database with a
+       load moved onto ``db_ready``'s port net), run 24
+   * - PB-4
+     - The net behind each new port buffer kept the port's name, and the
+       netlist writer joined it to the port: the written netlists held
+       1,098 loops.
+     - serious
+     - The net behind the buffer is renamed, and the port's net keeps the
+       port's name.
+     - the sign-off's ``equiv``, ``rtl`` and ``structure``, and the
+       equivalence of the placed netlist in CI (run 24)
+   * - PB-5
+     - The router's timer takes two inputs that one signal reaches as
+       switching together. Its model writer applied that where the two legs
+       of the test-mode reset mux meet, and wrote the ``shift`` arcs of
+       ``db_ready``, ``gnt4_valid`` and ``rst_n`` up to 19.77 ps
+       pessimistic, while the check's own timer made the same error on the
+       ``func`` models (up to 16.9 ps), which had passed.
+     - serious
+     - The models and their check time each input of a gate alone, as the
+       sign-off does (``tools/timer_settings.tcl``). Flat timing with
+       OpenSTA agrees with the new figures.
+     - ``make liberty_check`` (release 1.4's models now fail it by up to
+       19.77 ps), run 24
+   * - PB-6
+     - The models' minimum period carries the block's setup uncertainty
+       (35.3 ps on ``clk`` in ``func``), while their port arcs carry none,
+       and their pulse width takes no reconvergence credit (up to 15 ps
+       above the block's own check).
+     - minor
+     - None. Both err on the safe side, ``make liberty_check`` compares
+       them as written, and the integration notes say so.
+     - ``make liberty_check``, *Jorunna-QPS Integration Notes*, Timing
+       models
+   * - PB-7
+     - The layout's own repair stages still time with the router's default
+       for gates whose inputs one signal reaches, up to 17 ps more
+       pessimistic than the sign-off on those gates.
+     - minor
+     - None in this release, since the flow then errs on the safe side and
+       a change would move the whole layout.
+     - the sign-off's ``slack``

@@ -33,7 +33,7 @@ Clocks
      - divided from ``clk`` at its source, rising together with every
        other rising edge of ``clk`` at the block's pins
 
-These are the clocks of release 1.4, the 1 GHz grade. Release 1.3.1 and
+These are the clocks of releases 1.4 and 1.4.1, the 1 GHz grade. Release 1.3.1 and
 earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
 (2.352 ns).
 
@@ -135,6 +135,14 @@ counts against the 640 ps budget as an input.
 The block's timing assumes that each input is driven by a
 ``BUFx2_ASAP7_75t_L`` and that each output drives 10 fF.
 
+Every output is driven by a ``BUFx4f_ASAP7_75t_L`` within 10 um of its pin,
+and that buffer drives the port alone. Logic inside the block that reads an
+output's value takes it ahead of the buffer. Every input that the logic
+reads meets one buffer near its pin, within 25 um, the farthest being the
+descriptor inputs, which stand over the ingress FIFO. Keep each output's
+load at or under 15 fF, the limit that the models state. The driver itself
+would reach the 320 ps slew limit only near 100 fF at SS.
+
 
 Pin order
 =========
@@ -225,6 +233,81 @@ afterwards with each connection at ``DEFAULT_LIMIT``. Its run time is
 given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
+
+Changes from release 1.4
+========================
+
+Release 1.4.1 is release 1.4's RTL laid out again with a buffer at every
+port pin. Its function, clocks, registers, outline, macro places, power
+grid and bumps are release 1.4's, and its ports, pin shapes, pin order and
+outline are release 1.4's (the sign-off's frozen check), so the LEF and
+*Pin order* are unchanged. What changes for chip integration is this:
+
+- Output drivers. Every output is driven by a ``BUFx4f_ASAP7_75t_L``
+  within 10 um of its pin, which drives the port alone. In release 1.4,
+  1,085 outputs were driven by the inverter after their register, up to
+  114 um of wire away, and ``db_ready``, ``s_axi_arready``,
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_bresp[1]`` also fed
+  logic inside the block. The load limit of every output stays 15 fF.
+- Inputs. Every input that the logic reads meets one buffer near its pin,
+  as before, and no longer a delay cell or a second buffer.
+- Liberty. The models are written anew, with each input of a gate timed
+  alone as the sign-off times it (Timing models). All six pass
+  ``make liberty_check``, which now compares the clock pins too.
+- Timing. The worst setup slack at SS is +26.8 ps against +6.9 ps. The
+  grant ready inputs keep at least +32.6 ps, and the pointer gates'
+  enables, which limited release 1.4, at least +53.7 ps.
+- Netlist, GDS, SPEF, mode SDC files, spare map and power are new. The
+  spare plan is release 1.4's, placed again: 1,458 spare and tie cells in
+  54 clusters (``doc/spare_map.csv``).
+
+The models' figures move with the new netlist. At SS in ``func``, against
+release 1.4's models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - Release 1.4
+     - Release 1.4.1
+     - Change, arc by arc
+   * - Setup of ``gnt<e>_ready``
+     - 8.4 to 59.5
+     - 1.1 to 26.9
+     - -41.4 to +12.1
+   * - Hold of ``gnt<e>_ready``
+     - 124.1 to 164.7
+     - 152.1 to 171.2
+     - -3.7 to +43.6
+   * - Clock to grant outputs, late
+     - 347.2 to 465.0
+     - 338.4 to 475.6
+     - -102.0 to +68.8
+   * - Clock to ``db_ready``, late
+     - 580.1 to 585.5
+     - 574.2 to 581.0
+     - -11.3 to +0.9
+   * - Setup of completion inputs
+     - -93.1 to 87.2
+     - -115.7 to 88.0
+     - -117.3 to +44.0
+   * - Setup of descriptor inputs
+     - -92.4 to 45.5
+     - -125.6 to 48.4
+     - -89.8 to +3.4
+   * - ``clk`` minimum period
+     - 969.1
+     - 964.8
+     - -4.3
+   * - ``clk`` latency, earliest to latest rise
+     - 189.0 to 262.6
+     - 188.1 to 268.8
+     -
+
+A grant output's figure moves by up to 102 ps either way, because the
+layout is new and the driver adds its delay at the pin. Time the chip's
+side of each port again with the new models.
 
 Changes from release 1.3.1
 ==========================
@@ -416,7 +499,7 @@ is written, and a view that fails its check is removed.
        (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), six in all
      - the final database and SPEF, each in a session that reads only its
        own corner's cells, timed by ``constraints/MODE.sdc`` less its
-       ``set_driving_cell`` lines
+       ``set_driving_cell`` lines, with each input of a gate timed alone
      - the input drive, which the chip supplies, the clock uncertainty
        and the port budgets. See Timing models below.
    * - SDC
@@ -496,11 +579,23 @@ same but for the library name, which is now ``jorunna_qps_func_slow`` and
 Each arc counts from the clock edge at the block's clock pin, and its
 tables start at zero slew at the port. The setup and hold figures carry
 the block's own derate and no clock uncertainty, which your constraints
-add. The clock-to-output and input-to-output delays carry no derate,
-because your timer derates them as cell delays, so derate the block's cell
-as the mode SDC derates cells (0.95 early and 1.05 late). Each delay arc
-comes as a late group and an early group, the early one marked by an
-``sdf_cond``. Both corners of a mode hold the same arcs.
+add. Each delay arc comes as a late group and an early group, the early
+one marked by an ``sdf_cond``. Both corners of a mode hold the same arcs.
+
+The clock-to-output, input-to-output and clock tree path figures carry no
+derate, because your timer derates them as cell delays. Derate the
+block's cell as the mode SDC derates cells, and leave its checks alone,
+since a check derate would count the block's derate twice on setup and
+hold. For the SS model in a functional analysis::
+
+    set_timing_derate -early 0.95 -cell_delay [get_lib_cells jorunna_qps_func_slow/jorunna_qps]
+    set_timing_derate -late 1.05 -cell_delay [get_lib_cells jorunna_qps_func_slow/jorunna_qps]
+
+The minimum period on each clock pin is the block's own register-to-register
+limit with the block's setup uncertainty in it (35.3 ps on ``clk`` and
+70.6 ps on ``axi_clk`` in ``func`` and ``mbist``, 300 ps in ``shift``), so
+it needs no margin of yours on top. The minimum pulse width takes no
+reconvergence credit, and is up to 15 ps above the block's own check.
 
 .. list-table::
    :header-rows: 1
@@ -607,18 +702,21 @@ and input-to-output arc of the model at that point, and fails on an arc
 that the timing lacks, on a path that the model lacks, or on a model or
 report that is missing or cannot be read. A model may be up to 1 ps more
 optimistic than the timing, which covers its rounding and its load tables,
-and up to 6 ps more pessimistic. The clock arcs are not compared.
+and up to 6 ps more pessimistic. On each clock pin it compares the
+minimum period, the high and low minimum pulse width and the earliest and
+latest clock tree path at zero slew with the timer's, to 0.01 ps either
+way, and fails on a clock-pin figure that either side lacks. Both the
+model writer and this check time each input of a gate alone, as the
+sign-off does. The router's timer otherwise takes two inputs that one
+signal reaches as switching together, which made release 1.4's ``shift``
+models up to 19.77 ps pessimistic on ``db_ready``, ``gnt4_valid`` and the
+setup of ``rst_n``, and its ``func`` models up to 16.9 ps pessimistic on
+the hold of ``gnt<e>_ready`` and the setup of the completion inputs.
 
 Each output of the models carries a ``max_capacitance`` of 15 fF. Keep
 each output's load at or under it. The block is timed with 10 fF on every
-output, and the limit also keeps the model writer from timing a path
-through an output's own net at the port driver's far larger limit. The
-models of release 1.4 miss the check's bounds on a few arcs whose load
-tables the writer samples coarsely: the clock to ``gnt7_data[12]`` at SS
-is 1.03 ps optimistic, and in ``shift`` four arcs of ``rst_n`` through and
-to ``db_ready`` are up to 19.92 ps pessimistic. Where the
-chip's margin on those ports is that small, time them flat with the
-netlist and SPEF.
+output, and the limit keeps the points of each output's load table close
+around that load.
 
 .. list-table::
    :header-rows: 1
@@ -629,29 +727,31 @@ netlist and SPEF.
      - Most optimistic
      - Most pessimistic
    * - ``jorunna_qps_func_slow.lib``
-     - 6,028
-     - 1.03 ps, clock to ``gnt7_data[12]``
-     - 1.12 ps, clock to ``gnt7_data[12]``, early
+     - 6,044
+     - 0.02 ps
+     - 0.63 ps
    * - ``jorunna_qps_func_fast.lib``
-     - 6,028
-     - 0.55 ps, clock to ``gnt7_data[50]``
-     - 2.61 ps, hold of ``gnt5_ready``
+     - 6,044
+     - 0.01 ps
+     - 0.55 ps
    * - ``jorunna_qps_shift_slow.lib``
-     - 6,088
-     - 1.03 ps, clock to ``gnt7_data[12]``
-     - 19.92 ps, ``rst_n`` to ``db_ready``, early
+     - 6,104
+     - 0.02 ps
+     - 0.63 ps
    * - ``jorunna_qps_shift_fast.lib``
-     - 6,088
-     - 0.55 ps, clock to ``gnt7_data[50]``
-     - 9.38 ps, ``rst_n`` to ``db_ready``, early
+     - 6,104
+     - 0.01 ps
+     - 0.55 ps
    * - ``jorunna_qps_mbist_slow.lib``
-     - 6,028
-     - 1.03 ps, clock to ``gnt7_data[12]``
-     - 1.12 ps, clock to ``gnt7_data[12]``, early
+     - 6,044
+     - 0.02 ps
+     - 0.63 ps
    * - ``jorunna_qps_mbist_fast.lib``
-     - 6,028
-     - 0.55 ps, clock to ``gnt7_data[50]``
-     - 2.61 ps, hold of ``gnt5_ready``
+     - 6,044
+     - 0.01 ps
+     - 0.55 ps
 
-The figures are those of release 1.4's layout (run 22). A figure counts one table
-of one arc, rise or fall, so each setup, hold or delay arc gives two.
+The figures are those of release 1.4.1's layout (run 24). A figure counts
+one table of one arc, rise or fall, so each setup, hold or delay arc gives
+two. 16 figures of each model are on the clock pins, and they agree with
+the timer within 0.005 ps.

@@ -656,11 +656,11 @@ Clocks
      - Scan shift
      - Notes
    * - ``clk``
-     - 1 GHz (1.000 ns) in release 1.4, 850 MHz (1.176 ns) before
+     - 1 GHz (1.000 ns) from release 1.4, 850 MHz (1.176 ns) before
      - 100 MHz
      - core, BIST included
    * - ``axi_clk``
-     - 500 MHz (2.000 ns) in release 1.4, 425 MHz (2.352 ns) before
+     - 500 MHz (2.000 ns) from release 1.4, 425 MHz (2.352 ns) before
      - 100 MHz
      - register block, divided from ``clk`` at its source, rising edges on
        every other ``clk`` rising edge
@@ -743,6 +743,11 @@ grants and 2,000 - 1,060 - 70.6 = 869 ps for AXI4-Lite, against 671, 551,
 501 and 1,221 ps at 850 MHz. The grant ready input is the tightest, because
 it drives the output register's load enable, the FIFO pop and the count
 within its 325 ps.
+
+Release 1.4.1 keeps these targets and adds a goal on margin: the
+sign-off's worst setup slack at SS in ``func`` (``setup_slack_func_SS_ns``)
+must be at least +20 ps, 2% of the period. Release 1.4 met the clock with
++6.9 ps, on a path that a delay cell placed for hold had slowed by 22.5 ps.
 
 Logic power grows with the clock. Release 1.3.1's logic drew 6.720 mW at
 850 MHz, which scales to about 7.9 mW at 1 GHz, so the 8.960 mW goal leaves
@@ -1319,6 +1324,13 @@ its output register's load enable and the FIFO pop directly, within that
 budget, because a registered ready would hand the same grant over twice.
 Each grant port is timed at 640 ps in both directions, because its ready
 comes from the same distance.
+
+From release 1.4.1 each output is driven by a buffer next to its pin that
+drives the port alone, and each input that the logic reads meets one
+buffer near its pin. Logic that reads an output's value, such as the
+descriptor gate's enable behind ``db_ready``, takes it ahead of the
+driver. A port's load and drive, and the block's timing models, then do
+not depend on the logic behind the pin.
 
 Power grid and IR drop
 ----------------------

@@ -32,6 +32,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 21  21-scan-order-tree            sign-off    +19.5      0      +7.7    0        0    48,534 inst.
 22  22-liberty-test-slew          sign-off    +6.9       0      +8.5    0        0    49,535 inst.
 23  23-release-1.4                release     +6.9       0      +8.5    0        0    49,535 inst.
+24  24-port-buffers               sign-off    +26.8      0      +8.6    0        0    50,356 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -52,6 +53,8 @@ the two benches' tests in the testbench, and passed ``--release``. Runs 19 to 22
 the block out again for the new clock, run 21 ordered the scan chains along the clock tree,
 and run 22 changed the synthesis, the model writing, the chain numbering and the ECO for
 the Liberty models, the test pins and the scan chains, and gave release 1.4's layout. Run 23
-signed release 1.4 off from a clean clone, with ``--record`` and ``--release`` passing. From
-run 19 on, timing is at the 1.000 ns clock. DRC counts markers
-outside the rules that stock blocks break.
+signed release 1.4 off from a clean clone, with ``--record`` and ``--release`` passing. Run
+24 laid release 1.4's RTL out again with a buffer at every port pin and hold repair kept
+off the port paths into clock-gate enables, and made the Liberty models pass their check.
+From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
+stock blocks break.
