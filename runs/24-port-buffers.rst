@@ -184,3 +184,6 @@ What went unchecked
   the registers outside clock gates held open.
 - The spoiled-input tests of the floorplan check and the stage check were run by hand on
   copies of run 24's placement, not in CI.
+- ``make liberty_check`` reads each port arc at zero input slew and 10 fF, and each
+  clock-pin table at zero slew. The other points of the tables are not compared, and the
+  timer it compares with is the router's, set as the sign-off times, not the sign-off's own.

@@ -33,6 +33,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 22  22-liberty-test-slew          sign-off    +6.9       0      +8.5    0        0    49,535 inst.
 23  23-release-1.4                release     +6.9       0      +8.5    0        0    49,535 inst.
 24  24-port-buffers               sign-off    +26.8      0      +8.6    0        0    50,356 inst.
+25  25-release-1.4.1              release     +26.8      0      +8.6    0        0    50,356 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -55,6 +56,7 @@ and run 22 changed the synthesis, the model writing, the chain numbering and the
 the Liberty models, the test pins and the scan chains, and gave release 1.4's layout. Run 23
 signed release 1.4 off from a clean clone, with ``--record`` and ``--release`` passing. Run
 24 laid release 1.4's RTL out again with a buffer at every port pin and hold repair kept
-off the port paths into clock-gate enables, and made the Liberty models pass their check.
-From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
+off the port paths into clock-gate enables, and made the Liberty models pass their check,
+and run 25 signed that layout off as release 1.4.1 from a clean clone, with ``make
+signoff`` exiting 0 and ``--record`` and ``--release`` passing. From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
 stock blocks break.

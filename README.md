@@ -19,7 +19,7 @@ block's descriptor cache.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 1.4.1 | this commit | release 1.4's RTL laid out again with a buffer at every port pin and hold cells kept off the paths from data ports to clock-gate enables, with Liberty models that pass their check in every mode | `runs/24-port-buffers.rst`, `runs/25-release-1.4.1.rst` |
+| 1.4.1 | 2623ee1 | release 1.4's RTL laid out again with a buffer at every port pin and hold cells kept off the paths from data ports to clock-gate enables, with Liberty models that pass their check in every mode | `runs/24-port-buffers.rst`, `runs/25-release-1.4.1.rst` |
 | 1.4 | 72dbdb0 | the 1 GHz speed grade: release 1.3.1's RTL synthesized and laid out again for a 1.000 ns core clock on release 1.3.1's floorplan and boundary | `runs/19-timing-map-1ghz.rst`, `runs/20-layout-1ghz.rst`, `runs/21-scan-order-tree.rst`, `runs/22-liberty-test-slew.rst`, `runs/23-release-1.4.rst` |
 | 1.3.1 | 3e72bb2 | release 1.3's layout, its final DEF byte for byte, with the wait list and completion tag tests in the testbench, Liberty models of every mode and the gates proved equal to release 1.2's RTL unit by unit | `runs/18-release-1.3.1.rst` |
 | 1.3 | bf2235b | release 1.2's function with 152 more clock gates, laid out again on release 1.2's floorplan and boundary | `runs/14-power-breakdown.rst`, `runs/15-power-recovery.rst`, `runs/16-release-1.3.rst`, `runs/17-release-1.3-signoff.rst` |
@@ -54,14 +54,16 @@ build each release's final layout there with that commit's own make at eight thr
 metal-only ECO with the 1.2 views). Each gives the released DEF byte for byte. Release
 1.3's layout is release 1.3.1's (DEF 69ad873a13f94dbd). `make final` on the head builds
 release 1.4.1. To sign a release off again, clone its commit and run `make signoff` in the
-clone, as runs 9, 11, 13, 17, 18 and 23 did.
+clone, as runs 9, 11, 13, 17, 18, 23 and 25 did. Release 1.4.1 is commit 2623ee1, and the
+later commits change only documents.
 
-The figures below are from run 24, on the layout of release 1.4.1, against run 23 on
-release 1.4's layout. Power and IR figures, and every
+Run 25 built release 1.4.1 with `make signoff` from a clean clone of 2623ee1 and an empty
+build folder, and its layout equals run 24's byte for byte. The figures below are from run
+25, against run 23 on release 1.4's layout. Power and IR figures, and every
 timing figure through the SRAMs, rest on the macros' typical-only views and are
 estimates.
 
-| Target | Specification, 1 GHz grade | Release 1.4.1 (run 24) | Release 1.4 (run 23) |
+| Target | Specification, 1 GHz grade | Release 1.4.1 (run 25) | Release 1.4 (run 23) |
 |---|---|---|---|
 | Core clock `clk`, `axi_clk` (func, mbist) | at most 1.000 ns, 2.000 ns (goals `period_ns`, `period_axi_clk_ns`) | 1.000 ns, 2.000 ns | 1.000 ns, 2.000 ns |
 | Setup slack, func and mbist, SS / TT / FF | at least 0, and at least +20 ps at SS (goal `setup_slack_func_SS_ns`) | +26.8 / +116.6 / +159.0 ps | +6.9 / +97.8 / +147.2 ps |
@@ -79,7 +81,7 @@ estimates.
 | SLVT share | at most 28% | 5.48% | 7.62% |
 | Mutants caught by the testbench alone, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% |
 | Coverage by the testbench alone, lines and branches | at least 90% | 99.5%, 99.8% | 99.5%, 99.8% |
-| Testbench runs and their time together | at most 12 runs, 40 s | 12 runs, 4.6 s | 12 runs, 2.9 s |
+| Testbench runs and their time together | at most 12 runs, 40 s | 12 runs, 3.9 s | 12 runs, 2.9 s |
 | Testbench default clock | the sign-off's 1.000 ns | 1.000 ns | 1.176 ns |
 | Equivalence with the previous release's RTL | | the RTL is release 1.4's, unchanged | six units proved against release 1.3.1 (`make unit-equiv`) |
 | Liberty models | every mode, checked | `func`, `shift`, `mbist` at SS and FF; `make liberty_check` passes, worst 0.02 ps optimistic and 0.63 ps pessimistic | the same models; `make liberty_check` missed by 1.03 ps optimistic and 19.92 ps pessimistic |
@@ -101,16 +103,17 @@ where their logic power went, by unit over the floorplan.
 
 ## Status
 
-The figures of this README come from run 24, on the layout of release 1.4.1 (the RTL,
-flow and constraints of commit 00a1200, with the models written by commit af3730e), and
-from run 23 for release 1.4.
+The figures of this README come from run 25, on commit 2623ee1 (release 1.4.1), and from
+run 23 for release 1.4.
 
-Closed: release 1.4.1's whole sign-off ends in SIGNOFF PASS in every mode at SS, TT and FF with `clk` at 1.000 ns and `axi_clk` at 2.000 ns,
+Closed: release 1.4.1's whole sign-off, `make signoff` on a clean clone, ends in SIGNOFF
+PASS in every mode at SS, TT and FF with `clk` at 1.000 ns and `axi_clk` at 2.000 ns,
 with `frozen` judged against release 1.4 and the setup goal of +20 ps met, and every
-project check passes, `liberty_check` included, and `--record` wrote `runs/signoff.csv`
-(run 24). The logic power, IR, SLVT, throughput and latency targets
+project check passes, `liberty_check` included, so `make signoff` exits 0. `--record`
+and `--release` pass (run 25). The logic power, IR, SLVT, throughput and latency targets
 of the 1 GHz grade are met. Release 1.4.1's RTL is release 1.4's. Releases 1.0, 1.1, 1.2,
-1.3, 1.3.1 and 1.4 stay signed off at their commits and rebuild from them byte for byte.
+1.3, 1.3.1 and 1.4 stay signed off at their commits and rebuild from them byte for byte
+(run 25).
 
 Open:
 - The clock skew of `clk` is 70.4 ps at SS. Its early end is the input-port registers,
