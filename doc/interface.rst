@@ -486,6 +486,11 @@ bits 1:0. Data is 32 bits.
      - RO
      - core state
      - [8:0] free tags, 256 when idle
+   * - 0x44
+     - REVISION
+     - RO
+     - fixed by the layout
+     - [15:8] base, [3:0] metal (section Revision)
 
 Unlisted bits read as 0 and are ignored on write.
 
@@ -548,9 +553,8 @@ so it stops at 0x80000000 plus less than its largest increment:
      - 0x80000000 to 0x8000000F
 
 In releases 1.0 and 1.1 the error counters wrap like the traffic counters.
-The registers do not tell the releases apart, because ``ID`` is the same
-in all three, so software that reads bit 31 of an error counter must learn
-the release from the chip.
+``ID`` is the same in every release, so software that reads bit 31 of an
+error counter must tell the release from ``REVISION`` (section Revision).
 
 Responses
 ---------
@@ -562,10 +566,10 @@ Responses
    * - Access
      - Response
      - Effect
-   * - Read or write of an address from 0x44 up
+   * - Read or write of an address from 0x48 up
      - SLVERR
      - none, read data 0
-   * - Write to ID, STATUS, BIST_FAIL, FREE_SLOTS or FREE_TAGS
+   * - Write to ID, STATUS, BIST_FAIL, FREE_SLOTS, FREE_TAGS or REVISION
      - OKAY
      - none
    * - Write to CTRL, DEFAULT_LIMIT or LIMIT_SEL
@@ -592,6 +596,56 @@ Responses
 
 An access to LIMIT or BIST_CTRL that is waiting for the core when
 ``core_ready`` falls or ``bist_busy`` rises also ends with SLVERR.
+
+Revision
+--------
+
+``REVISION`` tells which base layers and which metal revision a part
+carries. Both fields are read as unsigned numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:8]
+     - base
+     - set in the RTL for each new set of base layers. It is 1 in release
+       1.5 and goes up by one in each later release that is laid out
+       again. It is never 0.
+   * - [3:0]
+     - metal
+     - set by the wiring of four metal-programmable cells. It is 0 in
+       every release that is laid out again, and goes up by one in each
+       metal-only release on the same base layers.
+   * - [31:16], [7:4]
+     - none
+     - read as 0
+
+Release 1.5 reads 0x00000100. A metal-only change of release 1.5 would
+read 0x00000101, and the next set of base layers 0x00000200. Sixteen
+metal revisions fit one base. A seventeenth metal-only change needs a new
+base instead.
+
+Releases 1.0 to 1.4.1 have no ``REVISION``. A read of 0x44 there ends with
+SLVERR and data 0, so software can tell these releases from later ones by
+the response. The registers of releases 1.0 to 1.4.1 do not tell those
+releases apart from one another.
+
+The value is held by cells and not by flops, so no reset, clock or mode
+changes it. Each metal bit comes from a tie-high and a tie-low cell placed
+side by side, and the bit's net is wired to exactly one of them. A
+metal-only change sets a bit by moving its net from one cell to the other.
+
+- A read of ``REVISION`` while the core is in reset, in its sweep or in a
+  March returns the value with OKAY, as in normal operation.
+- While the register block is in reset no read is accepted (section
+  Register block reset alone). A read presented in the first cycle after
+  either reset ends returns the value with OKAY.
+- In the functional and memory BIST modes a read returns the value. In
+  scan shift no access is made, and the fields are on no scan chain.
 
 
 Limit access

@@ -1603,6 +1603,59 @@ bench checks that every clearing write in the window restarts the counter
 with at most the events of its own cycle.
 
 
+Revision register
+=================
+
+From release 1.5 the register block has a read-only ``REVISION`` word at
+0x44 with a base field and a metal field (*Jorunna-QPS Interface*, section
+Revision). The base field is a constant of the RTL (``BASE_REVISION`` in
+``qps_csr``), which each release laid out on new base layers raises by one.
+The metal field must change without new base layers, so its four bits come
+from cells that a change in metal and vias alone can rewire.
+
+Metal cells
+-----------
+
+Each metal bit is an instance of ``qps_metal_bit``, which holds a
+``TIEHIx1_ASAP7_75t_L`` (``u_tie_high``) and a ``TIELOx1_ASAP7_75t_L``
+(``u_tie_low``). Its parameter picks the cell whose output drives the bit,
+and the other cell's output is left open. The instances are
+``u_csr.g_metal[k].u_cell`` for bit k, and ``METAL_REVISION`` in
+``qps_csr`` gives their parameters.
+
+Both cells carry the keep attribute, so synthesis keeps the open one too.
+Synthesis sees each cell as a library cell with an output pin, so the read
+multiplexer takes the bit's net as a signal and is not reduced to
+constants.
+
+The placement stage finds the pairs by name after global placement. It
+takes the middle of the register block's registers (the median in x and
+y), and puts each pair in the free row span nearest to it, within 20 um,
+with the tie-high cell west of the tie-low cell and both in the row's
+orientation. The cells are then fixed and kept from repair, and so is the
+bit's net. No later stage moves them, and neither fill nor the spare stage
+can take their sites.
+
+The floorplan check in CI holds every pair to this: both cells present,
+fixed, in one row and abutting, within 20 um of the register block's
+middle, and the bit's net meeting exactly one tie output, the one that
+``METAL_REVISION`` names, and at least one other pin.
+
+Metal-only change
+-----------------
+
+A metal revision moves the net of each bit that changes from the output of
+one cell of its pair to the other's, takes the net's wire out, and routes
+it again. No cell is added, removed, moved or resized, so only metal and
+via masks change. The change is made on a copy of the routed database, as
+release 1.2's was (section First fix from the spares), and its RTL
+reference is the RTL with ``METAL_REVISION`` changed to the new value.
+
+Release 1.5 proves this on a trial copy that sets every bit of the field
+(0x0 to 0xF). The trial has its own sign-off configuration with the same
+limits and with the base layers, placement, pins and outline held against
+release 1.5. It is not released.
+
 Grant FIFO depth
 ================
 
