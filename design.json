@@ -5,6 +5,7 @@
     "rtl/qps_reset_sync.v",
     "rtl/qps_clock_reset.v",
     "rtl/qps_clock_gate.v",
+    "rtl/qps_metal_bit.v",
     "rtl/qps_sram_2048x39.v",
     "rtl/qps_sram_256x128.v",
     "rtl/qps_sram_256x64.v",

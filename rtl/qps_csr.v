@@ -69,13 +69,19 @@ module qps_csr (
   localparam [13:0] WORD_BIST_FAIL = 14'd7;
   localparam [13:0] WORD_FREE_SLOTS = 14'd15;
   localparam [13:0] WORD_FREE_TAGS = 14'd16;
+  localparam [13:0] WORD_REVISION = 14'd17;
   localparam [31:0] ID_VALUE = 32'h4A515053;
+
+  // Revision of the base layers, and of the metal layers on them
+  localparam [7:0]  BASE_REVISION = 8'd1;
+  localparam [3:0]  METAL_REVISION = 4'd0;
   localparam        COUNTERS = 7;
 
   // Error counters that stop once bit 31 is set
   localparam [COUNTERS-1:0] STOPS = 7'b1110010;
 
   genvar c;
+  genvar m;
 
   // AXI channel state
   reg         aw_ready;
@@ -173,6 +179,18 @@ module qps_csr (
   wire [COUNTERS*32-1:0] counter_values;
   wire [8*32-1:0]        counter_words;
   wire [31:0] counter_read;
+  wire [3:0]  metal_revision;
+
+  // Take each metal revision bit from a pair of tie cells
+  generate
+    for (m = 0; m < 4; m = m + 1) begin : g_metal
+      qps_metal_bit #(
+        .VALUE (METAL_REVISION[m])
+      ) u_cell (
+        .value (metal_revision[m])
+      );
+    end
+  endgenerate
 
   // Accept addresses and data
   assign aw_fire = s_axi_awvalid & s_axi_awready;
@@ -225,7 +243,7 @@ module qps_csr (
   assign do_read = read_pending & ~(write_pending & ~read_first);
 
   // Decode the write
-  assign write_mapped = (aw_word <= WORD_FREE_TAGS);
+  assign write_mapped = (aw_word <= WORD_REVISION);
   assign write_ctrl = (aw_word == WORD_CTRL);
   assign write_default_limit = (aw_word == WORD_DEFAULT_LIMIT);
   assign write_limit_sel = (aw_word == WORD_LIMIT_SEL);
@@ -241,7 +259,7 @@ module qps_csr (
   assign write_now = do_write & ~issue_limit_write & ~issue_bist_start;
 
   // Decode the read
-  assign read_mapped = (ar_word <= WORD_FREE_TAGS);
+  assign read_mapped = (ar_word <= WORD_REVISION);
   assign read_limit = (ar_word == WORD_LIMIT);
   assign read_bist_ctrl = (ar_word == WORD_BIST_CTRL);
   assign read_counter = (ar_word[13:3] == 11'd1) & (ar_word[2:0] != 3'd7);
@@ -267,6 +285,7 @@ module qps_csr (
       WORD_BIST_FAIL: read_value = {23'd0, bist_fail};
       WORD_FREE_SLOTS: read_value = {21'd0, free_slots};
       WORD_FREE_TAGS: read_value = {23'd0, free_tags};
+      WORD_REVISION: read_value = {16'd0, BASE_REVISION, 4'd0, metal_revision};
       default: read_value = read_counter ? counter_read : 32'd0;
     endcase
   end
