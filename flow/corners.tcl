@@ -114,11 +114,14 @@ proc feeds_register_data {net} {
 }
 
 # Give each mode a scene at each corner
+# Each input of a gate is timed alone, as the sign-off does. The setting is the router's own, so it
+# is kept with the tools.
 proc define_mode_scenes {} {
   foreach mode $::modes {
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
   }
+  source $::env(TIMER_SETTINGS)
 }
 
 # Print setup and hold by mode and corner

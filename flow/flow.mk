@@ -4,7 +4,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_NETLIST ?= $(SYN_NETLIST)
 LAYOUT_SDC_DIR ?= constraints
 OPENROAD ?= openroad
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
+# The stages that time the layout time each input of a gate alone, as the sign-off does
+LAYOUT_TIMER_SETTINGS ?= $(PNR_TIMER_SETTINGS)
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TIMER_SETTINGS=$(LAYOUT_TIMER_SETTINGS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/jorunna_qps.odb
 SCAN_DB := $(BUILD)/scan/jorunna_qps.odb
@@ -19,7 +21,7 @@ $(eval $(call content_stamp,floorplan_scripts,flow/floorplan.tcl flow/views.tcl)
 $(eval $(call content_stamp,scan_scripts,flow/scan.tcl))
 $(eval $(call content_stamp,pdn_scripts,flow/pdn.tcl flow/views.tcl))
 $(eval $(call content_stamp,stitch_scripts,flow/stitch.tcl))
-$(eval $(call content_stamp,place_scripts,flow/place.tcl flow/views.tcl))
+$(eval $(call content_stamp,place_scripts,flow/place.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS)))
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)

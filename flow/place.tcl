@@ -21,6 +21,10 @@ foreach mode $modes {
 set_mode func
 source $platform_dir/setRC.tcl
 
+# Time each input of a gate alone, as the sign-off does
+# The setting is the router's own, so it is kept with the tools.
+source $::env(TIMER_SETTINGS)
+
 # Keep repair to plain logic cells
 # The clock inverters stay out, as in the later stages.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE* CKINVDC*}
@@ -86,6 +90,108 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "place: $drivers output drivers and $buffers input buffers placed at their pins"
+
+# Place the metal revision cells beside the register block
+# Each bit's tie-high and tie-low sit side by side in one row, so that a change in metal and vias
+# alone can move the bit's net from one to the other. The pairs take the free row spans nearest the
+# middle of the register block's registers and are fixed, so that no later stage moves them or
+# places a cell, a spare or fill on their sites.
+set metal_cells {}
+set csr_x {}
+set csr_y {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_csr\.g_metal\[(\d+)\]\.u_cell\.u_tie_(high|low)$} $name -> bit kind]} {
+    dict set metal_cells $bit $kind $inst
+  } elseif {[string match u_csr.* $name] && [[$inst getMaster] isSequential]} {
+    set box [$inst getBBox]
+    lappend csr_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend csr_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {[dict size $metal_cells] == 0 || [llength $csr_x] == 0} {
+  puts "place: no metal revision cells or no register block registers found"
+  exit 1
+}
+set target_x [lindex [lsort -integer $csr_x] [expr {[llength $csr_x] / 2}]]
+set target_y [lindex [lsort -integer $csr_y] [expr {[llength $csr_y] / 2}]]
+set search [expr {20 * $dbu}]
+
+# Collect the fixed cells near the middle: taps and macros
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    if {[$box xMax] > $target_x - 2 * $search && [$box xMin] < $target_x + 2 * $search
+        && [$box yMax] > $target_y - 2 * $search && [$box yMin] < $target_y + 2 * $search} {
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# Take the nearest free span of a row for each pair
+foreach bit [lsort -integer [dict keys $metal_cells]] {
+  set high [dict get $metal_cells $bit high]
+  set low [dict get $metal_cells $bit low]
+  set high_width [[$high getMaster] getWidth]
+  set width [expr {$high_width + [[$low getMaster] getWidth]}]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set row_top [$box yMax]
+    if {abs(($row_y + $row_top) / 2 - $target_y) > $search} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + (($target_x - $width / 2 - [$box xMin]) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width <= $search} {incr step} {
+      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach fixed $fixed_boxes {
+          lassign $fixed x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && $row_y < $y1 && $row_top > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $target_x) + abs(($row_y + $row_top) / 2 - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row_y $row_top [$row getOrient]]
+        }
+        break
+      }
+      if {$best ne "" && $step * $site_width > [lindex $best 0]} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "place: no free span for metal revision bit $bit within 20 um of the register block"
+    exit 1
+  }
+  lassign $best cost x row_y row_top orient
+  foreach inst [list $high $low] offset [list 0 $high_width] {
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $offset}] $row_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  lappend fixed_boxes [list $x $row_y [expr {$x + $width}] $row_top]
+  puts [format "place: metal revision bit %d at (%.3f, %.3f) um, %.1f um from the register block's middle" \
+    $bit [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}]]
+}
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
