@@ -102,6 +102,7 @@ $(eval $(call release_rule,1_1,1.1,90f7393,final,final))
 $(eval $(call release_rule,1_2,1.2,8e29998,eco-views,eco1/final))
 $(eval $(call release_rule,1_3_1,1.3.1,3e72bb2,final,final))
 $(eval $(call release_rule,1_4,1.4,72dbdb0,final,final))
+$(eval $(call release_rule,1_4_1,1.4.1,2623ee1,final,final))
 
 # Run release 1.2's power check in its own folder, for the breakdown and power map of release 1.3
 # The check needs release 1.2's patched copy of the RTL and testbench, which its make writes.
@@ -115,9 +116,9 @@ $(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
 	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of the head, with
-# release 1.4 beside it for the frozen check. Then run the whole sign-off and the project's own
+# release 1.4.1 beside it for the frozen check. Then run the whole sign-off and the project's own
 # checks on the head's final netlist and layout.
-signoff: views $(RELEASE_1_4_DEF)
+signoff: views $(RELEASE_1_4_1_DEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \

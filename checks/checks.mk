@@ -49,7 +49,7 @@ spare_check:
 	  | tee $(CHECKS_DIR)/spare_check.log
 
 # Floorplan against the release it keeps: outline, rows, macro places and power grid
-FLOORPLAN_REFERENCE ?= $(RELEASE_1_4_DEF)
+FLOORPLAN_REFERENCE ?= $(RELEASE_1_4_1_DEF)
 .PHONY: floorplan_compare
 floorplan_compare:
 	@mkdir -p $(CHECKS_DIR)

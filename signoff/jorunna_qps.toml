@@ -113,12 +113,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# release 1.4.1 against release 1.4
-# The block is laid out again with a buffer at every port, so only the boundary is kept.
+# release 1.5 against release 1.4.1
+# The block is laid out again from the RTL with the revision register, so only the boundary is kept.
 [frozen]
-start = "$build/release-1.4/build/final/jorunna_qps.def"
+start = "$build/release-1.4.1/build/final/jorunna_qps.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4.1 is release 1.4 laid out again from the same RTL with a buffer at every port pin, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.4 for chip integration"
+reason = "release 1.5 adds the revision register and is laid out again on new base layers, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.4.1 for chip integration"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.
