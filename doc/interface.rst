@@ -553,8 +553,11 @@ so it stops at 0x80000000 plus less than its largest increment:
      - 0x80000000 to 0x8000000F
 
 In releases 1.0 and 1.1 the error counters wrap like the traffic counters.
-``ID`` is the same in every release, so software that reads bit 31 of an
-error counter must tell the release from ``REVISION`` (section Revision).
+A part that answers a read of ``REVISION`` with OKAY stops its error
+counters. ``ID`` is the same in every release and releases up to 1.4.1
+have no ``REVISION``, so software that reads bit 31 of an error counter on
+such a part must learn from outside the block whether it is release 1.0 or
+1.1.
 
 Responses
 ---------
@@ -625,13 +628,14 @@ carries. Both fields are read as unsigned numbers.
      - read as 0
 
 Release 1.5 reads 0x00000100. A metal-only change of release 1.5 would
-read 0x00000101, and the next set of base layers 0x00000200. Sixteen
-metal revisions fit one base. A seventeenth metal-only change needs a new
-base instead.
+read 0x00000101, and the next set of base layers 0x00000200. Fifteen
+metal-only changes fit one base (metal 0x1 to 0xF). The sixteenth needs a
+new base instead, because the field would wrap to the base release's 0.
 
 Releases 1.0 to 1.4.1 have no ``REVISION``. A read of 0x44 there ends with
 SLVERR and data 0, so software can tell these releases from later ones by
-the response. The registers of releases 1.0 to 1.4.1 do not tell those
+the response. Make that first read with an access that tolerates an error
+response, because the interconnect may turn SLVERR into a bus fault. The registers of releases 1.0 to 1.4.1 do not tell those
 releases apart from one another.
 
 The value is held by cells and not by flops, so no reset, clock or mode

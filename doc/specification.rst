@@ -1630,7 +1630,8 @@ constants.
 
 The placement stage finds the pairs by name after global placement. It
 takes the middle of the register block's registers (the median in x and
-y), and puts each pair in the free row span nearest to it, within 20 um,
+y), and puts each pair in the free row span nearest to it, within 20 um
+Manhattan,
 with the tie-high cell west of the tie-low cell and both in the row's
 orientation. The cells are then fixed and kept from repair, and so is the
 bit's net. No later stage moves them, and neither fill nor the spare stage
@@ -1655,6 +1656,18 @@ Release 1.5 proves this on a trial copy that sets every bit of the field
 (0x0 to 0xF). The trial has its own sign-off configuration with the same
 limits and with the base layers, placement, pins and outline held against
 release 1.5. It is not released.
+
+A release that is laid out again has new base layers even when its RTL is
+unchanged, as release 1.4.1 had. Such a release must raise
+``BASE_REVISION`` and set ``METAL_REVISION`` back to 0. No check of the
+project ties the field to the layout, so this is a step of the release.
+
+Scan patterns must be generated from each revision's own netlist. While a
+bit is tied, some faults on the read gate that it enters cannot be tested,
+and a capture with a read of 0x44 in progress loads the field into the
+read data register. Patterns of one revision therefore expect its own
+field value and miss faults that another revision makes testable.
+Production test reads ``REVISION`` through the register port as well.
 
 Grant FIFO depth
 ================

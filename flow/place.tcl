@@ -162,7 +162,7 @@ foreach bit [lsort -integer [dict keys $metal_cells]] {
           continue
         }
         set cost [expr {abs($x + $width / 2 - $target_x) + abs(($row_y + $row_top) / 2 - $target_y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
+        if {$cost <= $search && ($best eq "" || $cost < [lindex $best 0])} {
           set best [list $cost $x $row_y $row_top [$row getOrient]]
         }
         break
