@@ -210,7 +210,8 @@ both clocks must run during shift.
 
 ``scan_en`` is also the test enable of the clock gates, which lets the
 gated flops shift. The SRAM macros are not on the chains and are tested
-by the memory BIST. The chain lengths are given in the README.
+by the memory BIST. The chain lengths of each release are given in
+*Jorunna-QPS Releases*.
 
 
 Memory BIST

@@ -881,7 +881,7 @@ text had also named the doorbell register, the tail-word register and the
 pending list, which release 1.2 did not gate (*Jorunna-QPS Design Review*,
 row PR-6). Release 1.3 adds the gates of the next section. The measured
 chain lengths and the result of the scan shift simulation through every
-chain are given in the README.
+chain are given for each release in *Jorunna-QPS Releases*.
 
 
 Power recovery
@@ -1063,7 +1063,7 @@ functional file was read again, so that stage timed no functional path
 into a macro. The common constraints now forget the select once they have
 used it. The hold cells that remain are given by ``make hold_cells`` and
 their power by ``make power_breakdown``. The figures of release 1.3 against
-release 1.2 are in the README.
+release 1.2 are in *Jorunna-QPS Releases*, section Release 1.3.
 
 The grant push data, which reaches every grant FIFO entry, switches
 0.33 mW of nets in release 1.2. It is not held quiet, because the gates met
@@ -1171,7 +1171,8 @@ macros at once, and takes about 20,500 core cycles (24 us). Addresses
 beyond a macro's depth are skipped for that macro. Each March ends with
 the core reinitialization, which is the same as that after a core reset
 and adds the 2,048-cycle sweep. The result of the BIST simulation on the
-final netlist, which must pass on all nine macros, is given in the README.
+final netlist, which must pass on all nine macros, is given for each release
+in *Jorunna-QPS Releases*.
 
 
 Floorplan
@@ -1684,5 +1685,6 @@ after reset. A check in CI holds the placed design to the floorplan and
 scan targets (utilization, keep-outs, pin sides, macro orientation,
 chains and routing layers). The spare check holds the final layout to the
 spare plan (count by cell, every spare inside the L and outside the notch,
-every input tied, no output loaded, reach). The measured values are given
-in the README.
+every input tied, no output loaded, reach). The README gives the main
+measured values of the current release, and *Jorunna-QPS Releases* those
+of every release.
