@@ -454,7 +454,11 @@ in what the documents tell a user or a verifier.
      - No change to the registers. A release identifier would take spares
        for every changed bit of ``ID`` and is not part of the change. The
        interface says that software must learn the release from the chip.
-     - document
+       Closed in release 1.5 for later parts: the ``REVISION`` register
+       gives the base layers and the metal revision (row RV-2). Releases
+       1.0 to 1.4.1 still read alike.
+     - document, ``+test=reset_core``, ``+test=reset_axi``,
+       ``make revision-mutants``
    * - CR-3
      - The specification said the enable is built in one of two forms, but
        its table gives four structures, which the ECO stage must each
@@ -927,3 +931,85 @@ path, the new layout and the Liberty models' check.
      - None in this release, since the flow then errs on the safe side and
        a change would move the whole layout.
      - the sign-off's ``slack``
+
+
+Release 1.5 review
+==================
+
+Release 1.5 adds the ``REVISION`` register and lays the block out again.
+The change to the register map was reviewed afresh against the
+requirements, the specification and the change itself. Each row gives the
+case that the review worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - The testbench still took 0x44 as unmapped. ``+test=errors`` on the
+       new RTL ended with "unmapped read: read of 0044 answered OKAY,
+       expected SLVERR", and no run read ``REVISION`` at all, after a
+       reset or otherwise.
+     - serious
+     - The testbench and the reference model map 0x44. The reset runs read
+       ``REVISION`` in the first cycle after each reset alone and while
+       the core is in reset, and the first unmapped word is 0x48.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=errors``,
+       ``make revision-mutants``
+   * - RV-2
+     - The interface told software to tell the releases apart by
+       ``REVISION`` before reading bit 31 of an error counter. A release 1.1
+       and a release 1.2 part both answer 0x44 with SLVERR, and every part
+       that answers it with OKAY stops its counters, so the read never
+       settles that case.
+     - serious
+     - The interface says that a part that answers 0x44 with OKAY stops its
+       error counters, and that release 1.0 or 1.1 must be learned from
+       outside the block.
+     - document
+   * - RV-3
+     - The interface said that sixteen metal revisions fit one base. Metal
+       0 is the base release, so a sixteenth metal-only change would need
+       the value 16 and read 0, the base release's value.
+     - minor
+     - Fifteen metal-only changes fit one base, and the sixteenth needs a
+       new base.
+     - document
+   * - RV-4
+     - Placement searched a box of 20 um in x and 20 um in y, so it could
+       take a span 30 um (Manhattan) from the register block's middle,
+       while the specification and the floorplan check allow 20 um.
+     - minor
+     - Placement takes no span over 20 um (Manhattan) away.
+     - ``make fpcheck``
+   * - RV-5
+     - While a metal bit is tied, faults on the inputs of the read gate
+       that it enters cannot be tested, and a capture with a read of 0x44
+       loads the field into the read data register. After a metal change,
+       release 1.5's patterns expect the old value and miss faults that
+       the new wiring makes testable.
+     - minor
+     - The specification says that each revision's patterns come from its
+       own netlist and that production test reads ``REVISION`` through the
+       register port too. The project generates no patterns.
+     - document
+   * - RV-6
+     - Nothing ties ``BASE_REVISION`` to the layout. A release laid out
+       again from unchanged RTL, as release 1.4.1 was, would have new base
+       layers and still read base 1.
+     - minor
+     - The specification makes raising the base field a step of each
+       release that is laid out again. No check of the project holds it.
+     - none (open)
+   * - RV-7
+     - On releases 1.0 to 1.4.1 the probe of 0x44 ends with SLVERR, which
+       some interconnects turn into a bus fault for the processor.
+     - minor
+     - The interface says that the first read of 0x44 must tolerate an
+       error response.
+     - document
