@@ -929,8 +929,11 @@ path, the new layout and the Liberty models' check.
        pessimistic than the sign-off on those gates.
      - minor
      - None in this release, since the flow then errs on the safe side and
-       a change would move the whole layout.
-     - the sign-off's ``slack``
+       a change would move the whole layout. Closed in release 1.5: every
+       layout stage times each input alone. On release 1.5's RTL the
+       routed layout meets setup at SS with +40.5 ps, against +5.8 ps with
+       the old setting, and hold at FF with +7.4 ps against +6.8 ps.
+     - the sign-off's ``slack``, run 26
 
 
 Release 1.5 review
