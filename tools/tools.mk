@@ -64,6 +64,8 @@ SIM_ARGS    ?=
 SIM_CELLS   := $(SIM_DIR)/cells/asap7_cells.v
 SIM_LIBS     = $(filter-out %FAKE.lib,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)))
 SIM_MODELS  := tb/macros/ICGx1_ASAP7_75t_L.v tb/qps_macro_fault_pkg.sv $(sort $(wildcard tb/macros/fakeram*.v))
+# Kit cells that the RTL instantiates, for RTL runs alone: a netlist takes them from SIM_CELLS
+SIM_RTL_CELLS := tb/macros/TIEHIx1_ASAP7_75t_L.v tb/macros/TIELOx1_ASAP7_75t_L.v
 SIMULATE     = POPPY=$(POPPY) SIM_THREADS=$(SIM_THREADS) SIM_TIMEOUT=$(SIM_TIMEOUT) tools/simulate.sh
 
 .PHONY: scan-sim bist-sim xprop-sim sim-checks
@@ -93,7 +95,7 @@ bist-sim: $(SIM_CELLS)
 
 # Check the control outputs for unknowns after reset, in the RTL and in the netlist
 xprop-sim: $(SIM_CELLS)
-	$(SIMULATE) xprop xprop_tb $(SIM_DIR)/rtl $(SIM_MODELS) tb/xprop_tb.sv $(RTL) $(SIM_ARGS)
+	$(SIMULATE) xprop xprop_tb $(SIM_DIR)/rtl $(SIM_RTL_CELLS) $(SIM_MODELS) tb/xprop_tb.sv $(RTL) $(SIM_ARGS)
 	$(SIMULATE) xprop xprop_tb $(SIM_DIR)/netlist $(SIM_CELLS) $(SIM_MODELS) tb/xprop_tb.sv $(NETLIST) $(SIM_ARGS)
 
 sim-checks: scan-sim bist-sim xprop-sim
