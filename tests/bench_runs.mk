@@ -11,7 +11,7 @@ BENCH_RUNS        := $(shell python3 -c 'import json; print(" ".join(p.split("="
 # Run one test of the testbench on the RTL, for example make bench-run-wait_lists
 # BENCH_RUN_RTL_DIR selects another copy of rtl/, such as a mutant.
 $(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%:
-	$(SIMULATE) bench jorunna_qps_tb $(BENCH_RUN_DIR)/$* $(SIM_MODELS) $(BENCH_RUN_FILES) $(BENCH_RUN_RTL) \
+	$(SIMULATE) bench jorunna_qps_tb $(BENCH_RUN_DIR)/$* $(SIM_RTL_CELLS) $(SIM_MODELS) $(BENCH_RUN_FILES) $(BENCH_RUN_RTL) \
 	  +test=$* $(SIM_ARGS)
 
 # Run the wait list and completion tag tests on the mutants that they answer

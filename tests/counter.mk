@@ -11,7 +11,7 @@ COUNTER_FLOPS    = $(COUNTER_SIM_DIR)/netlist/counter_flops.svh
 # Run the counter bench on the RTL
 # COUNTER_RTL_DIR selects another copy of rtl/, such as a mutant.
 counter-sim-rtl:
-	$(SIMULATE) counter counter_stop_tb $(COUNTER_SIM_DIR)/rtl $(SIM_MODELS) $(COUNTER_BENCH) $(COUNTER_RTL) \
+	$(SIMULATE) counter counter_stop_tb $(COUNTER_SIM_DIR)/rtl $(SIM_RTL_CELLS) $(SIM_MODELS) $(COUNTER_BENCH) $(COUNTER_RTL) \
 	  $(SIM_ARGS)
 
 # Run the counter bench on a netlist

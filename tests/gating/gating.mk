@@ -34,7 +34,7 @@ gating-test: gating-checker
 	for test in $(GATING_TESTS); do \
 	  echo "gating: running $$test"; \
 	  rm -rf $(GATING_DIR)/$$test; \
-	  if $(SIMULATE) gating jorunna_qps_tb $(GATING_DIR)/$$test $(SIM_MODELS) $(GATING_BENCH) \
+	  if $(SIMULATE) gating jorunna_qps_tb $(GATING_DIR)/$$test $(SIM_RTL_CELLS) $(SIM_MODELS) $(GATING_BENCH) \
 	      $$(cat $(GATING_CHECKER)/files.txt) $(GATING_RTL) +test=$$test $(SIM_ARGS) > $(GATING_DIR)/$$test.out 2>&1; \
 	  then passed+=($$test); else failed+=($$test); fi; \
 	  logs+=($(GATING_DIR)/$$test/gating.log); \
