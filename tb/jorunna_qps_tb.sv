@@ -807,6 +807,122 @@ module jorunna_qps_tb;
     read_reg(REG_STATUS, status);
   endtask
 
+  // revision
+
+  // Expected REVISION fields of this release
+  // A metal-only trial changes EXPECTED_METAL_REVISION alone, so each value stays on its own line.
+  localparam bit [7:0] EXPECTED_BASE_REVISION = 8'h01;
+  localparam bit [3:0] EXPECTED_METAL_REVISION = 4'h0;
+  localparam bit [31:0] EXPECTED_REVISION = {16'h0, EXPECTED_BASE_REVISION, 4'h0, EXPECTED_METAL_REVISION};
+
+  // Judge a REVISION answer field by field, with unknown bits as faults
+  function automatic void check_revision(string what, logic [31:0] data, logic [1:0] resp);
+    if (resp !== RESP_OKAY) begin
+      fail($sformatf("%s: REVISION read answered %s (data %08h), expected OKAY", what,
+                     $isunknown(resp) ? "unknown" : resp_name(resp), data));
+      return;
+    end
+    if (data[15:8] !== EXPECTED_BASE_REVISION)
+      fail($sformatf("%s: REVISION base reads %h, expected %h", what, data[15:8], EXPECTED_BASE_REVISION));
+    if (data[3:0] !== EXPECTED_METAL_REVISION)
+      fail($sformatf("%s: REVISION metal reads %h, expected %h", what, data[3:0], EXPECTED_METAL_REVISION));
+    if ({data[31:16], data[7:4]} !== 20'h0)
+      fail($sformatf("%s: REVISION reads %08h, expected 0 outside the base and metal fields", what, data));
+  endfunction
+
+  // Read REVISION through the master
+  task automatic revision_read(input string what, input bit [15:0] addr = REG_REVISION);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+    check_revision(what, data, resp);
+  endtask
+
+  // Check REVISION at any byte offset, and that a write answers OKAY and changes no register
+  // CTRL, DEFAULT_LIMIT and LIMIT_SEL must still hold their reset values.
+  task automatic revision_register();
+    phase("REVISION reads its fields at any byte offset and a write changes nothing");
+    revision_read("REVISION");
+    revision_read("REVISION at byte 3", REG_REVISION | 16'h3);
+    csr_write(REG_REVISION, 32'hFFFF_FFFF, RESP_OKAY, "REVISION write");
+    revision_read("REVISION after a write");
+    csr_read_check(REG_CTRL, 32'h3, 32'h3, RESP_OKAY, "CTRL after a REVISION write");
+    csr_read_check(REG_DEFAULT_LIMIT, 32'd32, 32'h3F, RESP_OKAY, "DEFAULT_LIMIT after a REVISION write");
+    csr_read_check(REG_LIMIT_SEL, 32'd0, 32'h7FF, RESP_OKAY, "LIMIT_SEL after a REVISION write");
+  endtask
+
+  // Read REVISION while the core alone is in reset, and present a second read in the first cycle after it
+  // A limit write cut by the reset holds the first read until after the reset ends, so the second read
+  // waits behind it with its address already valid.
+  task automatic revision_across_core_reset(input string what);
+    longint reset_edge;
+    longint ar_edges [2];
+    logic [31:0] datas [2];
+    logic [1:0] resps [2];
+    int taken;
+    int answered;
+    int waited;
+    wait (rst_n == 1'b0);
+    reset_edge = cycle;
+    axi_probe = 1'b1;
+    while (read_busy)
+      @(posedge axi_clk);
+    ar_edges = '{-1, -1};
+    taken = 0;
+    answered = 0;
+    fork
+      begin
+        @(posedge axi_clk);
+        #(drive_delay);
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = REG_REVISION;
+        s_axi_rready = 1'b1;
+        wait (core_sync2 == 1'b0);
+        wait (core_sync2 == 1'b1);
+        #(drive_delay);
+        if (taken == 0)
+          fail($sformatf("%s: the REVISION read in core reset was not taken before the reset ended", what));
+        s_axi_arvalid = 1'b1;
+      end
+      begin
+        bit ar_taken;
+        waited = 0;
+        while (answered < 2 && waited < 400) begin
+          @(posedge axi_clk);
+          waited++;
+          ar_taken = 1'b0;
+          if (s_axi_rvalid === 1'b1 && s_axi_rready && answered < taken) begin
+            datas[answered] = s_axi_rdata;
+            resps[answered] = s_axi_rresp;
+            answered++;
+          end
+          if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+            ar_edges[taken] = cycle;
+            taken++;
+            ar_taken = 1'b1;
+          end
+          #(drive_delay);
+          if (ar_taken)
+            s_axi_arvalid = 1'b0;
+        end
+      end
+    join
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (answered < 2) begin
+      fail($sformatf("%s: %0d of two REVISION reads around the core reset answered", what, answered));
+    end else begin
+      check_revision({what, ": REVISION in core reset"}, datas[0], resps[0]);
+      check_revision({what, ": REVISION from the first cycle after core reset"}, datas[1], resps[1]);
+    end
+    if (ar_edges[0] < reset_edge || ar_edges[0] >= core_release_edge)
+      fail($sformatf("%s: the REVISION read in core reset was taken at cycle %0d, outside the reset (%0d to %0d)",
+                     what, ar_edges[0], reset_edge, core_release_edge));
+    phase($sformatf("%s: REVISION reads taken %0d cycles after rst_n fell and %0d cycles after the core left reset",
+                    what, ar_edges[0] - reset_edge, ar_edges[1] - core_release_edge));
+    axi_probe = 1'b0;
+  endtask
+
   // Write a connection's limit through LIMIT_SEL and LIMIT
   task automatic set_limit(input int conn, input int value, input bit update_model, output bit [1:0] resp);
     while (limit_lock)
@@ -1310,6 +1426,7 @@ module jorunna_qps_tb;
     read_status(status);
     if (status[0])
       fail($sformatf("%s: STATUS.core_ready is 1 during the sweep", what));
+    revision_read({what, ": REVISION in the sweep"});
     axi_write(REG_LIMIT_SEL, 32'd9, 4'hF, resp);
     axi_read(REG_LIMIT, data, resp);
     if (resp != RESP_SLVERR)
@@ -1347,7 +1464,10 @@ module jorunna_qps_tb;
     join_none
     wait_cycles(2 + 3 * align);
     phase($sformatf("%s: reset with db_valid %0d, gnt2_valid %0d, awvalid %0d", what, db_valid, gnt_valid[2], s_axi_awvalid));
-    core_reset_pulse(6);
+    fork
+      core_reset_pulse(6);
+      revision_across_core_reset(what);
+    join
     phase($sformatf("%s: core reset released", what));
     wait_cycles(4);
     keep_stale = 1'b0;
@@ -1384,7 +1504,7 @@ module jorunna_qps_tb;
   endtask
 
   // Present an access while the register block is in reset and let it complete at the first allowed edge
-  task automatic probe_across_axi_reset(input string what);
+  task automatic probe_across_axi_reset(input string what, input bit [15:0] read_addr = REG_ID);
     longint ar_edge;
     longint aw_edge;
     bit ar_done;
@@ -1402,7 +1522,7 @@ module jorunna_qps_tb;
     @(posedge axi_clk);
     #(drive_delay);
     s_axi_arvalid = 1'b1;
-    s_axi_araddr = REG_ID;
+    s_axi_araddr = read_addr;
     s_axi_rready = 1'b1;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = REG_LIMIT_SEL;
@@ -1435,7 +1555,9 @@ module jorunna_qps_tb;
         w_done = 1;
       if (ar_done && !r_done && s_axi_rvalid === 1'b1 && s_axi_rready) begin
         r_taken = 1;
-        if (s_axi_rresp != RESP_OKAY || s_axi_rdata != ID_VALUE)
+        if (read_addr == REG_REVISION)
+          check_revision({what, ": REVISION read across the reset"}, s_axi_rdata, s_axi_rresp);
+        else if (s_axi_rresp != RESP_OKAY || s_axi_rdata != ID_VALUE)
           fail($sformatf("%s: ID read across the reset gave %08h %s", what, s_axi_rdata, resp_name(s_axi_rresp)));
       end
       if (aw_done && w_done && !b_done && s_axi_bvalid === 1'b1 && s_axi_bready) begin
@@ -1551,8 +1673,15 @@ module jorunna_qps_tb;
       model.limit_write_end(conn, data[5:0], 1'b1);
     end
 
-    phase("axi reset 3: writes to registers outside the core answer at once");
-    axi_reset_pulse(4);
+    phase("axi reset 3: REVISION read held across the reset, then writes to registers outside the core answer at once");
+    fork
+      axi_reset_pulse(4);
+      begin
+        wait (axi_sync2 == 1'b0);
+        @(posedge axi_clk);
+        probe_across_axi_reset("axi reset 3", REG_REVISION);
+      end
+    join
     model.reset_axi();
     plain_write_latency(REG_LIMIT_SEL, 32'(conn), "LIMIT_SEL");
     model.limit_sel = 11'(conn);
@@ -1619,12 +1748,14 @@ module jorunna_qps_tb;
     csr_read_check(REG_LIMIT_SEL, 32'd0, 32'h7FF, RESP_OKAY, "LIMIT_SEL reset value");
     csr_read_check(REG_BIST_FAIL, 32'd0, 32'h1FF, RESP_OKAY, "BIST_FAIL reset value");
 
-    phase("unmapped addresses return SLVERR and read data 0");
+    revision_register();
+
+    phase("unmapped addresses from 0x48 up return SLVERR and read data 0");
     for (int i = 0; i < 6; i++) begin
       bit [15:0] addr;
       case (i)
-        0: addr = 16'h0044;
-        1: addr = 16'h0048;
+        0: addr = 16'h0048;
+        1: addr = 16'h004C;
         2: addr = 16'h0080;
         3: addr = 16'h0100;
         4: addr = 16'h1000;
@@ -2315,6 +2446,7 @@ module jorunna_qps_tb;
     axi_read(REG_LIMIT, data, resp);
     if (resp != RESP_SLVERR)
       fail($sformatf("%s: LIMIT read during BIST answered %s", what, resp_name(resp)));
+    revision_read({what, ": REVISION during the March"});
 
     phase($sformatf("%s: enable intake, post a doorbell and present completions during the March", what));
     csr_write(REG_CTRL, 32'h3, RESP_OKAY, "CTRL intake on during BIST");
@@ -3693,6 +3825,43 @@ module jorunna_qps_tb;
     drain(2000, "completion tags drain");
   endtask
 
+  // revision run
+
+  // Check REVISION after each reset alone and the first unmapped word, without traffic
+  // The run ends in the core's sweep, which keeps it short on a netlist.
+  task automatic test_revision();
+    bit [31:0] status;
+    max_cycles = 12000;
+    start_system();
+    revision_register();
+
+    phase("the first unmapped word answers SLVERR with read data 0");
+    csr_read_check(16'h0048, 32'h0, 32'hFFFF_FFFF, RESP_SLVERR, "read of 0x48");
+    csr_write(16'h0048, 32'hFFFF_FFFF, RESP_SLVERR, "write of 0x48");
+
+    phase("core reset alone, with REVISION read in it and from its first cycle after");
+    fork
+      core_reset_pulse(6);
+      revision_across_core_reset("core reset");
+    join
+    read_status(status);
+    if (status[0])
+      fail("STATUS.core_ready is 1 during the sweep");
+    revision_read("core reset: REVISION in the sweep");
+
+    phase("register block reset alone, with a REVISION read held across it");
+    fork
+      axi_reset_pulse(4);
+      begin
+        wait (axi_sync2 == 1'b0);
+        @(posedge axi_clk);
+        probe_across_axi_reset("axi reset", REG_REVISION);
+      end
+    join
+    model.reset_axi();
+    revision_read("REVISION after the register block reset");
+  endtask
+
   // run selection
   bit run_ready = 1'b0;
 
@@ -3804,9 +3973,17 @@ module jorunna_qps_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "revision") begin
+      test_revision();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     case (test_name)
       "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall",
-      "wait_lists", "completion_tags": ;
+      "wait_lists", "completion_tags", "revision": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -27,6 +27,7 @@ package qps_ref_pkg;
   localparam bit [15:0] REG_CPL_IGNORED = 16'h0038;
   localparam bit [15:0] REG_FREE_SLOTS = 16'h003C;
   localparam bit [15:0] REG_FREE_TAGS = 16'h0040;
+  localparam bit [15:0] REG_REVISION = 16'h0044;
 
   localparam bit [31:0] ID_VALUE = 32'h4A515053;
 
