@@ -31,6 +31,7 @@ include tests/counter.mk
 include tests/gating/gating.mk
 include tests/equiv/equiv.mk
 include tests/bench_runs.mk
+include tests/revision.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:
@@ -58,6 +59,7 @@ ci:
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
 	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
 	step "wait list and completion tag runs on their mutants" $(MAKE) bench-runs-mutants; \
+	step "REVISION runs on their mutants" $(MAKE) revision-mutants; \
 	echo "ci: waiting for the bench"; \
 	while kill -0 $$(cat $(BUILD)/ci_bench.pid) 2>/dev/null; do sleep 10; done; \
 	cat $(BUILD)/ci_bench.log; \

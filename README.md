@@ -155,8 +155,9 @@ The test command, which CI runs, is:
 It runs the bench, the design rules, mutants and coverage beside the flow through
 placement, then the floorplan and scan check, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed design, the counter stop bench on the RTL,
-the lockstep gating test against release 1.2 and the wait list and completion tag
-tests on their mutants. It prints what ran and what passed.
+the lockstep gating test against release 1.2, the wait list and completion tag
+tests on their mutants and the REVISION test on its mutants. It prints what ran and
+what passed.
 
 `make signoff` rebuilds everything from the sources to GDS and the hand-off views of
 the head, rebuilds release 1.4 beside it for the frozen check, and runs the whole
@@ -169,7 +170,8 @@ sign-off and then the project's own checks. Other targets:
 `make power_breakdown_cases`, `make power_map`, `make picture`, `make spare_picture`,
 `make pin_order`, `make spare_map`, `make counter-sim-rtl`, `make counter-sim-netlist`,
 `make counter-mutants`, `make gating-test`, `make gating-mutants`,
-`make bench-run-<test>`, `make bench-runs-mutants`, `make liberty_check`,
+`make bench-run-<test>`, `make bench-runs-mutants`, `make revision-sim`,
+`make revision-sim-netlist`, `make revision-mutants`, `make liberty_check`,
 `make liberty_check_mutant`, `make gds_compare`,
 and, outside CI, `make model` (the protocol models), `make formal` (the intake
 proof) and `make unit-equiv` and `make unit-equiv-mutant` (the units' equivalence with
