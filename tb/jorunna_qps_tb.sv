@@ -815,6 +815,11 @@ module jorunna_qps_tb;
   localparam bit [3:0] EXPECTED_METAL_REVISION = 4'h0;
   localparam bit [31:0] EXPECTED_REVISION = {16'h0, EXPECTED_BASE_REVISION, 4'h0, EXPECTED_METAL_REVISION};
 
+  // Leave REVISION alone with +no_revision
+  // The lockstep gating test runs a release without the register beside the RTL, and an access
+  // to 0x44 would part the two.
+  bit revision_absent;
+
   // Judge a REVISION answer field by field, with unknown bits as faults
   function automatic void check_revision(string what, logic [31:0] data, logic [1:0] resp);
     if (resp !== RESP_OKAY) begin
@@ -834,6 +839,8 @@ module jorunna_qps_tb;
   task automatic revision_read(input string what, input bit [15:0] addr = REG_REVISION);
     bit [31:0] data;
     bit [1:0] resp;
+    if (revision_absent)
+      return;
     axi_read(addr, data, resp);
     check_revision(what, data, resp);
   endtask
@@ -841,6 +848,8 @@ module jorunna_qps_tb;
   // Check REVISION at any byte offset, and that a write answers OKAY and changes no register
   // CTRL, DEFAULT_LIMIT and LIMIT_SEL must still hold their reset values.
   task automatic revision_register();
+    if (revision_absent)
+      return;
     phase("REVISION reads its fields at any byte offset and a write changes nothing");
     revision_read("REVISION");
     revision_read("REVISION at byte 3", REG_REVISION | 16'h3);
@@ -862,6 +871,8 @@ module jorunna_qps_tb;
     int taken;
     int answered;
     int waited;
+    if (revision_absent)
+      return;
     wait (rst_n == 1'b0);
     reset_edge = cycle;
     axi_probe = 1'b1;
@@ -1679,7 +1690,7 @@ module jorunna_qps_tb;
       begin
         wait (axi_sync2 == 1'b0);
         @(posedge axi_clk);
-        probe_across_axi_reset("axi reset 3", REG_REVISION);
+        probe_across_axi_reset("axi reset 3", revision_absent ? REG_ID : REG_REVISION);
       end
     join
     model.reset_axi();
@@ -3868,6 +3879,7 @@ module jorunna_qps_tb;
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
+    revision_absent = $test$plusargs("no_revision");
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("RUN test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);

@@ -35,7 +35,7 @@ gating-test: gating-checker
 	  echo "gating: running $$test"; \
 	  rm -rf $(GATING_DIR)/$$test; \
 	  if $(SIMULATE) gating jorunna_qps_tb $(GATING_DIR)/$$test $(SIM_RTL_CELLS) $(SIM_MODELS) $(GATING_BENCH) \
-	      $$(cat $(GATING_CHECKER)/files.txt) $(GATING_RTL) +test=$$test $(SIM_ARGS) > $(GATING_DIR)/$$test.out 2>&1; \
+	      $$(cat $(GATING_CHECKER)/files.txt) $(GATING_RTL) +test=$$test +no_revision $(SIM_ARGS) > $(GATING_DIR)/$$test.out 2>&1; \
 	  then passed+=($$test); else failed+=($$test); fi; \
 	  logs+=($(GATING_DIR)/$$test/gating.log); \
 	  grep -h -e '^MISMATCH' -e '^gating: ' $(GATING_DIR)/$$test.out | grep -v ' log in ' | sed 's/^/  /'; \

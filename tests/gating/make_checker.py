@@ -58,6 +58,12 @@ def blank_comments(path, text):
             if end < 0:
                 raise GatingError("%s: a block comment does not end" % path)
             end += 2
+        elif text.startswith("(*", i) and not re.match(r"\(\*\s*\)", text[i:]):
+            # An attribute such as (* keep *), but not the sensitivity list @(*)
+            end = text.find("*)", i + 2)
+            if end < 0:
+                raise GatingError("%s: an attribute does not end" % path)
+            end += 2
         elif text[i] == '"':
             i = text.find('"', i + 1) + 1
             continue
