@@ -118,6 +118,57 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Read a constant of the RTL
+# The value is a plain or sized number (4'd3, 4'b0011, 4'h3), and exactly one declaration is allowed.
+proc rtl_constant {path name} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  regsub -all {/\*.*?\*/} $text "" text
+  regsub -all {//[^\n]*} $text "" text
+  set pattern [format {\m(?:localparam|parameter)\s+(?:\[[^\]]*\]\s*)?%s\s*=\s*([^;,]+)[;,]} $name]
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 2} {
+    return ""
+  }
+  set literal [string map {_ ""} [string trim [lindex $found 1]]]
+  if {[regexp {^\d+$} $literal]} {
+    return [scan $literal %d]
+  }
+  if {![regexp {^(\d*)'([bBdDhH])([0-9a-fA-F]+)$} $literal -> width base digits]} {
+    return ""
+  }
+  switch [string tolower $base] {
+    b { set value [expr {[regexp {^[01]+$} $digits] ? "0b$digits" : ""}] }
+    d { set value [expr {[regexp {^\d+$} $digits] ? [scan $digits %d] : ""}] }
+    h { set value "0x$digits" }
+  }
+  if {$value eq "" || ($width ne "" && $value >= 2 ** $width)} {
+    return ""
+  }
+  return [expr {$value}]
+}
+
+# Name a placement status as the DEF writes it
+proc def_status {inst} {
+  set status [$inst getPlacementStatus]
+  return [expr {$status in {FIRM LOCKED} ? "FIXED" : $status}]
+}
+
+# Count the tie outputs and the other pins on a net
+proc net_pins {net} {
+  set ties 0
+  set others [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      incr ties
+    } else {
+      incr others
+    }
+  }
+  return [list $ties $others]
+}
+
 proc run_checks {} {
   global platform_dir
   set flow_dir $::env(FLOW_DIR)
@@ -558,6 +609,139 @@ proc run_checks {} {
   set port_faults [concat $shared $far]
   result "port buffers" [expr {[llength $port_faults] == 0 && $outputs > 0}] \
     "$outputs outputs on a buffer of their own within $output_reach um of the pin, $inputs inputs on one buffer within $input_reach um, [llength $port_faults] faults [lrange $port_faults 0 2]"
+
+  # Check the metal revision cells
+  # Each bit's tie-high abuts its tie-low on the west in one row, both fixed and in the row's
+  # orientation, within 20 um of the middle of the register block's registers. The middle is the
+  # median in x and y of the sequential cells, clock gates included, as placement takes it. The bit's
+  # net meets the tie output that METAL_REVISION in the RTL names and at least one load, and the
+  # other tie output drives nothing.
+  set metal_reach 20.0
+  set metal_value [rtl_constant $::env(CSR_RTL) METAL_REVISION]
+  if {$metal_value ne "" && $metal_value > 15} {
+    set metal_value ""
+  }
+  result "metal revision value" [expr {$metal_value ne ""}] \
+    [expr {$metal_value eq "" ? "no single METAL_REVISION number from 0 to 15 in $::env(CSR_RTL)" \
+    : [format "METAL_REVISION %d (%s) in %s" $metal_value [format %04b $metal_value] $::env(CSR_RTL)]}]
+  set metal_cells [dict create]
+  set csr_x {}
+  set csr_y {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_csr\.g_metal\[(\d+)\]\.u_cell\.u_tie_(high|low)$} $name -> bit kind]} {
+      dict set metal_cells $bit $kind $inst
+    } elseif {[string match u_csr.* $name] && [[$inst getMaster] isSequential]} {
+      set box [$inst getBBox]
+      lappend csr_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend csr_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set extra {}
+  foreach bit [lsort -integer [dict keys $metal_cells]] {
+    if {$bit > 3} {
+      lappend extra $bit
+    }
+  }
+  result "metal revision cells" [expr {[llength $extra] == 0 && [llength $csr_x] > 0}] \
+    "[dict size $metal_cells] bits with tie cells, [llength $extra] beyond bit 3 $extra, [llength $csr_x] sequential cells in the register block"
+  set middle_x [lindex [lsort -integer $csr_x] [expr {[llength $csr_x] / 2}]]
+  set middle_y [lindex [lsort -integer $csr_y] [expr {[llength $csr_y] / 2}]]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set faults {}
+    set cells {}
+    foreach kind {high low} master {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L} {
+      if {![dict exists $metal_cells $bit $kind]} {
+        lappend faults "no tie-$kind"
+        continue
+      }
+      set inst [dict get $metal_cells $bit $kind]
+      dict set cells $kind $inst
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "tie-$kind is [[$inst getMaster] getName]"
+      }
+      if {[def_status $inst] ne "FIXED"} {
+        lappend faults "tie-$kind [def_status $inst], not FIXED"
+      }
+    }
+    if {[dict size $cells] < 2} {
+      result "metal bit $bit" 0 [join $faults ", "]
+      continue
+    }
+    set high [dict get $cells high]
+    set low [dict get $cells low]
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+
+    # Find the row under each cell
+    set rows {}
+    foreach inst [list $high $low] {
+      set box [$inst getBBox]
+      set found ""
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+          set found $row
+        }
+      }
+      lappend rows $found
+    }
+    lassign $rows high_row low_row
+    if {$high_row eq "" || $low_row eq "" || $high_row ne $low_row} {
+      lappend faults "not in one row"
+    } elseif {[$high getOrient] ne [$high_row getOrient] || [$low getOrient] ne [$high_row getOrient]} {
+      lappend faults "orientations [$high getOrient] and [$low getOrient] in a [$high_row getOrient] row"
+    }
+    if {[$high_box yMin] != [$low_box yMin] || [$high_box xMax] != [$low_box xMin]} {
+      lappend faults [format "not abutting, tie-low at %+.3f %+.3f um from the tie-high's east edge" \
+        [microns [expr {[$low_box xMin] - [$high_box xMax]}]] [microns [expr {[$low_box yMin] - [$high_box yMin]}]]]
+    }
+    set pair_x [expr {([$high_box xMin] + [$low_box xMax]) / 2}]
+    set pair_y [expr {([$high_box yMin] + [$low_box yMax]) / 2}]
+    set distance [microns [expr {abs($pair_x - $middle_x) + abs($pair_y - $middle_y)}]]
+    if {$distance > $metal_reach} {
+      lappend faults [format "%.1f um from the register block's middle" $distance]
+    }
+
+    # Check the bit's net against the RTL
+    set net_text "net unchecked"
+    if {$metal_value eq ""} {
+      lappend faults "no METAL_REVISION value to check the net against"
+    } else {
+      set want [expr {($metal_value >> $bit) & 1 ? "high" : "low"}]
+      set open [expr {$want eq "high" ? "low" : "high"}]
+      set used_iterm [$high findITerm H]
+      set open_iterm [$low findITerm L]
+      if {$want eq "low"} {
+        lassign [list $open_iterm $used_iterm] used_iterm open_iterm
+      }
+      set net [$used_iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "tie-$want output on no net"
+        set net_text "no bit net"
+      } else {
+        lassign [net_pins $net] ties loads
+        set net_text "net [$net getName] from the tie-$want to [expr {$loads == 1 ? "1 pin" : "$loads pins"}]"
+        if {$ties != 1} {
+          lappend faults "bit net [$net getName] meets $ties tie outputs"
+        }
+        if {$loads == 0} {
+          lappend faults "bit net [$net getName] on the tie-$want has no load"
+        }
+      }
+      set net [$open_iterm getNet]
+      if {$net ne "NULL"} {
+        set more [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$more > 0} {
+          lappend faults "open tie-$open output on net [$net getName] with [expr {$more == 1 ? "1 more pin" : "$more more pins"}]"
+        }
+      }
+    }
+    result "metal bit $bit" [expr {[llength $faults] == 0}] \
+      [format "%s %s at %.3f %.3f um, %.1f um from the register block's middle, %s%s" [def_status $high] [$high getOrient] \
+      [microns [$high_box xMin]] [microns [$high_box yMin]] $distance $net_text \
+      [expr {[llength $faults] ? "; [join $faults ", "]" : ""}]]
+  }
 
   # Check the routing layers
   # Pins stay on M7 or lower, M8 and M9 carry only the supplies, and the flow routes signals up to M7.

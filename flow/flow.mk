@@ -67,5 +67,5 @@ bumps: $(PDN_DB)
 # Floorplan and scan check on the placed design
 fpcheck: $(PLACE_DB)
 	set -o pipefail; $(LAYOUT_ENV) FLOORPLAN_DEF=$(BUILD)/floorplan/jorunna_qps.def \
-	  PLACED_DEF=$(BUILD)/place/jorunna_qps.def FLOW_DIR=flow \
+	  PLACED_DEF=$(BUILD)/place/jorunna_qps.def FLOW_DIR=flow CSR_RTL=rtl/qps_csr.v \
 	  $(OPENROAD) -no_init -exit checks/floorplan_check.tcl 2>&1 | grep -v '^\[INFO ODB'
