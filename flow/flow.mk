@@ -14,7 +14,7 @@ PDN_DB := $(BUILD)/pdn/jorunna_qps.odb
 STITCH_DB := $(BUILD)/stitch/jorunna_qps.odb
 PLACE_DB := $(BUILD)/place/jorunna_qps.odb
 
-.PHONY: floorplan scan pdn stitch place fpcheck bumps
+.PHONY: floorplan scan pdn stitch place fpcheck fpcheck-metal-cases bumps
 
 # Rerun a stage only when its scripts change in content
 $(eval $(call content_stamp,floorplan_scripts,flow/floorplan.tcl flow/views.tcl))
@@ -69,3 +69,10 @@ fpcheck: $(PLACE_DB)
 	set -o pipefail; $(LAYOUT_ENV) FLOORPLAN_DEF=$(BUILD)/floorplan/jorunna_qps.def \
 	  PLACED_DEF=$(BUILD)/place/jorunna_qps.def FLOW_DIR=flow CSR_RTL=rtl/qps_csr.v \
 	  $(OPENROAD) -no_init -exit checks/floorplan_check.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+# Run the floorplan check on spoiled copies of the metal revision cells, each of which must fail
+FPCHECK_CASES_DEF ?= $(BUILD)/place/jorunna_qps.def
+FPCHECK_CASES_FLOORPLAN ?= $(BUILD)/floorplan/jorunna_qps.def
+fpcheck-metal-cases:
+	$(LAYOUT_ENV) BUILD=$(BUILD) OPENROAD=$(OPENROAD) PLACED_DEF=$(FPCHECK_CASES_DEF) \
+	  FLOORPLAN_DEF=$(FPCHECK_CASES_FLOORPLAN) CSR_RTL=rtl/qps_csr.v bash tests/fpcheck_metal_cases.sh

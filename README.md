@@ -164,7 +164,7 @@ sign-off and then the project's own checks. Other targets:
 `make synth`, `make place`, `make route`, `make spares`, `make final`, `make views`,
 `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-1.2-power`,
 `make release-1.3.1`, `make release-1.4`, `make timing_map`, `make output_ports`,
-`make sim-checks`, `make figures`, `make fpcheck`, `make spare_check`,
+`make sim-checks`, `make figures`, `make fpcheck`, `make fpcheck-metal-cases`, `make spare_check`,
 `make floorplan_compare`, `make hold_cells`, `make power_breakdown`,
 `make power_breakdown_cases`, `make power_map`, `make picture`, `make spare_picture`,
 `make pin_order`, `make spare_map`, `make counter-sim-rtl`, `make counter-sim-netlist`,
