@@ -1641,6 +1641,13 @@ fixed, in one row and abutting, within 20 um of the register block's
 middle, and the bit's net meeting exactly one tie output, the one that
 ``METAL_REVISION`` names, and at least one other pin.
 
+The register block is proved equal to release 1.4.1's for every run in
+which neither address register holds word 17 (0x44). Both designs read
+that word as word 18 (0x48), which is unmapped in both, because release
+1.5 answers a read of 0x44 with the revision and a write with OKAY, where
+release 1.4.1 answers both with SLVERR. The proof says nothing of the
+``REVISION`` word itself.
+
 Metal-only change
 -----------------
 

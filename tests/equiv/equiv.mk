@@ -1,9 +1,11 @@
 # Unit equivalence with an earlier release
 
-# The reference is release 1.3.1's RTL (release 1.3.1 proved its units against release 1.2, 8d0525e).
+# The reference is release 1.4.1's RTL, which is release 1.3.1's (3e72bb2) unchanged.
+# Release 1.5 maps the REVISION word of the register block, so that unit's proof leaves the word out
+# (tests/equiv/units.txt).
 EQUIV_DIR      ?= $(BUILD)/unit_equiv
-EQUIV_RELEASE  ?= 3e72bb2
-EQUIV_NAME     ?= 1.3.1
+EQUIV_RELEASE  ?= 2623ee1
+EQUIV_NAME     ?= 1.4.1
 EQUIV_OLD       = $(EQUIV_DIR)/release-$(EQUIV_NAME)
 EQUIV_RTL     ?= rtl
 EQUIV_UNITS   := $(shell awk '!/^#/ && NF { print $$1 }' tests/equiv/units.txt)
@@ -26,11 +28,11 @@ $(addprefix unit-equiv-,$(EQUIV_UNITS)): unit-equiv-%: $(EQUIV_OLD)/rtl/jorunna_
 # Prove every unit, four at a time, and then print the table
 unit-equiv: $(EQUIV_OLD)/rtl/jorunna_qps.v
 	@$(MAKE) -k -j$(EQUIV_JOBS) --no-print-directory $(addprefix unit-equiv-,$(EQUIV_UNITS)); \
-	echo "unit-equiv: unit, method, result, step, bounded check, time, registers matched/unmatched under test/unmatched in release $(EQUIV_NAME)"; \
+	echo "unit-equiv: unit, method, result, step, bounded check, time, registers matched/unmatched under test/unmatched in release $(EQUIV_NAME), words left out"; \
 	failed=0; \
 	for unit in $(EQUIV_UNITS); do \
 	  if [ -s $(EQUIV_DIR)/$$unit/result.txt ]; then \
-	    awk -F'\t' '{ printf "  %-15s %-24s %-10s %-34s %-28s %7s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7 }' $(EQUIV_DIR)/$$unit/result.txt; \
+	    awk -F'\t' '{ printf "  %-15s %-24s %-10s %-34s %-28s %7s %-10s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $(EQUIV_DIR)/$$unit/result.txt; \
 	    grep -q "	PROVED	" $(EQUIV_DIR)/$$unit/result.txt || failed=$$((failed + 1)); \
 	  else \
 	    printf "  %-15s %-24s %-10s\n" $$unit - "FAILED, no result"; failed=$$((failed + 1)); \

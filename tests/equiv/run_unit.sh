@@ -11,9 +11,10 @@ step_limit=${EQ_STEP_LIMIT:-1800}
 bmc_limit=${EQ_BMC_LIMIT:-1200}
 bmc_depth=${EQ_BMC_DEPTH:-20}
 
-read -r _ files parameters clocks reset < <(grep "^$unit " "$here/units.txt")
-[ -n "${files:-}" ] || { echo "unit-equiv $unit: not in units.txt"; exit 2; }
+read -r _ files parameters clocks reset held < <(grep "^$unit " "$here/units.txt")
+[ -n "${held:-}" ] || { echo "unit-equiv $unit: not in units.txt, or a field is missing"; exit 2; }
 [ "$parameters" = "-" ] && parameters=""
+[ "$held" = "-" ] && held=""
 aliases=$(awk -v unit="$unit" '$1 == unit { print $2 "=" $3 }' "$here/../gating/counterparts.txt")
 
 rm -rf "$out"
@@ -30,8 +31,8 @@ finish() {
   local registers="-"
   [ -s "$out/registers.txt" ] && registers=$(awk '/^registers reference/ { g = $7 } /^registers under-test/ { m = $5; u = $7 }
     END { printf "%s/%s/%s", m, u, g }' "$out/registers.txt")
-  printf '%s\t%s\t%s\t%s\t%s\t%ss\t%s\n' "$unit" "equiv_induct, bmc" "$result" "$step" "$bmc" "$seconds" "$registers" \
-    > "$out/result.txt"
+  printf '%s\t%s\t%s\t%s\t%s\t%ss\t%s\t%s\n' "$unit" "equiv_induct, bmc" "$result" "$step" "$bmc" "$seconds" "$registers" \
+    "${held:--}" > "$out/result.txt"
   echo "unit-equiv $unit: $result (step: $step, bounded check: $bmc, ${seconds}s)"
   [ "$result" = PROVED ]
   exit $?
@@ -45,15 +46,21 @@ for wrapper in "$gold_rtl"/qps_sram_*.v; do
   fi
 done
 
+# Name the words that the proof leaves out
+for entry in ${held//,/ }; do
+  IFS=: read -r register word stand_in <<< "$entry"
+  echo "unit-equiv $unit: both sides read $word in $register as $stand_in, so the proof leaves out runs in which $register holds $word"
+done
+
 # Prepare both sides with the gates as load enables and the wrappers cut
 for side in gold gate; do
   rtl=$gold_rtl
   [ $side = gate ] && rtl=$gate_rtl
   echo "unit-equiv $unit: preparing the $side side from $rtl"
   scan=0
-  grep -qw scan_en "$rtl/${files%% *}" && scan=1
+  grep -qw scan_en "$rtl/${files%%,*}" && scan=1
   if ! EQ_UNIT=$unit EQ_RTL=$rtl EQ_OUT=$out EQ_SIDE=$side EQ_FILES="$files" EQ_SCAN=$scan EQ_PARAMS="$parameters" \
-      EQ_CLOCKS="${clocks//,/ }" EQ_ALIASES="$([ $side = gate ] && echo $aliases)" \
+      EQ_CLOCKS="${clocks//,/ }" EQ_ALIASES="$([ $side = gate ] && echo $aliases)" EQ_HELD="$held" \
       timeout 600 yosys -q -c "$here/side.tcl" -l "$out/$side.log" > /dev/null 2>&1; then
     grep -m3 -i error "$out/$side.log"
     step="$side side not prepared"

@@ -7,13 +7,18 @@ set side $::env(EQ_SIDE)
 set here [file dirname [file normalize [info script]]]
 set wrappers [glob $rtl/qps_sram_*.v]
 
-# Read the unit with the proof copy of the gate and the memory wrappers as black boxes
+# Read the unit with the proof copies of the gate and the tie cells and the memory wrappers as black boxes
+# A file that the side's release does not have is left out, and the hierarchy check fails if the unit
+# needs it.
 yosys read_verilog -sv $here/qps_clock_gate.v
+yosys read_verilog -sv $here/qps_tie_cells.v
 foreach wrapper $wrappers {
   yosys read_verilog -lib $wrapper
 }
-foreach file $::env(EQ_FILES) {
-  yosys read_verilog -sv $rtl/$file
+foreach file [split $::env(EQ_FILES) ,] {
+  if {[file exists $rtl/$file]} {
+    yosys read_verilog -sv $rtl/$file
+  }
 }
 set parameters {}
 foreach setting $::env(EQ_PARAMS) {
@@ -59,6 +64,69 @@ yosys expose -evert t:qps_sram_*
 if {$::env(EQ_SCAN)} {
   yosys delete -port w:scan_en
   yosys connect -set scan_en 1'b0
+}
+
+# Read each held word of a register as its stand-in, the same way on both sides
+# Every reader of the register then takes the stand-in while it holds the word, so the proof covers
+# exactly the runs in which the register never holds the word. Holding the port instead is not
+# enough, because the induction step starts from any register value. The register keeps its name,
+# and its readers move to a renamed wire. Yosys has no command that adds a multiplexer, so the cells
+# are written into the RTLIL text.
+set held {}
+foreach entry [split $::env(EQ_HELD) ,] {
+  if {![regexp {^(\w+):(\d+):(\d+)$} $entry -> register word stand_in] || $word == $stand_in} {
+    error "held word $entry is not given as REGISTER:WORD:STAND_IN"
+  }
+  lappend held [list $register $word $stand_in]
+}
+if {[llength $held] > 0} {
+  yosys cd $unit
+  foreach entry $held {
+    yosys rename [lindex $entry 0] [lindex $entry 0]_seen
+  }
+  yosys cd ..
+  yosys write_rtlil $out/$side.held.il
+  set stream [open $out/$side.held.il]
+  set text [read $stream]
+  close $stream
+  foreach entry $held {
+    lassign $entry register word stand_in
+    set seen "\\${register}_seen"
+    set output "\n( *)connect \\\\Q \\\\${register}_seen\n"
+    if {[regexp -all $output $text] != 1 || ![regexp $output $text flop_line flop_indent]} {
+      error "$register is not the whole output of one register in $unit"
+    }
+    if {![regexp "\n( *)wire width (\\d+) \\\\${register}_seen\n" $text wire_line indent width]
+        || $word >= 2 ** $width || $stand_in >= 2 ** $width} {
+      error "held word [join $entry :] does not fit $register"
+    }
+    set block [list \
+      "wire width $width $seen" \
+      "wire width $width \\$register" \
+      "wire \\${register}_held" \
+      "cell \$eq \\${register}_held_compare" \
+      "  parameter \\A_SIGNED 0" "  parameter \\B_SIGNED 0" \
+      "  parameter \\A_WIDTH $width" "  parameter \\B_WIDTH $width" "  parameter \\Y_WIDTH 1" \
+      "  connect \\A \\$register" \
+      "  connect \\B $width'[format %0*b $width $word]" \
+      "  connect \\Y \\${register}_held" \
+      "end" \
+      "cell \$mux \\${register}_held_select" \
+      "  parameter \\WIDTH $width" \
+      "  connect \\A \\$register" \
+      "  connect \\B $width'[format %0*b $width $stand_in]" \
+      "  connect \\S \\${register}_held" \
+      "  connect \\Y $seen" \
+      "end"]
+    set text [string map [list $flop_line "\n${flop_indent}connect \\Q \\$register\n"] $text]
+    set text [string map [list $wire_line "\n$indent[join $block "\n$indent"]\n"] $text]
+  }
+  set stream [open $out/$side.held.il w]
+  puts -nonewline $stream $text
+  close $stream
+  yosys design -reset
+  yosys read_rtlil $out/$side.held.il
+  yosys hierarchy -check -top $unit
 }
 yosys opt_clean
 yosys check -assert

@@ -173,7 +173,7 @@ sign-off and then the project's own checks. Other targets:
 `make liberty_check_mutant`, `make gds_compare`,
 and, outside CI, `make model` (the protocol models), `make formal` (the intake
 proof) and `make unit-equiv` and `make unit-equiv-mutant` (the units' equivalence with
-release 1.3.1). `build/` holds every result and is never committed.
+release 1.4.1). `build/` holds every result and is never committed.
 
 The project needs the sign-off command `signoff`, which is its sign-off, OpenROAD,
 OpenSTA, Yosys, Verilator, KLayout, Python 3, SymbiYosys with Yices for
