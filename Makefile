@@ -54,6 +54,7 @@ ci:
 	  if "$$@"; then passed+=("$$name"); else failed+=("$$name"); echo "ci: $$name failed"; fi; }; \
 	step "flow through placement" $(MAKE) THREADS=4 place; \
 	step "floorplan and scan check" $(MAKE) fpcheck; \
+	step "floorplan check on spoiled metal revision cells" $(MAKE) fpcheck-metal-cases; \
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \

@@ -1648,7 +1648,8 @@ which neither address register holds word 17 (0x44). Both designs read
 that word as word 18 (0x48), which is unmapped in both, because release
 1.5 answers a read of 0x44 with the revision and a write with OKAY, where
 release 1.4.1 answers both with SLVERR. The proof says nothing of the
-``REVISION`` word itself.
+``REVISION`` word itself, which the testbench reads after each reset and
+checks field by field.
 
 Metal-only change
 -----------------
