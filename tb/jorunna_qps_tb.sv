@@ -1575,6 +1575,9 @@ module jorunna_qps_tb;
         b_taken = 1;
         if (s_axi_bresp != RESP_OKAY)
           fail($sformatf("%s: LIMIT_SEL write across the reset answered %s", what, resp_name(s_axi_bresp)));
+        if (cycle - axi_release_edge > 24)
+          fail($sformatf("%s: LIMIT_SEL write across the reset answered %0d cycles after the release edge, as if it waited for the core",
+                         what, cycle - axi_release_edge));
       end
       #(drive_delay);
       if (ar_done)
