@@ -235,6 +235,82 @@ given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
 
 
+Changes from release 1.4.1
+==========================
+
+Release 1.5 adds the read-only ``REVISION`` register at 0x44 and is laid
+out again from the changed RTL on release 1.4.1's floorplan, with its port
+buffers and spare plan. Its clocks, ports, pin shapes, pin order, outline,
+macro places, power grid and bumps are release 1.4.1's (the sign-off's
+frozen check), so the LEF and *Pin order* are unchanged. The LEF is
+release 1.4.1's byte for byte.
+
+- Register. ``REVISION`` reads 0x00000100 with OKAY: base 1 in bits
+  [15:8] and metal 0 in bits [3:0] (*Jorunna-QPS Interface*, section
+  Revision). A write to it answers OKAY and changes nothing. Reads and
+  writes from 0x48 up answer SLVERR, as 0x44 did before.
+- Reading it. Read 0x44 once after the register block is out of reset,
+  with an access that tolerates an error response. An OKAY answer gives
+  the base layers and the metal revision of the part. SLVERR with data 0
+  means release 1.4.1 or earlier, whose registers do not tell those
+  releases apart.
+- Metal revisions. The metal field is wired from four pairs of tie cells
+  beside the register block, so a later metal-only release can set it
+  without new base layers. The scan patterns of each revision must come
+  from its own netlist.
+- Netlist, GDS, SPEF, the six Liberty models, the mode SDC files, the spare
+  map and the power figures are new. The spare plan is release 1.4.1's,
+  placed again: 1,674 spare and tie cells in 62 clusters
+  (``doc/spare_map.csv``).
+
+The models' figures move with the new netlist. At SS in ``func``, against
+release 1.4.1's models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - Release 1.4.1
+     - Release 1.5
+     - Change, arc by arc
+   * - Setup of ``gnt<e>_ready``
+     - 1.1 to 26.9
+     - 5.4 to 19.5
+     - -16.5 to +10.3
+   * - Clock to grant outputs, late
+     - 338.4 to 475.6
+     - 330.5 to 463.8
+     - -87.1 to +86.4
+   * - Clock to ``db_ready``, late
+     - 574.2 to 581.0
+     - 598.5 to 599.6
+     - +17.6 to +25.4
+   * - Setup of completion inputs
+     - -115.7 to 88.0
+     - -113.8 to 77.1
+     - -78.1 to +80.3
+   * - Setup of descriptor inputs
+     - -125.6 to 48.4
+     - -97.1 to 50.7
+     - +0.1 to +65.7
+   * - Clock to AXI4-Lite outputs, late
+     - 383.7 to 499.5
+     - 383.7 to 552.0
+     - -24.2 to +63.2
+   * - Setup of ``rst_n``
+     - 17.3 to 23.7
+     - -49.0 to -32.6
+     - -66.3 to -56.3
+   * - ``clk`` minimum period
+     - 964.8
+     - 955.6
+     - -9.2
+
+Every arc stays inside its port budget in the block's own sign-off. Time
+the chip's side of each port again with the new models.
+
+
 Changes from release 1.4
 ========================
 

@@ -4,17 +4,17 @@ jorunna_qps,bench_completion_grant_cycles,10
 jorunna_qps,bench_enqueue_cycles,4.034
 jorunna_qps,bench_grant_cycles,4.03
 jorunna_qps,bench_stall_grant_cycles,4.013
-jorunna_qps,cell_area_um2,8856.81
+jorunna_qps,cell_area_um2,8833.53
 jorunna_qps,core_area_um2,67283.9
 jorunna_qps,die_area_um2,68410.4
-jorunna_qps,excepted_endpoints,44
+jorunna_qps,excepted_endpoints,36
 jorunna_qps,exceptions,7
-jorunna_qps,hold_slack_ns,0.008634
-jorunna_qps,logic_power_mw,7.8982
+jorunna_qps,hold_slack_ns,0.007405
+jorunna_qps,logic_power_mw,7.6287
 jorunna_qps,max_delays_ns,3
 jorunna_qps,period_ns,1
-jorunna_qps,power_mw,37.0601
-jorunna_qps,setup_slack_ns,0.026811
-jorunna_qps,synth_cells,41047
-jorunna_qps,timed_endpoints,90818
-jorunna_qps,wire_length_um,507456
+jorunna_qps,power_mw,36.8026
+jorunna_qps,setup_slack_ns,0.040512
+jorunna_qps,synth_cells,41174
+jorunna_qps,timed_endpoints,90814
+jorunna_qps,wire_length_um,494338
