@@ -39,25 +39,25 @@ typical-only views and are estimates.
 
 | Target (limit) | 1.4.1 (run 25) | 1.5 (run @R15_RUN@) |
 |---|---|---|
-| Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | @R15_PERIOD_CLK@, @R15_PERIOD_AXI@ |
-| Setup slack SS / TT / FF (0, +20 ps at SS) | +26.8 / +116.6 / +159.0 ps | @R15_SETUP_SS@ / @R15_SETUP_TT@ / @R15_SETUP_FF@ |
-| Hold slack SS / TT / FF (0) | +17.2 / +13.4 / +8.6 ps | @R15_HOLD_SS@ / @R15_HOLD_TT@ / @R15_HOLD_FF@ |
-| Worst grant ready path, SS | +32.6 ps | @R15_GRANT_READY@ |
-| Port budgets | met | @R15_PORT_BUDGETS@ |
-| Outputs with a buffer at the pin | 1,114 of 1,114 | @R15_PORT_BUFFERS@ |
-| `liberty_check`, worst optimistic, pessimistic | pass, 0.02, 0.63 ps | @R15_LIB_CHECK@, @R15_LIB_OPT@, @R15_LIB_PESS@ |
-| Logic power (8.960 mW), total | 7.898, 37.06 mW | @R15_LOGIC_POWER@, @R15_POWER@ |
-| IR drop at the workload (2.4%) | 1.59% | @R15_IR@ |
-| IR drop at 1.25 times, VDD, VSS (3%) | 2.30%, 1.87% | @R15_IR_VDD@, @R15_IR_VSS@ |
-| SLVT share (28%) | 5.48% | @R15_SLVT@ |
-| Instances (about 50,000), spare and tie cells | 48,898, 1,458 | @R15_INSTANCES@, @R15_SPARES@ |
-| Hold cells, on scan inputs | 1,350, 617 | @R15_HOLD_CELLS@, @R15_HOLD_SCAN@ |
-| Skew of `clk`, `axi_clk`, SS | 70.4, 32.2 ps | @R15_SKEW_CLK@, @R15_SKEW_AXI@ |
-| Cycles per descriptor, per grant (5) | 4.034, 4.030 | @R15_CYCLES_DESC@, @R15_CYCLES_GRANT@ |
-| Completion to next grant (12 cycles) | 10 | @R15_LATENCY@ |
-| Mutants caught, all, control (85%, 70%) | 93.3%, 100% | @R15_MUTANTS@, @R15_MUTANTS_CTRL@ |
-| Coverage, lines, branches (90%) | 99.5%, 99.8% | @R15_COV_LINES@, @R15_COV_BRANCHES@ |
-| REVISION register | none, SLVERR at 0x44 | @R15_REVISION@ |
+| Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
+| Setup slack SS / TT / FF (0, +20 ps at SS) | +26.8 / +116.6 / +159.0 ps | +40.5 / +124.5 / +168.0 ps |
+| Hold slack SS / TT / FF (0) | +17.2 / +13.4 / +8.6 ps | +17.0 / +11.7 / +7.4 ps |
+| Worst grant ready path, SS | +32.6 ps | +47.0 ps |
+| Port budgets | met | met |
+| Outputs with a buffer at the pin | 1,114 of 1,114 | 1,114 of 1,114 |
+| `liberty_check`, worst optimistic, pessimistic | pass, 0.02, 0.63 ps | pass, 0.01, 0.62 ps |
+| Logic power (8.960 mW), total | 7.898, 37.06 mW | 7.629, 36.80 mW |
+| IR drop at the workload (2.4%) | 1.59% | 1.59% |
+| IR drop at 1.25 times, VDD, VSS (3%) | 2.30%, 1.87% | 2.29%, 1.85% |
+| SLVT share (28%) | 5.48% | 4.82% |
+| Instances (about 50,000), spare and tie cells | 48,898, 1,458 | 48,744, 1,674 |
+| Hold cells, on scan inputs | 1,350, 617 | 1,505, 643 |
+| Skew of `clk`, `axi_clk`, SS | 70.4, 32.2 ps | 66.9, 51.1 ps |
+| Cycles per descriptor, per grant (5) | 4.034, 4.030 | 4.034, 4.030 |
+| Completion to next grant (12 cycles) | 10 | 10 |
+| Mutants caught, all, control (85%, 70%) | 93.3%, 100% | 93.3%, 100% |
+| Coverage, lines, branches (90%) | 99.5%, 99.8% | 99.5%, 99.8% |
+| REVISION register | none, SLVERR at 0x44 | 0x00000100 at 0x44, OKAY |
 
 ## Status
 
