@@ -9,6 +9,9 @@ EQCHECK ?= eqcheck
 # Timer settings of the sessions that write the timing models and check them
 PNR_TIMER_SETTINGS ?= tools/timer_settings.tcl
 
+# Wiring check of a metal-only change after its incremental route
+PNR_WIRING_CHECK ?= tools/wiring_check.tcl
+
 # Synthesis settings
 ASAP7_LIB_DIR    ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 GRANT_FIFO_DEPTH ?= 6
