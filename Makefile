@@ -32,6 +32,7 @@ include tests/gating/gating.mk
 include tests/equiv/equiv.mk
 include tests/bench_runs.mk
 include tests/revision.mk
+include eco/eco.mk
 
 # Run the bench, the design rules, mutants and coverage, which need only the sources
 bench:

@@ -1,0 +1,58 @@
+# Trial metal revision of release 1.5
+
+ECO_METAL_DIR         := $(BUILD)/eco_metal
+ECO_METAL_SRC         := $(ECO_METAL_DIR)/src
+ECO_METAL_PATCHES     := eco/metal_revision_rtl.patch eco/metal_revision_tb.patch
+ECO_METAL_RTL         := $(addprefix $(ECO_METAL_SRC)/,$(RTL))
+ECO_METAL_ROUTE_DB    := $(ECO_METAL_DIR)/route/jorunna_qps.odb
+ECO_METAL_FINAL_DIR   := $(ECO_METAL_DIR)/final
+ECO_METAL_FINAL_GDS   := $(ECO_METAL_FINAL_DIR)/jorunna_qps.gds
+ECO_METAL_TB_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.sh tb/macros/*.v))
+
+.PHONY: eco-metal-source eco-metal-synth eco-metal-route eco-metal-final eco-metal-equiv
+
+eco-metal-source: $(ECO_METAL_SRC)/patched
+eco-metal-synth: $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
+eco-metal-route: $(ECO_METAL_ROUTE_DB)
+eco-metal-final: $(ECO_METAL_FINAL_GDS)
+
+$(eval $(call content_stamp,eco_metal_source,$(ECO_METAL_PATCHES) $(RTL) $(ECO_METAL_TB_SOURCES)))
+$(eval $(call content_stamp,eco_metal_scripts,eco/metal_revision.tcl flow/views.tcl $(PNR_WIRING_CHECK)))
+
+# Copy the RTL and the testbench, and patch the copy
+# The copy is the reference of the change: it is simulated and synthesized, never laid out. The
+# testbench patch carries no context lines, so it finds the expected metal revision wherever the
+# testbench holds it.
+$(ECO_METAL_SRC)/patched: $(BUILD)/stamps/eco_metal_source.sha
+	rm -rf $(ECO_METAL_SRC)
+	mkdir -p $(ECO_METAL_SRC)
+	cp -r rtl tb $(ECO_METAL_SRC)/
+	for patch in $(ECO_METAL_PATCHES); do \
+	  echo "eco metal: applying $$patch"; \
+	  patch -d $(ECO_METAL_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesize the patched RTL as the reference for equivalence, in a build folder of its own
+$(ECO_METAL_DIR)/syn/jorunna_qps.synth.v: $(ECO_METAL_SRC)/patched
+	env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(ECO_METAL_DIR) RTL="$(ECO_METAL_RTL)" synth
+
+# Move the metal field's nets to the tie-high cells in release 1.5's routed layout, and route them
+$(ECO_METAL_ROUTE_DB): $(BUILD)/stamps/eco_metal_scripts.sha $(FINAL_GDS)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) FLOW_DIR=flow THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb \
+	  WIRING_CHECK=$(PNR_WIRING_CHECK) OUT_DIR=$(@D) $(PNR) -exit eco/metal_revision.tcl 2>&1 \
+	  | tee $(@D)/metal_revision.log
+
+# Final DEF, netlist and parasitics of the trial, then its GDS
+$(ECO_METAL_FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sha $(ECO_METAL_ROUTE_DB)
+	@mkdir -p $(@D)
+	set -o pipefail; $(LAYOUT_ENV) THREADS=$(THREADS) IN_DB=$(ECO_METAL_ROUTE_DB) SDC_DIR=$(LAYOUT_SDC_DIR) \
+	  OUT_DIR=$(@D) $(PNR) -exit flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; $(LAYOUT_ENV) DEF=$(ECO_METAL_FINAL_DIR)/jorunna_qps.def GDS=$@ \
+	  $(PYTHON) flow/merge_gds.py 2>&1 | tee $(@D)/merge_gds.log
+
+# Prove the trial's final netlist equal to the patched RTL
+eco-metal-equiv: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
+	env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(ECO_METAL_DIR) RTL="$(ECO_METAL_RTL)" equiv \
+	  EQ_NETLIST=$(ECO_METAL_FINAL_DIR)/jorunna_qps.v EQ_DIR=$(ECO_METAL_DIR)/final_equiv
