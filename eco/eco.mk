@@ -9,7 +9,7 @@ ECO_METAL_FINAL_DIR   := $(ECO_METAL_DIR)/final
 ECO_METAL_FINAL_GDS   := $(ECO_METAL_FINAL_DIR)/jorunna_qps.gds
 ECO_METAL_TB_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.sh tb/macros/*.v))
 
-.PHONY: eco-metal-source eco-metal-synth eco-metal-route eco-metal-final eco-metal-equiv
+.PHONY: eco-metal-source eco-metal-synth eco-metal-route eco-metal-final eco-metal-equiv eco-metal-sim
 
 eco-metal-source: $(ECO_METAL_SRC)/patched
 eco-metal-synth: $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
@@ -56,3 +56,11 @@ $(ECO_METAL_FINAL_GDS): $(BUILD)/stamps/final_scripts.sha $(BUILD)/stamps/sdc.sh
 eco-metal-equiv: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
 	env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(ECO_METAL_DIR) RTL="$(ECO_METAL_RTL)" equiv \
 	  EQ_NETLIST=$(ECO_METAL_FINAL_DIR)/jorunna_qps.v EQ_DIR=$(ECO_METAL_DIR)/final_equiv
+
+# Run the testbench's revision test on the trial's final netlist
+# The patched testbench expects the metal field at 0xF, so REVISION must read 0x0000010F.
+ECO_METAL_SIM_NETLIST ?= $(ECO_METAL_FINAL_DIR)/jorunna_qps.v
+eco-metal-sim: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_SRC)/patched
+	$(MAKE) --no-print-directory revision-sim-netlist NETLIST=$(ECO_METAL_SIM_NETLIST) \
+	  REVISION_SIM_DIR=$(ECO_METAL_DIR)/sim/revision \
+	  REVISION_BENCH="$(ECO_METAL_SRC)/tb/qps_ref_model.sv $(ECO_METAL_SRC)/tb/jorunna_qps_tb.sv"
