@@ -146,15 +146,26 @@ liberty_check_mutant:
 	  OPTIMISTIC=$(LIBERTY_CHECK_OPTIMISTIC) PESSIMISTIC=$(LIBERTY_CHECK_PESSIMISTIC) CLOCK=$(LIBERTY_CHECK_CLOCK) \
 	  PYTHON=$(PYTHON) bash checks/liberty_check_mutants.sh
 
-# Final GDS against another build of the same layout, record by record
-# GDS_DATES=1 sets aside the dates in the library and structure headers, which the GDS of
-# release 1.3 and earlier carries.
+# Final GDS against another build of the same layout, record by record, when GDS_REFERENCE
+# names it. GDS_DATES=1 sets aside the dates in the library and structure headers, which the GDS
+# of release 1.3 and earlier carries.
+# Without GDS_REFERENCE, the trial metal revision's GDS against release 1.5's, layer by layer. It
+# lists the layers that differ and fails unless all of them are metal or via layers, so a base
+# layer that differs fails it.
 GDS_REFERENCE ?=
 GDS_BUILT ?= $(FINAL_GDS)
+GDS_LAYERS_OLD ?= $(FINAL_GDS)
+GDS_LAYERS_NEW ?= $(ECO_METAL_FINAL_GDS)
+GDS_LAYERS_DIR ?= $(ECO_METAL_DIR)/checks
 .PHONY: gds_compare
 gds_compare:
-	@test -n "$(GDS_REFERENCE)" || { echo "gds_compare: set GDS_REFERENCE to the GDS to compare with"; exit 1; }
+ifneq ($(GDS_REFERENCE),)
 	$(PYTHON) checks/gds_compare.py $(if $(GDS_DATES),--ignore-dates) $(GDS_REFERENCE) $(GDS_BUILT)
+else
+	@mkdir -p $(GDS_LAYERS_DIR)
+	set -o pipefail; $(LAYOUT_ENV) $(PYTHON) checks/gds_layers.py --metal-only $(GDS_LAYERS_OLD) $(GDS_LAYERS_NEW) \
+	  --csv $(GDS_LAYERS_DIR)/gds_layers.csv 2>&1 | tee $(GDS_LAYERS_DIR)/gds_layers.log
+endif
 
 # Setup endpoints by class at the slow corner, on the routed layout and on the placement
 # TIMING_MAP_BUILD names the build folder whose layout is timed with the constraints of the head,

@@ -54,6 +54,12 @@ def is_base(name, base_layers):
     return word in base_layers
 
 
+def is_metal(name):
+    # Metal and via layers above the contact, every purpose
+    word = name.split()[0].split(".")[0]
+    return re.fullmatch(r"[MV][1-9]", word) is not None
+
+
 def read_gds(path, top_name):
     print(f"gds_layers: reading {path}", flush=True)
     layout = db.Layout()
@@ -215,6 +221,8 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--base-layers", nargs="+", default=list(BASE_LAYERS), metavar="NAME",
                         help="layers that must not differ, by the first word of their name")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail also when a layer other than a metal or via layer differs")
     parser.add_argument("--csv", help="write the differing layers to this file")
     parser.add_argument("--top", help="top cell name, when a file has more than one")
     options = parser.parse_args()
@@ -270,13 +278,19 @@ def main():
     failures = [name for _, name, _, _, base in rows if base]
     if failures:
         print(f"gds_layers: FAIL base layers differ: {', '.join(failures)}")
+    others = [name for _, name, _, _, base in rows if options.metal_only and not base and not is_metal(name)]
+    if others:
+        print(f"gds_layers: FAIL layers other than metal and via differ: {', '.join(others)}")
     if moved_empty:
         print(f"gds_layers: FAIL instances of cells without layout differ: "
               + ", ".join(f"{name} ({count})" for name, count in sorted(moved_empty.items())))
-    if failures or moved_empty:
+    if failures or others or moved_empty:
         print(f"gds_layers: FAIL ({elapsed})")
         sys.exit(1)
-    print(f"gds_layers: PASS no base layer differs ({elapsed})")
+    if options.metal_only:
+        print(f"gds_layers: PASS only metal and via layers differ ({elapsed})")
+    else:
+        print(f"gds_layers: PASS no base layer differs ({elapsed})")
 
 
 if __name__ == "__main__":
