@@ -7,9 +7,12 @@ ECO_METAL_RTL         := $(addprefix $(ECO_METAL_SRC)/,$(RTL))
 ECO_METAL_ROUTE_DB    := $(ECO_METAL_DIR)/route/jorunna_qps.odb
 ECO_METAL_FINAL_DIR   := $(ECO_METAL_DIR)/final
 ECO_METAL_FINAL_GDS   := $(ECO_METAL_FINAL_DIR)/jorunna_qps.gds
+ECO_METAL_CONFIG      := signoff/jorunna_qps_eco_metal.toml
+ECO_METAL_SIGNOFF_DIR := $(BUILD)/signoff/eco_metal
 ECO_METAL_TB_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.sh tb/macros/*.v))
 
-.PHONY: eco-metal-source eco-metal-synth eco-metal-route eco-metal-final eco-metal-equiv eco-metal-sim
+.PHONY: eco-metal-source eco-metal-synth eco-metal-route eco-metal-final eco-metal-equiv eco-metal-sim \
+  eco-metal-checks
 
 eco-metal-source: $(ECO_METAL_SRC)/patched
 eco-metal-synth: $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
@@ -64,3 +67,14 @@ eco-metal-sim: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_SRC)/patched
 	$(MAKE) --no-print-directory revision-sim-netlist NETLIST=$(ECO_METAL_SIM_NETLIST) \
 	  REVISION_SIM_DIR=$(ECO_METAL_DIR)/sim/revision \
 	  REVISION_BENCH="$(ECO_METAL_SRC)/tb/qps_ref_model.sv $(ECO_METAL_SRC)/tb/jorunna_qps_tb.sv"
+
+# Project's own checks of the trial
+# Every check runs even after another fails, and the summary names each that failed.
+eco-metal-checks: $(ECO_METAL_FINAL_GDS)
+	@failed=(); \
+	step() { local name="$$1"; shift; echo "eco metal checks: $$name"; "$$@" || { failed+=("$$name"); echo "eco metal checks: $$name failed"; }; }; \
+	step "GDS layers against release 1.5" $(MAKE) --no-print-directory gds_compare GDS_REFERENCE=; \
+	step "equivalence of the final netlist with the patched RTL" $(MAKE) --no-print-directory eco-metal-equiv; \
+	step "REVISION read from the final netlist" $(MAKE) --no-print-directory eco-metal-sim; \
+	echo "eco metal checks: $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \
+	[ $${#failed[@]} -eq 0 ]
