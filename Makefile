@@ -135,6 +135,7 @@ signoff: views $(RELEASE_1_4_1_DEF) eco-metal-final eco-metal-synth
 	$(MAKE) spare_check || status=1; \
 	$(MAKE) floorplan_compare || status=1; \
 	$(MAKE) liberty_check || status=1; \
+	$(MAKE) revision-sim-netlist || status=1; \
 	$(SIGNOFF) run $(ECO_METAL_CONFIG) -D build=$(BUILD) --out $(ECO_METAL_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-metal-checks || status=1; \
 	exit $$status
