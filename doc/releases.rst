@@ -6,8 +6,8 @@ Jorunna-QPS is the ordered queue-pair scheduler of an RDMA-offload DPU, a flat h
 block on ASAP7 with nine SRAM macros. Its outline is a polygon in a 274.212 x 249.480 um
 box with the northeast 136.026 x 123.660 um notched out (*Jorunna-QPS Specification*,
 RTL freeze), and every release keeps it. Releases 1.0 to 1.3.1 run ``clk`` at 850 MHz
-(1.176 ns) and ``axi_clk`` at 425 MHz. Releases 1.4 and 1.4.1 are the 1 GHz grade, with
-``axi_clk`` at 500 MHz.
+(1.176 ns) and ``axi_clk`` at 425 MHz. Releases 1.4, 1.4.1 and 1.5 are the 1 GHz grade,
+with ``axi_clk`` at 500 MHz.
 
 Each release is one commit. You build its layout from that commit alone, and it is
 signed off from a clean clone. Every figure below names the run that measured it, and
@@ -15,6 +15,79 @@ signed off from a clean clone. Every figure below names the run that measured it
 through the SRAMs, rest on the macros' typical-only views and are estimates. Setup
 slack is that of the ``func`` and ``mbist`` modes, and hold slack that of ``func``,
 unless a row says otherwise.
+
+
+Release 1.5
+===========
+
+Release 1.5 adds the read-only ``REVISION`` register at 0x44 (*Jorunna-QPS Interface*,
+section Revision), so that production test and driver software can read which base
+layers and which metal revision a part carries. It reads 0x00000100 with OKAY: base 1 in
+bits [15:8], set in the RTL, and metal 0 in bits [3:0]. Each metal bit comes from a
+tie-high and a tie-low cell placed side by side beside the register block, and the bit's
+net meets exactly one of them, so a change in metal and vias alone can set it. Releases
+up to 1.4.1 answer 0x44 with SLVERR. The change was reviewed afresh (*Jorunna-QPS Design
+Review*, rows RV-1 to RV-7), which also closed CR-2 for parts from release 1.5 on.
+
+The block was laid out again from the changed RTL on release 1.4.1's floorplan, port
+buffers and spare plan, with every layout stage timing each input of a gate alone, as the
+sign-off does (review row PB-7). With the router's default in those stages the same RTL
+met setup at SS with only +5.8 ps, and timed as the sign-off times it met it with
++40.5 ps (run 26). The ports, pins, pin order and outline are release 1.4.1's (the
+sign-off's ``frozen`` check against ``make release-1.4.1``), and so is the LEF.
+
+The testbench reads ``REVISION`` in the first cycle after each reset alone, while the
+core is in reset and during a March, and checks both fields. Sixteen mutants of the new
+logic are each caught (``make revision-mutants``), and the floorplan check holds each
+metal cell's place and tie output (``make fpcheck``, with ``make fpcheck-metal-cases``
+failing on five spoiled inputs). The register block is proved equal to release 1.4.1's
+with word 17 left out, and every other unit in full (``make unit-equiv``).
+
+@R15_TRIAL@
+
+.. list-table:: Figures of release 1.5 (run 26)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - Specification, 1 GHz grade
+     - Release 1.5 (run 26)
+   * - Core clock ``clk``, ``axi_clk`` (func, mbist)
+     - at most 1.000 ns, 2.000 ns (goals ``period_ns``, ``period_axi_clk_ns``)
+     - 1.000 ns, 2.000 ns
+   * - Setup slack, SS / TT / FF
+     - at least 0, and at least +20 ps at SS (goal ``setup_slack_func_SS_ns``)
+     - +40.5 / +124.5 / +168.0 ps
+   * - Hold slack, SS / TT / FF
+     - at least 0
+     - +17.0 / +11.7 / +7.4 ps
+   * - Worst grant ready path, SS
+     -
+     - +47.0 ps
+   * - Logic power, total
+     - at most 8.960 mW (goal ``logic_power_mw``)
+     - 7.629 mW, 36.80 mW
+   * - IR drop at the workload; at 1.25 times, VDD / VSS
+     - at most 2.4%; at most 3% per rail
+     - 1.59%; 2.29% / 1.85%
+   * - SLVT share
+     - at most 28%
+     - 4.82%
+   * - Instances, spare and tie cells
+     - about 50,000
+     - 48,744, 1,674 in 62 clusters
+   * - Hold cells, on scan inputs
+     -
+     - 1,505, 643
+   * - ``clk`` and ``axi_clk`` skew at SS (``make clock_report``)
+     -
+     - 66.9 ps, 51.1 ps
+   * - ``make liberty_check``, six models
+     - at most 1 ps optimistic and 6 ps pessimistic
+     - at most 0.01 ps and 0.62 ps
+   * - Mutants caught, all and control; coverage, lines and branches
+     - at least 85% and 70%; at least 90%
+     - 93.3%, 100%; 99.5%, 99.8%
 
 
 Release 1.4.1
@@ -58,7 +131,7 @@ byte for byte from their commits in the same run.
 
 The commits after 2623ee1 first changed only documents. From commit d941ce8 on, the
 head carries the REVISION register of release 1.5, so ``make final`` there no longer
-builds release 1.4.1. To rebuild it, you clone commit 2623ee1.
+builds release 1.4.1. ``make release-1.4.1`` rebuilds it from commit 2623ee1.
 
 .. list-table:: Figures of release 1.4.1 (run 25)
    :header-rows: 1
