@@ -43,7 +43,12 @@ metal cell's place and tie output (``make fpcheck``, with ``make fpcheck-metal-c
 failing on five spoiled inputs). The register block is proved equal to release 1.4.1's
 with word 17 left out, and every other unit in full (``make unit-equiv``).
 
-@R15_TRIAL@
+A trial metal revision proves the metal field (run 27). On a copy of the routed layout,
+``eco/metal_revision.tcl`` moves the four bits' nets to their tie-high cells and routes
+them again, with no cell added, removed, moved or resized. Its GDS differs from release
+1.5's only on M1 to M6 and V1 to V5, the simulator reads 0x0000010F from its netlist, and
+its own sign-off configuration, with the base layers, placement, pins and outline frozen
+against release 1.5, passes. The trial is not released.
 
 .. list-table:: Figures of release 1.5 (run 26)
    :header-rows: 1

@@ -18,3 +18,22 @@ jorunna_qps,setup_slack_ns,0.040512
 jorunna_qps,synth_cells,41174
 jorunna_qps,timed_endpoints,90814
 jorunna_qps,wire_length_um,494338
+jorunna_qps-eco_metal,bench_backlog_grant_cycles,4.024
+jorunna_qps-eco_metal,bench_completion_grant_cycles,10
+jorunna_qps-eco_metal,bench_enqueue_cycles,4.034
+jorunna_qps-eco_metal,bench_grant_cycles,4.03
+jorunna_qps-eco_metal,bench_stall_grant_cycles,4.013
+jorunna_qps-eco_metal,cell_area_um2,8833.53
+jorunna_qps-eco_metal,core_area_um2,67283.9
+jorunna_qps-eco_metal,die_area_um2,68410.4
+jorunna_qps-eco_metal,excepted_endpoints,36
+jorunna_qps-eco_metal,exceptions,7
+jorunna_qps-eco_metal,hold_slack_ns,0.007405
+jorunna_qps-eco_metal,logic_power_mw,7.62867
+jorunna_qps-eco_metal,max_delays_ns,3
+jorunna_qps-eco_metal,period_ns,1
+jorunna_qps-eco_metal,power_mw,36.8026
+jorunna_qps-eco_metal,setup_slack_ns,0.040512
+jorunna_qps-eco_metal,synth_cells,41246
+jorunna_qps-eco_metal,timed_endpoints,90814
+jorunna_qps-eco_metal,wire_length_um,494339

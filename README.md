@@ -6,21 +6,20 @@ keeps them in one linked list per connection over a shared pool of 1,024 slots, 
 grants them round robin to eight transport engines while each connection stays below
 its outstanding limit. Completions from the engines return the credit. The block is
 one flat level, `jorunna_qps`, on ASAP7 with nine SRAM macros on an L-shaped outline.
-Releases 1.4 and 1.4.1 are its 1 GHz speed grade. Releases up to 1.3.1 run at 850 MHz.
-The grant FIFO depth is 6, chosen by the sizing rule in run 2.
+Releases from 1.4 on are its 1 GHz speed grade, and earlier ones run at 850 MHz.
+The grant FIFO depth is 6 (run 2).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.4.1. The two context macros fill the west
-leg, the four pool banks stand in facing pairs in the south leg, and the grant and
-completion ports run along the south edge. The northeast notch is left to the DMA block's
-descriptor cache.
+The picture is release 1.5's routed layout. The context macros fill the west leg, the
+pool banks stand in facing pairs in the south leg above the grant and completion ports,
+and the northeast notch is left to the DMA block's descriptor cache.
 
 ## Releases
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.5 | @R15_COMMIT@ | the REVISION register, with the base layers laid out again from the changed RTL | @R15_RUN@ |
+| 1.5 | this commit | the REVISION register, with the base layers laid out again from the changed RTL | 26, 27 |
 | 1.4.1 | 2623ee1 | release 1.4's RTL laid out again with a buffer at every port pin, and Liberty models that pass their check | 24, 25 |
 | 1.4 | 72dbdb0 | the 1 GHz speed grade, release 1.3.1's RTL laid out again | 19 to 23 |
 | 1.3.1 | 3e72bb2 | release 1.3's layout with two more testbench runs, Liberty models of every mode and a proof against release 1.2 | 18 |
@@ -37,7 +36,7 @@ figures and findings. Each run has a record in [runs/](runs/README.rst).
 Power and IR figures, and every timing figure through the SRAMs, rest on the macros'
 typical-only views and are estimates.
 
-| Target (limit) | 1.4.1 (run 25) | 1.5 (run @R15_RUN@) |
+| Target (limit) | 1.4.1 (run 25) | 1.5 (run 26) |
 |---|---|---|
 | Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
 | Setup slack SS / TT / FF (0, +20 ps at SS) | +26.8 / +116.6 / +159.0 ps | +40.5 / +124.5 / +168.0 ps |
@@ -62,21 +61,23 @@ typical-only views and are estimates.
 ## Status
 
 The figures of release 1.4.1 come from run 25 on commit 2623ee1, and those of release
-1.5 from run @R15_RUN@ on commit @R15_COMMIT@.
+1.5 from run 26 on the layout of this commit.
 
-Release 1.4.1 is signed off. On a clean clone `make signoff` ends in SIGNOFF PASS in every
-mode at SS, TT and FF, with `frozen` judged against release 1.4 and the setup goal met.
-Every project check passes, `liberty_check` included, and `--record` and `--release`
-pass. Releases 1.0 to 1.4 stay signed off at their commits and rebuild byte for byte
-(run 25).
+In run 26 release 1.5's layout passed every check of the sign-off but `rebuilt`, since
+the committed pin order and spare map were then release 1.4.1's. Both are now release
+1.5's. Every project check passed. The trial metal revision passed every check of its own
+sign-off but `record`, whose rows are now committed (run 27). Releases 1.0 to 1.4.1 stay
+signed off at their commits and rebuild byte for byte.
+
+Release 1.5 closes review rows CR-2 (the registers tell releases apart from 1.5 on) and
+PB-7 (every layout stage times each input of a gate alone).
 
 These items are open:
-- The `clk` skew is 70.4 ps at SS, because the gates of the input-port registers take
-  the clock one tree level higher for hold. Every timing check holds, and the port
-  skew is 39.2 ps.
-- The layout's repair stages time two inputs that one signal reaches as switching
-  together, up to 17 ps more pessimistic than the sign-off, so they may add cells that
-  the sign-off would not need (review row PB-7).
+- The `clk` skew is 66.9 ps and the `axi_clk` skew 51.1 ps at SS, because the
+  input-port registers take the clock one tree level higher for hold. Every timing
+  check holds, and the port skew is 38.5 ps.
+- Releases 1.0 to 1.4.1 cannot be told apart by their registers, and nothing ties the
+  base field to the layout (row RV-6).
 - `liberty_check` compares each arc at zero slew and 10 fF and each clock-pin table at
   zero slew, and no other table point. The models' minimum period carries the setup
   uncertainty and their pulse width no reconvergence credit.
@@ -85,39 +86,44 @@ These items are open:
 - Mutants 21 and 29 survive. They set bits that no output reads, but the sign-off's
   proof of that does not finish.
 - The equivalence holds with `scan_en` at 0 and an ideal gate, with the macros cut at
-  their wrappers and the top level left out.
+  their wrappers and the top level left out. The register block's unit proof leaves
+  out word 17 (0x44).
 - The scheduler's pending-list, write and join words (about 600 flops) keep their
   clocks, and 1,379 registers stand behind no gate.
-- 617 hold cells remain on scan inputs (`make hold_cells`).
+- 643 hold cells remain on scan inputs (`make hold_cells`).
 - DRC ran only on the windows that the sign-off chooses.
 - The spares' reach of 300 um is an estimate, and unused spares cannot be tested.
-- The registers do not tell the releases apart (review row CR-2).
 - The counter bench cannot show from the ports in which cycle a counter stops (run 12).
 
 ## Building and testing
 
 The test command, which CI runs, is `make ci`. It runs the bench, design rules,
 mutants and coverage beside the flow through placement, then the floorplan and scan
-check, equivalence of the placed netlist, the early sign-off, the counter bench on the
-RTL, the lockstep gating test against release 1.2 and the wait list and completion tag
-runs on their mutants, and prints what passed.
+check, the same check on spoiled metal revision cells, equivalence of the placed
+netlist, the early sign-off, the counter bench on the RTL, the lockstep gating test
+against release 1.2, and the wait list, completion tag and REVISION runs on their
+mutants, and prints what passed.
 
 `make signoff` builds the head from the sources to GDS and the hand-off views, rebuilds
-release 1.4 beside it for the `frozen` check, and runs the whole sign-off and the
-project's checks. To sign a release off again, you clone its commit and run
+release 1.4.1 beside it for the `frozen` check, and runs the whole sign-off and the
+project's checks. It then makes the trial metal revision on a copy of the routed
+layout (`eco/`), signs it off with `signoff/jorunna_qps_eco_metal.toml` and runs its
+checks (`eco-metal-checks`). To sign a release off again, you clone its commit and run
 `make signoff` in the clone. `make release-<release>` rebuilds release 1.0, 1.1, 1.2,
-1.3.1 or 1.4 from its commit in `build/release-<release>`, byte for byte. `build/` is
-never committed.
+1.3.1, 1.4 or 1.4.1 from its commit in `build/release-<release>`, byte for byte.
+`build/` is never committed.
 
 The flow's make targets are `synth`, `place`, `route`, `spares`, `final` and `views`,
 and the others are `timing_map`, `output_ports`, `sim-checks`, `figures`, `fpcheck`,
-`spare_check`, `floorplan_compare`, `hold_cells`, `power_breakdown`,
-`power_breakdown_cases`, `power_map`, `picture`, `spare_picture`, `pin_order`,
-`spare_map`, `counter-sim-rtl`, `counter-sim-netlist`, `counter-mutants`, `gating-test`,
-`gating-mutants`, `bench-run-<test>`, `bench-runs-mutants`, `liberty_check`,
-`liberty_check_mutant`, `gds_compare` and `release-1.2-power`. Outside CI, `model` runs
-the protocol models, `formal` the intake proof, and `unit-equiv` and `unit-equiv-mutant`
-the units' equivalence with release 1.3.1.
+`fpcheck-metal-cases`, `spare_check`, `floorplan_compare`, `hold_cells`,
+`power_breakdown`, `power_map`, `picture`,
+`pin_order`, `spare_map`, `counter-sim-rtl`, `counter-sim-netlist`, `counter-mutants`,
+`gating-test`, `gating-mutants`, `bench-run-<test>`, `bench-runs-mutants`,
+`revision-sim`, `revision-sim-netlist`, `revision-mutants`, `liberty_check`,
+`liberty_check_mutant`, `gds_compare`, `eco-metal-final`, `eco-metal-checks` and
+`release-1.2-power`. Outside CI, `model` runs the protocol models, `formal` the intake
+proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with release
+1.4.1.
 
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Yosys, Verilator,
 KLayout and Python 3, SymbiYosys with Yices for `make formal` and `make unit-equiv`, and
