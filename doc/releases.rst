@@ -50,13 +50,22 @@ them again, with no cell added, removed, moved or resized. Its GDS differs from 
 its own sign-off configuration, with the base layers, placement, pins and outline frozen
 against release 1.5, passes. The trial is not released.
 
-.. list-table:: Figures of release 1.5 (run 26)
+Release 1.5 is commit 2749c39 (runs 26 to 28). Run 28 built it with ``make signoff`` from
+a clean clone of that commit and an empty build folder, in 50 minutes. Its layout equals
+run 26's byte for byte, and the LEF is release 1.4.1's. The block's sign-off and the
+trial's each ended in SIGNOFF PASS, every project check passed, ``liberty_check`` and the
+REVISION read from both netlists included, and ``make signoff`` exited 0. ``--record``
+left ``runs/signoff.csv`` as runs 26 and 27 wrote it, and ``--release`` passed. Releases
+1.0, 1.1, 1.2, 1.3.1 and 1.4 rebuilt byte for byte from their commits in the same run,
+and 1.4.1 within ``make signoff``.
+
+.. list-table:: Figures of release 1.5 (run 28)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Target
      - Specification, 1 GHz grade
-     - Release 1.5 (run 26)
+     - Release 1.5 (run 28)
    * - Core clock ``clk``, ``axi_clk`` (func, mbist)
      - at most 1.000 ns, 2.000 ns (goals ``period_ns``, ``period_axi_clk_ns``)
      - 1.000 ns, 2.000 ns
@@ -692,15 +701,15 @@ Rebuilding a release
 ====================
 
 Every release stays buildable from committed files. ``make release-1.0``,
-``make release-1.1``, ``make release-1.2``, ``make release-1.3.1`` and
-``make release-1.4`` extract the release's commit into ``build/release-<release>`` and
+``make release-1.1``, ``make release-1.2``, ``make release-1.3.1``,
+``make release-1.4`` and ``make release-1.4.1`` extract the release's commit into ``build/release-<release>`` and
 build its final layout there with that commit's own make at eight threads. Release 1.2
 runs ``make eco-views``, which builds release 1.1 and its metal-only ECO with the 1.2
 views, and the others run ``make final``. Each gives the released DEF byte for byte.
 Release 1.3's layout is release 1.3.1's. To sign a release off again, you clone its
-commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23 and 25 did.
+commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23, 25 and 28 did.
 
-.. list-table:: Released layouts, rebuilt in run 25
+.. list-table:: Released layouts, rebuilt in run 28
    :header-rows: 1
    :widths: 16 18 30 36
 
@@ -708,9 +717,13 @@ commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23 and 
      - Commit
      - Target
      - DEF (SHA-256, first digits)
+   * - 1.5
+     - 2749c39
+     - ``make final`` in a clone
+     - 89be507a652cb95e
    * - 1.4.1
      - 2623ee1
-     - ``make final`` in a clone
+     - ``make release-1.4.1``
      - 90c2a0b3698e7a40
    * - 1.4
      - 72dbdb0

@@ -70,6 +70,9 @@ Worst setup paths at SS::
   B  0.0058  gnt5_ready (input port)    -> g_grant[5].u_port.count[3]$_DFF_P_
   B  0.0254  gnt5_ready (input port)    -> g_grant[5].u_port.u_out_gate.u_icg
 
+The worst hold path of A at FF runs from ``u_qm.desc_data[96]`` into pool bank 3
+(+7.4 ps).
+
 B misses the goal of +20 ps at SS. Its final stage timed its worst path at -1.4 ps, where
 the sign-off reads +5.8 ps, so its repair worked against a timer that is more pessimistic
 than the sign-off on the gates that one signal reaches at two inputs (row PB-7), and its

@@ -72,6 +72,11 @@ which had no row for the trial yet:
      - 494,338 um
      - 494,339 um
 
+The worst paths are release 1.5's before and after the change::
+
+  setup SS  0.0405  cpl5_data[5] (input port)    -> u_cpl.input_stale[5]$_DFF_P_
+  hold FF   0.0074  u_qm.desc_data[96]$_DFF_P_   -> u_qm.g_pool[3].u_bank.u_macro
+
 The trial's rows of ``runs/signoff.csv`` were then written with ``--record`` and
 ``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals``, the
 checks that give the recorded figures, in ``hb_eco`` and again in ``g5c_build`` with the

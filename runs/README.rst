@@ -34,8 +34,9 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 23  23-release-1.4                release     +6.9       0      +8.5    0        0    49,535 inst.
 24  24-port-buffers               sign-off    +26.8      0      +8.6    0        0    50,356 inst.
 25  25-release-1.4.1              release     +26.8      0      +8.6    0        0    50,356 inst.
-26  26-release-1.5-layout        sign-off    +40.5      0      +7.4    0        0    50,418 inst.
-27  27-trial-metal-revision      sign-off    +40.5      0      +7.4    0        0    50,418 inst.
+26  26-release-1.5-layout         sign-off    +40.5      0      +7.4    0        0    50,418 inst.
+27  27-trial-metal-revision       sign-off    +40.5      0      +7.4    0        0    50,418 inst.
+28  28-release-1.5                release     +40.5      0      +7.4    0        0    50,418 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -60,7 +61,9 @@ signed release 1.4 off from a clean clone, with ``--record`` and ``--release`` p
 24 laid release 1.4's RTL out again with a buffer at every port pin and hold repair kept
 off the port paths into clock-gate enables, and made the Liberty models pass their check,
 and run 25 signed that layout off as release 1.4.1 from a clean clone, with ``make
-signoff`` exiting 0 and ``--record`` and ``--release`` passing. Run 26 laid out release 1.5's RTL, with the revision register,
-with every layout stage timing each input of a gate alone, and recorded its sign-off. Run 27
-set every bit of its metal field on a trial copy by a metal-only change. From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
+signoff`` exiting 0 and ``--record`` and ``--release`` passing. Run 26 laid out release
+1.5's RTL, with the revision register, with every layout stage timing each input of a gate
+alone, and recorded its sign-off. Run 27 set every bit of its metal field on a trial copy by
+a metal-only change, and run 28 signed release 1.5 and its trial off from a clean clone.
+From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
 stock blocks break.

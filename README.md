@@ -19,7 +19,7 @@ and the northeast notch is left to the DMA block's descriptor cache.
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.5 | this commit | the REVISION register, with the base layers laid out again from the changed RTL | 26, 27 |
+| 1.5 | 2749c39 | the REVISION register, with the base layers laid out again from the changed RTL | 26 to 28 |
 | 1.4.1 | 2623ee1 | release 1.4's RTL laid out again with a buffer at every port pin, and Liberty models that pass their check | 24, 25 |
 | 1.4 | 72dbdb0 | the 1 GHz speed grade, release 1.3.1's RTL laid out again | 19 to 23 |
 | 1.3.1 | 3e72bb2 | release 1.3's layout with two more testbench runs, Liberty models of every mode and a proof against release 1.2 | 18 |
@@ -36,7 +36,7 @@ figures and findings. Each run has a record in [runs/](runs/README.rst).
 Power and IR figures, and every timing figure through the SRAMs, rest on the macros'
 typical-only views and are estimates.
 
-| Target (limit) | 1.4.1 (run 25) | 1.5 (run 26) |
+| Target (limit) | 1.4.1 (run 25) | 1.5 (run 28) |
 |---|---|---|
 | Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
 | Setup slack SS / TT / FF (0, +20 ps at SS) | +26.8 / +116.6 / +159.0 ps | +40.5 / +124.5 / +168.0 ps |
@@ -60,14 +60,12 @@ typical-only views and are estimates.
 
 ## Status
 
-The figures of release 1.4.1 come from run 25 on commit 2623ee1, and those of release
-1.5 from run 26 on the layout of this commit.
-
-In run 26 release 1.5's layout passed every check of the sign-off but `rebuilt`, since
-the committed pin order and spare map were then release 1.4.1's. Both are now release
-1.5's. Every project check passed. The trial metal revision passed every check of its own
-sign-off but `record`, whose rows are now committed (run 27). Releases 1.0 to 1.4.1 stay
-signed off at their commits and rebuild byte for byte.
+Release 1.5 is signed off: run 28 ran `make signoff` on a clean clone of commit 2749c39,
+and it exited 0 with SIGNOFF PASS for the block and for the trial metal revision and
+every project check passing. `--record` left `runs/signoff.csv` unchanged and `--release`
+passed. The figures of release 1.4.1 come from run 25 on commit 2623ee1, those of 1.5
+from run 28, whose layout is run 26's byte for byte. Releases 1.0 to 1.4.1 rebuilt byte
+for byte in run 28. Later commits change only documents.
 
 Release 1.5 closes review rows CR-2 (the registers tell releases apart from 1.5 on) and
 PB-7 (every layout stage times each input of a gate alone).
