@@ -107,6 +107,7 @@ $(eval $(call release_rule,1_2,1.2,8e29998,eco-views,eco1/final))
 $(eval $(call release_rule,1_3_1,1.3.1,3e72bb2,final,final))
 $(eval $(call release_rule,1_4,1.4,72dbdb0,final,final))
 $(eval $(call release_rule,1_4_1,1.4.1,2623ee1,final,final))
+$(eval $(call release_rule,1_5,1.5,2749c39,final,final))
 
 # Run release 1.2's power check in its own folder, for the breakdown and power map of release 1.3
 # The check needs release 1.2's patched copy of the RTL and testbench, which its make writes.
