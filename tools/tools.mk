@@ -12,6 +12,9 @@ PNR_TIMER_SETTINGS ?= tools/timer_settings.tcl
 # Wiring check of a metal-only change after its incremental route
 PNR_WIRING_CHECK ?= tools/wiring_check.tcl
 
+# Layer band of single nets, for the metal revision field
+PNR_NET_LAYERS ?= tools/net_layers.tcl
+
 # Synthesis settings
 ASAP7_LIB_DIR    ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 GRANT_FIFO_DEPTH ?= 6
