@@ -121,11 +121,11 @@ $(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
 	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of the head, with
-# release 1.4.1 beside it for the frozen check, and the trial metal revision with its patched RTL.
+# release 1.5 beside it for the frozen check, and the trial metal revision with its patched RTL.
 # Then run the whole sign-off and the project's own checks on the head's final netlist and layout,
 # and after them the trial's sign-off and checks. Every step runs even after another fails.
 # The trial's design file names its patched sources under build/, so its sign-off needs BUILD=build.
-signoff: views $(RELEASE_1_4_1_DEF) eco-metal-final eco-metal-synth
+signoff: views $(RELEASE_1_5_DEF) eco-metal-final eco-metal-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \

@@ -48,8 +48,10 @@ spare_check:
 	set -o pipefail; $(PYTHON) checks/spare_check.py flow/spare_plan.tcl $(CHECK_DEF) $(PLATFORM_DIR)/lef $(SPARE_CHECK_ARGS) 2>&1 \
 	  | tee $(CHECKS_DIR)/spare_check.log
 
-# Floorplan against the release it keeps: outline, rows, macro places and power grid
-FLOORPLAN_REFERENCE ?= $(RELEASE_1_4_1_DEF)
+# Floorplan against a reference: outline, rows, macro places and power grid
+# Release 1.6 draws a new floorplan, so the final layout is held to the one that the power grid
+# stage of its own build wrote. FLOORPLAN_REFERENCE can name a release's DEF instead.
+FLOORPLAN_REFERENCE ?= $(BUILD)/pdn/jorunna_qps.def
 .PHONY: floorplan_compare
 floorplan_compare:
 	@mkdir -p $(CHECKS_DIR)

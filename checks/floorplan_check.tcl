@@ -173,7 +173,7 @@ proc run_checks {} {
   global platform_dir
   set flow_dir $::env(FLOW_DIR)
   set halo 2.0
-  set start_utilization 46.0
+  set start_utilization 53.5
 
   # Check the starting utilization
   # Plain flops count at the size of their scan twins, as the floorplan sizes the L.
@@ -228,12 +228,14 @@ proc run_checks {} {
   set notch_width [microns [expr {[$die xMax] - $notch_x}]]
   set notch_height [microns [expr {[$die yMax] - $notch_y}]]
   set is_l [expr {[llength [dict get $shape points]] == 6 && $notch_x < [$die xMax] && $notch_y < [$die yMax]}]
-  result "outline" [expr {$is_l && abs($width / $height - 1.1) <= 0.05 \
-    && abs($notch_width / $width - 0.5) <= 0.05 && abs($notch_height / $height - 0.5) <= 0.05}] \
-    [format "box %.3f x %.3f um, northeast notch %.3f x %.3f um" $width $height $notch_width $notch_height]
+  set l_area [expr {$width * $height - $notch_width * $notch_height}]
+  result "outline" [expr {$is_l && $width / $height >= 1.05 && $width / $height <= 1.15 \
+    && $notch_width >= 136.026 - 0.0005 && $notch_height >= 123.660 - 0.0005 && $l_area <= 43851.0}] \
+    [format "box %.3f x %.3f um (%.3f:1), northeast notch %.3f x %.3f um, L %.1f um2" $width $height \
+    [expr {$width / $height}] $notch_width $notch_height $l_area]
 
-  # Check the outline frozen at RTL freeze
-  set frozen {274.212 249.480 136.026 123.660}
+  # Check the outline frozen for release 1.6
+  set frozen {253.584 239.220 136.080 123.660}
   set measured [list $width $height $notch_width $notch_height]
   set same 1
   foreach want $frozen got $measured {

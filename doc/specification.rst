@@ -1182,20 +1182,84 @@ Outline
 -------
 
 The outline is an L whose bounding box is about 1.1:1 (width to height),
-with the northeast quarter notched out for the DMA block's descriptor
-cache. Starting utilization is 46% of the L's core, counting the cells of
-the scan netlist and the macros.
+with the northeast corner notched out for the DMA block's descriptor
+cache. Releases 1.0 to 1.5 were drawn at the starting utilization of 46%
+(section RTL freeze). Release 1.6 draws the L again from its macro stacks
+at 85% of release 1.5's area, because the DPU carries four copies of the
+block.
 
-The outline follows from the cell area. With the macros' 15,011 um2 and an
-estimated 6,000 to 7,000 um2 of cells, the L is
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-   (15,011 + 6,500) um2 / 0.46 = about 47,000 um2.
+   * - Figure
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - Bounding box (die)
+     - 274.212 x 249.480 um
+     - 253.584 x 239.220 um
+   * - Width to height
+     - 1.099:1
+     - 1.060:1
+   * - Notch (die)
+     - 136.026 x 123.660 um
+     - 136.080 x 123.660 um
+   * - Box area
+     - 68,410 um2
+     - 60,662 um2
+   * - L area (die)
+     - 51,589 um2
+     - 43,835 um2 (85.0%)
+   * - L core area
+     - 50,463 um2
+     - 42,775 um2
+   * - South leg height (die)
+     - 125.820 um
+     - 115.560 um
+   * - West leg width (die)
+     - 138.186 um
+     - 117.504 um
 
-An L that is three quarters of a 1.1:1 box of that area needs a box of
-about 262 x 239 um. The outline is drawn at about 260 x 237 um, with a
-notch of about 130 x 118 um, which leaves a south leg about 119 um high
-and an L of about 46,300 um2. The outline is
-set again from the measured cell area at RTL freeze.
+The limits of release 1.6 are an L of at most 43,851 um2 (85% of
+51,589 um2), a notch of at least 136.026 x 123.660 um, because the
+descriptor cache does not change, and a box between 1.05:1 and 1.15:1.
+With the notch kept, the box may take at most 60,672 um2, and the
+sign-off configuration holds that as a goal on ``die_area_um2``.
+
+The legs follow from what they carry:
+
+- The south leg holds the pool banks (84.0 um high) over the port band.
+  Release 1.5 placed its band cells at about 62% density in 31 um, and
+  the band needs the same height again, because it carries every grant
+  FIFO and the pool's fan-out to them. A band of 29.35 um, a bank and a
+  track's snap give 113.4 um of core (210 row pairs), so the south leg
+  is 115.560 um high with the notch's 123.660 um on top of it. The box is
+  therefore 239.220 um high.
+- The width is the largest that keeps the box within 60,672 um2 on the
+  grid of two sites, 253.584 um (251.424 um of core), which is 1.060:1.
+- The macro row across the south leg takes 224.2 um of core: both context
+  macros, the four pool banks with a channel in each facing pair, the
+  channel in front of the FIFO column, the ingress FIFO and the in-flight
+  table, with their halos. The channel between the context macros takes
+  the remaining 27.2 um. In release 1.5 that channel was 45 um wide and
+  held no logic, because the placer put the context pipelines, the
+  scheduler and the queue manager east of the schedule context, where
+  they stay (section Placement). The channel now holds only the macros'
+  pin access and hold cells, for which a pool channel's 18.2 um is enough.
+- The west leg is 117.504 um wide, the width less the notch rounded down to
+  two sites, so the notch is 0.054 um wider than release 1.5's. It holds
+  both context macros and their channel (67.7 um) and 48.5 um east of the
+  schedule context for the pipelines and the register block, where
+  release 1.5 had 51 um.
+
+The flow draws the L 1.08 um inside a die whose polygon is, in um:
+
+   (0, 0), (253.584, 0), (253.584, 115.560), (117.504, 115.560),
+   (117.504, 239.220), (0, 239.220).
+
+The scan netlist's cells (7,891.4 um2) and the macros take 53.5% of the L's
+core at the floorplan, against 46% in release 1.5. Placement adds the port
+buffers and repairs, to 55.0%. The README gives the final utilization.
 
 RTL freeze
 ----------
@@ -1207,7 +1271,7 @@ and the macros 15,011.4 um2 (run 4), so 46% starting utilization gives an L core
 
    (8,182.6 + 15,011.4) um2 / 0.46 = 50,422 um2.
 
-The flow draws the L on the placement grid with a core of 50,462.9 um2, 1.08 um
+Releases 1.0 to 1.5 drew the L on the placement grid with a core of 50,462.9 um2, 1.08 um
 inside a die whose polygon is, in um:
 
    (0, 0), (274.212, 0), (274.212, 125.820), (138.186, 125.820),
@@ -1230,11 +1294,11 @@ Placement
      - west leg, against the west and north core edges
      - MY, pins east
    * - Schedule context
-     - west leg, against the north core edge, about 45 um east of the
+     - west leg, against the north core edge, 27.2 um east of the
        enqueue context
      - R0, pins west
    * - Context pipelines, arbiter, scheduler core
-     - the channel between the two context macros, opening south
+     - west leg, east of the schedule context and above the pool
      -
    * - Register block and BIST controller
      - west leg east of the schedule context, beside the AXI pins
@@ -1256,7 +1320,7 @@ Placement
 
 The context macros, 166.6 um high, fit only in the full-height west leg,
 which they fill. The pool banks, 84 um high, fit in the south leg with
-about 35 um for the port band under them. Macros are not rotated,
+29.35 um for the port band under them. Macros are not rotated,
 because their M4 pins and supply stripes need the ASAP7 track directions.
 Each macro keeps a halo, and the channels in front of macro pins leave
 room for hold buffers.
@@ -1267,13 +1331,48 @@ Pins
 Each engine has 158 pins on the south edge: grant valid, grant ready, 131
 grant data bits, completion valid and 24 completion bits. The eight
 engines make 1,264 pins, placed in engine order from west to east with
-each engine's completion pins after its grant pins. Each engine takes
-about 32 um. The 1,264 pins thus span about 256 um of the south edge,
-and with pins on M5 and M7 that is about 0.4 um a pin on each layer.
+each engine's completion pins after its grant pins, 2 um clear of each
+corner. The descriptor port is on the notch's south-facing edge and the
+AXI4-Lite port on its west-facing edge. Clocks and resets are on the notch
+edges near the inside corner, and the test ports on the west edge. Pins
+alternate between two layers along each edge.
 
-The descriptor port is on the notch's south-facing edge and the AXI4-Lite
-port on its west-facing edge. Clocks and resets are on the notch edges
-near the inside corner, and the test ports on the west edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 16 34
+
+   * - Edge
+     - Span in release 1.6 (um)
+     - Pins
+     - Pitch, layers
+   * - South, grant and completion
+     - x 2.000 to 251.584, 31.198 for each engine
+     - 1,264
+     - 0.197 um (0.395 um on each of M5 and M7); release 1.5 had 0.214 um
+   * - Notch, south-facing, at y 115.560
+     - x 119.504 to 251.584
+     - 127
+     - 1.04 um, M5 and M7
+   * - Notch, west-facing, at x 117.504
+     - y 117.560 to 237.220
+     - 116
+     - 1.03 um, M4 and M6
+   * - West, test
+     - y 6.000 to 67.472
+     - 34
+     - 1.81 um, M4 and M6
+
+The pins move with the edges, but every port stays on its edge and in its
+order, so chip integration keeps its channel plan and changes only
+coordinates (*Jorunna-QPS Integration Notes*, section Changes from
+release 1.5).
+
+The grant fan-out runs in the port band. Each pool bank's read data leave
+its channel southward, and the band carries them east and west to the
+grant FIFO of each engine, which stands in front of its own pins. The
+band is narrower than in release 1.5 by 20.6 um of width and 1.6 um of
+height, so the fan-out wires are shorter, but the band holds the same
+cells in 7% less area.
 
 Port budgets
 ------------
@@ -1338,11 +1437,20 @@ Power grid and IR drop
 
 M1 and M2 carry the rails. M5, M6 and M7 straps run over the macros too,
 to reach their M4 pins, and a mesh of wide M8 and M9 straps covers the L
-only. Bumps lie on a 50 um grid with VDD and VSS in a checkerboard, only
-where a whole bump lies over the L, because the bumps over the notch
-belong to the DMA block. Each rail is fed at the M9 straps under each of
-its bumps. The straps are sized for margin and stay where they are while
-the south edge is routed.
+only. Bumps lie on a 50 um grid from the die's corner with VDD and VSS in
+a checkerboard, only where a whole 16 um pad lies over the L, because the
+bumps over the notch belong to the DMA block. Each rail is fed at the M9
+straps under each of its bumps. The straps are sized for margin and stay
+where they are while the south edge is routed.
+
+Release 1.5's L held 10 VDD and 9 VSS bumps. Release 1.6's holds 8 of
+each: two rows of five across the south leg and three rows of two in the
+west leg. The bump at (125, 125) um is lost, because its pad reaches 0.5 um
+into the notch. With about the same power over 16 bumps instead of 19,
+the drop is expected to rise by about a fifth, from release 1.5's 1.59% to
+about 1.9% at the workload, and from 2.29% to about 2.7% on VDD at 1.25
+times. Both stay under their limits, and the README gives the measured
+figures.
 
 The limit is a static drop of 3% per rail at 1.25 times the power of the
 sustained workload with all eight engines completing. Static drop scales
@@ -1447,7 +1555,8 @@ spares:
 Count and placement
 -------------------
 
-The clusters lie on two grids. A base grid of 30 um covers the whole L.
+The clusters lie on two grids. A base grid covers the whole L, at 30 um
+up to release 1.5 and at 23 um on release 1.6's smaller L.
 A grid of 10 um then covers the middle 80% (the 10th to the 90th
 percentile in each direction) of the registers of the register block
 (``u_csr``), the scheduler (``u_sched``), the completion return
@@ -1468,7 +1577,10 @@ from the fixes above. The largest, a saturating counter or an 11-bit mux,
 takes four clusters, and each of the four units has at least four
 clusters within 20 um of the middle of its registers, so it can take such
 a fix and a small one beside it. The L's 46% starting utilization leaves
-room for them, and the spares add 0.4 points.
+room for them, and the spares add 0.4 points. On release 1.6's L the
+30 um grid would give only 48 clusters (1,296 cells), so its base grid is
+23 um, which gives 64 clusters and 1,728 spare and tie cells of 196.0 um2,
+at least release 1.5's count at the same reach (run 30).
 
 .. figure:: spare_clusters.png
 
@@ -1630,26 +1742,35 @@ multiplexer takes the bit's net as a signal and is not reduced to
 constants.
 
 The placement stage finds the pairs by name after global placement. It
-takes the middle of the register block's registers (the median in x and
-y), and puts each pair in the free row span nearest to it, within 20 um
-Manhattan,
-with the tie-high cell west of the tie-low cell and both in the row's
+puts each pair in the free row span nearest to the middle of the pins
+that its bit drives, within 20 um Manhattan of them and 18 um of the
+middle of the register block's registers (the median in x and y), with
+the tie-high cell west of the tie-low cell and both in the row's
 orientation. The cells are then fixed and kept from repair, and so is the
 bit's net. No later stage moves them, and neither fill nor the spare stage
-can take their sites.
+can take their sites. Release 1.5 placed the pairs at the register
+block's middle instead, about 15 um from the read multiplexer, and the
+router took the bits' nets up to M6.
+
+From release 1.6 the routing stage holds each bit's net to M2 and M3, and
+so does the metal-only change for the nets that it moves. Pin access may
+use M1. A change of the field then alters only the M1, M2 and M3 masks and
+the V1 and V2 cut masks.
 
 The floorplan check in CI holds every pair to this: both cells present,
 fixed, in one row and abutting, within 20 um of the register block's
 middle, and the bit's net meeting exactly one tie output, the one that
 ``METAL_REVISION`` names, and at least one other pin.
 
-The register block is proved equal to release 1.4.1's for every run in
-which neither address register holds word 17 (0x44). Both designs read
-that word as word 18 (0x48), which is unmapped in both, because release
-1.5 answers a read of 0x44 with the revision and a write with OKAY, where
-release 1.4.1 answers both with SLVERR. The proof says nothing of the
-``REVISION`` word itself, which the testbench reads after each reset and
-checks field by field.
+The register block of release 1.6 is proved equal to release 1.5's for
+every run in which the read address register does not hold word 17
+(0x44). Both designs read that word as word 18 (0x48), which is unmapped
+in both, because release 1.6 reads a base field of 2 there where release
+1.5 reads 1. Writes to 0x44 end with OKAY in both and stay in the proof.
+Release 1.5's own proof against release 1.4.1 left out reads and writes
+of word 17, because release 1.4.1 answers both with SLVERR. The proofs say
+nothing of the ``REVISION`` word itself, which the testbench reads after
+each reset and checks field by field.
 
 Metal-only change
 -----------------
@@ -1661,15 +1782,18 @@ via masks change. The change is made on a copy of the routed database, as
 release 1.2's was (section First fix from the spares), and its RTL
 reference is the RTL with ``METAL_REVISION`` changed to the new value.
 
-Release 1.5 proves this on a trial copy that sets every bit of the field
-(0x0 to 0xF). The trial has its own sign-off configuration with the same
-limits and with the base layers, placement, pins and outline held against
-release 1.5. It is not released.
+Each release from 1.5 on proves this on a trial copy that sets every bit
+of the field (0x0 to 0xF). The trial has its own sign-off configuration
+with the same limits and with the base layers, placement, pins and outline
+held against the release. It is not released.
 
 A release that is laid out again has new base layers even when its RTL is
 unchanged, as release 1.4.1 had. Such a release must raise
-``BASE_REVISION`` and set ``METAL_REVISION`` back to 0. No check of the
-project ties the field to the layout, so this is a step of the release.
+``BASE_REVISION`` and set ``METAL_REVISION`` back to 0. From release 1.6 a
+check in ``make signoff`` ties the field to the layout: where any base
+layer of the final GDS differs from the previous release's rebuilt GDS,
+the base field read from the final netlist must be above the one read
+from that release's netlist.
 
 Scan patterns must be generated from each revision's own netlist. While a
 bit is tied, some faults on the read gate that it enters cannot be tested,

@@ -20,7 +20,7 @@ eco-metal-route: $(ECO_METAL_ROUTE_DB)
 eco-metal-final: $(ECO_METAL_FINAL_GDS)
 
 $(eval $(call content_stamp,eco_metal_source,$(ECO_METAL_PATCHES) $(RTL) $(ECO_METAL_TB_SOURCES)))
-$(eval $(call content_stamp,eco_metal_scripts,eco/metal_revision.tcl flow/views.tcl $(PNR_WIRING_CHECK)))
+$(eval $(call content_stamp,eco_metal_scripts,eco/metal_revision.tcl flow/views.tcl $(PNR_WIRING_CHECK) $(PNR_NET_LAYERS)))
 
 # Copy the RTL and the testbench, and patch the copy
 # The copy is the reference of the change: it is simulated and synthesized, never laid out. The

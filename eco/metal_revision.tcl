@@ -196,7 +196,10 @@ dict for {bit move} $moves {
 }
 puts "metal_revision: [llength $rerouted] nets moved to the tie-high cells, field now 0x[format %X [expr {(1 << $field_bits) - 1}]]"
 
-# Route the moved nets
+# Route the moved nets on M2 and M3
+# The base layout holds the field's nets to the same layers, so the change touches no mask above M3.
+source $::env(NET_LAYERS)
+hold_net_layers $rerouted M2 M3
 global_route -end_incremental
 set start [clock seconds]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out_dir/drc.rpt -verbose 1

@@ -21,7 +21,7 @@ final: $(FINAL_GDS)
 
 # Rerun a stage only when its scripts change in content
 $(eval $(call content_stamp,cts_scripts,flow/cts.tcl flow/corners.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS)))
-$(eval $(call content_stamp,route_scripts,flow/route.tcl flow/corners.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS)))
+$(eval $(call content_stamp,route_scripts,flow/route.tcl flow/metal_field.tcl flow/corners.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS) $(PNR_NET_LAYERS)))
 $(eval $(call content_stamp,eco_scripts,flow/eco.tcl flow/corners.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS)))
 $(eval $(call content_stamp,spares_scripts,flow/spares.tcl flow/spare_plan.tcl flow/views.tcl))
 $(eval $(call content_stamp,final_scripts,flow/finish.tcl flow/merge_gds.py flow/corners.tcl flow/views.tcl $(LAYOUT_TIMER_SETTINGS)))

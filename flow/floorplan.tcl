@@ -35,10 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: scan netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Derive the L from the netlist
-# The L's core is its bounding box less the northeast quarter, so it covers three quarters of
-# the box. Widths snap to two sites and heights to two rows, so the notch is whole sites and rows.
-# This is how the outline was found at RTL freeze, and it is printed only as a figure.
+# Print the L that the starting utilization would give
+# Release 1.5's outline was drawn at 46 % over the L's core; this figure is printed for comparison.
 set utilization 0.46
 set aspect 1.1
 set site_width 0.054
@@ -51,18 +49,27 @@ set derived_width [expr {round($aspect * $derived_height / (2 * $site_width)) * 
 puts [format "floorplan: at %.0f %% this netlist would give a core of %.3f x %.3f um" \
   [expr {100 * $utilization}] $derived_width $derived_height]
 
-# Pin the outline frozen at RTL freeze
-# The die is 274.212 x 249.480 um with a 136.026 x 123.660 um notch that the DMA block's descriptor
-# cache owns, so a netlist change after the freeze must not move it. The floorplan check fails
-# when the netlist no longer starts near 46 % over this L.
-set core_width 272.052
-set core_height 247.320
-set leg_width [expr {$core_width / 2}]
-set leg_height [expr {$core_height / 2}]
+# Derive the L from the macro stacks
+# The notch is the DMA block's descriptor cache and keeps release 1.5's size. The south leg holds
+# the port band under the pool banks, so its height is the band, a bank and a track's snap. The box
+# is then as wide as its area goal allows. Widths snap to two sites and heights to two rows, so
+# the legs are whole sites and rows.
+set notch_min_width 136.026
+set notch_min_height 123.660
+set box_area_goal 60672.0
+set port_band_height 29.35
+set bank_height 84.0
+set south_leg_height [expr {$port_band_height + $bank_height + 0.048}]
+set south_leg_height [expr {ceil($south_leg_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+set notch_height [expr {ceil($notch_min_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+set core_height [expr {$south_leg_height + $notch_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {floor(($box_area_goal / $die_height - 2 * $margin) / (2 * $site_width) + 1e-6) * 2 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set leg_width [expr {floor(($die_width - $notch_min_width - 2 * $margin) / (2 * $site_width) + 1e-6) * 2 * $site_width}]
+set leg_height $south_leg_height
 
 # Set the die and core outlines
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 set notch_x [expr {$leg_width + 2 * $margin}]
 set notch_y [expr {$leg_height + 2 * $margin}]
 set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
@@ -75,8 +82,10 @@ set core_notch_y [expr {$margin + $leg_height}]
 set core_outline [list $core_left $core_bottom $core_right $core_bottom $core_right $core_notch_y \
   $core_notch_x $core_notch_y $core_notch_x $core_top $core_left $core_top]
 set l_core_area [expr {$core_width * $core_height - ($core_width - $leg_width) * ($core_height - $leg_height)}]
-puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height \
-  [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), box %.1f um2, notch %.3f x %.3f um, L %.1f um2" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
+  [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]]
 puts [format "floorplan: L core %.1f um2, utilization %.1f %%" $l_core_area \
   [expr {100 * ($cell_area + $macro_area) / $l_core_area}]]
 
@@ -143,13 +152,14 @@ set completion_fifo [find_macro fakeram7_128x64 u_cpl.u_cpl_fifo_ram]
 # Share out the width
 # From west to east the core holds both context macros, the pool with its two channels, the
 # channel in front of the FIFO column, the ingress FIFO and the in-flight table. The channel
-# between the context macros takes what is left, up to 45 um; under 40 um the outline is too
-# narrow for this plan.
+# between the context macros takes what is left, up to 45 um. It holds only the macros' pin
+# access and hold cells, because the pipelines sit east of the schedule context, so a pool
+# channel's width is enough.
 set fixed_width [expr {[macro_width $enqueue_context] + [macro_width $schedule_context] \
   + 4 * [macro_width [lindex $banks 0]] + 3 * $channel + 3 * 2 * $halo \
   + [macro_width $ingress_fifo] + [macro_width $inflight] + 2 * 0.048}]
 set context_gap [expr {min(45.0, $core_width - $fixed_width)}]
-if {$context_gap < 40.0} {
+if {$context_gap < $channel} {
   error "floorplan: only [format %.1f $context_gap] um are left between the context macros"
 }
 puts [format "floorplan: %.2f um between the context macros" $context_gap]
@@ -167,7 +177,7 @@ put_macro $schedule_context $schedule_x $context_y R0
 # macros stand two halos apart, which leaves no row between them. Channels keep rows of at
 # least 14 um besides both halos, because shorter rows beside a macro get no tap; the extra
 # 0.2 um covers the snap to sites.
-set port_band 32.0
+set port_band [expr {$core_notch_y - $bank_height - 0.048}]
 set x [expr {$schedule_x + [macro_width $schedule_context] + 2 * $halo}]
 foreach inst $banks orientation {MY R0 MY R0} gap {0 channel backs channel} {
   if {$gap eq "channel"} {

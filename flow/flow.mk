@@ -6,7 +6,7 @@ LAYOUT_SDC_DIR ?= constraints
 OPENROAD ?= openroad
 # The stages that time the layout time each input of a gate alone, as the sign-off does
 LAYOUT_TIMER_SETTINGS ?= $(PNR_TIMER_SETTINGS)
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TIMER_SETTINGS=$(LAYOUT_TIMER_SETTINGS)
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TIMER_SETTINGS=$(LAYOUT_TIMER_SETTINGS) NET_LAYERS=$(PNR_NET_LAYERS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/jorunna_qps.odb
 SCAN_DB := $(BUILD)/scan/jorunna_qps.odb

@@ -93,9 +93,10 @@ puts "place: $drivers output drivers and $buffers input buffers placed at their 
 
 # Place the metal revision cells beside the register block
 # Each bit's tie-high and tie-low sit side by side in one row, so that a change in metal and vias
-# alone can move the bit's net from one to the other. The pairs take the free row spans nearest the
-# middle of the register block's registers and are fixed, so that no later stage moves them or
-# places a cell, a spare or fill on their sites.
+# alone can move the bit's net from one to the other. Each pair takes the free row span nearest the
+# pins that its bit drives, within 18 um of the middle of the register block's registers, so that
+# the bit's net stays short enough for the lowest routing layers in either wiring. The pairs are
+# fixed, so that no later stage moves them or places a cell, a spare or fill on their sites.
 set metal_cells {}
 set csr_x {}
 set csr_y {}
@@ -113,17 +114,18 @@ if {[dict size $metal_cells] == 0 || [llength $csr_x] == 0} {
   puts "place: no metal revision cells or no register block registers found"
   exit 1
 }
-set target_x [lindex [lsort -integer $csr_x] [expr {[llength $csr_x] / 2}]]
-set target_y [lindex [lsort -integer $csr_y] [expr {[llength $csr_y] / 2}]]
+set middle_x [lindex [lsort -integer $csr_x] [expr {[llength $csr_x] / 2}]]
+set middle_y [lindex [lsort -integer $csr_y] [expr {[llength $csr_y] / 2}]]
 set search [expr {20 * $dbu}]
+set reach [expr {18 * $dbu}]
 
 # Collect the fixed cells near the middle: taps and macros
 set fixed_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} {
     set box [$inst getBBox]
-    if {[$box xMax] > $target_x - 2 * $search && [$box xMin] < $target_x + 2 * $search
-        && [$box yMax] > $target_y - 2 * $search && [$box yMin] < $target_y + 2 * $search} {
+    if {[$box xMax] > $middle_x - 3 * $search && [$box xMin] < $middle_x + 3 * $search
+        && [$box yMax] > $middle_y - 3 * $search && [$box yMin] < $middle_y + 3 * $search} {
       lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
@@ -135,6 +137,29 @@ foreach bit [lsort -integer [dict keys $metal_cells]] {
   set low [dict get $metal_cells $bit low]
   set high_width [[$high getMaster] getWidth]
   set width [expr {$high_width + [[$low getMaster] getWidth]}]
+
+  # Aim at the middle of the pins that the bit drives
+  set load_x {}
+  set load_y {}
+  foreach iterm [concat [$high getITerms] [$low getITerms]] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        lappend load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $load_x] == 0} {
+    puts "place: metal revision bit $bit drives no pin"
+    exit 1
+  }
+  set target_x [expr {round([tcl::mathop::+ {*}$load_x] / double([llength $load_x]))}]
+  set target_y [expr {round([tcl::mathop::+ {*}$load_y] / double([llength $load_y]))}]
   set best {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -162,6 +187,10 @@ foreach bit [lsort -integer [dict keys $metal_cells]] {
           continue
         }
         set cost [expr {abs($x + $width / 2 - $target_x) + abs(($row_y + $row_top) / 2 - $target_y)}]
+        set from_middle [expr {abs($x + $width / 2 - $middle_x) + abs(($row_y + $row_top) / 2 - $middle_y)}]
+        if {$from_middle > $reach} {
+          continue
+        }
         if {$cost <= $search && ($best eq "" || $cost < [lindex $best 0])} {
           set best [list $cost $x $row_y $row_top [$row getOrient]]
         }
@@ -173,7 +202,7 @@ foreach bit [lsort -integer [dict keys $metal_cells]] {
     }
   }
   if {$best eq ""} {
-    puts "place: no free span for metal revision bit $bit within 20 um of the register block"
+    puts "place: no free span for metal revision bit $bit within 20 um of its loads and 18 um of the register block"
     exit 1
   }
   lassign $best cost x row_y row_top orient
@@ -189,8 +218,10 @@ foreach bit [lsort -integer [dict keys $metal_cells]] {
     }
   }
   lappend fixed_boxes [list $x $row_y [expr {$x + $width}] $row_top]
-  puts [format "place: metal revision bit %d at (%.3f, %.3f) um, %.1f um from the register block's middle" \
-    $bit [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}]]
+  set from_middle [expr {abs($x + $width / 2 - $middle_x) + abs(($row_y + $row_top) / 2 - $middle_y)}]
+  puts [format "place: metal revision bit %d at (%.3f, %.3f) um, %.1f um from its loads, %.1f um from the register block's middle" \
+    $bit [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}] \
+    [expr {double($from_middle) / $dbu}]]
 }
 
 # Repair slew, load and fanout

@@ -24,6 +24,15 @@ set_dont_use $repair_dont_use
 # Route globally
 # Signals use M2 to M7 and M8 and M9 carry power only. Clocks stay on M4 and above.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Hold the metal revision field to M2 and M3
+# A metal-only change moves each bit's net from one tie cell to the other, and the masks that it
+# changes are those of the layers that either wiring uses.
+source [file dirname [info script]]/metal_field.tcl
+source $::env(NET_LAYERS)
+set field_nets [metal_field_nets $block]
+hold_net_layers $field_nets M2 M3
+puts "route: [llength $field_nets] metal revision nets held to M2 and M3"
 set start [clock seconds]
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose} message]} {
   puts "route: global route left overflow, see $out_dir/congestion.rpt"

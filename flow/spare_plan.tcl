@@ -30,8 +30,9 @@ set spare_prefix spare_
 # Grid of clusters over the L
 # A base grid covers the whole L, and a finer grid covers the middle 80% of the registers of each
 # unit where a late fix is likeliest. A grid point within the macro clearance of a macro, or nearer
-# than the minimum spacing to a cluster already placed, is skipped.
-set spare_base_pitch 30.0
+# than the minimum spacing to a cluster already placed, is skipped. The base pitch is 23 um on
+# release 1.6's smaller L, so that it keeps at least the 62 clusters of release 1.5.
+set spare_base_pitch 23.0
 set spare_dense_pitch 10.0
 set spare_dense_units {u_csr u_sched u_cpl u_intake}
 set spare_dense_quantiles {0.1 0.9}

@@ -113,12 +113,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# release 1.5 against release 1.4.1
-# The block is laid out again from the RTL with the revision register, so only the boundary is kept.
+# release 1.6 against release 1.5
+# The block is laid out again on a smaller L, so only the ports and their order are kept.
 [frozen]
-start = "$build/release-1.4.1/build/final/jorunna_qps.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 adds the revision register and is laid out again on new base layers, so its cells, placement and routing are new, while its ports, pin shapes, pin order and outline stay those of release 1.4.1 for chip integration"
+start = "$build/release-1.5/build/final/jorunna_qps.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.6 is laid out again on an L of 85% of release 1.5's area around the same notch, so its cells, placement, routing, pin shapes and outline are new, while its ports and their order along each edge stay those of release 1.5 for chip integration"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.
@@ -134,6 +134,12 @@ max = 2.000
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
+
+# outline: an L of at most 43,851 um2, 85% of release 1.5's 51,589 um2, around release 1.5's
+# 136.026 x 123.660 um notch, which is a box of at most 60,672 um2
+[[goal]]
+figure = "die_area_um2"
+max = 60672
 
 # logic power, at least 20% below release 1.2's 11.200 mW (36.704 mW in all, 25.504 mW of it the
 # macros, both from release 1.2's sign-off)

@@ -118,7 +118,7 @@ reason = "scan flops and chains are added after synthesis; the scan ports stand 
 [frozen]
 start = "$build/final/jorunna_qps.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the trial moves each net of the metal field from its tie-low to its tie-high and routes the four nets again in metal and vias alone, so every cell, its place, the clock tree, the ports, pin shapes, pin order and outline and every base layer stay those of release 1.5"
+reason = "the trial moves each net of the metal field from its tie-low to its tie-high and routes the four nets again in metal and vias alone, so every cell, its place, the clock tree, the ports, pin shapes, pin order and outline and every base layer stay those of release 1.6"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.
@@ -134,6 +134,11 @@ max = 2.000
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
+
+# outline: release 1.6's box of at most 60,672 um2
+[[goal]]
+figure = "die_area_um2"
+max = 60672
 
 # logic power, at least 20% below release 1.2's 11.200 mW (36.704 mW in all, 25.504 mW of it the
 # macros, both from release 1.2's sign-off)
@@ -165,4 +170,4 @@ figure = "nets_rerouted"
 max = 4
 
 # The trial writes no hand-off views, so it has no generated documents of its own. Its pin order
-# and spare map are those of release 1.5, because frozen holds its pins, pin order and placement.
+# and spare map are those of release 1.6, because frozen holds its pins, pin order and placement.

@@ -1,11 +1,10 @@
 # Unit equivalence with an earlier release
 
-# The reference is release 1.4.1's RTL, which is release 1.3.1's (3e72bb2) unchanged.
-# Release 1.5 maps the REVISION word of the register block, so that unit's proof leaves the word out
-# (tests/equiv/units.txt).
+# The reference is release 1.5's RTL. Release 1.6 changes the base field of the REVISION word of the
+# register block, so that unit's proof leaves reads of the word out (tests/equiv/units.txt).
 EQUIV_DIR      ?= $(BUILD)/unit_equiv
-EQUIV_RELEASE  ?= 2623ee1
-EQUIV_NAME     ?= 1.4.1
+EQUIV_RELEASE  ?= 2749c39
+EQUIV_NAME     ?= 1.5
 EQUIV_OLD       = $(EQUIV_DIR)/release-$(EQUIV_NAME)
 EQUIV_RTL     ?= rtl
 EQUIV_UNITS   := $(shell awk '!/^#/ && NF { print $$1 }' tests/equiv/units.txt)
