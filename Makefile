@@ -56,6 +56,7 @@ ci:
 	step "flow through placement" $(MAKE) THREADS=4 place; \
 	step "floorplan and scan check" $(MAKE) fpcheck; \
 	step "floorplan check on spoiled metal revision cells" $(MAKE) fpcheck-metal-cases; \
+	step "pin order comparison on spoiled pins" $(MAKE) pin_order_compare_cases; \
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
@@ -135,6 +136,7 @@ signoff: views $(RELEASE_1_5_DEF) eco-metal-final eco-metal-synth
 	$(MAKE) fpcheck || status=1; \
 	$(MAKE) spare_check || status=1; \
 	$(MAKE) floorplan_compare || status=1; \
+	$(MAKE) pin_order_compare || status=1; \
 	$(MAKE) liberty_check || status=1; \
 	$(MAKE) revision-sim-netlist || status=1; \
 	$(SIGNOFF) run $(ECO_METAL_CONFIG) -D build=$(BUILD) --out $(ECO_METAL_SIGNOFF_DIR) || status=1; \

@@ -58,6 +58,22 @@ floorplan_compare:
 	set -o pipefail; $(PYTHON) checks/floorplan_compare.py $(FLOORPLAN_REFERENCE) $(CHECK_DEF) 2>&1 \
 	  | tee $(CHECKS_DIR)/floorplan_compare.log
 
+# Ports, sides and order along each side of the L against the release before
+# The sign-off's own pin order names a pin's side by the nearest side of the bounding box, which
+# moves the notch's pins to other sides on release 1.6's L, so this check stands in for it.
+PIN_ORDER_REFERENCE ?= $(RELEASE_1_5_DEF)
+.PHONY: pin_order_compare pin_order_compare_cases
+pin_order_compare:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) checks/pin_order_compare.py $(PIN_ORDER_REFERENCE) $(CHECK_DEF) 2>&1 \
+	  | tee $(CHECKS_DIR)/pin_order_compare.log
+
+# Run the comparison on spoiled copies of a layout's pins, each of which must fail
+pin_order_compare_cases:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) LAYOUT_DEF=$(PIN_ORDER_CASES_DEF) bash tests/pin_order_compare_cases.sh
+
+PIN_ORDER_CASES_DEF ?= $(BUILD)/place/jorunna_qps.def
+
 # Logic power by unit and class, clock-gating coverage and the ungated register banks
 # The inputs are a sign-off run's power table, activity and report, and the netlist it judged.
 CHECK_ACTIVITY ?= $(BUILD)/signoff/jorunna_qps/activity/activity.tcl
@@ -151,14 +167,16 @@ liberty_check_mutant:
 # Final GDS against another build of the same layout, record by record, when GDS_REFERENCE
 # names it. GDS_DATES=1 sets aside the dates in the library and structure headers, which the GDS
 # of release 1.3 and earlier carries.
-# Without GDS_REFERENCE, the trial metal revision's GDS against release 1.5's, layer by layer. It
-# lists the layers that differ and fails unless all of them are metal or via layers, so a base
-# layer that differs fails it.
+# Without GDS_REFERENCE, the trial metal revision's GDS against the head's, layer by layer. It
+# lists the layers that differ and fails unless all of them are among GDS_LAYERS_ALLOWED, which
+# are the masks that a change of the metal revision field may touch, so a base layer or a metal
+# above M3 that differs fails it.
 GDS_REFERENCE ?=
 GDS_BUILT ?= $(FINAL_GDS)
 GDS_LAYERS_OLD ?= $(FINAL_GDS)
 GDS_LAYERS_NEW ?= $(ECO_METAL_FINAL_GDS)
 GDS_LAYERS_DIR ?= $(ECO_METAL_DIR)/checks
+GDS_LAYERS_ALLOWED ?= M1 M2 M3 V1 V2
 .PHONY: gds_compare
 gds_compare:
 ifneq ($(GDS_REFERENCE),)
@@ -166,6 +184,7 @@ ifneq ($(GDS_REFERENCE),)
 else
 	@mkdir -p $(GDS_LAYERS_DIR)
 	set -o pipefail; $(LAYOUT_ENV) $(PYTHON) checks/gds_layers.py --metal-only $(GDS_LAYERS_OLD) $(GDS_LAYERS_NEW) \
+	  $(if $(GDS_LAYERS_ALLOWED),--allowed $(GDS_LAYERS_ALLOWED)) \
 	  --csv $(GDS_LAYERS_DIR)/gds_layers.csv 2>&1 | tee $(GDS_LAYERS_DIR)/gds_layers.log
 endif
 

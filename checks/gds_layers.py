@@ -223,6 +223,8 @@ def main():
                         help="layers that must not differ, by the first word of their name")
     parser.add_argument("--metal-only", action="store_true",
                         help="fail also when a layer other than a metal or via layer differs")
+    parser.add_argument("--allowed", nargs="+", metavar="NAME",
+                        help="fail also when a layer outside these differs, by the first word of its name")
     parser.add_argument("--csv", help="write the differing layers to this file")
     parser.add_argument("--top", help="top cell name, when a file has more than one")
     options = parser.parse_args()
@@ -284,10 +286,16 @@ def main():
     if moved_empty:
         print(f"gds_layers: FAIL instances of cells without layout differ: "
               + ", ".join(f"{name} ({count})" for name, count in sorted(moved_empty.items())))
-    if failures or others or moved_empty:
+    allowed = {name.lower() for name in options.allowed or []}
+    outside = [name for _, name, _, _, _ in rows if allowed and name.split()[0].split(".")[0].lower() not in allowed]
+    if outside:
+        print(f"gds_layers: FAIL layers outside {', '.join(options.allowed)} differ: {', '.join(outside)}")
+    if failures or others or moved_empty or outside:
         print(f"gds_layers: FAIL ({elapsed})")
         sys.exit(1)
-    if options.metal_only:
+    if options.metal_only and options.allowed:
+        print(f"gds_layers: PASS only layers among {', '.join(options.allowed)} differ ({elapsed})")
+    elif options.metal_only:
         print(f"gds_layers: PASS only metal and via layers differ ({elapsed})")
     else:
         print(f"gds_layers: PASS no base layer differs ({elapsed})")

@@ -1229,12 +1229,14 @@ sign-off configuration holds that as a goal on ``die_area_um2``.
 The legs follow from what they carry:
 
 - The south leg holds the pool banks (84.0 um high) over the port band.
-  Release 1.5 placed its band cells at about 62% density in 31 um, and
-  the band needs the same height again, because it carries every grant
-  FIFO and the pool's fan-out to them. A band of 29.35 um, a bank and a
-  track's snap give 113.4 um of core (210 row pairs), so the south leg
-  is 115.560 um high with the notch's 123.660 um on top of it. The box is
-  therefore 239.220 um high.
+  Release 1.5's band, 30.9 um of core under its banks, held its cells
+  at 54% of its area, because it carries every grant FIFO and the pool's
+  fan-out to them. Release 1.6 keeps nearly that height. A band of
+  29.35 um, a bank and a track's snap give 113.4 um of core (210 row
+  pairs), so the south leg is 115.560 um high with the notch's 123.660 um
+  on top of it. The box is therefore 239.220 um high. The tallest box
+  that the limits allow, 240.38 um at 1.05:1, would give the band 1 um
+  more.
 - The width is the largest that keeps the box within 60,672 um2 on the
   grid of two sites, 253.584 um (251.424 um of core), which is 1.060:1.
 - The macro row across the south leg takes 224.2 um of core: both context
@@ -1248,9 +1250,9 @@ The legs follow from what they carry:
   pin access and hold cells, for which a pool channel's 18.2 um is enough.
 - The west leg is 117.504 um wide, the width less the notch rounded down to
   two sites, so the notch is 0.054 um wider than release 1.5's. It holds
-  both context macros and their channel (67.7 um) and 48.5 um east of the
-  schedule context for the pipelines and the register block, where
-  release 1.5 had 51 um.
+  both context macros and their channel (67.9 um of core) and 47.5 um of
+  core east of the schedule context for the pipelines and the register
+  block, where release 1.5 had 50.4 um.
 
 The flow draws the L 1.08 um inside a die whose polygon is, in um:
 
@@ -1372,7 +1374,9 @@ its channel southward, and the band carries them east and west to the
 grant FIFO of each engine, which stands in front of its own pins. The
 band is narrower than in release 1.5 by 20.6 um of width and 1.6 um of
 height, so the fan-out wires are shorter, but the band holds the same
-cells in 7% less area.
+cells in 12.5% less area. The placer spreads the grant FIFOs into the
+free rows under the context macros and into the pool channels, so the
+band's density rose only from 54.4% to 58.2% of its area (run 30).
 
 Port budgets
 ------------
@@ -1445,12 +1449,14 @@ where they are while the south edge is routed.
 
 Release 1.5's L held 10 VDD and 9 VSS bumps. Release 1.6's holds 8 of
 each: two rows of five across the south leg and three rows of two in the
-west leg. The bump at (125, 125) um is lost, because its pad reaches 0.5 um
-into the notch. With about the same power over 16 bumps instead of 19,
-the drop is expected to rise by about a fifth, from release 1.5's 1.59% to
-about 1.9% at the workload, and from 2.29% to about 2.7% on VDD at 1.25
-times. Both stay under their limits, and the README gives the measured
-figures.
+west leg. The column at x = 125 um loses its three bumps above the south
+leg (VDD at y = 125 and 225 um, VSS at y = 175 um), because their 16 um
+pads reach 15.5 um past the west leg's 117.504 um edge. Scaled by bump
+count alone, the drop would rise by a quarter on VDD, from release 1.5's
+2.29% to about 2.9% at 1.25 times, close to the 3% limit. The shorter
+distances of the smaller L work the other way, so the per-rail drop is
+measured on each layout before it is routed in detail, and the README
+gives the release's figures.
 
 The limit is a static drop of 3% per rail at 1.25 times the power of the
 sustained workload with all eight engines completing. Static drop scales

@@ -73,7 +73,7 @@ eco-metal-sim: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_SRC)/patched
 eco-metal-checks: $(ECO_METAL_FINAL_GDS)
 	@failed=(); \
 	step() { local name="$$1"; shift; echo "eco metal checks: $$name"; "$$@" || { failed+=("$$name"); echo "eco metal checks: $$name failed"; }; }; \
-	step "GDS layers against release 1.5" $(MAKE) --no-print-directory gds_compare GDS_REFERENCE=; \
+	step "GDS layers against the head, M1 to M3 and V1 to V2 only" $(MAKE) --no-print-directory gds_compare GDS_REFERENCE=; \
 	step "equivalence of the final netlist with the patched RTL" $(MAKE) --no-print-directory eco-metal-equiv; \
 	step "REVISION read from the final netlist" $(MAKE) --no-print-directory eco-metal-sim; \
 	echo "eco metal checks: $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \
