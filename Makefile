@@ -23,6 +23,39 @@ endef
 $(eval $(call content_stamp,rtl,$(RTL)))
 $(eval $(call content_stamp,sdc,$(SDC)))
 
+# Copy tb/ into a folder of the build and patch the copy there
+# $(1) names the content stamp, $(2) the folder, $(3) the patches and $(4) the label of its progress.
+BENCH_SRC_TB := $(sort $(wildcard tb/*.sv tb/*.sh tb/macros/*.v tb/pending))
+define bench_copy
+$$(eval $$(call content_stamp,$(1),$(3) $$(BENCH_SRC_TB)))
+$(2)/patched: $$(BUILD)/stamps/$(1).sha
+	@echo "$(4): copying tb to $(2)"
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r tb $(2)/
+	@for patch in $(3); do \
+	  echo "$(4): applying $$$$patch"; \
+	  patch -d $(2) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	@touch $$@
+endef
+
+# The release's copy of the testbench, with the base field that this release's REVISION reads
+# tb/ stays locked as it stood in release 1.5, which expects base 1, and this release reads base 2.
+# The copy is tb/ with EXPECTED_BASE_REVISION at 2 from a one-line patch without context lines, as
+# the trial metal revision's testbench is made, and nothing else changed. design.json names the
+# copy's files by their path under build/, as eco/design.json does, so that the sign-off runs the
+# copy; its runs therefore need BUILD=build. Every target here that runs jorunna_qps_tb.sv takes it
+# from the copy, with the copy as a prerequisite.
+BENCH_SRC         := $(BUILD)/bench_src
+BENCH_SRC_PATCHES := tests/base_revision_tb.patch
+BENCH_SRC_DONE    := $(BENCH_SRC)/patched
+BENCH_TB          := $(BENCH_SRC)/tb/qps_ref_model.sv $(BENCH_SRC)/tb/jorunna_qps_tb.sv
+$(eval $(call bench_copy,bench_source,$(BENCH_SRC),$(BENCH_SRC_PATCHES),bench source))
+
+.PHONY: bench-source
+bench-source: $(BENCH_SRC_DONE)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
@@ -34,8 +67,9 @@ include tests/bench_runs.mk
 include tests/revision.mk
 include eco/eco.mk
 
-# Run the bench, the design rules, mutants and coverage, which need only the sources
-bench:
+# Run the bench, the design rules, mutants and coverage, which need only the sources and the
+# release's copy of the testbench
+bench: $(BENCH_SRC_DONE)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Hold the placed design's constraints and taps to the limits in every mode
@@ -45,7 +79,8 @@ early: $(PLACE_DB)
 # Run what continuous integration runs: the sources' checks beside the flow to placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan check
 # Every step runs even after another fails, and the summary names what ran and passed.
-ci:
+# The release's copy of the testbench is made first, since the background bench runs it.
+ci: $(BENCH_SRC_DONE)
 	@mkdir -p $(BUILD)
 	@echo "ci: bench, design rules, mutants and coverage in the background, log in $(BUILD)/ci_bench.log"
 	@$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
@@ -121,11 +156,12 @@ $(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
 	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of the head, with
-# release 1.4.1 beside it for the frozen check, and the trial metal revision with its patched RTL.
+# release 1.4.1 beside it for the frozen check, the release's copy of the testbench, and the trial
+# metal revision with its patched RTL.
 # Then run the whole sign-off and the project's own checks on the head's final netlist and layout,
 # and after them the trial's sign-off and checks. Every step runs even after another fails.
-# The trial's design file names its patched sources under build/, so its sign-off needs BUILD=build.
-signoff: views $(RELEASE_1_4_1_DEF) eco-metal-final eco-metal-synth
+# Both design files name patched sources under build/, so the sign-off needs BUILD=build.
+signoff: views $(RELEASE_1_4_1_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \

@@ -48,14 +48,14 @@
   "bench": {
     "top": "jorunna_qps_tb",
     "files": [
-      "tb/qps_macro_fault_pkg.sv",
-      "tb/macros/fakeram7_2048x39.v",
-      "tb/macros/fakeram_256x128.v",
-      "tb/macros/fakeram_256x64.v",
-      "tb/macros/fakeram7_64x256.v",
-      "tb/macros/fakeram7_128x64.v",
-      "tb/qps_ref_model.sv",
-      "tb/jorunna_qps_tb.sv"
+      "build/bench_src/tb/qps_macro_fault_pkg.sv",
+      "build/bench_src/tb/macros/fakeram7_2048x39.v",
+      "build/bench_src/tb/macros/fakeram_256x128.v",
+      "build/bench_src/tb/macros/fakeram_256x64.v",
+      "build/bench_src/tb/macros/fakeram7_64x256.v",
+      "build/bench_src/tb/macros/fakeram7_128x64.v",
+      "build/bench_src/tb/qps_ref_model.sv",
+      "build/bench_src/tb/jorunna_qps_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/qps_ref_model.sv",
+  "model": "build/bench_src/tb/qps_ref_model.sv",
   "macros": [
     "fakeram7_2048x39",
     "fakeram_256x128",

@@ -9,7 +9,8 @@ GATING_CHECKER   = $(GATING_DIR)/checker
 GATING_MAP      ?= tests/gating/counterparts.txt
 GATING_ENABLES  ?= tests/gating/enables.txt
 GATING_TESTS    ?= $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-GATING_BENCH     = tb/qps_ref_model.sv tb/jorunna_qps_tb.sv
+# The release's copy of the testbench (see the Makefile)
+GATING_BENCH     = $(BENCH_TB)
 GATING_STOP     ?=
 
 .PHONY: gating-checker gating-test gating-mutants
@@ -29,7 +30,7 @@ gating-checker: $(GATING_OLD)/design.json
 
 # Run each test with release 1.2 in lockstep beside the RTL, then add up the gates' counts
 # GATING_STOP=1 ends the loop at the first failing test, which is all that a mutant needs.
-gating-test: gating-checker
+gating-test: gating-checker $(BENCH_SRC_DONE)
 	@passed=(); failed=(); logs=(); \
 	for test in $(GATING_TESTS); do \
 	  echo "gating: running $$test"; \
