@@ -149,7 +149,7 @@ liberty_check_mutant:
 # Final GDS against another build of the same layout, record by record, when GDS_REFERENCE
 # names it. GDS_DATES=1 sets aside the dates in the library and structure headers, which the GDS
 # of release 1.3 and earlier carries.
-# Without GDS_REFERENCE, the trial metal revision's GDS against release 1.5's, layer by layer. It
+# Without GDS_REFERENCE, the trial metal revision's GDS against the head's, layer by layer. It
 # lists the layers that differ and fails unless all of them are metal or via layers, so a base
 # layer that differs fails it.
 GDS_REFERENCE ?=

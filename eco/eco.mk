@@ -1,8 +1,8 @@
-# Trial metal revision of release 1.5
+# Trial metal revision of the release that the head lays out
 
 ECO_METAL_DIR         := $(BUILD)/eco_metal
 ECO_METAL_SRC         := $(ECO_METAL_DIR)/src
-ECO_METAL_PATCHES     := eco/metal_revision_rtl.patch eco/metal_revision_tb.patch
+ECO_METAL_PATCHES     := $(BENCH_SRC_PATCHES) eco/metal_revision_rtl.patch eco/metal_revision_tb.patch
 ECO_METAL_RTL         := $(addprefix $(ECO_METAL_SRC)/,$(RTL))
 ECO_METAL_ROUTE_DB    := $(ECO_METAL_DIR)/route/jorunna_qps.odb
 ECO_METAL_FINAL_DIR   := $(ECO_METAL_DIR)/final
@@ -24,8 +24,9 @@ $(eval $(call content_stamp,eco_metal_scripts,eco/metal_revision.tcl flow/views.
 
 # Copy the RTL and the testbench, and patch the copy
 # The copy is the reference of the change: it is simulated and synthesized, never laid out. The
-# testbench patch carries no context lines, so it finds the expected metal revision wherever the
-# testbench holds it.
+# testbench takes the release's base patch first, as the release's own copy does (see the Makefile),
+# then the metal patches. The testbench patches carry no context lines, so each finds its expected
+# field wherever the testbench holds it.
 $(ECO_METAL_SRC)/patched: $(BUILD)/stamps/eco_metal_source.sha
 	rm -rf $(ECO_METAL_SRC)
 	mkdir -p $(ECO_METAL_SRC)
@@ -40,7 +41,7 @@ $(ECO_METAL_SRC)/patched: $(BUILD)/stamps/eco_metal_source.sha
 $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v: $(ECO_METAL_SRC)/patched
 	env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(ECO_METAL_DIR) RTL="$(ECO_METAL_RTL)" synth
 
-# Move the metal field's nets to the tie-high cells in release 1.5's routed layout, and route them
+# Move the metal field's nets to the tie-high cells in the head's routed layout, and route them
 $(ECO_METAL_ROUTE_DB): $(BUILD)/stamps/eco_metal_scripts.sha $(FINAL_GDS)
 	@mkdir -p $(@D)
 	set -o pipefail; $(LAYOUT_ENV) FLOW_DIR=flow THREADS=$(THREADS) IN_DB=$(FINAL_DIR)/jorunna_qps.odb \
@@ -61,19 +62,21 @@ eco-metal-equiv: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
 	  EQ_NETLIST=$(ECO_METAL_FINAL_DIR)/jorunna_qps.v EQ_DIR=$(ECO_METAL_DIR)/final_equiv
 
 # Run the testbench's revision test on the trial's final netlist
-# The patched testbench expects the metal field at 0xF, so REVISION must read 0x0000010F.
+# The patched testbench expects the base field at 2 and the metal field at 0xF, so REVISION must read
+# 0x0000020F.
 ECO_METAL_SIM_NETLIST ?= $(ECO_METAL_FINAL_DIR)/jorunna_qps.v
 eco-metal-sim: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_SRC)/patched
 	$(MAKE) --no-print-directory revision-sim-netlist NETLIST=$(ECO_METAL_SIM_NETLIST) \
 	  REVISION_SIM_DIR=$(ECO_METAL_DIR)/sim/revision \
-	  REVISION_BENCH="$(ECO_METAL_SRC)/tb/qps_ref_model.sv $(ECO_METAL_SRC)/tb/jorunna_qps_tb.sv"
+	  REVISION_BENCH="$(ECO_METAL_SRC)/tb/qps_ref_model.sv $(ECO_METAL_SRC)/tb/jorunna_qps_tb.sv" \
+	  REVISION_BENCH_SOURCE=$(ECO_METAL_SRC)/patched
 
 # Project's own checks of the trial
 # Every check runs even after another fails, and the summary names each that failed.
 eco-metal-checks: $(ECO_METAL_FINAL_GDS)
 	@failed=(); \
 	step() { local name="$$1"; shift; echo "eco metal checks: $$name"; "$$@" || { failed+=("$$name"); echo "eco metal checks: $$name failed"; }; }; \
-	step "GDS layers against release 1.5" $(MAKE) --no-print-directory gds_compare GDS_REFERENCE=; \
+	step "GDS layers against the head" $(MAKE) --no-print-directory gds_compare GDS_REFERENCE=; \
 	step "equivalence of the final netlist with the patched RTL" $(MAKE) --no-print-directory eco-metal-equiv; \
 	step "REVISION read from the final netlist" $(MAKE) --no-print-directory eco-metal-sim; \
 	echo "eco metal checks: $${#failed[@]} failed$$( [ $${#failed[@]} -gt 0 ] && { IFS=,; echo ": $${failed[*]}"; })"; \

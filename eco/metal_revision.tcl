@@ -90,7 +90,7 @@ if {[lsort -integer [dict keys $pairs]] ne $expected} {
 }
 puts "metal_revision: [dict size $pairs] tie pairs in [file tail $::env(IN_DB)]"
 
-# Check each pair as release 1.5 wired it
+# Check each pair as the head's layout wired it
 # The bit's net must be driven by the tie-low alone and reach at least one load. The tie-high's
 # output must be open, or on a net of its own with no other pin, as synthesis leaves it.
 set before [cell_snapshot]

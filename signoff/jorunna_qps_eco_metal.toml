@@ -114,11 +114,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# trial against release 1.5
+# trial against the head's layout
 [frozen]
 start = "$build/final/jorunna_qps.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the trial moves each net of the metal field from its tie-low to its tie-high and routes the four nets again in metal and vias alone, so every cell, its place, the clock tree, the ports, pin shapes, pin order and outline and every base layer stay those of release 1.5"
+reason = "the trial moves each net of the metal field from its tie-low to its tie-high and routes the four nets again in metal and vias alone, so every cell, its place, the clock tree, the ports, pin shapes, pin order and outline and every base layer stay those of the head's layout"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.
@@ -165,4 +165,4 @@ figure = "nets_rerouted"
 max = 4
 
 # The trial writes no hand-off views, so it has no generated documents of its own. Its pin order
-# and spare map are those of release 1.5, because frozen holds its pins, pin order and placement.
+# and spare map are those of the head, because frozen holds its pins, pin order and placement.
