@@ -156,12 +156,12 @@ $(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
 	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of the head, with
-# release 1.4.1 beside it for the frozen check, the release's copy of the testbench, and the trial
-# metal revision with its patched RTL.
+# release 1.4.1 beside it for the frozen check, release 1.5 for the base revision check, the
+# release's copy of the testbench, and the trial metal revision with its patched RTL.
 # Then run the whole sign-off and the project's own checks on the head's final netlist and layout,
 # and after them the trial's sign-off and checks. Every step runs even after another fails.
 # Both design files name patched sources under build/, so the sign-off needs BUILD=build.
-signoff: views $(RELEASE_1_4_1_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-synth
+signoff: views $(RELEASE_1_4_1_DEF) $(RELEASE_1_5_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \
@@ -173,6 +173,7 @@ signoff: views $(RELEASE_1_4_1_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-
 	$(MAKE) floorplan_compare || status=1; \
 	$(MAKE) liberty_check || status=1; \
 	$(MAKE) revision-sim-netlist || status=1; \
+	$(MAKE) base_revision_check || status=1; \
 	$(SIGNOFF) run $(ECO_METAL_CONFIG) -D build=$(BUILD) --out $(ECO_METAL_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-metal-checks || status=1; \
 	exit $$status

@@ -186,3 +186,64 @@ timing_map:
 	  OUT=$(TIMING_MAP_DIR)/placed.tsv $(PNR) -exit checks/timing_map.tcl > $(TIMING_MAP_DIR)/placed.log 2>&1 || status=1; \
 	grep '^timing_map: ' $(TIMING_MAP_DIR)/placed.log; \
 	exit $$status
+
+# REVISION base field against the base layers of the release before (review row RV-6)
+# Where any base layer of the final GDS differs from the rebuilt GDS of the release before, the
+# base field must be above that release's. gds_layers.py compares the layers with its base layers,
+# every layer below M1 of the kit's layer map, V0 included, which a metal-only change cannot touch.
+# Each side's base field is read from its final netlist by the testbench's revision test, run with
+# a copy of the testbench that expects base 0, so that each REVISION read prints the field it found.
+# It builds nothing of either layout, and a missing file or a value it cannot read fails it.
+BASE_REVISION_OLD_LABEL ?= release 1.5
+BASE_REVISION_OLD_FINAL ?= $(RELEASE_1_5_DIR)/build/final
+BASE_REVISION_NEW_LABEL ?= the head
+BASE_REVISION_NEW_FINAL ?= $(FINAL_DIR)
+BASE_REVISION_DIR       ?= $(CHECKS_DIR)/base_revision
+BASE_REVISION_READ_SRC  := $(BUILD)/base_revision_read
+$(eval $(call bench_copy,base_revision_read,$(BASE_REVISION_READ_SRC),checks/base_revision_read_tb.patch,base revision check))
+
+.PHONY: base_revision_check base_revision_check_mutant
+base_revision_check: $(SIM_CELLS) $(BASE_REVISION_READ_SRC)/patched
+	@mkdir -p $(BASE_REVISION_DIR)
+	set -o pipefail; $(LAYOUT_ENV) $(PYTHON) checks/base_revision_check.py \
+	  --old-label "$(BASE_REVISION_OLD_LABEL)" --old-gds $(BASE_REVISION_OLD_FINAL)/jorunna_qps.gds \
+	  --old-netlist $(BASE_REVISION_OLD_FINAL)/jorunna_qps.v \
+	  --new-label "$(BASE_REVISION_NEW_LABEL)" --new-gds $(BASE_REVISION_NEW_FINAL)/jorunna_qps.gds \
+	  --new-netlist $(BASE_REVISION_NEW_FINAL)/jorunna_qps.v \
+	  --bench $(BASE_REVISION_READ_SRC)/tb/qps_ref_model.sv $(BASE_REVISION_READ_SRC)/tb/jorunna_qps_tb.sv \
+	  --bench-source $(BASE_REVISION_READ_SRC)/patched --out $(BASE_REVISION_DIR) --make "$(MAKE)" \
+	  --python $(PYTHON) 2>&1 | tee $(BASE_REVISION_DIR)/base_revision_check.log
+
+# Run the check on the head laid out with its base field left at 1, which must fail it
+# The head's RTL is copied and patched with tests/base_revision_1_rtl.patch, and its own make lays the
+# copy out through the final GDS in a build folder of its own. The check must fail on the base field,
+# and a check that cannot run does not count.
+BASE_REVISION_MUTANT_DIR := $(BUILD)/base_revision_1
+BASE_REVISION_MUTANT_SRC := $(BASE_REVISION_MUTANT_DIR)/src
+BASE_REVISION_MUTANT_RTL := $(addprefix $(BASE_REVISION_MUTANT_SRC)/,$(RTL))
+$(eval $(call content_stamp,base_revision_1_source,tests/base_revision_1_rtl.patch $(RTL)))
+
+$(BASE_REVISION_MUTANT_SRC)/patched: $(BUILD)/stamps/base_revision_1_source.sha
+	@echo "base revision 1: copying rtl to $(BASE_REVISION_MUTANT_SRC)"
+	@rm -rf $(BASE_REVISION_MUTANT_SRC)
+	@mkdir -p $(BASE_REVISION_MUTANT_SRC)
+	@cp -r rtl $(BASE_REVISION_MUTANT_SRC)/
+	@echo "base revision 1: applying tests/base_revision_1_rtl.patch"
+	@patch -d $(BASE_REVISION_MUTANT_SRC) -p1 --no-backup-if-mismatch < tests/base_revision_1_rtl.patch
+	@touch $@
+
+base_revision_check_mutant: $(BASE_REVISION_MUTANT_SRC)/patched
+	@echo "base revision 1: laying out $(BASE_REVISION_MUTANT_SRC) in $(BASE_REVISION_MUTANT_DIR), log in $(BASE_REVISION_MUTANT_DIR)/make.log"
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(BASE_REVISION_MUTANT_DIR) \
+	  RTL="$(BASE_REVISION_MUTANT_RTL)" THREADS=$(THREADS) final > $(BASE_REVISION_MUTANT_DIR)/make.log 2>&1 \
+	  || { tail -20 $(BASE_REVISION_MUTANT_DIR)/make.log; echo "base revision 1: FAIL the layout did not build"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory base_revision_check BASE_REVISION_NEW_LABEL="the head with base 1" \
+	  BASE_REVISION_NEW_FINAL=$(BASE_REVISION_MUTANT_DIR)/final BASE_REVISION_DIR=$(BASE_REVISION_MUTANT_DIR)/check \
+	  || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^base_revision_check: FAIL base layers differ and the base field' \
+	    $(BASE_REVISION_MUTANT_DIR)/check/base_revision_check.log; then \
+	  echo "base revision 1: PASS the check fails on the head with base 1"; \
+	else \
+	  echo "base revision 1: FAIL the check $$([ $$status -eq 0 ] && echo passed || echo 'could not judge') on the head with base 1"; \
+	  exit 1; \
+	fi
