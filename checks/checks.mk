@@ -74,6 +74,19 @@ pin_order_compare_cases:
 
 PIN_ORDER_CASES_DEF ?= $(BUILD)/place/jorunna_qps.def
 
+# Congestion map of the global route on the clock tree stage's database
+# The routing stage's first global route starts from the same database with the same layers.
+CONGESTION_DB ?= $(CTS_DB)
+CONGESTION_MAP ?= $(CHECKS_DIR)/congestion/congestion.png
+.PHONY: congestion_map
+congestion_map:
+	@mkdir -p $(dir $(CONGESTION_MAP))
+	set -o pipefail; $(LAYOUT_ENV) FLOW_DIR=flow IN_DB=$(CONGESTION_DB) GUIDE=$(dir $(CONGESTION_MAP))route.guide \
+	  $(PNR) -exit checks/congestion_guides.tcl 2>&1 | grep -E 'congestion guides|GRT-9011|GRT-0018|^Total|^M[2-7] ' \
+	  | tee $(dir $(CONGESTION_MAP))guides.log
+	set -o pipefail; $(PYTHON) checks/congestion_map.py $(dir $(CONGESTION_MAP))route.guide $(CHECK_DEF) \
+	  $(PLATFORM_DIR)/lef $(CONGESTION_MAP) 2>&1 | tee $(dir $(CONGESTION_MAP))congestion_map.log
+
 # Logic power by unit and class, clock-gating coverage and the ungated register banks
 # The inputs are a sign-off run's power table, activity and report, and the netlist it judged.
 CHECK_ACTIVITY ?= $(BUILD)/signoff/jorunna_qps/activity/activity.tcl

@@ -440,7 +440,8 @@ proc run_checks {} {
       }
       north {
         set gap [microns [expr {[$box xMin] - [$enqueue xMax]}]]
-        set place_ok [expr {abs([$box yMax] - $core_top) <= $snap && $gap >= 40.0 && $gap <= 50.0}]
+        # The channel in front of both macros' pins is at least a pool channel wide
+        set place_ok [expr {abs([$box yMax] - $core_top) <= $snap && $gap >= 18.2 && $gap <= 45.0}]
       }
       pool {
         set place_ok [expr {[$box xMin] >= [$schedule xMax] && [$box yMax] <= $core_notch_y && [microns [$box yMin]] >= 20.0}]

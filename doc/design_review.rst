@@ -1006,13 +1006,104 @@ case that the review worked through.
        again from unchanged RTL, as release 1.4.1 was, would have new base
        layers and still read base 1.
      - minor
-     - The specification makes raising the base field a step of each
-       release that is laid out again. No check of the project holds it.
-     - none (open)
+     - From release 1.6, ``make base_revision_check`` in ``make signoff``
+       compares the base layers of the final GDS with the previous
+       release's rebuilt GDS and, where any differs, requires the base
+       field read from the final netlist to be above that release's.
+     - ``make base_revision_check``, ``make base_revision_check_mutant``
+       (release 1.6 laid out with the base field left at 1 fails it)
    * - RV-7
      - On releases 1.0 to 1.4.1 the probe of 0x44 ends with SLVERR, which
        some interconnects turn into a bus fault for the processor.
      - minor
      - The interface says that the first read of 0x44 must tolerate an
        error response.
+     - document
+
+
+Release 1.6 review
+==================
+
+Release 1.6 lays release 1.5's function out again on an L of 85% of its
+area around the same notch, with the base field of ``REVISION`` at 2
+(*Jorunna-QPS Specification*, section Floorplan). The plan was reviewed
+afresh against the requirements, the specification and the change, by
+working the floorplan, pin, bump, spare and revision figures through
+again. Runs 29 and 30 are the layouts that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - The requirements ask for a starting utilization of 46%. The scan
+       netlist's cells (7,891.4 um2) and the macros (15,011.4 um2) take
+       53.5% of release 1.6's 42,775 um2 core, and 46% would need a core
+       of 49,789 um2, nearly release 1.5's.
+     - serious
+     - None in an L of 85%. Release 1.6 starts at 53.5%, by its area
+       target, and the floorplan check holds that figure. The 46% stays
+       the starting point of releases 1.0 to 1.5.
+     - runs 29 and 30 (no overflow at global route, setup and hold met)
+   * - R6-2
+     - The plan said the port band needs release 1.5's height again but
+       gave it 29.35 um, and its area falls by 12.5%, not 7%, so at
+       release 1.5's cell area the band would be 71% full. The tallest
+       box that the limits allow (240.38 um at 1.05:1) gives only 1 um
+       more.
+     - serious
+     - The band keeps 29.35 um. The placer moves grant FIFO cells into the
+       free rows under the context macros and into the pool channels, so
+       the band's density rose from 54.4% to 58.2% of its area.
+     - run 30 (band density, no overflow, worst setup path away from
+       the band)
+   * - R6-3
+     - Every pad at x = 125 um reaches past the 117.504 um west leg, so
+       three bumps are lost, not one: VDD at y = 125 and 225 um and VSS
+       at y = 175 um. By bump count alone VDD would drop 2.86% at 1.25
+       times, near the 3% limit.
+     - minor
+     - The specification names the three bumps and measures the drop on
+       each layout. Release 1.6 drops 1.64% on VDD and 2.12% on VSS at
+       1.25 times, and 1.41% in the sign-off's analysis at the workload.
+     - ``make ir_report``, sign-off ``ir`` (run 30)
+   * - R6-4
+     - Neither the new base revision check nor the trial said which GDS
+       layers are base layers, and no check held a metal revision to M1
+       to M3 and V1 to V2. A router repair could move a neighbour's M4
+       wire in the trial unseen.
+     - serious
+     - Base layers are every layer below M1 with V0, as in
+       ``checks/gds_layers.py``. The trial's layer comparison fails when
+       any layer other than M1 to M3 or V1 to V2 differs.
+     - ``make eco-metal-checks`` (run 30: M1, M2, M3, V1 and V2 differ;
+       fails with only M1 and M2 allowed)
+   * - R6-5
+     - The base revision check compares with a rebuild of the previous
+       release, not with the released masks. A tool update that changed
+       the rebuild would move the reference.
+     - minor
+     - None in the check. Each release's run record gives its GDS digest,
+       and each ``make release-<release>`` rebuild is compared with it
+       byte for byte before a release.
+     - run records (release 1.5 rebuilt as b4e74a9e)
+   * - R6-6
+     - A release laid out again with base 3 and ``METAL_REVISION`` left at
+       5 passes the new check, while the interface sets the metal field
+       to 0 in every release laid out again.
+     - minor
+     - None. Setting the metal field back to 0 stays a step of such a
+       release (*Jorunna-QPS Specification*, section Metal-only change).
+     - none (open)
+   * - R6-7
+     - The plan gave the west leg 48.5 um east of the schedule context.
+       The core edge is at 116.424 um and the macro ends at 68.94 um, so
+       it has 47.5 um (release 1.5 had 50.4 um).
+     - minor
+     - The specification gives 47.5 um.
      - document
