@@ -14,6 +14,8 @@ import time
 PREFIX = "base_revision_check"
 # The revision test's line for a base field that differs from the expected one
 BASE_LINE = re.compile(r"^ERROR \[cycle \d+\] (.*): REVISION base reads (\S+), expected 00$")
+# The same for a metal field other than 0, which the copy expects as the testbench does
+METAL_LINE = re.compile(r"^ERROR \[cycle \d+\] (.*): REVISION metal reads (\S+), expected 0$")
 
 
 class CannotRun(Exception):
@@ -50,8 +52,12 @@ def read_base(side, label, netlist, options):
     values = sorted({value for _, value in reads})
     if len(values) != 1 or not re.fullmatch(r"[0-9a-f]{2}", values[0]):
         raise CannotRun(f"the {len(reads)} REVISION reads of {label} found base fields {', '.join(values)}, see {log}")
-    say(f"{label}: base field {values[0]} in all {len(reads)} REVISION reads")
-    return int(values[0], 16)
+    metals = sorted({match.group(2) for match in map(METAL_LINE.match, lines) if match})
+    if len(metals) > 1 or (metals and not re.fullmatch(r"[0-9a-f]", metals[0])):
+        raise CannotRun(f"the REVISION reads of {label} found metal fields {', '.join(metals)}, see {log}")
+    metal = int(metals[0], 16) if metals else 0
+    say(f"{label}: base field {values[0]} in all {len(reads)} REVISION reads, metal field {metal:x}")
+    return int(values[0], 16), metal
 
 
 def compare_layers(options):
@@ -112,8 +118,8 @@ def main():
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise CannotRun(f"no file {path}")
         os.makedirs(options.out, exist_ok=True)
-        old_base = read_base("old", options.old_label, options.old_netlist, options)
-        new_base = read_base("new", options.new_label, options.new_netlist, options)
+        old_base, _ = read_base("old", options.old_label, options.old_netlist, options)
+        new_base, new_metal = read_base("new", options.new_label, options.new_netlist, options)
         layers, cells = compare_layers(options)
     except CannotRun as error:
         say(f"ERROR {error}")
@@ -128,9 +134,13 @@ def main():
         return 0
     what = ", ".join(layers + [f"cells without layout ({', '.join(cells)})"] * bool(cells))
     say(f"base layers that differ from {options.old_label}: {what}")
-    if new_base > old_base:
-        say(f"PASS base layers differ and the {fields} is above ({elapsed})")
+    # New base layers also start the metal field again at 0
+    if new_base > old_base and new_metal == 0:
+        say(f"PASS base layers differ, the {fields} is above and the metal field is 0 ({elapsed})")
         return 0
+    if new_base > old_base:
+        say(f"FAIL base layers differ and the metal field is {new_metal:x}, not 0 ({elapsed})")
+        return 1
     say(f"FAIL base layers differ and the {fields} is not above ({elapsed})")
     return 1
 

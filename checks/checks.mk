@@ -221,12 +221,13 @@ timing_map:
 	grep '^timing_map: ' $(TIMING_MAP_DIR)/placed.log; \
 	exit $$status
 
-# REVISION base field against the base layers of the release before (review row RV-6)
+# REVISION base field against the base layers of the release before (review rows RV-6, R6-6)
 # Where any base layer of the final GDS differs from the rebuilt GDS of the release before, the
-# base field must be above that release's. gds_layers.py compares the layers with its base layers,
-# every layer below M1 of the kit's layer map, V0 included, which a metal-only change cannot touch.
-# Each side's base field is read from its final netlist by the testbench's revision test, run with
-# a copy of the testbench that expects base 0, so that each REVISION read prints the field it found.
+# base field must be above that release's and the metal field 0. gds_layers.py compares the
+# layers with its base layers, every layer below M1 of the kit's layer map, V0 included, which a
+# metal-only change cannot touch. Each side's fields are read from its final netlist by the
+# testbench's revision test, run with a copy of the testbench that expects base 0 and metal 0, so
+# that each REVISION read prints the base field it found and any metal field other than 0.
 # It builds nothing of either layout, and a missing file or a value it cannot read fails it.
 BASE_REVISION_OLD_LABEL ?= release 1.5
 BASE_REVISION_OLD_FINAL ?= $(RELEASE_1_5_DIR)/build/final
@@ -236,7 +237,7 @@ BASE_REVISION_DIR       ?= $(CHECKS_DIR)/base_revision
 BASE_REVISION_READ_SRC  := $(BUILD)/base_revision_read
 $(eval $(call bench_copy,base_revision_read,$(BASE_REVISION_READ_SRC),checks/base_revision_read_tb.patch,base revision check))
 
-.PHONY: base_revision_check base_revision_check_mutant
+.PHONY: base_revision_check base_revision_check_mutant base_revision_check_metal_case
 base_revision_check: $(SIM_CELLS) $(BASE_REVISION_READ_SRC)/patched
 	@mkdir -p $(BASE_REVISION_DIR)
 	set -o pipefail; $(LAYOUT_ENV) $(PYTHON) checks/base_revision_check.py \
@@ -247,6 +248,20 @@ base_revision_check: $(SIM_CELLS) $(BASE_REVISION_READ_SRC)/patched
 	  --bench $(BASE_REVISION_READ_SRC)/tb/qps_ref_model.sv $(BASE_REVISION_READ_SRC)/tb/jorunna_qps_tb.sv \
 	  --bench-source $(BASE_REVISION_READ_SRC)/patched --out $(BASE_REVISION_DIR) --make "$(MAKE)" \
 	  --python $(PYTHON) 2>&1 | tee $(BASE_REVISION_DIR)/base_revision_check.log
+
+# Run the check on the trial metal revision as if it were a release laid out again, which must fail
+# it, because its metal field is not 0
+base_revision_check_metal_case: $(ECO_METAL_FINAL_GDS)
+	status=0; $(MAKE) --no-print-directory base_revision_check BASE_REVISION_NEW_FINAL=$(ECO_METAL_FINAL_DIR) \
+	  BASE_REVISION_NEW_LABEL="the trial metal revision" BASE_REVISION_DIR=$(ECO_METAL_DIR)/base_revision_check \
+	  || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^base_revision_check: FAIL base layers differ and the metal field' \
+	    $(ECO_METAL_DIR)/base_revision_check/base_revision_check.log; then \
+	  echo "base revision metal case: PASS the check fails on a metal field that is not 0"; \
+	else \
+	  echo "base revision metal case: FAIL the check did not fail on the metal field"; \
+	  exit 1; \
+	fi
 
 # Run the check on the head laid out with its base field left at 1, which must fail it
 # The head's RTL is copied and patched with tests/base_revision_1_rtl.patch, and its own make lays the

@@ -1097,9 +1097,10 @@ again. Runs 29 and 30 are the layouts that decided it.
        5 passes the new check, while the interface sets the metal field
        to 0 in every release laid out again.
      - minor
-     - None. Setting the metal field back to 0 stays a step of such a
-       release (*Jorunna-QPS Specification*, section Metal-only change).
-     - none (open)
+     - ``make base_revision_check`` also requires the metal field to be 0
+       where the base layers differ.
+     - ``make base_revision_check_metal_case`` (the trial metal revision,
+       taken as a release laid out again, fails it)
    * - R6-7
      - The plan gave the west leg 48.5 um east of the schedule context.
        The core edge is at 116.424 um and the macro ends at 68.94 um, so

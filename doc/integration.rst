@@ -3,7 +3,7 @@ Jorunna-QPS Integration Notes
 =============================
 
 Jorunna-QPS is a flat hard block, ``jorunna_qps``, laid out on ASAP7 as an
-L whose northeast quarter is left free for the DMA block's descriptor
+L whose northeast corner is left free for the DMA block's descriptor
 cache. The DPU carries four copies, one for each Ethernet port. Each copy
 takes descriptors from the DMA block across the notch, sends grants to
 eight transport engines and takes their completions along its south edge,
@@ -33,7 +33,7 @@ Clocks
      - divided from ``clk`` at its source, rising together with every
        other rising edge of ``clk`` at the block's pins
 
-These are the clocks of releases 1.4 and 1.4.1, the 1 GHz grade. Release 1.3.1 and
+These are the clocks of releases 1.4 to 1.6, the 1 GHz grade. Release 1.3.1 and
 earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
 (2.352 ns).
 
@@ -149,8 +149,9 @@ Pin order
 
 The grant and completion pins, 158 for each engine and 1,264 in all, lie
 along the south edge on M5 and M7 in engine order, engine 0 at the west
-end and engine 7 at the east end. Each engine's pins take about 32 um,
-with its completion pins after its grant pins. Place each engine so that
+end and engine 7 at the east end. Each engine's pins take 31.198 um in
+release 1.6 (33.777 um up to release 1.5), with its completion pins after
+its grant pins. Place each engine so that
 its wires to the block run to its own group of pins.
 
 Every port, with its edge, layer and position in order along each edge,
@@ -233,6 +234,106 @@ A March destroys the tables' contents, so the core reinitializes
 afterwards with each connection at ``DEFAULT_LIMIT``. Its run time is
 given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
+
+
+Changes from release 1.5
+========================
+
+Release 1.6 is release 1.5's function laid out again on a smaller L, so
+that four copies take less of the DPU. Its clocks, ports, port budgets,
+timing modes and the order of the ports along each edge are release
+1.5's. The outline, the pin positions, the bumps and every view change.
+
+- Outline. The die is the L (0, 0), (253.584, 0), (253.584, 115.560),
+  (117.504, 115.560), (117.504, 239.220), (0, 239.220), in um. The box is
+  253.584 x 239.220 um, 60,662 um2, against release 1.5's 274.212 x
+  249.480 um. The notch is 136.080 x 123.660 um, 0.054 um wider than
+  release 1.5's, so the descriptor cache that fills it is unchanged. The
+  L takes 43,835 um2, 85.0% of release 1.5's 51,589 um2.
+- Pins. Every port stays on its edge in release 1.5's order (*Pin
+  order*). The south edge carries the 1,264 grant and completion pins from
+  x 2.000 to 251.584 um, 31.198 um for each engine, at a pitch of 0.197 um
+  alternating between M5 and M7. The descriptor pins, ``clk`` and ``rst_n``
+  lie on the notch's south-facing edge, now at y 115.560 um (125.820 um
+  before), from x 119.504 um east. The AXI4-Lite pins, ``axi_clk`` and
+  ``axi_rst_n`` lie on its west-facing edge, now at x 117.504 um (138.186
+  um before), from y 117.560 um north. The test pins lie on the west edge
+  from y 6.000 to 67.472 um. Each engine's pins thus move west by up to
+  20.6 um, so the wires from the engines must be routed to the new groups.
+- Bumps. The block takes 8 VDD and 8 VSS bumps on the 50 um grid from its
+  lower left corner, where release 1.5 took 10 and 9. VDD bumps stand at
+  (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
+  (75, 175) and (25, 225) um, and VSS bumps at (75, 25), (175, 25),
+  (25, 75), (125, 75), (225, 75), (75, 125), (25, 175) and (75, 225) um.
+  The column at x = 125 um above the south leg now lies over the notch's
+  side and belongs to the chip. The block drops 1.41% at its workload's
+  power, and 1.64% on VDD and 2.12% on VSS at 1.25 times it (*IR
+  report*).
+- Register. ``REVISION`` reads 0x00000200: base 2 in bits [15:8] and metal
+  0 in bits [3:0]. A metal-only release on these base layers would read
+  0x00000201 and up. Release 1.5 reads 0x00000100.
+- Metal revisions. The four metal bits' nets are routed on M2 and M3, so
+  a metal revision of release 1.6 changes only the M1, M2, M3, V1 and V2
+  masks.
+- Views. The GDS, the LEF (outline and pin positions), the netlist, the
+  SPEF, the six Liberty models, the pin order and the spare map are new.
+  The spare plan gives 1,728 spare and tie cells in 64 clusters
+  (``doc/spare_map.csv``), against release 1.5's 1,674 in 62. The mode
+  SDC files hold the same budgets, but each port's delays now count from
+  a register of the new layout (``-reference_pin``).
+
+The models' figures move with the new layout. At SS in ``func``, against
+release 1.5's models, taking each arc's first table point (the smallest
+slew and load) and the larger of its rise and fall figures
+(``checks/liberty_compare.py``, 19,726 of 53,806 figures moved by more
+than 0.5 ps and 1%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - Release 1.5
+     - Release 1.6
+     - Change, arc by arc
+   * - Setup of ``gnt<e>_ready``
+     - 5.7 to 16.6
+     - 31.2 to 51.4
+     - +20.4 to +41.4
+   * - Clock to grant outputs, late
+     - 317.1 to 441.6
+     - 301.8 to 440.6
+     - -110.0 to +78.2
+   * - Clock to ``db_ready``, late
+     - 587.1
+     - 566.6
+     - -20.5
+   * - Setup of completion inputs
+     - -107.2 to 75.6
+     - -87.8 to 65.3
+     - -58.7 to +57.5
+   * - Setup of descriptor inputs
+     - -96.5 to 50.7
+     - -97.4 to 78.5
+     - -29.2 to +34.3
+   * - Clock to AXI4-Lite outputs, late
+     - 374.5 to 537.3
+     - 370.6 to 478.6
+     - -58.6 to +26.3
+   * - Setup of ``rst_n``
+     - -32.6
+     - -70.9
+     - -38.2
+   * - ``clk`` minimum period
+     - 955.6
+     - 952.1
+     - -3.5
+
+The ready inputs of the grant ports need 15 to 35 ps more setup than in
+release 1.5, and a ready input to its port's credit count is the block's
+worst setup path (run 30). Every arc stays inside its port budget in the block's own sign-off. Time
+the chip's side of each port again with the new models and place the four
+copies on the new outline.
 
 
 Changes from release 1.4.1

@@ -3,11 +3,12 @@ Jorunna-QPS Releases
 ====================
 
 Jorunna-QPS is the ordered queue-pair scheduler of an RDMA-offload DPU, a flat hard
-block on ASAP7 with nine SRAM macros. Its outline is a polygon in a 274.212 x 249.480 um
-box with the northeast 136.026 x 123.660 um notched out (*Jorunna-QPS Specification*,
-RTL freeze), and every release keeps it. Releases 1.0 to 1.3.1 run ``clk`` at 850 MHz
-(1.176 ns) and ``axi_clk`` at 425 MHz. Releases 1.4, 1.4.1 and 1.5 are the 1 GHz grade,
-with ``axi_clk`` at 500 MHz.
+block on ASAP7 with nine SRAM macros. Its outline is an L with the northeast corner
+notched out for the DMA block's descriptor cache. Releases 1.0 to 1.5 keep a 274.212 x
+249.480 um box with a 136.026 x 123.660 um notch (*Jorunna-QPS Specification*, RTL
+freeze), and release 1.6 an L of 85% of that area around the same notch (section
+Outline). Releases 1.0 to 1.3.1 run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at
+425 MHz. Releases 1.4 to 1.6 are the 1 GHz grade, with ``axi_clk`` at 500 MHz.
 
 Each release is one commit. You build its layout from that commit alone, and it is
 signed off from a clean clone. Every figure below names the run that measured it, and
@@ -15,6 +16,89 @@ signed off from a clean clone. Every figure below names the run that measured it
 through the SRAMs, rest on the macros' typical-only views and are estimates. Setup
 slack is that of the ``func`` and ``mbist`` modes, and hold slack that of ``func``,
 unless a row says otherwise.
+
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's function on a smaller L, because the DPU carries four of
+these blocks. The L takes 43,835 um2 (85.0% of release 1.5's 51,589 um2) in a 253.584 x
+239.220 um box (1.060:1) around release 1.5's notch, 0.054 um wider for the site grid. The
+legs follow from the macro stacks: the south leg is a 29.35 um port band under the pool
+banks, and the box is as wide as its area goal allows, which leaves 27.2 um between the
+context macros. In release 1.5 that channel was 45 um wide and held no logic, because the
+placer put the pipelines east of the schedule context. The ports keep their edges and
+their order, and the pins move with the edges. The RTL changes only the base field of
+``REVISION``, to 2, and every unit is proved equal to release 1.5's, the register block
+with reads of word 17 left out (``make unit-equiv``). The locked testbench runs as a copy
+with the expected base field at 2 (``make bench-source``).
+
+The plan was reviewed afresh (*Jorunna-QPS Design Review*, rows R6-1 to R6-7). The
+review found that the L starts at 53.5% utilization, not the requirements' 46% (R6-1),
+that the port band loses 12.5% of its area (R6-2; the placer holds it at 58.2%), that
+three bumps are lost above the south leg (R6-3; 8 bumps per rail against 10 and 9), and
+that no check held a metal revision to its layers (R6-4).
+
+The first layout (run 29) routed with no overflow and met timing, but its metal revision
+nets reached M7 and its spares fell to 1,296 cells. Run 30 placed each metal revision pair
+at the pins that its bit drives and held their nets to M2 and M3, and set the spare grid
+to 23 um for 64 clusters and 1,728 cells. Its trial metal revision changes only M1 to M3,
+V1 and V2, where release 1.5's changed M1 to M6 and V1 to V5. ``make
+base_revision_check`` closes row RV-6: where a base layer of the GDS differs from release
+1.5's rebuilt GDS, the base field read from the final netlist must be above release 1.5's,
+and a release 1.6 layout with the base field left at 1 fails it.
+
+The sign-off's ``frozen`` pin order check fails on release 1.6, because it names a pin's
+side by the nearest side of the bounding box, and release 1.6's notch is more than half
+of the box in each direction. Every port keeps its side of the L and its order
+(``make pin_order_compare``), and the item stands as a tool row in ``signoff/pending``, so
+the block's sign-off ends SIGNOFF OPEN and ``--release`` cannot pass.
+
+Release 1.6 is commit 9d64695 (runs 29 to 31).
+
+.. list-table:: Figures of release 1.6 (run 31)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - Specification, 1 GHz grade
+     - Release 1.6 (run 31)
+   * - L area, box, notch
+     - at most 43,851 um2, 1.05:1 to 1.15:1, at least 136.026 x 123.660 um
+     - 43,835 um2, 253.584 x 239.220 um (1.060:1), 136.080 x 123.660 um
+   * - Utilization of the L's core, final and start
+     -
+     - 56.3%, 53.5%
+   * - Setup slack, SS / TT / FF
+     - at least 0, and at least +20 ps at SS
+     - +28.8 / +109.6 / +153.1 ps
+   * - Hold slack, SS / TT / FF
+     - at least 0
+     - +21.0 / +15.2 / +7.6 ps
+   * - Logic power, total
+     - at most 8.960 mW
+     - 7.845 mW, 37.01 mW
+   * - IR drop at the workload; at 1.25 times, VDD / VSS
+     - at most 2.4%; at most 3% per rail
+     - 1.41%; 1.64% / 2.12%
+   * - SLVT share
+     - at most 28%
+     - 9.20%
+   * - Instances, spare and tie cells
+     - about 50,000; at least release 1.5's 1,674
+     - 49,488, 1,728 in 64 clusters
+   * - Hold cells, on scan inputs
+     -
+     - 1,555, 664
+   * - ``clk`` and ``axi_clk`` skew at SS (``make clock_report``)
+     -
+     - 65.8 ps, 30.9 ps
+   * - Masks that the trial metal revision changes
+     - M1 to M3, V1 and V2 at most
+     - M1, M2, M3, V1, V2
+   * - Mutants caught, all and control; coverage, lines and branches
+     - at least 85% and 70%; at least 90%
+     - 93.3%, 100%; 99.5%, 99.8%
 
 
 Release 1.5
@@ -702,7 +786,8 @@ Rebuilding a release
 
 Every release stays buildable from committed files. ``make release-1.0``,
 ``make release-1.1``, ``make release-1.2``, ``make release-1.3.1``,
-``make release-1.4`` and ``make release-1.4.1`` extract the release's commit into ``build/release-<release>`` and
+``make release-1.4``, ``make release-1.4.1`` and ``make release-1.5`` extract the release's
+commit into ``build/release-<release>`` and
 build its final layout there with that commit's own make at eight threads. Release 1.2
 runs ``make eco-views``, which builds release 1.1 and its metal-only ECO with the 1.2
 views, and the others run ``make final``. Each gives the released DEF byte for byte.

@@ -38,7 +38,9 @@ of the same block, with the core clock at 1 GHz (section Speed grade).
    * - Clock uncertainty
      - setup 3% of each period, hold 8 ps
    * - Starting utilization
-     - 46% of the L
+     - 46% of the L up to release 1.5; release 1.6 takes an L of at most
+       43,851 um2 (85% of release 1.5's) and starts at 53.5% (section
+       Outline)
    * - Static IR drop
      - at most 3% per rail at 1.25 times the workload's power
    * - Threshold voltages
@@ -1799,7 +1801,7 @@ unchanged, as release 1.4.1 had. Such a release must raise
 check in ``make signoff`` ties the field to the layout: where any base
 layer of the final GDS differs from the previous release's rebuilt GDS,
 the base field read from the final netlist must be above the one read
-from that release's netlist.
+from that release's netlist, and the metal field must be 0.
 
 Scan patterns must be generated from each revision's own netlist. While a
 bit is tied, some faults on the read gate that it enters cannot be tested,

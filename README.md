@@ -11,109 +11,107 @@ The grant FIFO depth is 6 (run 2).
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.5's routed layout. The context macros fill the west leg, the
-pool banks stand in facing pairs in the south leg above the grant and completion ports,
-and the northeast notch is left to the DMA block's descriptor cache.
+The picture is release 1.6's routed layout. The context macros fill the west leg, the
+pool banks stand in the south leg above the grant and completion ports, and the
+northeast notch is left to the DMA block's descriptor cache.
 
 ## Releases
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.5 | 2749c39 | the REVISION register, with the base layers laid out again from the changed RTL | 26 to 28 |
-| 1.4.1 | 2623ee1 | release 1.4's RTL laid out again with a buffer at every port pin, and Liberty models that pass their check | 24, 25 |
+| 1.6 | 9d64695 | release 1.5's function on an L of 85% of its area, base field 2 | 29 to 31 |
+| 1.5 | 2749c39 | the REVISION register, laid out again | 26 to 28 |
+| 1.4.1 | 2623ee1 | release 1.4 laid out again with a buffer at every port pin, and checked Liberty models | 24, 25 |
 | 1.4 | 72dbdb0 | the 1 GHz speed grade, release 1.3.1's RTL laid out again | 19 to 23 |
-| 1.3.1 | 3e72bb2 | release 1.3's layout with two more testbench runs, Liberty models of every mode and a proof against release 1.2 | 18 |
+| 1.3.1 | 3e72bb2 | release 1.3's layout with more testbench runs, Liberty models of every mode and a proof | 18 |
 | 1.3 | bf2235b | release 1.2's function with 152 more clock gates, laid out again | 14 to 17 |
 | 1.2 | 8e29998 | error counters that stop at bit 31, a metal-only change | 12, 13 |
 | 1.1 | 90f7393 | release 1.0 with 1,593 spare and tie cells | 10, 11 |
 | 1.0 | 2422842 | the first signed-off layout | 8, 9 |
 
-[Jorunna-QPS Releases](doc/releases.rst) tells what each release changed, with its
-figures and findings. Each run has a record in [runs/](runs/README.rst).
+[Jorunna-QPS Releases](doc/releases.rst) tells what each release changed, and
+[runs/](runs/README.rst) holds the run records.
 
 ## Targets
 
 Power and IR figures, and every timing figure through the SRAMs, rest on the macros'
 typical-only views and are estimates.
 
-| Target (limit) | 1.4.1 (run 25) | 1.5 (run 28) |
+| Target (limit) | 1.5 (run 28) | 1.6 (run 31) |
 |---|---|---|
+| L area (43,851 um2 for 1.6), box | 51,589 um2, 274.212 x 249.480 um | 43,835 um2, 253.584 x 239.220 um |
+| Utilization of the L's core, final and start | 47.6%, 46.0% | 56.3%, 53.5% |
 | Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
-| Setup slack SS / TT / FF (0, +20 ps at SS) | +26.8 / +116.6 / +159.0 ps | +40.5 / +124.5 / +168.0 ps |
-| Hold slack SS / TT / FF (0) | +17.2 / +13.4 / +8.6 ps | +17.0 / +11.7 / +7.4 ps |
-| Worst grant ready path, SS | +32.6 ps | +47.0 ps |
-| Port budgets | met | met |
-| Outputs with a buffer at the pin | 1,114 of 1,114 | 1,114 of 1,114 |
-| `liberty_check`, worst optimistic, pessimistic | pass, 0.02, 0.63 ps | pass, 0.01, 0.62 ps |
-| Logic power (8.960 mW), total | 7.898, 37.06 mW | 7.629, 36.80 mW |
-| IR drop at the workload (2.4%) | 1.59% | 1.59% |
-| IR drop at 1.25 times, VDD, VSS (3%) | 2.30%, 1.87% | 2.29%, 1.85% |
-| SLVT share (28%) | 5.48% | 4.82% |
-| Instances (about 50,000), spare and tie cells | 48,898, 1,458 | 48,744, 1,674 |
-| Hold cells, on scan inputs | 1,350, 617 | 1,505, 643 |
-| Skew of `clk`, `axi_clk`, SS | 70.4, 32.2 ps | 66.9, 51.1 ps |
-| Cycles per descriptor, per grant (5) | 4.034, 4.030 | 4.034, 4.030 |
-| Completion to next grant (12 cycles) | 10 | 10 |
-| Mutants caught, all, control (85%, 70%) | 93.3%, 100% | 93.3%, 100% |
-| Coverage, lines, branches (90%) | 99.5%, 99.8% | 99.5%, 99.8% |
-| REVISION register | none, SLVERR at 0x44 | 0x00000100 at 0x44, OKAY |
+| Setup slack SS / TT / FF (0, +20 ps at SS) | +40.5 / +124.5 / +168.0 ps | +28.8 / +109.6 / +153.1 ps |
+| Hold slack SS / TT / FF (0) | +17.0 / +11.7 / +7.4 ps | +21.0 / +15.2 / +7.6 ps |
+| Port budgets, outputs with a pin buffer | met, 1,114 of 1,114 | met, 1,114 of 1,114 |
+| `liberty_check` | pass | pass |
+| Logic power (8.960 mW), total | 7.629, 36.80 mW | 7.845, 37.01 mW |
+| IR drop at the workload (2.4%) | 1.59% | 1.41% |
+| IR at 1.25 times, VDD, VSS (3%); bumps per rail | 2.29%, 1.85%; 10, 9 | 1.64%, 2.12%; 8, 8 |
+| SLVT share (28%) | 4.82% | 9.20% |
+| Instances (about 50,000), spare and tie cells | 48,744, 1,674 | 49,488, 1,728 |
+| Cycles per descriptor, per grant (5); completion to grant (12) | 4.034, 4.030; 10 | 4.034, 4.030; 10 |
+| Mutants, control (85%, 70%); coverage (90%) | 93.3%, 100%; 99.5, 99.8% | 93.3%, 100%; 99.5, 99.8% |
+| Masks of a metal revision (M1 to M3, V1, V2) | M1 to M6, V1 to V5 | M1 to M3, V1, V2 |
+| REVISION | 0x00000100 | 0x00000200 |
 
 ## Status
 
-Release 1.5 is signed off: run 28 ran `make signoff` on a clean clone of commit 2749c39,
-and it exited 0 with SIGNOFF PASS for the block and for the trial metal revision and
-every project check passing. `--record` left `runs/signoff.csv` unchanged and `--release`
-passed. The figures of release 1.4.1 come from run 25 on commit 2623ee1, those of 1.5
-from run 28, whose layout is run 26's byte for byte. Releases 1.0 to 1.4.1 rebuilt byte
-for byte in run 28. Later commits change only documents.
+Release 1.6 is the layout of commit 9d64695. Run 31 ran `make signoff` on a clean clone
+of it, which exited 0 with every project check passing and SIGNOFF PASS for the trial
+metal revision. The block's sign-off ended SIGNOFF OPEN, because its `frozen` pin order
+check fails on a fault of the command, a tool row in `signoff/pending`: it names a
+pin's side by the nearest side of the bounding box, and release 1.6's notch is more than
+half the box, so the notch's pins move to other sides. `make
+pin_order_compare` stands in and finds every port on its side of the L in release 1.5's
+order. So release 1.6 is not signed off, and `--release` fails on that row alone.
+Release 1.5's figures are run 28's. Later commits change only documents.
 
-Release 1.5 closes review rows CR-2 (the registers tell releases apart from 1.5 on) and
-PB-7 (every layout stage times each input of a gate alone).
+Release 1.6 closes review row RV-6 (`make base_revision_check`).
 
 These items are open:
-- The `clk` skew is 66.9 ps and the `axi_clk` skew 51.1 ps at SS, because the
-  input-port registers take the clock one tree level higher for hold. Every timing
-  check holds, and the port skew is 38.5 ps.
-- Releases 1.0 to 1.4.1 cannot be told apart by their registers, and nothing ties the
-  base field to the layout (row RV-6).
-- `liberty_check` compares each arc at zero slew and 10 fF and each clock-pin table at
-  zero slew, and no other table point. The models' minimum period carries the setup
-  uncertainty and their pulse width no reconvergence credit.
-- The Liberty delay arcs carry no derate, so you must derate the block as the mode SDC
-  files do (*Jorunna-QPS Integration Notes*, Timing models).
+- The sign-off's pin order check, above.
+- Release 1.6 starts at 53.5% utilization, not the requirements' 46%, because of its
+  area target (row R6-1).
+- The `clk` skew is 65.8 ps at SS, because the input-port registers take the clock one
+  tree level higher for hold.
+- Releases 1.0 to 1.4.1 cannot be told apart by their registers.
+- `liberty_check` compares one table point per arc, and the Liberty arcs carry no
+  derate (*Jorunna-QPS Integration Notes*, Timing models).
 - Mutants 21 and 29 survive. They set bits that no output reads, but the sign-off's
   proof of that does not finish.
 - The equivalence holds with `scan_en` at 0 and an ideal gate, with the macros cut at
-  their wrappers and the top level left out. The register block's unit proof leaves
-  out word 17 (0x44).
-- The scheduler's pending-list, write and join words (about 600 flops) keep their
-  clocks, and 1,379 registers stand behind no gate.
-- 643 hold cells remain on scan inputs (`make hold_cells`).
-- DRC ran only on the windows that the sign-off chooses.
-- The spares' reach of 300 um is an estimate, and unused spares cannot be tested.
-- The counter bench cannot show from the ports in which cycle a counter stops (run 12).
+  their wrappers and the top level left out. The register block's unit proof against
+  release 1.5 leaves out reads of word 17 (0x44).
+- About 600 scheduler flops keep their clocks. 664 hold cells stand on scan inputs.
+- DRC ran only on the sign-off's windows. The spares' reach of 300 um is an estimate,
+  and unused spares cannot be tested.
+- The counter bench cannot show in which cycle a counter stops (run 12).
 
 ## Building and testing
 
 The test command, which CI runs, is `make ci`. It runs the bench, design rules,
 mutants and coverage beside the flow through placement, then the floorplan and scan
-check, the same check on spoiled metal revision cells, equivalence of the placed
-netlist, the early sign-off, the counter bench on the RTL, the lockstep gating test
+check, the same check on spoiled metal revision cells, the pin order comparison on
+spoiled pins, equivalence of the placed netlist, the early sign-off, the counter bench on the RTL, the lockstep gating test
 against release 1.2, and the wait list, completion tag and REVISION runs on their
 mutants, and prints what passed.
 
 `make signoff` builds the head from the sources to GDS and the hand-off views, rebuilds
-release 1.4.1 beside it for the `frozen` check, and runs the whole sign-off and the
-project's checks. It then makes the trial metal revision on a copy of the routed
-layout (`eco/`), signs it off with `signoff/jorunna_qps_eco_metal.toml` and runs its
-checks (`eco-metal-checks`). To sign a release off again, you clone its commit and run
-`make signoff` in the clone. `make release-<release>` rebuilds release 1.0, 1.1, 1.2,
-1.3.1, 1.4 or 1.4.1 from its commit in `build/release-<release>`, byte for byte.
-`build/` is never committed.
+release 1.5 beside it for the `frozen`, pin order and base revision checks, and runs the
+whole sign-off and the project's checks. It then makes the trial metal revision on a copy
+of the routed layout (`eco/`), signs it off with `signoff/jorunna_qps_eco_metal.toml` and
+runs its checks. The sign-off and the testbench runs take the locked testbench from
+`make bench-source`, a copy with the expected base field at 2, so they need `BUILD=build`.
+To sign a release off again, you clone its commit and run `make signoff` in the clone.
+`make release-<release>` rebuilds release 1.0 to 1.5 from its commit in
+`build/release-<release>`, byte for byte. `build/` is never committed.
 
 The flow's make targets are `synth`, `place`, `route`, `spares`, `final` and `views`,
 and the others are `timing_map`, `output_ports`, `sim-checks`, `figures`, `fpcheck`,
-`fpcheck-metal-cases`, `spare_check`, `floorplan_compare`, `hold_cells`,
+`fpcheck-metal-cases`, `spare_check`, `floorplan_compare`, `pin_order_compare`,
+`base_revision_check`, `congestion_map`, `hold_cells`,
 `power_breakdown`, `power_map`, `picture`,
 `pin_order`, `spare_map`, `counter-sim-rtl`, `counter-sim-netlist`, `counter-mutants`,
 `gating-test`, `gating-mutants`, `bench-run-<test>`, `bench-runs-mutants`,
@@ -121,7 +119,7 @@ and the others are `timing_map`, `output_ports`, `sim-checks`, `figures`, `fpche
 `liberty_check_mutant`, `gds_compare`, `eco-metal-final`, `eco-metal-checks` and
 `release-1.2-power`. Outside CI, `model` runs the protocol models, `formal` the intake
 proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with release
-1.4.1.
+1.5.
 
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Yosys, Verilator,
 KLayout and Python 3, SymbiYosys with Yices for `make formal` and `make unit-equiv`, and
