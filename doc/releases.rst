@@ -792,9 +792,10 @@ build its final layout there with that commit's own make at eight threads. Relea
 runs ``make eco-views``, which builds release 1.1 and its metal-only ECO with the 1.2
 views, and the others run ``make final``. Each gives the released DEF byte for byte.
 Release 1.3's layout is release 1.3.1's. To sign a release off again, you clone its
-commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23, 25 and 28 did.
+commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23, 25, 28, 31 and
+32 did.
 
-.. list-table:: Released layouts, rebuilt in run 28
+.. list-table:: Released layouts, rebuilt in run 31
    :header-rows: 1
    :widths: 16 18 30 36
 
@@ -802,9 +803,13 @@ commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23, 25 
      - Commit
      - Target
      - DEF (SHA-256, first digits)
+   * - 1.6
+     - 9d64695 and later
+     - ``make final`` in a clone
+     - 4d70e34810be83fd
    * - 1.5
      - 2749c39
-     - ``make final`` in a clone
+     - ``make release-1.5``
      - 89be507a652cb95e
    * - 1.4.1
      - 2623ee1

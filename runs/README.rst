@@ -39,6 +39,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 28  28-release-1.5                release     +40.5      0      +7.4    0        0    50,418 inst.
 29  29-outline-85                 route       +21.9      0      +10.0   0        0    50,624 inst.
 30  30-release-1.6-layout         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
+31  31-release-1.6-record         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -69,6 +70,8 @@ alone, and recorded its sign-off. Run 27 set every bit of its metal field on a t
 a metal-only change, and run 28 signed release 1.5 and its trial off from a clean clone.
 Run 29 laid release 1.6 out on the L of 85% of release 1.5's area and judged it at placement
 and global route, and run 30 placed the metal revision pairs at their loads, held their nets
-to M2 and M3, set the spare grid to 23 um and ran the whole sign-off on the layout.
+to M2 and M3, set the spare grid to 23 um and ran the whole sign-off on the layout. Run 31
+ran ``make signoff`` on a clean clone of 9d64695, which failed only on release 1.5's recorded
+rows, and recorded release 1.6's.
 From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
 stock blocks break.
