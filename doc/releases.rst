@@ -54,15 +54,21 @@ of the box in each direction. Every port keeps its side of the L and its order
 (``make pin_order_compare``), and the item stands as a tool row in ``signoff/pending``, so
 the block's sign-off ends SIGNOFF OPEN and ``--release`` cannot pass.
 
-Release 1.6 is commit 9d64695 (runs 29 to 31).
+Release 1.6 is commit 5c716ca (runs 29 to 32), whose layout is that of 9d64695. Run 31
+built 9d64695 with ``make signoff`` from a clean clone, which failed only on release 1.5's
+recorded rows, and recorded release 1.6's. Run 32 built 5c716ca the same way in 50 minutes,
+with the same layout byte for byte. ``make signoff`` exited 0: every project check passed,
+the trial's sign-off ended in SIGNOFF PASS, and the block's in SIGNOFF OPEN on the pin
+order row alone. ``--record`` left ``runs/signoff.csv`` as run 31 wrote it, and
+``--release`` failed on that row alone, since the release bars allow no open item.
 
-.. list-table:: Figures of release 1.6 (run 31)
+.. list-table:: Figures of release 1.6 (run 32)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Target
      - Specification, 1 GHz grade
-     - Release 1.6 (run 31)
+     - Release 1.6 (run 32)
    * - L area, box, notch
      - at most 43,851 um2, 1.05:1 to 1.15:1, at least 136.026 x 123.660 um
      - 43,835 um2, 253.584 x 239.220 um (1.060:1), 136.080 x 123.660 um
@@ -804,7 +810,7 @@ commit and run ``make signoff`` in the clone, as runs 9, 11, 13, 17, 18, 23, 25,
      - Target
      - DEF (SHA-256, first digits)
    * - 1.6
-     - 9d64695 and later
+     - 5c716ca
      - ``make final`` in a clone
      - 4d70e34810be83fd
    * - 1.5

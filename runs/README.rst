@@ -40,6 +40,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 29  29-outline-85                 route       +21.9      0      +10.0   0        0    50,624 inst.
 30  30-release-1.6-layout         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
 31  31-release-1.6-record         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
+32  32-release-1.6                release     +28.8      0      +7.6    0        0    51,216 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -72,6 +73,7 @@ Run 29 laid release 1.6 out on the L of 85% of release 1.5's area and judged it 
 and global route, and run 30 placed the metal revision pairs at their loads, held their nets
 to M2 and M3, set the spare grid to 23 um and ran the whole sign-off on the layout. Run 31
 ran ``make signoff`` on a clean clone of 9d64695, which failed only on release 1.5's recorded
-rows, and recorded release 1.6's.
+rows, and recorded release 1.6's. Run 32 built release 1.6's commit 5c716ca from a clean
+clone, with every check passing but the sign-off's pin order, which stands on a tool row.
 From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
 stock blocks break.

@@ -19,7 +19,7 @@ northeast notch is left to the DMA block's descriptor cache.
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.6 | 9d64695 | release 1.5's function on an L of 85% of its area, base field 2 | 29 to 32 |
+| 1.6 | 5c716ca | release 1.5's function on an L of 85% of its area, base field 2 | 29 to 32 |
 | 1.5 | 2749c39 | the REVISION register, laid out again | 26 to 28 |
 | 1.4.1 | 2623ee1 | release 1.4 laid out again with a buffer at every port pin, and checked Liberty models | 24, 25 |
 | 1.4 | 72dbdb0 | the 1 GHz speed grade, release 1.3.1's RTL laid out again | 19 to 23 |
@@ -37,7 +37,7 @@ northeast notch is left to the DMA block's descriptor cache.
 Power and IR figures, and every timing figure through the SRAMs, rest on the macros'
 typical-only views and are estimates.
 
-| Target (limit) | 1.5 (run 28) | 1.6 (run 31) |
+| Target (limit) | 1.5 (run 28) | 1.6 (run 32) |
 |---|---|---|
 | L area (43,851 um2 for 1.6), box | 51,589 um2, 274.212 x 249.480 um | 43,835 um2, 253.584 x 239.220 um |
 | Utilization of the L's core, final and start | 47.6%, 46.0% | 56.3%, 53.5% |
@@ -58,17 +58,18 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.6's layout is that of commit 9d64695, and its figures are run 31's. Run 31 ran
-`make signoff` on a clean clone of it: every check and project check passed but
-`record`, which held the new layout to release 1.5's rows, and `--record` then wrote
-release 1.6's rows into `runs/signoff.csv`. The block's `frozen` pin order check fails
-on a fault of the command, a tool row in `signoff/pending`: it names a pin's side by the
-nearest side of the bounding box, and release 1.6's notch is more than half the box, so
-the notch's pins move to other sides. `make pin_order_compare` stands in and finds every
-port on its side of the L in release 1.5's order. So the block's sign-off ends SIGNOFF
-OPEN, release 1.6 is not signed off, and `--release` cannot pass.
+Release 1.6 is commit 5c716ca, whose layout is that of 9d64695. Run 32 ran `make
+signoff` on a clean clone of it, which exited 0 with every project check passing and
+SIGNOFF PASS for the trial metal revision. The block's sign-off ended SIGNOFF OPEN, on
+one item: its `frozen` pin order check fails on a fault of the command, a tool row in
+`signoff/pending`. It names a pin's side by the nearest side of the bounding box, and
+release 1.6's notch is more than half the box, so the notch's pins move to other sides.
+`make pin_order_compare` stands in and finds every port on its side of the L in release
+1.5's order. So release 1.6 is not signed off, and `--release` fails on that item
+alone. `--record` left `runs/signoff.csv` unchanged. The figures of release 1.6 are run
+32's. Later commits change only documents.
 
-Release 1.6 closes review row RV-6 (`make base_revision_check`).
+Release 1.6 closes review rows RV-6 and R6-6 (`make base_revision_check`).
 
 These items are open:
 - The sign-off's pin order check, above.
