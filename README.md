@@ -58,16 +58,15 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.6 is commit 5c716ca, whose layout is that of 9d64695. Run 32 ran `make
+Release 1.6 is commit 5c716ca, with the layout of 9d64695. Run 32 ran `make
 signoff` on a clean clone of it, which exited 0 with every project check passing and
-SIGNOFF PASS for the trial metal revision. The block's sign-off ended SIGNOFF OPEN, on
+SIGNOFF PASS for the trial metal revision. The block's sign-off ended SIGNOFF OPEN on
 one item: its `frozen` pin order check fails on a fault of the command, a tool row in
 `signoff/pending`. It names a pin's side by the nearest side of the bounding box, and
 release 1.6's notch is more than half the box, so the notch's pins move to other sides.
 `make pin_order_compare` stands in and finds every port on its side of the L in release
-1.5's order. So release 1.6 is not signed off, and `--release` fails on that item
-alone. `--record` left `runs/signoff.csv` unchanged. The figures of release 1.6 are run
-32's. Later commits change only documents.
+1.5's order. So release 1.6 is not signed off, and `--release` fails on that item.
+`--record` left `runs/signoff.csv` unchanged. Release 1.6's figures are run 32's. Later commits change only documents.
 
 Release 1.6 closes review rows RV-6 and R6-6 (`make base_revision_check`).
 
@@ -85,8 +84,8 @@ These items are open:
 - The equivalence holds with `scan_en` at 0 and an ideal gate, with the macros cut at
   their wrappers and the top level left out. The register block's unit proof against
   release 1.5 leaves out reads of word 17 (0x44).
-- About 600 scheduler flops keep their clocks. 664 hold cells stand on scan inputs.
-- DRC ran only on the sign-off's windows. The spares' reach of 300 um is an estimate,
+- About 600 scheduler flops are ungated. 664 hold cells stand on scan inputs.
+- DRC ran on the sign-off's windows only. The spares' reach of 300 um is an estimate,
   and unused spares cannot be tested.
 - The counter bench cannot show in which cycle a counter stops (run 12).
 
