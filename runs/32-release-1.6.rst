@@ -102,6 +102,10 @@ Congestion, before and after: at global route release 1.5 (rebuilt) had no overf
 616,974 um of wire and a tightest area of 115% with 0.3% of the die above 100%; release 1.6
 has no overflow, 643,935 um and 123% with 2.1% (*runs/30-release-1.6-layout.rst*).
 
+Continuous integration (``.ci/run`` with an empty ``HOME`` on a clean clone of d6e5827, which
+differs from 5c716ca in documents only) passed all 11 steps in 295 s, the pin order
+comparison on spoiled pins among them.
+
 Unchecked
 ---------
 

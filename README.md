@@ -66,7 +66,8 @@ one item: its `frozen` pin order check fails on a fault of the command, a tool r
 release 1.6's notch is more than half the box, so the notch's pins move to other sides.
 `make pin_order_compare` stands in and finds every port on its side of the L in release
 1.5's order. So release 1.6 is not signed off, and `--release` fails on that item.
-`--record` left `runs/signoff.csv` unchanged. Release 1.6's figures are run 32's. Later commits change only documents.
+`--record` left `runs/signoff.csv` unchanged. Release 1.6's figures are run 32's.
+Later commits change only documents.
 
 Release 1.6 closes review rows RV-6 and R6-6 (`make base_revision_check`).
 
