@@ -155,9 +155,26 @@ context channel rule was set to a pool channel's width), ``fpcheck-metal-cases``
 ``revision-sim-netlist``, ``liberty_check`` (all six models), ``figures`` and
 ``eco-metal-checks``.
 
+Base revision check
+-------------------
+
+``make base_revision_check_mutant`` laid the head of the merge of the base revision check with
+this outline (fd0730a) out again with ``BASE_REVISION`` patched back to 1, in 13 minutes on a
+loaded machine, and the check failed on it as it must::
+
+  base_revision_check: FAIL base layers differ and the base field 01 against 01 is not above (313 s)
+  base revision 1: PASS the check fails on the head with base 1
+
+On this layout the check passed against the rebuilt release 1.5, and with the trial metal
+revision taken as a new release it failed on the metal field (``make
+base_revision_check_metal_case``)::
+
+  base_revision_check: PASS base layers differ, the base field 02 against 01 is above and the metal field is 0 (359 s)
+  base_revision_check: FAIL base layers differ and the metal field is f, not 0 (348 s)
+
 Unchecked
 ---------
 
-The trial's own sign-off and the base revision check did not run on this build; both run in
-``make signoff`` (run 31). The congestion map is drawn from guide boxes, which overstate a
+The trial's own sign-off did not run on this build; it runs in ``make signoff`` (runs 31
+and 32). The congestion map is drawn from guide boxes, which overstate a
 net's use of a tile, and it counts no track that the power straps take.
