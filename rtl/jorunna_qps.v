@@ -121,6 +121,7 @@ module jorunna_qps #(
   wire         bist_start_ack;
   wire         bist_start_err;
   wire         bist_busy;
+  wire         bist_starting;
   wire         bist_done;
   wire         bist_pass;
   wire [8:0]   bist_fail;
@@ -165,6 +166,7 @@ module jorunna_qps #(
   wire         cr_valid;
   wire [10:0]  cr_conn;
   wire         cr_ready;
+  wire         tag_release;
 
   // Grant ports
   wire [7:0]    gnt_push;
@@ -290,6 +292,7 @@ module jorunna_qps #(
     .deq_resp_next         (deq_resp_next),
     .deq_resp_empty        (deq_resp_empty),
     .tag_avail             (tag_avail),
+    .tag_release           (tag_release),
     .tag_next              (tag_next),
     .tag_take              (tag_take),
     .tag_take_conn         (tag_take_conn),
@@ -374,6 +377,7 @@ module jorunna_qps #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .bist_busy      (bist_busy),
+    .bist_starting  (bist_starting),
     .cpl_valid      (cpl_valid),
     .cpl_data       (cpl_data),
     .cr_valid       (cr_valid),
@@ -386,6 +390,7 @@ module jorunna_qps #(
     .tag_take_port  (tag_take_port),
     .tag_take_pi    (tag_take_pi),
     .free_tags      (free_tags),
+    .tag_release    (tag_release),
     .ev_cpl_drop    (ev_cpl_check_drop),
     .ev_cpl_overrun (ev_cpl_overrun),
     .ev_cpl_ignored (ev_cpl_ignored),
@@ -473,6 +478,7 @@ module jorunna_qps #(
     .bist_cmp          (bist_cmp),
     .bist_clear        (bist_clear),
     .macro_fail        ({cpl_bist_fail[1], intake_bist_fail[0], cpl_bist_fail[0], qm_bist_fail[4:1], sched_bist_fail[0], qm_bist_fail[0]}),
+    .bist_starting     (bist_starting),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),

@@ -6,6 +6,7 @@ module qps_completion (
   input  wire         scan_en,
   input  wire         core_ready,
   input  wire         bist_busy,
+  input  wire         bist_starting,
   input  wire [7:0]   cpl_valid,
   input  wire [191:0] cpl_data,
   output wire         cr_valid,
@@ -18,6 +19,7 @@ module qps_completion (
   input  wire [2:0]   tag_take_port,
   input  wire [15:0]  tag_take_pi,
   output wire [8:0]   free_tags,
+  output reg          tag_release,
   output wire         ev_cpl_drop,
   output reg  [3:0]   ev_cpl_overrun,
   output reg  [3:0]   ev_cpl_ignored,
@@ -64,6 +66,7 @@ module qps_completion (
   wire [255:0] pass_map;
   wire [15:0]  group_dup;
   wire         mark_dup;
+  wire         mark_dead;
   wire         mark_push;
   wire         mark_taken;
   wire         mark_load;
@@ -150,10 +153,12 @@ module qps_completion (
   reg          done_valid;
   reg          done_free;
   reg          done_dup;
+  reg          done_allocated;
   reg  [7:0]   done_tag;
   reg          drop_event;
   wire         done_tag_load;
   wire         done_tag_clk;
+  wire         done_released;
 
   // Credit queue
   reg  [2:0]   credit_slots;
@@ -208,7 +213,8 @@ module qps_completion (
   endfunction
 
   // Drop completions during the reset sweep and BIST
-  assign ignoring = ~core_ready | bist_busy;
+  // The BIST start counts as well, because bist_busy rises only at the edge that takes it.
+  assign ignoring = ~core_ready | bist_busy | bist_starting;
 
   // Capture at the pins, reusing a register drained this cycle
   assign accept = cpl_valid & ~{8{ignoring}} & (~input_full | grant);
@@ -339,6 +345,10 @@ module qps_completion (
     mark_stale <= winner_stale;
   end
 
+  // Mark a completion whose tag is free, or freed in this cycle, as one that can never pass
+  // It sets no pending bit, because a completion that cannot return credit must not hold back a
+  // free tag that the scheduler may have reserved.
+  assign mark_dead = ~tag_map[mark_cpl[7:0]] | (done_free & (done_tag == mark_cpl[7:0]));
   assign mark_dup = group_dup[mark_cpl[7:4]];
   assign mark_taken = take_now & (mark_cpl[7:0] == tag_next_q);
 
@@ -351,7 +361,8 @@ module qps_completion (
       integer     b;
 
       // Look up the duplicate in two steps and give the gate only the first, to keep its enable shallow
-      assign group_dup[i] = bits[mark_cpl[3:0]];
+      // A dead completion counts as a duplicate, so that it neither sets nor clears a bit.
+      assign group_dup[i] = bits[mark_cpl[3:0]] | mark_dead;
 
       assign pending_load = ~rst_n
                           | (mark_valid & ~group_dup[i] & (mark_cpl[7:4] == i))
@@ -383,7 +394,7 @@ module qps_completion (
   endgenerate
 
   // Queue entries that cannot be read at once
-  assign push_entry = {mark_stale | mark_taken, mark_dup, mark_port, mark_cpl};
+  assign push_entry = {mark_stale | mark_taken | mark_dead, mark_dup, mark_port, mark_cpl};
   assign memory_empty = (word_count == 8'd0) & ~read_pending;
   assign front_room_one = (front_count != 3'd4);
   assign front_room_two = (front_count < 3'd3);
@@ -658,6 +669,7 @@ module qps_completion (
 
   always @(posedge done_tag_clk) begin
     done_tag <= check_tag;
+    done_allocated <= check_allocated;
   end
 
   // Record the outcome for duplicates still queued behind it
@@ -691,6 +703,20 @@ module qps_completion (
   endgenerate
 
   assign ev_cpl_drop = drop_event;
+
+  // Tell the scheduler of each tag that becomes free to offer
+  // A duplicate that frees a tag held by a later completion leaves it held, and that completion
+  // releases it once it is dropped.
+  assign done_released = (done_free & ~(done_dup & pending_map[done_tag]))
+                       | (done_valid & ~done_dup & ~done_free & ~done_allocated);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tag_release <= 1'b0;
+    end else begin
+      tag_release <= done_released;
+    end
+  end
 
   // Queue credits for the scheduler
   assign credit_room = ~credit_slots[2] & ~(credit_slots[1] & check_valid);

@@ -73,7 +73,7 @@ module qps_csr (
   localparam [31:0] ID_VALUE = 32'h4A515053;
 
   // Revision of the base layers, and of the metal layers on them
-  localparam [7:0]  BASE_REVISION = 8'd2;
+  localparam [7:0]  BASE_REVISION = 8'd3;
   localparam [3:0]  METAL_REVISION = 4'd0;
   localparam        COUNTERS = 7;
 

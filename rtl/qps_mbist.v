@@ -17,6 +17,7 @@ module qps_mbist (
   output reg         bist_cmp,
   output reg         bist_clear,
   input  wire [8:0]  macro_fail,
+  output wire        bist_starting,
   output reg         bist_busy,
   output reg         bist_done,
   output reg         bist_pass,
@@ -48,6 +49,7 @@ module qps_mbist (
   assign start_new = bist_start_req & ~bist_start_ack;
   assign start_allowed = core_idle & core_ready & ~cfg_intake_enable & ~bist_busy;
   assign start = start_new & start_allowed;
+  assign bist_starting = start;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -29,6 +29,7 @@ module qps_scheduler #(
     // tags and credit
     input  wire         tag_avail,
     input  wire [7:0]   tag_next,
+    input  wire         tag_release,
     output wire         tag_take,
     output wire [10:0]  tag_take_conn,
     output wire [2:0]   tag_take_port,
@@ -1230,11 +1231,11 @@ module qps_scheduler #(
 
     // Reserve a tag for each selection
     // A held completion waits for its connection's grant, so that grant must never wait for a tag.
-    // The completion unit frees a tag before it offers the credit, so this count never exceeds its free tags.
-    // The count stops at 256, so a credit without a tag (only after a reset that missed the engines) cannot raise it.
-    wire       tag_plus_two = resolve_other & completion_read & ~select_take;
-    wire       tag_plus_one = ((resolve_other ^ completion_read) & ~select_take) | (resolve_other & completion_read & select_take);
-    wire       tag_minus_one = select_take & ~resolve_other & ~completion_read;
+    // The count rises only when the completion unit releases a tag that it will offer, so it never
+    // exceeds the tags offered. It stops at 256.
+    wire       tag_plus_two = resolve_other & tag_release & ~select_take;
+    wire       tag_plus_one = ((resolve_other ^ tag_release) & ~select_take) | (resolve_other & tag_release & select_take);
+    wire       tag_minus_one = select_take & ~resolve_other & ~tag_release;
     wire [8:0] tag_room_up = tag_room + 9'd1;
     wire [8:0] tag_room_up_two = tag_room + 9'd2;
     wire [8:0] tag_room_down = tag_room - 9'd1;
