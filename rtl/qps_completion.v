@@ -19,7 +19,7 @@ module qps_completion (
   input  wire [2:0]   tag_take_port,
   input  wire [15:0]  tag_take_pi,
   output wire [8:0]   free_tags,
-  output reg          tag_release,
+  output wire         tag_release,
   output wire         ev_cpl_drop,
   output reg  [3:0]   ev_cpl_overrun,
   output reg  [3:0]   ev_cpl_ignored,
@@ -158,7 +158,6 @@ module qps_completion (
   reg          drop_event;
   wire         done_tag_load;
   wire         done_tag_clk;
-  wire         done_released;
 
   // Credit queue
   reg  [2:0]   credit_slots;
@@ -640,7 +639,9 @@ module qps_completion (
   assign check_match = (inflight_rdata[10:0] == check_conn) & (inflight_rdata[13:11] == check_port);
 
   // Drop a queued duplicate only when the completion it followed returned credit
-  assign done_record = done_valid & (~done_dup | done_free);
+  // A completion whose tag was freed before its check records nothing, because the credit of the
+  // duplicate that freed the tag must still drop the duplicates queued behind it.
+  assign done_record = done_valid & ((~done_dup & done_allocated) | done_free);
   assign first_passed = (done_record & (done_tag == check_tag)) ? done_free : pass_map[check_tag];
   assign pass = check_valid & check_allocated & check_match & ~check_stale & ~(check_dup & first_passed);
 
@@ -707,16 +708,8 @@ module qps_completion (
   // Tell the scheduler of each tag that becomes free to offer
   // A duplicate that frees a tag held by a later completion leaves it held, and that completion
   // releases it once it is dropped.
-  assign done_released = (done_free & ~(done_dup & pending_map[done_tag]))
-                       | (done_valid & ~done_dup & ~done_free & ~done_allocated);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tag_release <= 1'b0;
-    end else begin
-      tag_release <= done_released;
-    end
-  end
+  assign tag_release = (done_free & ~(done_dup & pending_map[done_tag]))
+                     | (done_valid & ~done_dup & ~done_free & ~done_allocated);
 
   // Queue credits for the scheduler
   assign credit_room = ~credit_slots[2] & ~(credit_slots[1] & check_valid);
@@ -758,17 +751,17 @@ module qps_completion (
   assign first_group = lowest_index(group_free);
   assign first_index = group_index[first_group*4 +: 4];
 
-  // Hold the offered tag until it is taken, or withdraw it once a completion
-  // for it reaches the pending map
+  // Hold the offered tag until it is taken
+  // A completion for a free tag is dead and sets no pending bit, so it cannot take an offer back.
   always @(posedge clk) begin
     if (!rst_n) begin
       tag_avail_q <= 1'b0;
     end else if (tag_avail_q) begin
-      if (take_now | (mark_valid & (mark_cpl[7:0] == tag_next_q))) begin
+      if (take_now) begin
         tag_avail_q <= 1'b0;
       end
     end else begin
-      tag_avail_q <= (group_free != 16'd0) & ~(mark_valid & ({first_group, first_index} == mark_cpl[7:0]));
+      tag_avail_q <= (group_free != 16'd0);
     end
   end
 
