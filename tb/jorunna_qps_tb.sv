@@ -3876,6 +3876,123 @@ module jorunna_qps_tb;
     revision_read("REVISION after the register block reset");
   endtask
 
+  // BIST start edge
+
+  // One completion on an idle core is moved across the edge at which the BIST controller takes a
+  // start. The start reaches the controller five core edges after the write is issued here, so
+  // offsets -1 to 11 from the write cover six edges either side of it. A completion up to three
+  // edges ahead keeps the core busy at that edge and the start is refused. One that comes earlier
+  // is dropped before the start, and one at the edge or later must be ignored by the March.
+  localparam int EDGE_PORT = 3;
+  localparam bit [23:0] EDGE_WORD = {5'd0, 11'(8 * 122 + EDGE_PORT), 8'd77};
+  localparam int EDGE_LEAD = 2;
+  localparam int EDGE_FIRST = -1;
+  localparam int EDGE_LAST = 11;
+
+  // Present the completion an offset from the issue of a BIST start and count it
+  task automatic edge_trial(input int offset, output bit [1:0] resp, output bit [31:0] counts [4]);
+    bit [31:0] status;
+    string what;
+    what = $sformatf("completion %0d edges after the start's write", offset);
+    wait_idle(what);
+    clear_counters();
+    read_status(status);
+    if (status[1:0] != 2'b11 || status[2])
+      fail($sformatf("%s: STATUS reads %08h before the start, expected ready, idle and no March", what, status));
+
+    // Queue the completion, then issue the start at a rising edge of axi_clk
+    @(posedge axi_clk);
+    #(drive_delay);
+    inject(EDGE_PORT, EDGE_WORD, cycle + EDGE_LEAD + offset, KIND_NORMAL, 1'b1);
+    wait_cycles(EDGE_LEAD);
+    #(drive_delay);
+    axi_write(REG_BIST_CTRL, 32'h1, 4'hF, resp);
+    wait_cycles(60);
+    read_reg(REG_CPL_CREDITED, counts[0]);
+    read_reg(REG_CPL_DROPPED, counts[1]);
+    read_reg(REG_CPL_OVERRUN, counts[2]);
+    read_reg(REG_CPL_IGNORED, counts[3]);
+    phase($sformatf("%s: start answered %s, CPL_DROPPED %0d, CPL_IGNORED %0d", what, resp_name(resp), counts[1], counts[3]));
+    if (counts[0] != 0 || counts[2] != 0 || counts[1] + counts[3] != 1)
+      fail($sformatf("%s: CPL_CREDITED %0d, CPL_DROPPED %0d, CPL_OVERRUN %0d and CPL_IGNORED %0d for one completion with no tag out",
+                     what, counts[0], counts[1], counts[2], counts[3]));
+
+    // Let the March and the sweep end
+    if (resp == RESP_OKAY) begin
+      bist_guard = 1'b1;
+      wait_bist_done(what);
+      wait_core_ready(what);
+    end else if (resp != RESP_SLVERR) begin
+      fail($sformatf("%s: start answered %s", what, resp_name(resp)));
+    end
+  endtask
+
+  task automatic test_bist_start_edge();
+    bit [1:0] resps [$];
+    bit dropped [$];
+    bit [1:0] resp;
+    bit [31:0] counts [4];
+    int accept_index;
+    int first_refusal;
+    int refused;
+    int accepted;
+    int edge_offset;
+    string outcome;
+    max_cycles = 300000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off, grants on");
+
+    // Move the completion one edge a trial
+    phase($sformatf("one completion from %0d to %0d edges after the start's write, a trial each", EDGE_FIRST, EDGE_LAST));
+    for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++) begin
+      edge_trial(offset, resp, counts);
+      resps.push_back(resp);
+      dropped.push_back(counts[1] != 0);
+    end
+
+    // Take the acceptance edge as the first offset of the last run of accepted starts
+    accept_index = resps.size();
+    while (accept_index > 0 && resps[accept_index - 1] == RESP_OKAY)
+      accept_index--;
+    refused = 0;
+    foreach (resps[i])
+      if (resps[i] == RESP_SLVERR)
+        refused++;
+    accepted = resps.size() - accept_index;
+    if (refused == 0 || accepted == 0) begin
+      fail($sformatf("the window holds %0d refused and %0d accepted starts after the last refusal, so it misses the start's edge",
+                     refused, accepted));
+      return;
+    end
+    phase($sformatf("the start is taken with a completion %0d edges after its write, %0d offsets before it and %0d from it",
+                    EDGE_FIRST + accept_index, accept_index, accepted));
+    first_refusal = 0;
+    while (resps[first_refusal] != RESP_SLVERR)
+      first_refusal++;
+    for (int i = first_refusal; i < accept_index; i++)
+      if (resps[i] != RESP_SLVERR)
+        fail($sformatf("completion %0d edges from the start's edge: the start was accepted between refusals", i - accept_index));
+
+    // Check each offset against the acceptance edge
+    foreach (resps[i]) begin
+      edge_offset = i - accept_index;
+      if (edge_offset >= 0 && dropped[i])
+        fail($sformatf("completion %0d edges from the start's edge: the start was accepted and the completion was counted in CPL_DROPPED, not CPL_IGNORED",
+                       edge_offset));
+      else if (edge_offset < 0 && !dropped[i])
+        fail($sformatf("completion %0d edges from the start's edge: the start was %s and the completion was not counted in CPL_DROPPED",
+                       edge_offset, resps[i] == RESP_OKAY ? "accepted" : "refused"));
+      if (!dropped[i])
+        outcome = "ignored";
+      else if (edge_offset < 0 && resps[i] == RESP_OKAY)
+        outcome = "dropped before the start";
+      else
+        outcome = "dropped";
+      phase($sformatf("edge %0d: start %s, completion %s", edge_offset, resp_name(resps[i]), outcome));
+    end
+  endtask
+
   // run selection
   bit run_ready = 1'b0;
 
@@ -3998,12 +4115,20 @@ module jorunna_qps_tb;
     wait (run_ready);
     case (test_name)
       "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall",
-      "wait_lists", "completion_tags", "revision": ;
+      "wait_lists", "completion_tags", "revision", "bist_start_edge": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist_start_edge") begin
+      test_bist_start_edge();
+      finish_run();
+    end
   end
 
 endmodule
