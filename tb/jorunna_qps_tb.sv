@@ -3876,6 +3876,182 @@ module jorunna_qps_tb;
     revision_read("REVISION after the register block reset");
   endtask
 
+  // stray completions
+
+  // The host keeps the queues of connections 0 to 63 topped up, and each engine completes its own
+  // grants 10 to 40 cycles after taking them. Every other slot that the rate rule leaves on a port
+  // carries a stray for a connection of the next port, so each port presents one completion in
+  // every eight cycles and the completion queue fills. Completions then meet full input registers,
+  // and the overrun ones of the engines' own lose their tags for good, so FREE_TAGS falls.
+  localparam int STRAY_CONNECTIONS = 64;
+  localparam int STRAY_DEPTH = 20;
+  localparam int STRAY_LEAD_CYCLES = 200;
+  localparam int STRAY_SAMPLE_CYCLES = 256;
+  localparam int STRAY_AFTER_CYCLES = 1000;
+  localparam int STRAY_DRAIN_CYCLES = 12000;
+  localparam int STRAY_SETTLE_CYCLES = 1024;
+
+  // Stop the stream after 6,000 cycles
+  // FREE_TAGS first reads 4 or less about 4,000 cycles in and stays between 0 and 4 after that,
+  // where strays that hold back free tags can stop the completion path. The stream goes on for
+  // about 2,000 cycles there, and a correct block still has 25 to 30 tags when it ends. A stream
+  // of 9,000 cycles leaves about 17, and one of 30,000 leaves none, so no grant could follow it.
+  localparam int STRAY_STREAM_CYCLES = 6000;
+
+  bit stray_run = 1'b0;
+  bit stray_feed = 1'b0;
+  longint stray_count = 0;
+
+  // Keep every connection's queue topped up
+  // The queues hold more than the pool, so descriptors wait at the port whenever the pool is full.
+  task automatic stray_feeder();
+    while (stray_feed) begin
+      @(posedge clk);
+      for (int c = 0; c < STRAY_CONNECTIONS; c++)
+        if (model.depth(c) + host_inflight[c] < STRAY_DEPTH)
+          post(c, 1);
+    end
+  endtask
+
+  // Read the counters that the stream moves
+  task automatic stray_sample(output bit [31:0] free_tags, output bit [31:0] grants, output bit [31:0] credited,
+                              output bit [31:0] dropped, output bit [31:0] overrun);
+    read_reg(REG_FREE_TAGS, free_tags);
+    read_reg(REG_GRANTS, grants);
+    read_reg(REG_CPL_CREDITED, credited);
+    read_reg(REG_CPL_DROPPED, dropped);
+    read_reg(REG_CPL_OVERRUN, overrun);
+  endtask
+
+  // Report a failed check of the run even past the bench's limit on printed errors
+  // Unknown values on the grant ports can fill that limit first, and the counting checks must still show.
+  function automatic void stray_fail(string text);
+    if (bench_errors >= 60)
+      $display("ERROR [cycle %0d] %s", cycle, text);
+    fail(text);
+  endfunction
+
+  task automatic test_stray_completions();
+    longint start;
+    longint stream_start;
+    longint full_edge;
+    longint stop_edge;
+    longint low_edge;
+    longint presented_from;
+    longint grants_from;
+    longint accepted_from;
+    longint grants_at_end;
+    longint presented;
+    longint counted;
+    bit [31:0] free_tags;
+    bit [31:0] grants;
+    bit [31:0] credited;
+    bit [31:0] dropped;
+    bit [31:0] overrun;
+    bit [31:0] ignored;
+    bit [31:0] accepted;
+    bit [31:0] last_credited;
+    bit [31:0] last_dropped;
+    bit [31:0] last_grants;
+    max_cycles = 40000;
+    start_system();
+    set_ready_all(READY_HIGH);
+    cpl_delay_min = 10;
+    cpl_delay_max = 40;
+    clear_counters();
+    presented_from = cpl_presented_total;
+    grants_from = grant_total;
+    accepted_from = accepted_total;
+
+    // Start the host
+    phase($sformatf("%0d connections, queues topped up to %0d descriptors", STRAY_CONNECTIONS, STRAY_DEPTH));
+    stray_feed = 1'b1;
+    fork
+      stray_feeder();
+    join_none
+    wait_cycles(STRAY_LEAD_CYCLES);
+
+    // Run the stream and sample the counters
+    phase($sformatf("a stray in every free completion slot for %0d cycles", STRAY_STREAM_CYCLES));
+    stray_run = 1'b1;
+    stream_start = cycle;
+    full_edge = -1;
+    stop_edge = -1;
+    low_edge = -1;
+    last_credited = 0;
+    last_dropped = 0;
+    last_grants = 0;
+    while (cycle - stream_start < STRAY_STREAM_CYCLES) begin
+      wait_cycles(STRAY_SAMPLE_CYCLES);
+      stray_sample(free_tags, grants, credited, dropped, overrun);
+      if (full_edge < 0 && overrun != 0)
+        full_edge = cycle - stream_start;
+      if (low_edge < 0 && free_tags <= 4)
+        low_edge = cycle - stream_start;
+      if (credited == last_credited && dropped == last_dropped && grants == last_grants) begin
+        if (stop_edge < 0)
+          stop_edge = cycle - stream_start;
+      end else begin
+        stop_edge = -1;
+      end
+      last_credited = credited;
+      last_dropped = dropped;
+      last_grants = grants;
+      phase($sformatf("stream cycle %0d: FREE_TAGS %0d, GRANTS %0d, CPL_CREDITED %0d, CPL_DROPPED %0d, CPL_OVERRUN %0d",
+                      cycle - stream_start, free_tags, grants, credited, dropped, overrun));
+    end
+    stray_run = 1'b0;
+    grants_at_end = grant_total;
+    phase($sformatf("stream ended: %0d strays, first overrun by cycle %0d, FREE_TAGS 4 or less from cycle %0d",
+                    stray_count, full_edge, low_edge));
+    if (stop_edge >= 0)
+      stray_fail($sformatf("the completion path stopped: no credit, drop or grant from stream cycle %0d to its end, FREE_TAGS %0d",
+                     stop_edge, free_tags));
+
+    // Expect grants once the engines' completions return tags
+    wait_cycles(STRAY_AFTER_CYCLES);
+    phase($sformatf("%0d grants in the %0d cycles after the stream", grant_total - grants_at_end, STRAY_AFTER_CYCLES));
+    if (grant_total == grants_at_end)
+      stray_fail($sformatf("no grant in the %0d cycles after the stream ended", STRAY_AFTER_CYCLES));
+
+    // Stop the host and let the queues drain
+    stray_feed = 1'b0;
+    start = cycle;
+    while ((host_q.size() > 0 || host_presenting || model.queued_total > 0 || engine_backlog() > 0)
+           && cycle - start < STRAY_DRAIN_CYCLES)
+      @(posedge clk);
+    if (cycle - start >= STRAY_DRAIN_CYCLES)
+      stray_fail($sformatf("not drained %0d cycles after the host stopped: %0d posted, %0d queued, %0d completions at engines",
+                     STRAY_DRAIN_CYCLES, host_q.size(), model.queued_total, engine_backlog()));
+    else
+      phase($sformatf("queues drained and every grant completed %0d cycles after the host stopped", cycle - start));
+    wait_cycles(STRAY_SETTLE_CYCLES);
+
+    // Check the counting rules
+    presented = cpl_presented_total - presented_from;
+    stray_sample(free_tags, grants, credited, dropped, overrun);
+    read_reg(REG_CPL_IGNORED, ignored);
+    read_reg(REG_DB_ACCEPTED, accepted);
+    counted = longint'(credited) + longint'(dropped) + longint'(overrun) + longint'(ignored);
+    $display("COUNTERS [cycle %0d] stray completions: accepted %0d, grants %0d, credited %0d, dropped %0d, overrun %0d, ignored %0d, free tags %0d",
+             cycle, accepted, grants, credited, dropped, overrun, ignored, free_tags);
+    phase($sformatf("%0d completions presented, %0d the engines' own and %0d strays, %0d counted",
+                    presented, presented - stray_count, stray_count, counted));
+    if (counted != presented)
+      stray_fail($sformatf("%0d completions presented, but CPL_CREDITED %0d + CPL_DROPPED %0d + CPL_OVERRUN %0d + CPL_IGNORED %0d is %0d",
+                     presented, credited, dropped, overrun, ignored, counted));
+    if (longint'(grants) - longint'(credited) != TAGS - longint'(free_tags[8:0]))
+      stray_fail($sformatf("GRANTS %0d less CPL_CREDITED %0d is %0d, but 256 less FREE_TAGS %0d is %0d",
+                     grants, credited, longint'(grants) - longint'(credited), free_tags[8:0], TAGS - longint'(free_tags[8:0])));
+    if (grants != grant_total - grants_from)
+      stray_fail($sformatf("GRANTS reads %0d, %0d grants left the ports", grants, grant_total - grants_from));
+    if (accepted != accepted_total - accepted_from)
+      stray_fail($sformatf("DB_ACCEPTED reads %0d, %0d descriptors were taken at the port", accepted, accepted_total - accepted_from));
+    if (ignored != 0)
+      stray_fail($sformatf("CPL_IGNORED reads %0d with no sweep or March in the run", ignored));
+    phase($sformatf("%0d tags not returned once every grant was completed", TAGS - int'(free_tags[8:0])));
+  endtask
+
   // BIST start edge
 
   // One completion on an idle core is moved across the edge at which the BIST controller takes a
@@ -4115,7 +4291,7 @@ module jorunna_qps_tb;
     wait (run_ready);
     case (test_name)
       "workload", "latency", "reset_core", "reset_axi", "errors", "fairness", "bist", "directed", "backlog", "stall",
-      "wait_lists", "completion_tags", "revision", "bist_start_edge": ;
+      "wait_lists", "completion_tags", "revision", "stray_completions", "bist_start_edge": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4125,9 +4301,37 @@ module jorunna_qps_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "stray_completions") begin
+      test_stray_completions();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "bist_start_edge") begin
       test_bist_start_edge();
       finish_run();
+    end
+  end
+
+  // Fill each slot that the rate rule leaves free on a port with a stray
+  // The engine presents its own completion at the next edge when one is due, so this looks ahead
+  // from the falling edge and queues the stray only where it would not. The process comes after
+  // every other one, which leaves their random sequences as they were.
+  always @(negedge clk) begin
+    bit due;
+    if (stray_run && core_sync2 && core_sync1) begin
+      for (int e = 0; e < 8; e++) begin
+        due = 1'b0;
+        for (int i = 0; i < 4 && i < cpl_pending[e].size(); i++)
+          if (cpl_pending[e][i].due <= cycle)
+            due = 1'b1;
+        if (!due && cpl_inject[e].size() == 0 && cycle - last_cpl_edge[e] >= 8) begin
+          inject(e, {5'($urandom), 11'(8 * ($urandom % 8) + (e + 1) % 8), 8'($urandom)}, cycle, KIND_FORGED, 1'b0);
+          stray_count++;
+        end
+      end
     end
   end
 
