@@ -9,19 +9,22 @@ period=1.000
 if [ $# -gt 0 ]; then
   tests=("$@")
 else
-  tests=(workload latency reset_core reset_axi errors fairness bist directed backlog stall)
+  tests=(workload latency reset_core reset_axi errors fairness bist directed backlog stall stray_completions bist_start_edge)
 fi
 
 # Collect the design and bench sources from design.json
+# BENCH_RTL_DIR names another copy of rtl/, as BENCH_RUN_RTL_DIR does for make bench-run-NAME.
+rtl_dir=${BENCH_RTL_DIR:-rtl}
 sources=$(python3 -c '
-import json
+import json, sys
 d = json.load(open("design.json"))
-print(" ".join(d["files"] + d["bench"]["files"]))
-')
+rtl = [sys.argv[1] + f[3:] if f.startswith("rtl/") else f for f in d["files"]]
+print(" ".join(rtl + d["bench"]["files"]))
+' "$rtl_dir")
 cells=$(ls tb/macros/*.v | grep -v fakeram)
 
 mkdir -p "$build"
-echo "building the testbench in $build/obj"
+echo "building the testbench on $rtl_dir in $build/obj"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module jorunna_qps_tb \
     --timescale 1ns/1ps -j 4 -Mdir "$build/obj" $cells $sources > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
