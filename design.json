@@ -75,7 +75,9 @@
       "+test=backlog",
       "+test=stall",
       "+test=wait_lists",
-      "+test=completion_tags"
+      "+test=completion_tags",
+      "+test=stray_completions",
+      "+test=bist_start_edge"
     ]
   },
   "spec": "doc/specification.rst",
