@@ -75,9 +75,7 @@
       "+test=backlog",
       "+test=stall",
       "+test=wait_lists",
-      "+test=completion_tags",
-      "+test=stray_completions",
-      "+test=bist_start_edge"
+      "+test=completion_tags"
     ]
   },
   "spec": "doc/specification.rst",

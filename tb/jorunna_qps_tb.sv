@@ -3953,7 +3953,7 @@ module jorunna_qps_tb;
     bit [31:0] last_credited;
     bit [31:0] last_dropped;
     bit [31:0] last_grants;
-    max_cycles = 40000;
+    max_cycles = cycle + 40000;
     start_system();
     set_ready_all(READY_HIGH);
     cpl_delay_min = 10;
@@ -4114,7 +4114,7 @@ module jorunna_qps_tb;
     int accepted;
     int edge_offset;
     string outcome;
-    max_cycles = 300000;
+    max_cycles = cycle + 300000;
     start_system();
     set_ready_all(READY_HIGH);
     csr_write(REG_CTRL, 32'h2, RESP_OKAY, "CTRL intake off, grants on");
@@ -4235,6 +4235,7 @@ module jorunna_qps_tb;
     wait (run_ready);
     if (test_name == "bist") begin
       test_bist();
+      test_bist_start_edge();
       finish_run();
     end
   end
@@ -4275,6 +4276,7 @@ module jorunna_qps_tb;
     wait (run_ready);
     if (test_name == "completion_tags") begin
       test_completion_tags();
+      test_stray_completions();
       finish_run();
     end
   end

@@ -9,7 +9,7 @@ period=1.000
 if [ $# -gt 0 ]; then
   tests=("$@")
 else
-  tests=(workload latency reset_core reset_axi errors fairness bist directed backlog stall stray_completions bist_start_edge)
+  tests=(workload latency reset_core reset_axi errors fairness bist directed backlog stall)
 fi
 
 # Collect the design and bench sources from design.json

@@ -6,6 +6,8 @@ BENCH_RUN_RTL      = $(patsubst rtl/%,$(BENCH_RUN_RTL_DIR)/%,$(RTL))
 # The release's copy of the testbench (see the Makefile)
 BENCH_RUN_FILES    = $(BENCH_TB)
 BENCH_RUNS        := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+# The sign-off takes at most 12 runs, so these two run inside completion_tags and bist there
+BENCH_RUNS        += stray_completions bist_start_edge
 
 .PHONY: bench-runs-mutants $(addprefix bench-run-,$(BENCH_RUNS))
 
