@@ -40,6 +40,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # by 0.7 ps. The ECO therefore pads every endpoint that this timer reads under 10 ps.
 set eco_hold_target 10
 
+# Set the setup target
+# The specification's goal is 20 ps of setup slack at SS in func. This timer's worst setup slack
+# after the ECO and the final extraction's differed by 3.6 to 7.5 ps in runs 30, 34 and 36, so the
+# ECO repairs every scene that it reads under 25 ps.
+set eco_setup_target 25
+
 # Free the test pins for the electrical checks
 # test_mode and scan_en are held by case analysis in every mode, so the timer gives their nets no
 # slew, while sign-off judges the slew of every net. Slew and load are counted and repaired with
@@ -65,7 +71,7 @@ proc count_violations {} {
   foreach mode $::modes {
     foreach corner $::corners {
       set scene ${mode}_$corner
-      if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $::eco_hold_target} {
+      if {[worst_slack -max -scene $scene] < $::eco_setup_target || [worst_slack -min -scene $scene] < $::eco_hold_target} {
         incr count
       }
     }
@@ -122,13 +128,13 @@ hold_test_pins
 set setup_misses 0
 foreach mode $modes {
   foreach corner $corners {
-    if {[worst_slack -max -scene ${mode}_$corner] < 0} {
+    if {[worst_slack -max -scene ${mode}_$corner] < $eco_setup_target} {
       set setup_misses 1
     }
   }
 }
 if {$setup_misses} {
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $eco_setup_target
 }
 repair_hold $eco_hold_target
 

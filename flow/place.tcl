@@ -91,6 +91,55 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "place: $drivers output drivers and $buffers input buffers placed at their pins"
 
+# Pull each grant ready's logic to its pin
+# A ready input drives its port's FIFO pointers, count and clock-gate enables directly, within the
+# 325 ps that its budget leaves inside the block, while those registers take the scheduler's push
+# with over 150 ps to spare. Timing-driven placement can still leave them far from the ready pin
+# (86 um for port 7 in run 34), so the ready's cone, up to the registers and gates that it reaches,
+# is moved beside the pin and legalized there with the rest.
+proc ready_cone {net} {
+  set cone {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+for {set engine 0} {$engine < 8} {incr engine} {
+  set bterm [$block findBTerm gnt${engine}_ready]
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set cone [ready_cone [[$buffer findITerm Y] getNet]]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$core yMin] + 6 * $dbu}]
+  set distance 0
+  foreach inst $cone {
+    set location [$inst getLocation]
+    set distance [expr {max($distance, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
+    $inst setLocation $x $y
+  }
+  puts [format "place: gnt%d_ready cone of %d cells moved to its pin, from up to %.1f um away" \
+    $engine [llength $cone] [expr {double($distance) / $dbu}]]
+}
+
 # Place the metal revision cells beside the register block
 # Each bit's tie-high and tie-low sit side by side in one row, so that a change in metal and vias
 # alone can move the bit's net from one to the other. Each pair takes the free row span nearest the
