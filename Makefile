@@ -41,8 +41,8 @@ $(2)/patched: $$(BUILD)/stamps/$(1).sha
 endef
 
 # The release's copy of the testbench, with the base field that this release's REVISION reads
-# tb/ stays locked as it stood in release 1.5, which expects base 1, and this release reads base 2.
-# The copy is tb/ with EXPECTED_BASE_REVISION at 2 from a one-line patch without context lines, as
+# tb/ expects base 1, as it stood in release 1.5, and this release reads base 3.
+# The copy is tb/ with EXPECTED_BASE_REVISION at 3 from a one-line patch without context lines, as
 # the trial metal revision's testbench is made, and nothing else changed. design.json names the
 # copy's files by their path under build/, as eco/design.json does, so that the sign-off runs the
 # copy; its runs therefore need BUILD=build. Every target here that runs jorunna_qps_tb.sv takes it
@@ -144,6 +144,7 @@ $(eval $(call release_rule,1_3_1,1.3.1,3e72bb2,final,final))
 $(eval $(call release_rule,1_4,1.4,72dbdb0,final,final))
 $(eval $(call release_rule,1_4_1,1.4.1,2623ee1,final,final))
 $(eval $(call release_rule,1_5,1.5,2749c39,final,final))
+$(eval $(call release_rule,1_6,1.6,5c716ca,final,final))
 
 # Run release 1.2's power check in its own folder, for the breakdown and power map of release 1.3
 # The check needs release 1.2's patched copy of the RTL and testbench, which its make writes.
@@ -157,12 +158,12 @@ $(RELEASE_1_2_SIGNOFF)/power/instances.tsv: $(RELEASE_1_2_DEF)
 	  >> power.log 2>&1 || { tail -20 power.log; exit 1; }
 
 # Rebuild every result from the sources to GDS and the hand-off views of the head, with
-# release 1.5 beside it for the frozen check and the base revision check, the release's copy of the
+# release 1.6 beside it for the frozen check and the base revision check, the release's copy of the
 # testbench, and the trial metal revision with its patched RTL.
 # Then run the whole sign-off and the project's own checks on the head's final netlist and layout,
 # and after them the trial's sign-off and checks. Every step runs even after another fails.
 # Both design files name patched sources under build/, so the sign-off needs BUILD=build.
-signoff: views $(RELEASE_1_5_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-synth
+signoff: views $(RELEASE_1_6_DEF) $(BENCH_SRC_DONE) eco-metal-final eco-metal-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/jorunna_qps || status=1; \
 	$(MAKE) sim-checks || status=1; \

@@ -60,8 +60,8 @@ floorplan_compare:
 
 # Ports, sides and order along each side of the L against the release before
 # The sign-off's own pin order names a pin's side by the nearest side of the bounding box, which
-# moves the notch's pins to other sides on release 1.6's L, so this check stands in for it.
-PIN_ORDER_REFERENCE ?= $(RELEASE_1_5_DEF)
+# moves the notch's pins to other sides on the L, so this check stands beside it.
+PIN_ORDER_REFERENCE ?= $(RELEASE_1_6_DEF)
 .PHONY: pin_order_compare pin_order_compare_cases
 pin_order_compare:
 	@mkdir -p $(CHECKS_DIR)
@@ -229,8 +229,8 @@ timing_map:
 # testbench's revision test, run with a copy of the testbench that expects base 0 and metal 0, so
 # that each REVISION read prints the base field it found and any metal field other than 0.
 # It builds nothing of either layout, and a missing file or a value it cannot read fails it.
-BASE_REVISION_OLD_LABEL ?= release 1.5
-BASE_REVISION_OLD_FINAL ?= $(RELEASE_1_5_DIR)/build/final
+BASE_REVISION_OLD_LABEL ?= release 1.6
+BASE_REVISION_OLD_FINAL ?= $(RELEASE_1_6_DIR)/build/final
 BASE_REVISION_NEW_LABEL ?= the head
 BASE_REVISION_NEW_FINAL ?= $(FINAL_DIR)
 BASE_REVISION_DIR       ?= $(CHECKS_DIR)/base_revision
@@ -263,36 +263,36 @@ base_revision_check_metal_case: $(ECO_METAL_FINAL_GDS)
 	  exit 1; \
 	fi
 
-# Run the check on the head laid out with its base field left at 1, which must fail it
-# The head's RTL is copied and patched with tests/base_revision_1_rtl.patch, and its own make lays the
+# Run the check on the head laid out with its base field left at the release before's, which must fail it
+# The head's RTL is copied and patched with tests/base_revision_unchanged_rtl.patch, and its own make lays the
 # copy out through the final GDS in a build folder of its own. The check must fail on the base field,
 # and a check that cannot run does not count.
-BASE_REVISION_MUTANT_DIR := $(BUILD)/base_revision_1
+BASE_REVISION_MUTANT_DIR := $(BUILD)/base_revision_unchanged
 BASE_REVISION_MUTANT_SRC := $(BASE_REVISION_MUTANT_DIR)/src
 BASE_REVISION_MUTANT_RTL := $(addprefix $(BASE_REVISION_MUTANT_SRC)/,$(RTL))
-$(eval $(call content_stamp,base_revision_1_source,tests/base_revision_1_rtl.patch $(RTL)))
+$(eval $(call content_stamp,base_revision_unchanged_source,tests/base_revision_unchanged_rtl.patch $(RTL)))
 
-$(BASE_REVISION_MUTANT_SRC)/patched: $(BUILD)/stamps/base_revision_1_source.sha
-	@echo "base revision 1: copying rtl to $(BASE_REVISION_MUTANT_SRC)"
+$(BASE_REVISION_MUTANT_SRC)/patched: $(BUILD)/stamps/base_revision_unchanged_source.sha
+	@echo "base revision unchanged: copying rtl to $(BASE_REVISION_MUTANT_SRC)"
 	@rm -rf $(BASE_REVISION_MUTANT_SRC)
 	@mkdir -p $(BASE_REVISION_MUTANT_SRC)
 	@cp -r rtl $(BASE_REVISION_MUTANT_SRC)/
-	@echo "base revision 1: applying tests/base_revision_1_rtl.patch"
-	@patch -d $(BASE_REVISION_MUTANT_SRC) -p1 --no-backup-if-mismatch < tests/base_revision_1_rtl.patch
+	@echo "base revision unchanged: applying tests/base_revision_unchanged_rtl.patch"
+	@patch -d $(BASE_REVISION_MUTANT_SRC) -p1 --no-backup-if-mismatch < tests/base_revision_unchanged_rtl.patch
 	@touch $@
 
 base_revision_check_mutant: $(BASE_REVISION_MUTANT_SRC)/patched
-	@echo "base revision 1: laying out $(BASE_REVISION_MUTANT_SRC) in $(BASE_REVISION_MUTANT_DIR), log in $(BASE_REVISION_MUTANT_DIR)/make.log"
+	@echo "base revision unchanged: laying out $(BASE_REVISION_MUTANT_SRC) in $(BASE_REVISION_MUTANT_DIR), log in $(BASE_REVISION_MUTANT_DIR)/make.log"
 	@env -u MAKEFLAGS $(MAKE) --no-print-directory BUILD=$(BASE_REVISION_MUTANT_DIR) \
 	  RTL="$(BASE_REVISION_MUTANT_RTL)" THREADS=$(THREADS) final > $(BASE_REVISION_MUTANT_DIR)/make.log 2>&1 \
-	  || { tail -20 $(BASE_REVISION_MUTANT_DIR)/make.log; echo "base revision 1: FAIL the layout did not build"; exit 1; }
-	@status=0; $(MAKE) --no-print-directory base_revision_check BASE_REVISION_NEW_LABEL="the head with base 1" \
+	  || { tail -20 $(BASE_REVISION_MUTANT_DIR)/make.log; echo "base revision unchanged: FAIL the layout did not build"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory base_revision_check BASE_REVISION_NEW_LABEL="the head with base 2" \
 	  BASE_REVISION_NEW_FINAL=$(BASE_REVISION_MUTANT_DIR)/final BASE_REVISION_DIR=$(BASE_REVISION_MUTANT_DIR)/check \
 	  || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^base_revision_check: FAIL base layers differ and the base field' \
 	    $(BASE_REVISION_MUTANT_DIR)/check/base_revision_check.log; then \
-	  echo "base revision 1: PASS the check fails on the head with base 1"; \
+	  echo "base revision unchanged: PASS the check fails on the head with base 2"; \
 	else \
-	  echo "base revision 1: FAIL the check $$([ $$status -eq 0 ] && echo passed || echo 'could not judge') on the head with base 1"; \
+	  echo "base revision unchanged: FAIL the check $$([ $$status -eq 0 ] && echo passed || echo 'could not judge') on the head with base 2"; \
 	  exit 1; \
 	fi

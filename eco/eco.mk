@@ -62,8 +62,8 @@ eco-metal-equiv: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_DIR)/syn/jorunna_qps.synth.v
 	  EQ_NETLIST=$(ECO_METAL_FINAL_DIR)/jorunna_qps.v EQ_DIR=$(ECO_METAL_DIR)/final_equiv
 
 # Run the testbench's revision test on the trial's final netlist
-# The patched testbench expects the base field at 2 and the metal field at 0xF, so REVISION must read
-# 0x0000020F.
+# The patched testbench expects the base field at 3 and the metal field at 0xF, so REVISION must read
+# 0x0000030F.
 ECO_METAL_SIM_NETLIST ?= $(ECO_METAL_FINAL_DIR)/jorunna_qps.v
 eco-metal-sim: $(ECO_METAL_FINAL_GDS) $(ECO_METAL_SRC)/patched
 	$(MAKE) --no-print-directory revision-sim-netlist NETLIST=$(ECO_METAL_SIM_NETLIST) \

@@ -3,7 +3,7 @@
 @@ -74,7 +74,7 @@
  
    // Revision of the base layers, and of the metal layers on them
-   localparam [7:0]  BASE_REVISION = 8'd2;
+   localparam [7:0]  BASE_REVISION = 8'd3;
 -  localparam [3:0]  METAL_REVISION = 4'd0;
 +  localparam [3:0]  METAL_REVISION = 4'hF;
    localparam        COUNTERS = 7;

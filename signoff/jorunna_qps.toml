@@ -113,12 +113,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL, outputs tied low"
 
-# release 1.6 against release 1.5
-# The block is laid out again on a smaller L, so only the ports and their order are kept.
+# release 1.7 against release 1.6
+# The completion unit changes, so the block is laid out again on release 1.6's floorplan.
 [frozen]
-start = "$build/release-1.5/build/final/jorunna_qps.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.6 is laid out again on an L of 85% of release 1.5's area around the same notch, so its cells, placement, routing, pin shapes and outline are new, while its ports and their order along each edge stay those of release 1.5 for chip integration"
+start = "$build/release-1.6/build/final/jorunna_qps.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 changes the RTL of the completion unit, the scheduler's tag count and the BIST start, so its cells, placement and routing are new, while its outline, ports and pin shapes stay those of release 1.6 for chip integration"
 
 # speed grade: clk at 1 GHz and axi_clk at half of it in func and mbist
 # The locked limits bound the periods at 850 MHz; these goals hold the faster grade.

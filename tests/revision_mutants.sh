@@ -10,7 +10,7 @@ csr=rtl/qps_csr.v
 metal_bit=rtl/qps_metal_bit.v
 
 word="  localparam [13:0] WORD_REVISION = 14'd17;"
-base="  localparam [7:0]  BASE_REVISION = 8'd2;"
+base="  localparam [7:0]  BASE_REVISION = 8'd3;"
 metal="  localparam [3:0]  METAL_REVISION = 4'd0;"
 read_mapped="  assign read_mapped = (ar_word <= WORD_REVISION);"
 write_mapped="  assign write_mapped = (aw_word <= WORD_REVISION);"
@@ -30,8 +30,8 @@ add() {
   froms+=("$3")
   tos+=("$4")
 }
-add base_1 "$csr" "$base" "  localparam [7:0]  BASE_REVISION = 8'd1;"
-add base_3 "$csr" "$base" "  localparam [7:0]  BASE_REVISION = 8'd3;"
+add base_2 "$csr" "$base" "  localparam [7:0]  BASE_REVISION = 8'd2;"
+add base_4 "$csr" "$base" "  localparam [7:0]  BASE_REVISION = 8'd4;"
 add base_0 "$csr" "$base" "  localparam [7:0]  BASE_REVISION = 8'd0;"
 add metal_1 "$csr" "$metal" "  localparam [3:0]  METAL_REVISION = 4'd1;"
 add metal_8 "$csr" "$metal" "  localparam [3:0]  METAL_REVISION = 4'd8;"
