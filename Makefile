@@ -64,6 +64,7 @@ include tests/counter.mk
 include tests/gating/gating.mk
 include tests/equiv/equiv.mk
 include tests/bench_runs.mk
+include tests/completion_unit.mk
 include tests/revision.mk
 include eco/eco.mk
 
@@ -95,6 +96,7 @@ ci: $(BENCH_SRC_DONE)
 	step "equivalence of the placed netlist" $(MAKE) equiv EQ_NETLIST=$(BUILD)/place/jorunna_qps.v EQ_DIR=$(BUILD)/place/equiv; \
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
+	step "completion unit testbench on the RTL" $(MAKE) completion-unit; \
 	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
 	step "wait list and completion tag runs on their mutants" $(MAKE) bench-runs-mutants; \
 	step "REVISION runs on their mutants" $(MAKE) revision-mutants; \
