@@ -414,6 +414,33 @@ Found during verification
        ahead of the genuine one, with the genuine one dropped and with it
        credited to a later grant, against the reference model); covered
 
+   * - VF-2
+     - Engines complete each grant once, 10 to 40 cycles after taking it,
+       and every free slot of the completion rate on each port carries a
+       stray with a random tag and the next port's connection. The
+       completion FIFO fills and engines' own completions overrun, so free
+       tags fall. With four left, each was held in the pending map by a
+       queued stray, so none was offered, while the scheduler had reserved
+       one for a grant. That grant's connection held the credit at the
+       head of the credit queue, the full queue stopped the FIFO, and the
+       completion path stayed stopped until a core reset (release 1.6).
+     - serious
+     - A completion whose tag is free, or freed in that cycle, when it
+       reaches the pending map is dropped and sets no pending bit. The
+       scheduler counts a tag as free when the completion unit releases it
+       for allocation, not when a credit is read, so its reservations
+       never exceed the tags that the unit will offer (release 1.7).
+     - ``stray_completions`` (fails on release 1.6)
+   * - VF-3
+     - A completion presented at the edge at which the BIST controller
+       takes a start was captured, because the completion unit ignored
+       inputs from the registered ``bist_busy`` only. It was checked during
+       the March and counted in ``CPL_DROPPED``, while a start is refused
+       one edge earlier and the completion ignored one edge later.
+     - minor
+     - The completion unit also ignores completions in the cycle in which
+       the start is taken (release 1.7).
+     - ``bist_start_edge`` (fails on release 1.6)
 
 Release 1.2 change review
 =========================
@@ -1108,3 +1135,55 @@ again. Runs 29 and 30 are the layouts that decided it.
      - minor
      - The specification gives 47.5 um.
      - document
+
+Release 1.7 change review
+=========================
+
+Release 1.7 changes the completion unit's pending map, the scheduler's tag
+count and the completion input at a BIST start (rows VF-2 and VF-3). The
+change was reviewed afresh against the requirements, the specification and
+the change itself, by working duplicates, strays and tag takes and frees
+through each stage cycle by cycle, with directed and random simulations of
+the completion unit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - Tag 0 is live for connection 9 on port 1. A stray for tag 0 on the
+       wrong port holds its pending bit, and the engine's completion
+       queues behind it as a duplicate. The stray fails, a second stray
+       for tag 0 takes the pending bit, and the engine's duplicate queues
+       behind that. The engine's first completion is credited and frees
+       the tag. The second stray, dropped, wrote its failure into the pass
+       map over that credit, so once the tag went to connection 9's next
+       grant the engine's duplicate was credited to it (release 1.6 too).
+     - serious
+     - A completion whose tag was freed before its check records nothing
+       in the pass map.
+     - completion unit testbench, ``duplicate_after_free`` and ``random``
+       (fail on release 1.6)
+   * - R7-2
+     - In the first form of the change, strays on the lowest free tag at
+       every port's full rate withdrew its offer each cycle, so a reserved
+       grant waited with 255 tags free for as long as the strays lasted.
+     - minor
+     - An offer is withdrawn only when its tag is taken, since a stray for
+       a free tag no longer sets a pending bit.
+     - completion unit testbench, ``stray_storm``
+   * - R7-3
+     - In the first form of the change the tag release reached the
+       scheduler a cycle after the done stage, so with all 256 tags out a
+       ring connection's next grant came 12 cycles after the completion
+       that freed a tag, against 11.
+     - minor
+     - The scheduler takes the release in the done cycle, as it took the
+       credit before.
+     - no bench run measures this case; ``latency`` measures the
+       uncontended 10 cycles

@@ -627,8 +627,9 @@ carries. Both fields are read as unsigned numbers.
      - none
      - read as 0
 
-Release 1.5 reads 0x00000100. A metal-only change of release 1.5 would
-read 0x00000101, and the next set of base layers 0x00000200. Fifteen
+Release 1.5 reads 0x00000100, release 1.6 0x00000200 and release 1.7
+0x00000300. A metal-only change of release 1.7 would read 0x00000301, and
+the next set of base layers 0x00000400. Fifteen
 metal-only changes fit one base (metal 0x1 to 0xF). The sixteenth needs a
 new base instead, because the field would wrap to the base release's 0.
 
@@ -691,7 +692,8 @@ is accepted only while ``STATUS.core_idle`` is 1 and
 no effect on traffic. A start during traffic is therefore refused.
 
 From the cycle in which a start is accepted, no new enqueue, grant or
-completion begins. While the March runs, ``STATUS.bist_busy`` is 1,
+completion begins, and a completion presented at the edge that takes the
+start is counted in ``CPL_IGNORED``. While the March runs, ``STATUS.bist_busy`` is 1,
 ``db_ready`` is low, no grant is made, completions are counted in
 ``CPL_IGNORED``, and ``LIMIT`` and ``BIST_CTRL`` return SLVERR.
 

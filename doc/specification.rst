@@ -265,9 +265,14 @@ and port equal its own. It then frees the tag and decrements the
 outstanding count, and a parked connection goes to the pending list with
 its word. A completion that fails the check, or finds the outstanding
 count at 0, is dropped and counted and returns no credit. A 256-bit pending
-map is set when a completion is captured and cleared when it is processed,
-and drops a second completion for a tag whose first is still being
-processed. The rate at
+map holds back the tag of a completion that waits to be checked, so that no
+waiting completion meets a new owner of its tag, and drops a second
+completion for a tag whose first is still being processed. A completion
+whose tag is free when it reaches the pending map, or is freed in that
+cycle, can never return credit. It is marked to be dropped and sets no
+bit, so it holds back no tag. The scheduler counts a tag as free for its
+reservations only when the completion unit releases it for allocation, so
+a grant that has reserved a tag always finds one. The rate at
 which an engine may return completions, and the counters, are given in
 *Jorunna-QPS Interface*, section Completion ports.
 
@@ -1165,7 +1170,9 @@ tags and all 1,024 pool slots are free, the completion FIFO, the
 completion input registers and the grant FIFOs are empty, and no enqueue,
 grant or completion is in any pipeline stage. Otherwise the start is
 refused with SLVERR. In the cycle in which a start is accepted, new
-operations are blocked and ``bist_busy`` rises.
+operations are blocked and ``bist_busy`` rises. A completion presented at
+the edge that takes the start is ignored and counted like one presented
+during the March.
 
 While the March runs, ``db_ready`` is low and completions are dropped and
 counted. A March applies ten operations at each of 2,048 addresses, to all
