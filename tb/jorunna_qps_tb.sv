@@ -4050,6 +4050,288 @@ module jorunna_qps_tb;
     if (ignored != 0)
       stray_fail($sformatf("CPL_IGNORED reads %0d with no sweep or March in the run", ignored));
     phase($sformatf("%0d tags not returned once every grant was completed", TAGS - int'(free_tags[8:0])));
+    stray_stop();
+  endtask
+
+  // completion path stop
+
+  // The engines hold all but four tags, and failing completions on held tags queue up while the
+  // last 160 grants are made, since each grant costs the completion queue a read. Behind that
+  // backlog come connection 16's own completion, then those of 17 and 18, then a failing one on
+  // each free tag. Connections 259 to 261 and then 16 are posted and reserve the four free tags.
+  // Connection 16 comes last because each own completion frees a tag for the oldest waiting grant.
+  // Only its grant still waits once the three credits fill the credit queue, with its own credit
+  // at the head, held while it is in flight. A block whose queued failing completions hold back
+  // the free tags then gives it no tag and never reads the completion queue again.
+  localparam int STOP_FREE_TAGS = 4;
+  localparam int STOP_BURST_GRANTS = 160;
+  localparam int STOP_CONN = 16;
+  localparam int STOP_WAIT_CONN = 259;
+  localparam int STOP_MARK_CYCLES = 12;
+  localparam int STOP_GRANT_CYCLES = 1000;
+  localparam int STOP_SAMPLE_CYCLES = 64;
+  localparam int STOP_QUIET_CYCLES = 512;
+  localparam int STOP_STEP_CYCLES = 4000;
+  localparam int STOP_SETTLE_CYCLES = 256;
+
+  longint stop_forged = 0;
+
+  // Present a round at the next edge, one completion on each port in the mask, and wait out its eight cycles
+  task automatic stop_round(input bit [23:0] words [8], input bit [7:0] ports, input bit [7:0] own);
+    @(posedge clk);
+    #(drive_delay);
+    for (int e = 0; e < 8; e++)
+      if (ports[e]) begin
+        inject(e, words[e], cycle, own[e] ? KIND_NORMAL : KIND_FORGED, 1'b0);
+        if (!own[e])
+          stop_forged++;
+      end
+    wait_cycles(7);
+  endtask
+
+  // Take a connection's oldest held completion from its engine
+  function automatic bit [23:0] stop_take_held(int conn);
+    int index;
+    bit [23:0] word;
+    index = held_index(conn, 1);
+    if (index < 0) begin
+      stray_fail($sformatf("connection %0d holds no completion", conn));
+      return {5'd0, FORGED_CONN, 8'd0};
+    end
+    word = held[conn % 8][index];
+    held[conn % 8].delete(index);
+    return word;
+  endfunction
+
+  // Wait until a number of grants have left the ports since a mark
+  task automatic stop_wait_grants(input longint from, input int count, input string what);
+    longint start;
+    start = cycle;
+    while (grant_total - from < count && cycle - start < STOP_STEP_CYCLES)
+      @(posedge clk);
+    if (grant_total - from < count) begin
+      stray_fail($sformatf("%s: %0d grants after %0d cycles, expected %0d", what, grant_total - from, cycle - start, count));
+      finish_run();
+    end
+  endtask
+
+  // Read the completion counters and their sum
+  task automatic stop_counted(output longint counted, output bit [31:0] credited, output bit [31:0] dropped);
+    bit [31:0] overrun;
+    bit [31:0] ignored;
+    read_reg(REG_CPL_CREDITED, credited);
+    read_reg(REG_CPL_DROPPED, dropped);
+    read_reg(REG_CPL_OVERRUN, overrun);
+    read_reg(REG_CPL_IGNORED, ignored);
+    counted = longint'(credited) + longint'(dropped) + longint'(overrun) + longint'(ignored);
+  endtask
+
+  // Wait until every completion presented since a mark is counted, and fail once the counts stop
+  task automatic stop_watch(input longint presented_from, input string what);
+    longint counted;
+    longint presented;
+    longint last_counted;
+    longint changed_edge;
+    longint start;
+    bit [31:0] credited;
+    bit [31:0] dropped;
+    bit [31:0] free_tags;
+    start = cycle;
+    last_counted = -1;
+    changed_edge = cycle;
+    forever begin
+      stop_counted(counted, credited, dropped);
+      presented = cpl_presented_total - presented_from;
+      if (counted == presented) begin
+        phase($sformatf("%s: all %0d completions counted %0d cycles after the watch began", what, presented, cycle - start));
+        break;
+      end
+      if (counted != last_counted)
+        changed_edge = cycle;
+      last_counted = counted;
+      if (cycle - changed_edge >= STOP_QUIET_CYCLES) begin
+        read_reg(REG_FREE_TAGS, free_tags);
+        stray_fail($sformatf("%s: the completion path stopped, CPL_CREDITED %0d and CPL_DROPPED %0d unchanged from cycle %0d to %0d with %0d of %0d completions not counted and FREE_TAGS %0d",
+                             what, credited, dropped, changed_edge, cycle, presented - counted, presented, free_tags[8:0]));
+        break;
+      end
+      wait_cycles(STOP_SAMPLE_CYCLES);
+    end
+  endtask
+
+  task automatic stray_stop();
+    longint presented_from;
+    longint grants_from;
+    longint posted_edge;
+    longint granted_edge;
+    longint counted;
+    longint presented;
+    longint start;
+    int next;
+    int log_from;
+    int conn_grants_from;
+    int free_list [$];
+    bit [7:0] held_tags [$];
+    bit [23:0] words [8];
+    bit [7:0] ports;
+    bit [7:0] own;
+    bit [31:0] credited;
+    bit [31:0] dropped;
+    bit [31:0] overrun;
+    bit [31:0] ignored;
+    bit [31:0] grants;
+    bit [31:0] free_tags;
+    int second_tag;
+    max_cycles = cycle + 20000;
+    phase("completion path stop: reset, every engine holds its completions");
+
+    // Drop what the host still has to post, since the core reset empties the queues
+    host_q.delete();
+    host_presenting = 1'b0;
+    for (int c = 0; c < CONNECTIONS; c++)
+      host_inflight[c] = 0;
+    start_system();
+    set_ready_all(READY_HIGH);
+    for (int e = 0; e < 8; e++)
+      hold_mode[e] = 1'b1;
+    presented_from = cpl_presented_total;
+    grants_from = grant_total;
+    conn_grants_from = grants_seen[STOP_CONN];
+    stop_forged = 0;
+
+    // Hold the first tags without completions
+    @(posedge clk);
+    #(drive_delay);
+    phase($sformatf("hold %0d tags, one each for connections 0 to %0d", TAGS - STOP_FREE_TAGS - STOP_BURST_GRANTS,
+                    TAGS - STOP_FREE_TAGS - STOP_BURST_GRANTS - 1));
+    for (int c = 0; c < TAGS - STOP_FREE_TAGS - STOP_BURST_GRANTS; c++)
+      post(c, 1);
+    stop_wait_grants(grants_from, TAGS - STOP_FREE_TAGS - STOP_BURST_GRANTS, "first held tags");
+    for (int e = 0; e < 8; e++)
+      foreach (held[e][i])
+        held_tags.push_back(held[e][i][7:0]);
+
+    // Build the backlog with failing completions on held tags while the other grants are made
+    phase($sformatf("failing completions on all ports while %0d more grants are made", STOP_BURST_GRANTS));
+    @(posedge clk);
+    #(drive_delay);
+    for (int c = TAGS - STOP_FREE_TAGS - STOP_BURST_GRANTS; c < TAGS - STOP_FREE_TAGS; c++)
+      post(c, 1);
+    next = 0;
+    start = cycle;
+    while (grant_total - grants_from < TAGS - STOP_FREE_TAGS && cycle - start < STOP_STEP_CYCLES) begin
+      for (int e = 0; e < 8; e++) begin
+        words[e] = {5'd0, FORGED_CONN, held_tags[next % held_tags.size()]};
+        next++;
+      end
+      stop_round(words, 8'hFF, 8'h00);
+    end
+    stop_wait_grants(grants_from, TAGS - STOP_FREE_TAGS, "held tags");
+    for (int t = 0; t < TAGS; t++)
+      if (!model.tag_busy[t])
+        free_list.push_back(t);
+    if (free_list.size() != STOP_FREE_TAGS) begin
+      stray_fail($sformatf("%0d tags free once %0d grants are held, expected %0d", free_list.size(), TAGS - STOP_FREE_TAGS,
+                           STOP_FREE_TAGS));
+      finish_run();
+    end
+    phase($sformatf("%0d failing completions presented, tags %0d, %0d, %0d and %0d free", stop_forged,
+                    free_list[0], free_list[1], free_list[2], free_list[3]));
+
+    // Queue connection 16's completion, then those of 17 and 18, then a failing one for each free tag
+    ports = 8'h00;
+    own = 8'h00;
+    words[STOP_CONN % 8] = stop_take_held(STOP_CONN);
+    ports[STOP_CONN % 8] = 1'b1;
+    own[STOP_CONN % 8] = 1'b1;
+    stop_round(words, ports, own);
+    ports = 8'h00;
+    own = 8'h00;
+    for (int c = STOP_CONN + 1; c <= STOP_CONN + 2; c++) begin
+      words[c % 8] = stop_take_held(c);
+      ports[c % 8] = 1'b1;
+      own[c % 8] = 1'b1;
+    end
+    stop_round(words, ports, own);
+    ports = 8'h00;
+    foreach (free_list[i]) begin
+      words[4 + i] = {5'd0, FORGED_CONN, 8'(free_list[i])};
+      ports[4 + i] = 1'b1;
+    end
+    stop_round(words, ports, 8'h00);
+    wait_cycles(STOP_MARK_CYCLES);
+
+    // Post connections 259 to 261 and then connection 16, whose grant must find a tag
+    phase($sformatf("post connections %0d to %0d, then connection %0d", STOP_WAIT_CONN, STOP_WAIT_CONN + 2, STOP_CONN));
+    log_from = grant_log_conn.size();
+    @(posedge clk);
+    #(drive_delay);
+    for (int c = STOP_WAIT_CONN; c <= STOP_WAIT_CONN + 2; c++)
+      post(c, 1);
+    post(STOP_CONN, 1);
+    posted_edge = cycle;
+    while (grants_seen[STOP_CONN] - conn_grants_from < 2 && cycle - posted_edge < STOP_GRANT_CYCLES)
+      @(posedge clk);
+
+    // Check that the grant came while connection 16's completion was still queued, with a tag that was free
+    granted_edge = -1;
+    for (int i = log_from; i < grant_log_conn.size(); i++)
+      if (grant_log_conn[i] == STOP_CONN)
+        granted_edge = grant_log_edge[i];
+    if (granted_edge < 0) begin
+      stray_fail($sformatf("connection %0d had no grant in the %0d cycles after its descriptor, connections %0d to %0d had %0d",
+                           STOP_CONN, STOP_GRANT_CYCLES, STOP_WAIT_CONN, STOP_WAIT_CONN + 2, grant_log_conn.size() - log_from));
+    end else begin
+      read_reg(REG_CPL_CREDITED, credited);
+      second_tag = tags_held_tag(STOP_CONN, 1);
+      phase($sformatf("connection %0d granted tag %0d %0d cycles after its descriptor, CPL_CREDITED %0d",
+                      STOP_CONN, second_tag, granted_edge - posted_edge, credited));
+      if (credited != 0)
+        stray_fail($sformatf("CPL_CREDITED reads %0d after connection %0d's grant, so its completion was not still queued and the case is not reached",
+                             credited, STOP_CONN));
+      if (grant_log_conn.size() - log_from != 4 || grant_log_conn[log_from + 3] != STOP_CONN)
+        stray_fail($sformatf("connection %0d's grant was not the last of the four, so the case is not reached", STOP_CONN));
+      if (!(second_tag inside {free_list}))
+        stray_fail($sformatf("connection %0d's grant carries tag %0d, which was held", STOP_CONN, second_tag));
+    end
+    stop_watch(presented_from, "queued completions");
+
+    // Return every held completion
+    phase("the engines return their held completions");
+    for (int e = 0; e < 8; e++) begin
+      hold_mode[e] = 1'b0;
+      release_held(e);
+    end
+    start = cycle;
+    while (engine_backlog() > 0 && cycle - start < STOP_STEP_CYCLES)
+      @(posedge clk);
+    if (engine_backlog() > 0)
+      stray_fail($sformatf("%0d completions still at the engines %0d cycles after their release", engine_backlog(), STOP_STEP_CYCLES));
+    wait_cycles(STOP_SETTLE_CYCLES);
+    stop_watch(presented_from, "returned completions");
+
+    // Check the counting rules
+    presented = cpl_presented_total - presented_from;
+    stray_sample(free_tags, grants, credited, dropped, overrun);
+    read_reg(REG_CPL_IGNORED, ignored);
+    counted = longint'(credited) + longint'(dropped) + longint'(overrun) + longint'(ignored);
+    $display("COUNTERS [cycle %0d] completion path stop: grants %0d, credited %0d, dropped %0d, overrun %0d, ignored %0d, free tags %0d",
+             cycle, grants, credited, dropped, overrun, ignored, free_tags);
+    phase($sformatf("%0d completions presented, %0d own and %0d failing, %0d counted", presented, presented - stop_forged,
+                    stop_forged, counted));
+    if (counted != presented)
+      stray_fail($sformatf("%0d completions presented, but CPL_CREDITED %0d + CPL_DROPPED %0d + CPL_OVERRUN %0d + CPL_IGNORED %0d is %0d",
+                           presented, credited, dropped, overrun, ignored, counted));
+    if (longint'(grants) - longint'(credited) != TAGS - longint'(free_tags[8:0]))
+      stray_fail($sformatf("GRANTS %0d less CPL_CREDITED %0d is %0d, but 256 less FREE_TAGS %0d is %0d",
+                           grants, credited, longint'(grants) - longint'(credited), free_tags[8:0], TAGS - longint'(free_tags[8:0])));
+    if (credited != presented - stop_forged || dropped != stop_forged || overrun != 0 || ignored != 0)
+      stray_fail($sformatf("expected CPL_CREDITED %0d and CPL_DROPPED %0d with no overrun or ignored completion",
+                           presented - stop_forged, stop_forged));
+    if (free_tags[8:0] != TAGS)
+      stray_fail($sformatf("FREE_TAGS reads %0d once every grant was completed", free_tags[8:0]));
+    if (grants_seen[STOP_CONN] - conn_grants_from < 2)
+      stray_fail($sformatf("connection %0d's second grant was never made", STOP_CONN));
   endtask
 
   // BIST start edge
