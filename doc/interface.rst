@@ -29,7 +29,7 @@ first, then those of engine 1, and so on to engine 7.
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz
+     - core clock, 1 GHz
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +37,7 @@ first, then those of engine 1, and so on to engine 7.
    * - ``axi_clk``
      - in
      - 1
-     - register block clock, 425 MHz, divided from ``clk`` at its source
+     - register block clock, 500 MHz, divided from ``clk`` at its source
    * - ``axi_rst_n``
      - in
      - 1
