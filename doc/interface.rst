@@ -840,11 +840,13 @@ FIFO and nothing is dropped. When the ingress FIFO is full, ``db_ready``
 drops for all connections. Each grant frees a slot, and the intake then
 resumes in order.
 
-An activation that finds the pending list full is held in the same way
-until an entry frees, and ``db_ready`` can drop then as well. While
-``CTRL.grant_enable`` is 0 the pending list does not drain. Once it is
-full, the next activation holds the intake until grants are enabled
-again.
+An activation that finds the pending list full is enqueued and waits in a
+two-entry activation queue until an entry frees. Its slot counts as used
+in ``FREE_SLOTS``, and its connection reads as 0 (idle) in ``LIMIT``.
+Enqueues go on while that queue has room, and then wait in the ingress
+FIFO, so ``db_ready`` can drop then as well. While ``CTRL.grant_enable``
+is 0 the pending list does not drain. Once it is full, enqueues stop at the
+second activation that finds it full, until grants are enabled again.
 
 Stalled engine
 --------------

@@ -222,11 +222,13 @@ schedule word. An activation therefore costs no schedule-table access
 until its first grant. The tail register and the pending list hold the
 live copies of their connections' schedule words.
 
-When the pending list is full, an enqueue that would activate its
-connection is held until an entry frees. It does not join the ring through
-the table, because that read and write would take the schedule-table slot
-that the sustained rate needs. An unparked connection can still join the
-ring through the table while the list is full.
+When the pending list is full, an activation is enqueued and waits in the
+queue manager's two-entry activation queue until an entry frees. It does
+not join the ring through the table, because that read and write would
+take the schedule-table slot that the sustained rate needs. Enqueues go on
+while the activation queue has room, and then wait in the ingress FIFO. An
+unparked connection can still join the ring through the table while the
+list is full.
 
 A connection whose grant port has no room, counting grants already on
 their way to that port, is not granted in that round. It is planned that
