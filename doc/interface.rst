@@ -748,9 +748,11 @@ While the core is in reset and in its initialization sweep:
   had already applied the write, the sweep replaces it anyway.
 
 The sweep takes 2,048 core cycles after the core is out of reset. After it
-each connection is idle with the limit in ``DEFAULT_LIMIT``, no producer
-index baseline is set, all tags and pool slots are free, ``core_ready`` is
-1 and ``db_ready`` rises if the intake is enabled.
+each connection is idle, no producer index baseline is set, all tags and
+pool slots are free, ``core_ready`` is 1 and ``db_ready`` rises if the
+intake is enabled. Each connection gets the value that ``DEFAULT_LIMIT``
+holds when the sweep reaches it, so write ``DEFAULT_LIMIT`` before the
+reset or the March.
 
 Grants that left before the reset are forgotten by the block. The engines
 must be reset with the core, or discard every completion of a grant made
