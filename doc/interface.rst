@@ -749,10 +749,11 @@ While the core is in reset and in its initialization sweep:
 
 The sweep takes 2,048 core cycles after the core is out of reset. After it
 each connection is idle, no producer index baseline is set, all tags and
-pool slots are free, ``core_ready`` is 1 and ``db_ready`` rises if the
-intake is enabled. Each connection gets the value that ``DEFAULT_LIMIT``
-holds when the sweep reaches it, so write ``DEFAULT_LIMIT`` before the
-reset or the March.
+pool slots are free and ``core_ready`` is 1. If the intake is enabled,
+``db_ready`` then rises, and the first descriptor can be taken at edge
+B + 2,052. Each connection gets the value that ``DEFAULT_LIMIT`` holds when
+the sweep reaches it, so write ``DEFAULT_LIMIT`` before the reset or the
+March.
 
 Grants that left before the reset are forgotten by the block. The engines
 must be reset with the core, or discard every completion of a grant made
