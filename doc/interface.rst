@@ -517,8 +517,9 @@ completion FIFO.
 The counters are 32 bits wide. Any write to a counter clears it and
 returns OKAY. Events that reach a counter in the cycle of its clearing
 write are counted after the clear. Events reach the counters a few core
-cycles after they happen at the ports. Read them once traffic has
-stopped.
+cycles after the block processes them, which for a descriptor or
+completion that waits in the ingress or completion FIFO is later than at
+the port. Read them once traffic has stopped.
 
 The traffic counters (``DB_ACCEPTED``, ``GRANTS`` and ``CPL_CREDITED``)
 wrap at 2^32, so that you can take the difference of two readings. From
