@@ -497,8 +497,8 @@ Unlisted bits read as 0 and are ignored on write.
 Fields
 ------
 
-``STATUS.core_ready`` is 1 when the core is out of reset and has finished
-its initialization sweep. ``STATUS.core_idle`` is 1 when the ingress FIFO
+``STATUS.core_ready`` is 1 when the core is out of reset, has finished
+its initialization sweep and runs no March. ``STATUS.core_idle`` is 1 when the ingress FIFO
 and the doorbell register are empty, all 256 tags and all 1,024 pool slots
 are free, the completion FIFO, the completion input registers and the
 grant FIFOs are empty, and no enqueue, grant or completion is in any
