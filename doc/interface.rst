@@ -504,7 +504,8 @@ are free, the completion FIFO, the completion input registers and the
 grant FIFOs are empty, and no enqueue, grant or completion is in any
 pipeline stage. ``STATUS.bist_done`` is 1 once a March has ended since the
 last core reset, and ``STATUS.bist_pass`` is 1 when the last March found
-no fault.
+no fault. A core reset clears ``bist_done``, ``bist_pass`` and
+``BIST_FAIL``.
 
 The ``LIMIT`` read word gives the connection's state (0 idle, 1 pending,
 2 ring, 3 parked), its outstanding count and its limit, all taken at one
