@@ -587,8 +587,8 @@ Responses
    * - Write to DEFAULT_LIMIT or LIMIT with strobe 0 clear
      - OKAY
      - none
-   * - Read or write of LIMIT or BIST_CTRL while ``core_ready`` is 0 or
-       ``bist_busy`` is 1
+   * - Any read or write of LIMIT or BIST_CTRL, whatever its data and
+       strobes, while ``core_ready`` is 0 or ``bist_busy`` is 1
      - SLVERR
      - none, read data 0
    * - Write to BIST_CTRL with bit 0 and strobe 0 set, while
