@@ -700,7 +700,8 @@ completion begins. While the March runs, ``STATUS.bist_busy`` is 1,
 At the end of the March the core reinitializes as after a core reset
 (section Core reset alone). Then ``bist_busy`` is 0, ``bist_done`` is 1,
 ``bist_pass`` and ``BIST_FAIL`` give the result, and ``core_ready`` rises
-when the sweep ends. ``CTRL`` is not changed, so the intake stays
+when the sweep ends. A read at the end of the March can see ``bist_busy``
+and ``bist_done`` both at 1. ``CTRL`` is not changed, so the intake stays
 disabled until you enable it.
 
 A reset of ``axi_rst_n`` alone during a March does not end it. The March
