@@ -725,7 +725,9 @@ transfers of that domain can still complete at edges A and A + 1. Every
 ready and valid output of the domain is low from just after edge A + 1,
 and the domain's logic is reset at edge A + 2. A descriptor or an
 AXI4-Lite address or data taken at edge A or A + 1 is lost in the reset.
-A grant still offered after edge A + 1 is withdrawn without a transfer.
+Such a descriptor, or a completion presented at edge A or A + 1, may or
+may not be counted. A grant still offered after edge A + 1 is withdrawn
+without a transfer.
 
 If edge B is the first edge at which the port's reset is sampled high, the
 domain is out of reset from just after edge B + 1.
