@@ -83,9 +83,9 @@ Completion rate
 
 Each engine may present at most one completion in any eight consecutive
 ``clk`` cycles on its port. The completion ports have no ready, and this
-rule is what keeps them from losing completions. A completion that comes
-sooner can find its port's input register full and is then dropped and
-counted as an overrun.
+rule, with each grant completed exactly once, is what keeps them from
+losing completions. A completion that comes sooner can find its port's
+input register full and is then dropped and counted as an overrun.
 
 
 Port budgets and edges

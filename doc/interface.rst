@@ -306,8 +306,11 @@ Completion ports
 ================
 
 Each engine may present at most one completion in any eight consecutive
-cycles on its port. The eight ports are then always drained in time, and
-no completion is lost.
+cycles on its port. As long as every engine also completes each grant
+exactly once, the eight ports are always drained in time and no completion
+is lost. Completions that fail their checks take room in the completion
+FIFO as well. At a high rate they can fill it, and completions then find
+their port's register full and are counted in ``CPL_OVERRUN``.
 
 A completion that comes sooner, while its port's input register is still
 full, is dropped and counted in ``CPL_OVERRUN``. Whether a completion that
