@@ -298,8 +298,7 @@ A connection whose port has no room, counting grants already on their
 way to it, is not granted in that round. It leaves the ring for a wait
 list of its port. For each grant FIFO entry that frees, one connection
 returns from that list, in the order in which they were set aside, and is
-treated as newly eligible. The state of this change is given in
-*Jorunna-QPS Design Review*, row SR-4.
+treated as newly eligible.
 
 
 Completion ports

@@ -231,13 +231,12 @@ unparked connection can still join the ring through the table while the
 list is full.
 
 A connection whose grant port has no room, counting grants already on
-their way to that port, is not granted in that round. It is planned that
-such a connection moves to a wait list for its port, threaded through the
-same ring link, and that one connection returns through the pending list
-for each grant FIFO entry that frees. The state of that change is given
-in *Jorunna-QPS Design Review*, row SR-4. Without it, such a connection is
-passed over and stays on the ring, which costs a schedule read and write
-in each round.
+their way to that port, is not granted in that round. It moves to a wait
+list for its port, threaded through the same ring link, with the list's
+tail word in a register. For each grant FIFO entry that frees, one
+connection returns from the list, in the order in which they were set
+aside, through the pending list, or through the table when the pending
+list is full.
 
 Grant
 -----
@@ -330,11 +329,9 @@ The in-flight table takes a write for each grant and a read for each
 completion. The free list costs the pool a spill or a refill only when the
 free-pointer cache runs empty or full. The rate can fall below one grant
 every five cycles while unparked connections join the ring through the
-table because the pending list is full. Without the port wait lists, it
-also falls while a stalled engine's connections are passed over on the
-ring. A stalled engine does not block the other ports' grants. Its queued
-descriptors stay in the shared pool, however, and once the pool is full
-the intake stops for all connections.
+table because the pending list is full. A stalled engine does not block
+the other ports' grants. Its queued descriptors stay in the shared pool,
+however, and once the pool is full the intake stops for all connections.
 
 The measured cycles per enqueue and per grant of the sustained run
 (``+test=workload``) are given in the README.
