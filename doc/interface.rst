@@ -288,17 +288,22 @@ eligible connection whose port has room gets one grant in each round, in
 ring order. A connection that becomes eligible during a round is granted
 after that round, or at once while the ring is empty, in the order in
 which such connections became eligible, and joins the ring with that
-grant. Activations keep the order in which
-their descriptors were accepted. Where a connection becomes eligible in the
-cycle in which a round ends, it can be granted in either round. In a
-steady ring each member is granted once a round, in the same order in
-each round.
+grant. Activations keep the order in which their descriptors were
+accepted, unless one is set aside as below. Where a connection becomes
+eligible in the cycle in which a round ends, it can be granted in either
+round. While every port has room, each member of a steady ring is granted
+once a round, in the same order in each round.
 
 A connection whose port has no room, counting grants already on their
 way to it, is not granted in that round. It leaves the ring for a wait
-list of its port. For each grant FIFO entry that frees, one connection
-returns from that list, in the order in which they were set aside, and is
-treated as newly eligible.
+list of its port. An activation whose port has no room is set aside in
+the same way, and later activations overtake it. For each grant FIFO
+entry that frees, one connection returns from that list, in the order in
+which they were set aside, and is treated as newly eligible.
+
+A port can have no room while its engine holds ready high, when it gets
+more than ``GRANT_FIFO_DEPTH`` + 1 grants within its credit round trip of
+6 cycles or more (*Jorunna-QPS Specification*, section Grant FIFO depth).
 
 
 Completion ports

@@ -1813,11 +1813,20 @@ Grant FIFO depth
 ================
 
 ``GRANT_FIFO_DEPTH`` is the sizing parameter. It is planned at 4 and may be
-set from 2 to 8. It may not be smaller than the depth that lets one port
-take a grant in each cycle across its ready round trip. The scheduler
-holds ``GRANT_FIFO_DEPTH`` + 1 credits for each port (the FIFO and the
-output register), and a credit returns when a grant leaves the output
-register. After the first synthesis the parameter is set, within that
+set from 2 to 8. The scheduler holds ``GRANT_FIFO_DEPTH`` + 1 credits for
+each port (the FIFO and the output register). A grant takes its port's
+credit at its limit check, and the credit returns when the grant leaves
+the output register. While the engine keeps ready high, the credit can
+serve another check 6 cycles after the one that took it, or later when the
+grant waits for its dequeue, its tag or a join. At most six of a port's
+credits are then out at once: up to four grants between their check and
+their push into the port, which the selection never exceeds, and the
+grants pushed in the two cycles before, whose credits are on their way
+back. From a depth of 5, a port whose engine keeps ready high therefore
+always has room. At depths 2 to 4 it has none when it gets more than
+``GRANT_FIFO_DEPTH`` + 1 grants within its credit round trip, and its
+connections then go through the wait list, which changes the order of the
+ring. After the first synthesis the parameter is set, within that
 range, to the value whose placed cell count (fill, decap and tap cells
 excluded) comes nearest 50,000. Depth moves the count more than any other
 setting, by about 8,400 cells from 4 to 8. A deeper FIFO also absorbs
