@@ -41,6 +41,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 30  30-release-1.6-layout         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
 31  31-release-1.6-record         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
 32  32-release-1.6                release     +28.8      0      +7.6    0        0    51,216 inst.
+33  33-interface-figures          analysis    +28.8      -      +7.6    -        -    -
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -75,5 +76,7 @@ to M2 and M3, set the spare grid to 23 um and ran the whole sign-off on the layo
 ran ``make signoff`` on a clean clone of 9d64695, which failed only on release 1.5's recorded
 rows, and recorded release 1.6's. Run 32 built release 1.6's commit 5c716ca from a clean
 clone, with every check passing but the sign-off's pin order, which stands on a tool row.
+Run 33 rebuilt that layout, timed the paths between its two clocks and measured its clock
+trees and stalled-engine rate, and derived the RTL bounds that the interface gives.
 From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
 stock blocks break.
