@@ -39,10 +39,13 @@ earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
 
 The block has no synchronizer between the two domains. Paths from one to
 the other are timed as synchronous paths, and ``axi_clk`` must keep its
-phase to ``clk`` up to the block's pins. Any offset between the two at the
-pins is taken from the margin of those paths. The register block also
-counts core events on the assumption that each ``axi_clk`` edge coincides
-with a ``clk`` edge.
+phase to ``clk`` up to the block's pins. The block's constraints close
+those paths with the two clocks in phase at the pins, and the Liberty
+models have no arc between the two clocks, so timing the chip with the
+models cannot check the offset. ``axi_clk`` may reach its pin up to 10 ps
+after and 13 ps before ``clk`` (run 33). The register block also counts
+core events on the assumption that each ``axi_clk`` edge coincides with a
+``clk`` edge.
 
 In scan shift both clocks run at 100 MHz.
 
