@@ -11,9 +11,9 @@ The grant FIFO depth is 6 (run 2).
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.6's routed layout. The context macros fill the west leg, the
-pool banks stand in the south leg above the grant and completion ports, and the
-northeast notch is left to the DMA block's descriptor cache.
+The picture is release 1.6's routed layout, with the context macros in the west leg, the
+pool banks in the south leg above the ports and the notch left to the DMA block's
+descriptor cache.
 
 ## Releases
 
@@ -44,6 +44,7 @@ typical-only views and are estimates.
 | Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
 | Setup slack SS / TT / FF (0, +20 ps at SS) | +40.5 / +124.5 / +168.0 ps | +28.8 / +109.6 / +153.1 ps |
 | Hold slack SS / TT / FF (0) | +17.0 / +11.7 / +7.4 ps | +21.0 / +15.2 / +7.6 ps |
+| Skew, mean insertion at SS: `clk`; `axi_clk` | - | 65.8, 273.6; 30.9, 281.2 ps (run 33) |
 | Port budgets, outputs with a pin buffer | met, 1,114 of 1,114 | met, 1,114 of 1,114 |
 | `liberty_check` | pass | pass |
 | Logic power (8.960 mW), total | 7.629, 36.80 mW | 7.845, 37.01 mW |
@@ -52,31 +53,30 @@ typical-only views and are estimates.
 | SLVT share (28%) | 4.82% | 9.20% |
 | Instances (about 50,000), spare and tie cells | 48,744, 1,674 | 49,488, 1,728 |
 | Cycles per descriptor, per grant (5); completion to grant (12) | 4.034, 4.030; 10 | 4.034, 4.030; 10 |
+| Cycles per grant, one engine stalled | - | 4.005 (run 33) |
 | Mutants, control (85%, 70%); coverage (90%) | 93.3%, 100%; 99.5, 99.8% | 93.3%, 100%; 99.5, 99.8% |
 | Masks of a metal revision (M1 to M3, V1, V2) | M1 to M6, V1 to V5 | M1 to M3, V1, V2 |
 | REVISION | 0x00000100 | 0x00000200 |
 
 ## Status
 
-Release 1.6 is commit 5c716ca, with the layout of 9d64695. Run 32 ran `make
-signoff` on a clean clone of it, which exited 0 with every project check passing and
-SIGNOFF PASS for the trial metal revision. The block's sign-off ended SIGNOFF OPEN on
-one item: its `frozen` pin order check fails on a fault of the command, a tool row in
-`signoff/pending`. It names a pin's side by the nearest side of the bounding box, and
-release 1.6's notch is more than half the box, so the notch's pins move to other sides.
-`make pin_order_compare` stands in and finds every port on its side of the L in release
-1.5's order. So release 1.6 is not signed off, and `--release` fails on that item.
-`--record` left `runs/signoff.csv` unchanged. Release 1.6's figures are run 32's.
+Release 1.6 is commit 5c716ca, with the layout of 9d64695. Run 32's `make signoff` on a
+clean clone of it exited 0, with every project check passing and SIGNOFF PASS for the
+trial metal revision. The block's sign-off ended SIGNOFF OPEN on one item: its `frozen`
+pin order check fails on a fault of the command, a tool row in `signoff/pending`. It
+names a pin's side by the nearest side of the bounding box, which moves the pins of
+release 1.6's notch, more than half the box, to other sides. `make pin_order_compare`
+stands in and finds every port on its side of the L in release 1.5's order. Release 1.6
+is therefore not signed off, and `--release` fails. Its figures are run 32's unless a
+row names another run. It closes review rows RV-6 and R6-6 (`make base_revision_check`).
 Later commits change only documents.
-
-Release 1.6 closes review rows RV-6 and R6-6 (`make base_revision_check`).
 
 These items are open:
 - The sign-off's pin order check, above.
 - Release 1.6 starts at 53.5% utilization, not the requirements' 46%, because of its
   area target (row R6-1).
-- The `clk` skew is 65.8 ps at SS, because the input-port registers take the clock one
-  tree level higher for hold.
+- The input-port registers take `clk` one tree level higher for hold, which doubles its
+  skew.
 - Releases 1.0 to 1.4.1 cannot be told apart by their registers.
 - `liberty_check` compares one table point per arc, and the Liberty arcs carry no
   derate (*Jorunna-QPS Integration Notes*, Timing models).
@@ -105,7 +105,7 @@ whole sign-off and the project's checks. It then makes the trial metal revision 
 of the routed layout (`eco/`), signs it off with `signoff/jorunna_qps_eco_metal.toml` and
 runs its checks. The sign-off and the testbench runs take the locked testbench from
 `make bench-source`, a copy with the expected base field at 2, so they need `BUILD=build`.
-To sign a release off again, you clone its commit and run `make signoff` in the clone.
+To sign a release off again, run `make signoff` in a clone of its commit.
 `make release-<release>` rebuilds release 1.0 to 1.5 from its commit in
 `build/release-<release>`, byte for byte. `build/` is never committed.
 
@@ -128,5 +128,4 @@ the Debian package rumur for `make model`. CI installs make, patch, Python 3 and
 Verilator from Debian when they are missing. Synthesis, place and route, simulation and
 equivalence run on the tools that [tools/README.rst](tools/README.rst) names.
 
-The specification, interface, integration notes, pin order, spare map, IR report and
-design review are in `doc/`.
+The specification, interface, integration notes and the other documents are in `doc/`.
