@@ -390,6 +390,11 @@ outstanding count in the ``LIMIT`` read word that is lower than the
 engine's own count. The three counting rules above still hold, so they
 do not reveal it.
 
+A completion that carries a free tag also withdraws the tag that the
+block offers to the next grant, which then waits for another. The time
+bound of section Limit access holds only while every engine completes each
+grant exactly once.
+
 
 Registers
 =========
@@ -681,8 +686,12 @@ from the next limit check.
 
 A limit access waits for a spare schedule-context cycle. After 32 core
 cycles of waiting it takes the next read and write slots ahead of all
-traffic, and it always completes. The longest response time measured by
-the bench is given in the README.
+traffic, after any grant of its connection already under way, and it
+always completes. A LIMIT access is answered within 74 core cycles of its
+acceptance (run 33). It can take longer behind the response to the
+previous access on its channel, behind an access on the other channel
+that goes first, and in the first 128 core cycles after a register block
+reset.
 
 Writes are applied in the order in which they are accepted, so a
 ``LIMIT`` write that follows a ``LIMIT_SEL`` write acts on the new
