@@ -272,7 +272,10 @@ that no other outstanding grant carries, the connection number and the
 descriptor as it was accepted.
 
 While ``CTRL.grant_enable`` is 0, no new grant is made, and grants already
-made still leave. While all 256 tags are outstanding, no grant is made.
+made still leave. A grant already selected when the write that clears
+``grant_enable`` takes effect can still be made, up to 35 core cycles after
+that write's response (run 33). While all 256 tags are outstanding, no
+grant is made.
 
 A grant made into an empty port whose output register is free appears at
 the port in the next cycle. Each port holds up to ``GRANT_FIFO_DEPTH``
@@ -392,8 +395,8 @@ do not reveal it.
 
 A completion that carries a free tag also withdraws the tag that the
 block offers to the next grant, which then waits for another. The time
-bound of section Limit access holds only while every engine completes each
-grant exactly once.
+bounds of sections Grant ports and Limit access hold only while every
+engine completes each grant exactly once.
 
 
 Registers
