@@ -137,6 +137,8 @@ bound above was exceeded::
     for its connection
   selection to resolution: 11 cycles (14 in completion_tags, whose forged completions withdraw tags)
   credit round trip: 6 cycles at the least; no check found a ready engine's port without room
+  first edge with db_ready high after each of the five core resets of reset_core, reset_axi
+    and bist: B + 2052
 
 A directed bench outside the build showed the behaviour that the documents now describe::
 
