@@ -29,7 +29,7 @@ first, then those of engine 1, and so on to engine 7.
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz
+     - core clock, 1 GHz
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +37,7 @@ first, then those of engine 1, and so on to engine 7.
    * - ``axi_clk``
      - in
      - 1
-     - register block clock, 425 MHz, divided from ``clk`` at its source
+     - register block clock, 500 MHz, divided from ``clk`` at its source
    * - ``axi_rst_n``
      - in
      - 1
@@ -272,7 +272,10 @@ that no other outstanding grant carries, the connection number and the
 descriptor as it was accepted.
 
 While ``CTRL.grant_enable`` is 0, no new grant is made, and grants already
-made still leave. While all 256 tags are outstanding, no grant is made.
+made still leave. A grant already selected when the write that clears
+``grant_enable`` takes effect can still be made, up to 35 core cycles after
+that write's response (run 33). While all 256 tags are outstanding, no
+grant is made.
 
 A grant made into an empty port whose output register is free appears at
 the port in the next cycle. Each port holds up to ``GRANT_FIFO_DEPTH``
@@ -288,26 +291,33 @@ eligible connection whose port has room gets one grant in each round, in
 ring order. A connection that becomes eligible during a round is granted
 after that round, or at once while the ring is empty, in the order in
 which such connections became eligible, and joins the ring with that
-grant. Activations keep the order in which
-their descriptors were accepted. Where a connection becomes eligible in the
-cycle in which a round ends, it can be granted in either round. In a
-steady ring each member is granted once a round, in the same order in
-each round.
+grant. Activations keep the order in which their descriptors were
+accepted, unless one is set aside as below. Where a connection becomes
+eligible in the cycle in which a round ends, it can be granted in either
+round. While every port has room, each member of a steady ring is granted
+once a round, in the same order in each round.
 
 A connection whose port has no room, counting grants already on their
 way to it, is not granted in that round. It leaves the ring for a wait
-list of its port. For each grant FIFO entry that frees, one connection
-returns from that list, in the order in which they were set aside, and is
-treated as newly eligible. The state of this change is given in
-*Jorunna-QPS Design Review*, row SR-4.
+list of its port. An activation whose port has no room is set aside in
+the same way, and later activations overtake it. For each grant FIFO
+entry that frees, one connection returns from that list, in the order in
+which they were set aside, and is treated as newly eligible.
+
+A port can have no room while its engine holds ready high, when it gets
+more than ``GRANT_FIFO_DEPTH`` + 1 grants within its credit round trip of
+6 cycles or more (*Jorunna-QPS Specification*, section Grant FIFO depth).
 
 
 Completion ports
 ================
 
 Each engine may present at most one completion in any eight consecutive
-cycles on its port. The eight ports are then always drained in time, and
-no completion is lost.
+cycles on its port. As long as every engine also completes each grant
+exactly once, the eight ports are always drained in time and no completion
+is lost. Completions that fail their checks take room in the completion
+FIFO as well. At a high rate they can fill it, and completions then find
+their port's register full and are counted in ``CPL_OVERRUN``.
 
 A completion that comes sooner, while its port's input register is still
 full, is dropped and counted in ``CPL_OVERRUN``. Whether a completion that
@@ -382,6 +392,11 @@ in ``FREE_TAGS`` while the engine still holds its grant, and as an
 outstanding count in the ``LIMIT`` read word that is lower than the
 engine's own count. The three counting rules above still hold, so they
 do not reveal it.
+
+A completion that carries a free tag also withdraws the tag that the
+block offers to the next grant, which then waits for another. The time
+bounds of sections Grant ports and Limit access hold only while every
+engine completes each grant exactly once.
 
 
 Registers
@@ -497,14 +512,15 @@ Unlisted bits read as 0 and are ignored on write.
 Fields
 ------
 
-``STATUS.core_ready`` is 1 when the core is out of reset and has finished
-its initialization sweep. ``STATUS.core_idle`` is 1 when the ingress FIFO
+``STATUS.core_ready`` is 1 when the core is out of reset, has finished
+its initialization sweep and runs no March. ``STATUS.core_idle`` is 1 when the ingress FIFO
 and the doorbell register are empty, all 256 tags and all 1,024 pool slots
 are free, the completion FIFO, the completion input registers and the
 grant FIFOs are empty, and no enqueue, grant or completion is in any
 pipeline stage. ``STATUS.bist_done`` is 1 once a March has ended since the
 last core reset, and ``STATUS.bist_pass`` is 1 when the last March found
-no fault.
+no fault. A core reset clears ``bist_done``, ``bist_pass`` and
+``BIST_FAIL``.
 
 The ``LIMIT`` read word gives the connection's state (0 idle, 1 pending,
 2 ring, 3 parked), its outstanding count and its limit, all taken at one
@@ -517,8 +533,9 @@ completion FIFO.
 The counters are 32 bits wide. Any write to a counter clears it and
 returns OKAY. Events that reach a counter in the cycle of its clearing
 write are counted after the clear. Events reach the counters a few core
-cycles after they happen at the ports. Read them once traffic has
-stopped.
+cycles after the block processes them, which for a descriptor or
+completion that waits in the ingress or completion FIFO is later than at
+the port. Read them once traffic has stopped.
 
 The traffic counters (``DB_ACCEPTED``, ``GRANTS`` and ``CPL_CREDITED``)
 wrap at 2^32, so that you can take the difference of two readings. From
@@ -585,8 +602,8 @@ Responses
    * - Write to DEFAULT_LIMIT or LIMIT with strobe 0 clear
      - OKAY
      - none
-   * - Read or write of LIMIT or BIST_CTRL while ``core_ready`` is 0 or
-       ``bist_busy`` is 1
+   * - Any read or write of LIMIT or BIST_CTRL, whatever its data and
+       strobes, while ``core_ready`` is 0 or ``bist_busy`` is 1
      - SLVERR
      - none, read data 0
    * - Write to BIST_CTRL with bit 0 and strobe 0 set, while
@@ -673,8 +690,12 @@ from the next limit check.
 
 A limit access waits for a spare schedule-context cycle. After 32 core
 cycles of waiting it takes the next read and write slots ahead of all
-traffic, and it always completes. The longest response time measured by
-the bench is given in the README.
+traffic, after any grant of its connection already under way, and it
+always completes. A LIMIT access is answered within 74 core cycles of its
+acceptance (run 33). It can take longer behind the response to the
+previous access on its channel, behind an access on the other channel
+that goes first, and in the first 128 core cycles after a register block
+reset.
 
 Writes are applied in the order in which they are accepted, so a
 ``LIMIT`` write that follows a ``LIMIT_SEL`` write acts on the new
@@ -700,7 +721,8 @@ start is counted in ``CPL_IGNORED``. While the March runs, ``STATUS.bist_busy`` 
 At the end of the March the core reinitializes as after a core reset
 (section Core reset alone). Then ``bist_busy`` is 0, ``bist_done`` is 1,
 ``bist_pass`` and ``BIST_FAIL`` give the result, and ``core_ready`` rises
-when the sweep ends. ``CTRL`` is not changed, so the intake stays
+when the sweep ends. A read at the end of the March can see ``bist_busy``
+and ``bist_done`` both at 1. ``CTRL`` is not changed, so the intake stays
 disabled until you enable it.
 
 A reset of ``axi_rst_n`` alone during a March does not end it. The March
@@ -724,7 +746,9 @@ transfers of that domain can still complete at edges A and A + 1. Every
 ready and valid output of the domain is low from just after edge A + 1,
 and the domain's logic is reset at edge A + 2. A descriptor or an
 AXI4-Lite address or data taken at edge A or A + 1 is lost in the reset.
-A grant still offered after edge A + 1 is withdrawn without a transfer.
+Such a descriptor, or a completion presented at edge A or A + 1, may or
+may not be counted. A grant still offered after edge A + 1 is withdrawn
+without a transfer.
 
 If edge B is the first edge at which the port's reset is sampled high, the
 domain is out of reset from just after edge B + 1.
@@ -750,9 +774,12 @@ While the core is in reset and in its initialization sweep:
   had already applied the write, the sweep replaces it anyway.
 
 The sweep takes 2,048 core cycles after the core is out of reset. After it
-each connection is idle with the limit in ``DEFAULT_LIMIT``, no producer
-index baseline is set, all tags and pool slots are free, ``core_ready`` is
-1 and ``db_ready`` rises if the intake is enabled.
+each connection is idle, no producer index baseline is set, all tags and
+pool slots are free and ``core_ready`` is 1. If the intake is enabled,
+``db_ready`` then rises, and the first descriptor can be taken at edge
+B + 2,052. Each connection gets the value that ``DEFAULT_LIMIT`` holds when
+the sweep reaches it, so write ``DEFAULT_LIMIT`` before the reset or the
+March.
 
 Grants that left before the reset are forgotten by the block. The engines
 must be reset with the core, or discard every completion of a grant made
@@ -842,11 +869,13 @@ FIFO and nothing is dropped. When the ingress FIFO is full, ``db_ready``
 drops for all connections. Each grant frees a slot, and the intake then
 resumes in order.
 
-An activation that finds the pending list full is held in the same way
-until an entry frees, and ``db_ready`` can drop then as well. While
-``CTRL.grant_enable`` is 0 the pending list does not drain. Once it is
-full, the next activation holds the intake until grants are enabled
-again.
+An activation that finds the pending list full is enqueued and waits in a
+two-entry activation queue until an entry frees. Its slot counts as used
+in ``FREE_SLOTS``, and its connection reads as 0 (idle) in ``LIMIT``.
+Enqueues go on while that queue has room, and then wait in the ingress
+FIFO, so ``db_ready`` can drop then as well. While ``CTRL.grant_enable``
+is 0 the pending list does not drain. Once it is full, enqueues stop at the
+second activation that finds it full, until grants are enabled again.
 
 Stalled engine
 --------------

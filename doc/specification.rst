@@ -222,20 +222,21 @@ schedule word. An activation therefore costs no schedule-table access
 until its first grant. The tail register and the pending list hold the
 live copies of their connections' schedule words.
 
-When the pending list is full, an enqueue that would activate its
-connection is held until an entry frees. It does not join the ring through
-the table, because that read and write would take the schedule-table slot
-that the sustained rate needs. An unparked connection can still join the
-ring through the table while the list is full.
+When the pending list is full, an activation is enqueued and waits in the
+queue manager's two-entry activation queue until an entry frees. It does
+not join the ring through the table, because that read and write would
+take the schedule-table slot that the sustained rate needs. Enqueues go on
+while the activation queue has room, and then wait in the ingress FIFO. An
+unparked connection can still join the ring through the table while the
+list is full.
 
 A connection whose grant port has no room, counting grants already on
-their way to that port, is not granted in that round. It is planned that
-such a connection moves to a wait list for its port, threaded through the
-same ring link, and that one connection returns through the pending list
-for each grant FIFO entry that frees. The state of that change is given
-in *Jorunna-QPS Design Review*, row SR-4. Without it, such a connection is
-passed over and stays on the ring, which costs a schedule read and write
-in each round.
+their way to that port, is not granted in that round. It moves to a wait
+list for its port, threaded through the same ring link, with the list's
+tail word in a register. For each grant FIFO entry that frees, one
+connection returns from the list, in the order in which they were set
+aside, through the pending list, or through the table when the pending
+list is full.
 
 Grant
 -----
@@ -333,11 +334,9 @@ The in-flight table takes a write for each grant and a read for each
 completion. The free list costs the pool a spill or a refill only when the
 free-pointer cache runs empty or full. The rate can fall below one grant
 every five cycles while unparked connections join the ring through the
-table because the pending list is full. Without the port wait lists, it
-also falls while a stalled engine's connections are passed over on the
-ring. A stalled engine does not block the other ports' grants. Its queued
-descriptors stay in the shared pool, however, and once the pool is full
-the intake stops for all connections.
+table because the pending list is full. A stalled engine does not block
+the other ports' grants. Its queued descriptors stay in the shared pool,
+however, and once the pool is full the intake stops for all connections.
 
 The measured cycles per enqueue and per grant of the sustained run
 (``+test=workload``) are given in the README.
@@ -1821,11 +1820,20 @@ Grant FIFO depth
 ================
 
 ``GRANT_FIFO_DEPTH`` is the sizing parameter. It is planned at 4 and may be
-set from 2 to 8. It may not be smaller than the depth that lets one port
-take a grant in each cycle across its ready round trip. The scheduler
-holds ``GRANT_FIFO_DEPTH`` + 1 credits for each port (the FIFO and the
-output register), and a credit returns when a grant leaves the output
-register. After the first synthesis the parameter is set, within that
+set from 2 to 8. The scheduler holds ``GRANT_FIFO_DEPTH`` + 1 credits for
+each port (the FIFO and the output register). A grant takes its port's
+credit at its limit check, and the credit returns when the grant leaves
+the output register. While the engine keeps ready high, the credit can
+serve another check 6 cycles after the one that took it, or later when the
+grant waits for its dequeue, its tag or a join. At most six of a port's
+credits are then out at once: up to four grants between their check and
+their push into the port, which the selection never exceeds, and the
+grants pushed in the two cycles before, whose credits are on their way
+back. From a depth of 5, a port whose engine keeps ready high therefore
+always has room. At depths 2 to 4 it has none when it gets more than
+``GRANT_FIFO_DEPTH`` + 1 grants within its credit round trip, and its
+connections then go through the wait list, which changes the order of the
+ring. After the first synthesis the parameter is set, within that
 range, to the value whose placed cell count (fill, decap and tap cells
 excluded) comes nearest 50,000. Depth moves the count more than any other
 setting, by about 8,400 cells from 4 to 8. A deeper FIFO also absorbs
