@@ -123,6 +123,22 @@ proc ready_cone {net} {
   }
   return [dict values $cone]
 }
+proc nearest_scan_trunk {x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_enable_trunk_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] trunk_x trunk_y
+    set distance [expr {abs($trunk_x - $x) + abs($trunk_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 for {set engine 0} {$engine < 8} {incr engine} {
   set bterm [$block findBTerm gnt${engine}_ready]
   set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
@@ -131,14 +147,42 @@ for {set engine 0} {$engine < 8} {incr engine} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[$core yMin] + 6 * $dbu}]
   set distance 0
+  set scan_loads {}
   foreach inst $cone {
     set location [$inst getLocation]
     set distance [expr {max($distance, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
     $inst setLocation $x $y
+    set scan_pin [$inst findITerm SE]
+    if {$scan_pin ne "NULL" && [$scan_pin getNet] ne "NULL"} {
+      lappend scan_loads $scan_pin
+    }
   }
-  puts [format "place: gnt%d_ready cone of %d cells moved to its pin, from up to %.1f um away" \
-    $engine [llength $cone] [expr {double($distance) / $dbu}]]
+
+  # Give the moved registers and gates a scan enable leaf of their own at the pin
+  # Their leaf buffers stay with the other loads, so the old leaf nets would run to the pin.
+  set trunk [nearest_scan_trunk $x $y]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_enable_leaf_ready_$engine"]
+  set leaf_net [odb::dbNet_create $block "scan_enable_leaf_ready_net_$engine"]
+  set trunk_net [[$trunk findITerm Y] getNet]
+  $trunk_net setDoNotTouch 0
+  [$leaf findITerm A] connect $trunk_net
+  $trunk_net setDoNotTouch 1
+  [$leaf findITerm Y] connect $leaf_net
+  foreach scan_pin $scan_loads {
+    set old_net [$scan_pin getNet]
+    $old_net setDoNotTouch 0
+    $scan_pin disconnect
+    $old_net setDoNotTouch 1
+    $scan_pin connect $leaf_net
+  }
+  $leaf setLocation $x [expr {$y + 2 * $dbu}]
+  $leaf setPlacementStatus PLACED
+  $leaf setDoNotTouch 1
+  $leaf_net setDoNotTouch 1
+  puts [format "place: gnt%d_ready cone of %d cells moved to its pin, from up to %.1f um away, %d scan enables on %s" \
+    $engine [llength $cone] [expr {double($distance) / $dbu}] [llength $scan_loads] [$trunk getName]]
 }
+global_connect
 
 # Place the metal revision cells beside the register block
 # Each bit's tie-high and tie-low sit side by side in one row, so that a change in metal and vias
