@@ -393,10 +393,8 @@ outstanding count in the ``LIMIT`` read word that is lower than the
 engine's own count. The three counting rules above still hold, so they
 do not reveal it.
 
-A completion that carries a free tag also withdraws the tag that the
-block offers to the next grant, which then waits for another. The time
-bounds of sections Grant ports and Limit access hold only while every
-engine completes each grant exactly once.
+The time bounds of sections Grant ports and Limit access hold only while
+every engine completes each grant exactly once.
 
 
 Registers
