@@ -1154,7 +1154,25 @@ every port's wait list fills past 128 entries and drains.
 ``+test=completion_tags`` presents, for each of the 256 tags, a forged
 completion, the holder's completion and a duplicate of it, all while the
 forged one is still queued. It expects the holder's completion to be
-credited and the duplicate to be dropped.
+credited and the duplicate to be dropped. It then runs
+``stray_completions``: 6,000 cycles in which every completion slot that
+the rate rule leaves free on each port carries a completion that fails
+the port check, beside engines completing their own grants, and a
+directed phase in which failing completions on the last four free tags
+queue behind a credit for a connection whose grant waits for a tag. It
+expects every completion counted once and the grants to go on. The
+``bist`` test ends with ``bist_start_edge``, which moves one completion
+edge by edge across the start's acceptance and expects it either
+dropped with the start refused or counted in ``CPL_IGNORED``.
+
+The completion unit also has a testbench of its own
+(``tb/qps_completion_tb.sv``, ``make completion-unit``). It replays a
+duplicate queued behind a failing completion that holds the tag's pending
+bit after the tag is freed, a storm of failing completions on the lowest
+free tag, and random strays, duplicates, takes and credit back-pressure
+against a reference of who owned each tag when each completion was
+presented. It also holds the tags released to the scheduler equal to the
+tags free to offer in every cycle.
 
 
 Memory BIST
