@@ -42,8 +42,8 @@ the other are timed as synchronous paths, and ``axi_clk`` must keep its
 phase to ``clk`` up to the block's pins. The block's constraints close
 those paths with the two clocks in phase at the pins, and the Liberty
 models have no arc between the two clocks, so timing the chip with the
-models cannot check the offset. ``axi_clk`` may reach its pin up to 10 ps
-after and 13 ps before ``clk`` (run 33). The register block also counts
+models cannot check the offset. ``axi_clk`` may reach its pin up to 15 ps
+after and 30 ps before ``clk`` (run 37). The register block also counts
 core events on the assumption that each ``axi_clk`` edge coincides with a
 ``clk`` edge.
 
@@ -237,6 +237,87 @@ A March destroys the tables' contents, so the core reinitializes
 afterwards with each connection at ``DEFAULT_LIMIT``. Its run time is
 given in *Jorunna-QPS Specification*, section Memory BIST, and the
 behaviour during resets in *Jorunna-QPS Interface*, section Memory BIST.
+
+
+Changes from release 1.6
+========================
+
+Release 1.7 corrects the completion path and is laid out again on release
+1.6's floorplan. Its clocks, ports, port budgets, outline, pin shapes and
+positions and bumps are release 1.6's, so the chip's floorplan and the
+wires to the block stay as they are. The netlist, GDS, SPEF, Liberty
+models and spare map are new.
+
+- Completions. A completion whose tag is free when the block checks it
+  for a duplicate no longer holds the tag back, so completions that carry
+  free tags (late duplicates, stray or forged completions) cannot stop the
+  completion path. In release 1.6 they could, when tags were scarce and
+  the completion FIFO backed up, until a core reset. A duplicate that
+  waits behind a failing completion is no longer credited to the tag's
+  next grant. Engines that complete each grant exactly once see the same
+  order, latency and rate as in release 1.6.
+- BIST start. A completion presented at the edge that takes a start is
+  counted in ``CPL_IGNORED``. Release 1.6 processed it during the March
+  and counted it in ``CPL_DROPPED``.
+- Register. ``REVISION`` reads 0x00000300: base 3 in bits [15:8] and metal
+  0 in bits [3:0]. Release 1.6 reads 0x00000200.
+- Metal revisions. The four metal bits' nets are routed on M2 and M3 as in
+  release 1.6, so a metal revision of release 1.7 changes only the M1, M2,
+  M3, V1 and V2 masks.
+- Views. The spare plan places its clusters where the new placement
+  leaves room, and gives 1,593 spare and tie cells in 59 clusters
+  (``doc/spare_map.csv``), against release 1.6's 1,728 in 64. The mode
+  SDC files hold the same budgets, with each port's delays counted from a
+  register of the new layout.
+
+The models' figures move with the new layout. At SS in ``func``, against
+release 1.6's models, taking each arc's first table point and the larger
+of its rise and fall figures (``checks/liberty_compare.py``, 21,074 of
+53,806 figures moved by more than 0.5 ps and 1%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - Release 1.6
+     - Release 1.7
+     - Change, arc by arc
+   * - Setup of ``gnt<e>_ready``
+     - 31.2 to 51.4
+     - 16.8 to 35.0
+     - -30.2 to -2.3
+   * - Clock to grant outputs, late
+     - 301.8 to 440.6
+     - 319.7 to 454.1
+     - -72.5 to +123.1
+   * - Clock to ``db_ready``, late
+     - 566.6
+     - 536.0
+     - -30.5
+   * - Setup of completion inputs
+     - -87.8 to 65.3
+     - -98.6 to 45.1
+     - -78.2 to +53.9
+   * - Setup of descriptor inputs
+     - -97.4 to 78.5
+     - -100.5 to 82.2
+     - -40.1 to +49.1
+   * - Clock to AXI4-Lite outputs, late
+     - 370.6 to 478.6
+     - 358.8 to 491.6
+     - -25.4 to +22.9
+   * - Setup of ``rst_n``
+     - -70.9
+     - -0.5
+     - +70.4
+   * - ``clk`` minimum period
+     - 952.1
+     - 945.1
+     - -7.0
+
+Every arc stays inside its port budget in the block's own sign-off (run
+37). Time the chip's side of each port again with the new models.
 
 
 Changes from release 1.5

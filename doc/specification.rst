@@ -1612,7 +1612,10 @@ a fix and a small one beside it. The L's 46% starting utilization leaves
 room for them, and the spares add 0.4 points. On release 1.6's L the
 30 um grid would give only 48 clusters (1,296 cells), so its base grid is
 23 um, which gives 64 clusters and 1,728 spare and tie cells of 196.0 um2,
-at least release 1.5's count at the same reach (run 30).
+at least release 1.5's count at the same reach (run 30). On release 1.7's
+layout the same plan gives 59 clusters and 1,593 cells of 180.6 um2, fewer
+than release 1.5's, because the clusters follow the room that the
+placement leaves (run 37).
 
 .. figure:: spare_clusters.png
 
