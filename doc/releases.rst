@@ -6,9 +6,10 @@ Jorunna-QPS is the ordered queue-pair scheduler of an RDMA-offload DPU, a flat h
 block on ASAP7 with nine SRAM macros. Its outline is an L with the northeast corner
 notched out for the DMA block's descriptor cache. Releases 1.0 to 1.5 keep a 274.212 x
 249.480 um box with a 136.026 x 123.660 um notch (*Jorunna-QPS Specification*, RTL
-freeze), and release 1.6 an L of 85% of that area around the same notch (section
-Outline). Releases 1.0 to 1.3.1 run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at
-425 MHz. Releases 1.4 to 1.6 are the 1 GHz grade, with ``axi_clk`` at 500 MHz.
+freeze), and releases 1.6 and 1.7 an L of 85% of that area around the same notch
+(section Outline). Releases 1.0 to 1.3.1 run ``clk`` at 850 MHz (1.176 ns) and
+``axi_clk`` at 425 MHz. Releases 1.4 to 1.7 are the 1 GHz grade, with ``axi_clk`` at
+500 MHz.
 
 Each release is one commit. You build its layout from that commit alone, and it is
 signed off from a clean clone. Every figure below names the run that measured it, and
@@ -16,6 +17,74 @@ signed off from a clean clone. Every figure below names the run that measured it
 through the SRAMs, rest on the macros' typical-only views and are estimates. Setup
 slack is that of the ``func`` and ``mbist`` modes, and hold slack that of ``func``,
 unless a row says otherwise.
+
+
+Release 1.7
+===========
+
+Release 1.7 corrects two faults of release 1.6's completion path and is laid out again on
+release 1.6's floorplan (*Jorunna-QPS Design Review*, rows VF-2 and VF-3). In release 1.6 a
+completion whose tag was free set that tag's bit in the pending map while it waited in the
+completion FIFO, so failing completions that carried free tags could hold back every free
+tag. The scheduler counted its reservations from the free tags alone, so a grant could wait
+for a tag while the credit of its own connection headed a full credit queue, and the
+completion path then stopped until a core reset. Such a completion is now dropped without
+setting a bit, and the scheduler counts a tag when the completion unit releases it for
+allocation. A completion presented at the edge that takes a BIST start was processed during
+the March, and is now counted in ``CPL_IGNORED``. ``REVISION`` reads 0x00000300.
+
+The change was reviewed afresh (rows R7-1 to R7-3). The review found that a duplicate
+queued behind a failing completion could be credited to the tag's next grant, which release
+1.6 did as well, and two faults of the change's first form, all mended before layout. The
+testbench's ``completion_tags`` run now ends with ``stray_completions`` and its ``bist`` run
+with ``bist_start_edge``, and the completion unit has a testbench of its own
+(``make completion-unit``). The stream of failing completions in ``stray_completions`` does
+not reach release 1.6's stop in this testbench, so the run adds a directed phase that does,
+and fails on release 1.6 in both simulators.
+
+The first layout (run 34) met setup at SS by only 8.1 ps, because the placer had left port
+7's FIFO pointers and count 86 um from its ready pin. Placement now moves each ready's
+logic beside its pin (run 35), and run 36 met setup by 37.3 ps, but 16 scan enables of the
+moved cells were over the slew limit. Each port's moved cells now take a scan enable leaf
+of their own. Run 37 laid out the result and ran ``make signoff``'s steps with ``--record``:
+the block's sign-off ended in SIGNOFF PASS with nothing pending, and ``frozen`` keeps
+release 1.6's ports, pin shapes, pin order and outline, so the pin order tool row of
+release 1.6 is gone.
+
+.. list-table:: Figures of release 1.7 (run 37)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - Specification, 1 GHz grade
+     - Release 1.7 (run 37)
+   * - Setup slack, SS / TT / FF
+     - at least 0, and at least +20 ps at SS
+     - +29.2 / +111.2 / +156.6 ps
+   * - Hold slack, SS / TT / FF
+     - at least 0
+     - +21.4 / +15.3 / +8.6 ps
+   * - Logic power, total
+     - at most 8.960 mW
+     - 7.940 mW, 37.10 mW
+   * - IR drop at the workload; at 1.25 times, VDD / VSS
+     - at most 2.4%; at most 3% per rail
+     - 1.15%; 1.64% / 1.78%
+   * - SLVT share
+     - at most 28%
+     - 8.92%
+   * - Instances, spare and tie cells
+     - about 50,000
+     - 49,431, 1,593 in 59 clusters
+   * - Hold cells, on scan inputs
+     -
+     - 1,489, 667
+   * - ``clk`` and ``axi_clk`` skew at SS (``make clock_report``)
+     -
+     - 61.1 ps, 31.5 ps
+   * - Mutants caught, all and control; coverage, lines and branches
+     - at least 85% and 70%; at least 90%
+     - 90.0%, 100%; 99.5%, 99.8%
 
 
 Release 1.6

@@ -42,6 +42,10 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 31  31-release-1.6-record         sign-off    +28.8      0      +7.6    0        0    51,216 inst.
 32  32-release-1.6                release     +28.8      0      +7.6    0        0    51,216 inst.
 33  33-interface-figures          analysis    +28.8      -      +7.6    -        -    -
+34  34-completion-fix-layout      route       +8.1       0      +6.5    -        -    47,180 cells
+35  34-completion-fix-layout      placement   -12.3      -      -       -        -    47,222 cells
+36  36-release-1.7-layout         sign-off    +37.3      0      +8.2    0        0    50,827 inst.
+37  37-release-1.7-record         sign-off    +29.2      0      +8.6    0        0    51,015 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -76,6 +80,8 @@ to M2 and M3, set the spare grid to 23 um and ran the whole sign-off on the layo
 ran ``make signoff`` on a clean clone of 9d64695, which failed only on release 1.5's recorded
 rows, and recorded release 1.6's. Run 32 built release 1.6's commit 5c716ca from a clean
 clone, with every check passing but the sign-off's pin order, which stands on a tool row.
+Runs 34 to 37 laid out release 1.7's corrected completion unit on release 1.6's floorplan,
+moved each grant ready's logic to its pin, and recorded release 1.7's rows.
 Run 33 rebuilt that layout, timed the paths between its two clocks and measured its clock
 trees and stalled-engine rate, and derived the RTL bounds that the interface gives.
 From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that
