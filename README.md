@@ -11,7 +11,7 @@ The grant FIFO depth is 6 (run 2).
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.6's routed layout, with the context macros in the west leg, the
+The picture is release 1.7's routed layout, with the context macros in the west leg, the
 pool banks in the south leg above the ports and the notch left to the DMA block's
 descriptor cache.
 
@@ -19,6 +19,7 @@ descriptor cache.
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
+| 1.7 | cf4d164 (layout) | completions that carry free tags can no longer stop the completion path, base field 3 | 33 to 37 |
 | 1.6 | 5c716ca | release 1.5's function on an L of 85% of its area, base field 2 | 29 to 32 |
 | 1.5 | 2749c39 | the REVISION register, laid out again | 26 to 28 |
 | 1.4.1 | 2623ee1 | release 1.4 laid out again with a buffer at every port pin, and checked Liberty models | 24, 25 |
@@ -37,55 +38,50 @@ descriptor cache.
 Power and IR figures, and every timing figure through the SRAMs, rest on the macros'
 typical-only views and are estimates.
 
-| Target (limit) | 1.5 (run 28) | 1.6 (run 32) |
+| Target (limit) | 1.6 (run 32) | 1.7 (run 37) |
 |---|---|---|
-| L area (43,851 um2 for 1.6), box | 51,589 um2, 274.212 x 249.480 um | 43,835 um2, 253.584 x 239.220 um |
-| Utilization of the L's core, final and start | 47.6%, 46.0% | 56.3%, 53.5% |
+| L area (43,851 um2), box | 43,835 um2, 253.584 x 239.220 um | the same |
+| Utilization of the L's core, final and start | 56.3%, 53.5% | 56.4%, 53.7% |
 | Period of `clk`, `axi_clk` (1.000, 2.000 ns) | 1.000, 2.000 ns | 1.000, 2.000 ns |
-| Setup slack SS / TT / FF (0, +20 ps at SS) | +40.5 / +124.5 / +168.0 ps | +28.8 / +109.6 / +153.1 ps |
-| Hold slack SS / TT / FF (0) | +17.0 / +11.7 / +7.4 ps | +21.0 / +15.2 / +7.6 ps |
-| Skew, mean insertion at SS: `clk`; `axi_clk` | - | 65.8, 273.6; 30.9, 281.2 ps (run 33) |
+| Setup slack SS / TT / FF (0, +20 ps at SS) | +28.8 / +109.6 / +153.1 ps | +29.2 / +111.2 / +156.6 ps |
+| Hold slack SS / TT / FF (0) | +21.0 / +15.2 / +7.6 ps | +21.4 / +15.3 / +8.6 ps |
+| Skew, mean insertion at SS: `clk`; `axi_clk` | 65.8, 273.6; 30.9, 281.2 ps (run 33) | 61.1, 268.9; 31.5, 272.8 ps |
 | Port budgets, outputs with a pin buffer | met, 1,114 of 1,114 | met, 1,114 of 1,114 |
 | `liberty_check` | pass | pass |
-| Logic power (8.960 mW), total | 7.629, 36.80 mW | 7.845, 37.01 mW |
-| IR drop at the workload (2.4%) | 1.59% | 1.41% |
-| IR at 1.25 times, VDD, VSS (3%); bumps per rail | 2.29%, 1.85%; 10, 9 | 1.64%, 2.12%; 8, 8 |
-| SLVT share (28%) | 4.82% | 9.20% |
-| Instances (about 50,000), spare and tie cells | 48,744, 1,674 | 49,488, 1,728 |
+| Logic power (8.960 mW), total | 7.845, 37.01 mW | 7.940, 37.10 mW |
+| IR drop at the workload (2.4%) | 1.41% | 1.15% |
+| IR at 1.25 times, VDD, VSS (3%); bumps per rail | 1.64%, 2.12%; 8, 8 | 1.64%, 1.78%; 8, 8 |
+| SLVT share (28%) | 9.20% | 8.92% |
+| Instances (about 50,000), spare and tie cells | 49,488, 1,728 | 49,431, 1,593 |
 | Cycles per descriptor, per grant (5); completion to grant (12) | 4.034, 4.030; 10 | 4.034, 4.030; 10 |
-| Cycles per grant, one engine stalled | - | 4.005 (run 33) |
-| Mutants, control (85%, 70%); coverage (90%) | 93.3%, 100%; 99.5, 99.8% | 93.3%, 100%; 99.5, 99.8% |
-| Masks of a metal revision (M1 to M3, V1, V2) | M1 to M6, V1 to V5 | M1 to M3, V1, V2 |
-| REVISION | 0x00000100 | 0x00000200 |
+| Cycles per grant, one engine stalled | 4.005 (run 33) | 4.005 |
+| Mutants, control (85%, 70%); coverage (90%) | 93.3%, 100%; 99.5, 99.8% | 90.0%, 100%; 99.5, 99.8% |
+| Masks of a metal revision (M1 to M3, V1, V2) | M1 to M3, V1, V2 | M1 to M3, V1, V2 |
+| REVISION | 0x00000200 | 0x00000300 |
 
 ## Status
 
-Release 1.6 is commit 5c716ca, with the layout of 9d64695. Run 32's `make signoff` on a
-clean clone of it exited 0, with every project check passing and SIGNOFF PASS for the
-trial metal revision. The block's sign-off ended SIGNOFF OPEN on one item: its `frozen`
-pin order check fails on a fault of the command, a tool row in `signoff/pending`. It
-names a pin's side by the nearest side of the bounding box, which moves the pins of
-release 1.6's notch, more than half the box, to other sides. `make pin_order_compare`
-stands in and finds every port on its side of the L in release 1.5's order. Release 1.6
-is therefore not signed off, and `--release` fails. Its figures are run 32's unless a
-row names another run. It closes review rows RV-6 and R6-6 (`make base_revision_check`).
-Later commits change only documents.
+Release 1.7's layout is that of commit cf4d164, and its figures are run 37's unless a row
+names another run. Run 37 ran `make signoff`'s steps on it with `--record`: the block's
+sign-off ended SIGNOFF PASS with nothing pending, `frozen` included, and every project
+check passed. It closes review rows VF-2, VF-3 and R7-1 to R7-3.
 
 These items are open:
-- The sign-off's pin order check, above.
-- Release 1.6 starts at 53.5% utilization, not the requirements' 46%, because of its
-  area target (row R6-1).
+- The stream of failing completions in `stray_completions` does not reach release 1.6's
+  stop in this testbench. The run's directed phase does, in both simulators.
+- The `LIMIT` and `grant_enable` bounds rest partly on a model of the scheduler (run 33).
+- Release 1.7 has 1,593 spare and tie cells, fewer than release 1.5's 1,674.
+- Mutant 18 (a free-pointer cache refill enable stuck at 1) survives, and has no test yet.
+  Mutants 21 and 29 set bits that no output reads.
+- The L starts at 53.7% utilization, not the requirements' 46% (row R6-1).
 - The input-port registers take `clk` one tree level higher for hold, which doubles its
   skew.
 - Releases 1.0 to 1.4.1 cannot be told apart by their registers.
 - `liberty_check` compares one table point per arc, and the Liberty arcs carry no
   derate (*Jorunna-QPS Integration Notes*, Timing models).
-- Mutants 21 and 29 survive. They set bits that no output reads, but the sign-off's
-  proof of that does not finish.
 - The equivalence holds with `scan_en` at 0 and an ideal gate, with the macros cut at
-  their wrappers and the top level left out. The register block's unit proof against
-  release 1.5 leaves out reads of word 17 (0x44).
-- About 600 scheduler flops are ungated. 664 hold cells stand on scan inputs.
+  their wrappers and the top level left out.
+- About 600 scheduler flops are ungated. 667 hold cells stand on scan inputs.
 - DRC ran on the sign-off's windows only. The spares' reach of 300 um is an estimate,
   and unused spares cannot be tested.
 - The counter bench cannot show in which cycle a counter stops (run 12).
@@ -96,17 +92,17 @@ The test command, which CI runs, is `make ci`. It runs the bench, design rules,
 mutants and coverage beside the flow through placement, then the floorplan and scan
 check, the same check on spoiled metal revision cells, the pin order comparison on
 spoiled pins, equivalence of the placed netlist, the early sign-off, the counter bench on the RTL, the lockstep gating test
-against release 1.2, and the wait list, completion tag and REVISION runs on their
-mutants, and prints what passed.
+against release 1.2, the completion unit's testbench, and the wait list, completion tag
+and REVISION runs on their mutants, and prints what passed.
 
 `make signoff` builds the head from the sources to GDS and the hand-off views, rebuilds
-release 1.5 beside it for the `frozen`, pin order and base revision checks, and runs the
+release 1.6 beside it for the `frozen`, pin order and base revision checks, and runs the
 whole sign-off and the project's checks. It then makes the trial metal revision on a copy
 of the routed layout (`eco/`), signs it off with `signoff/jorunna_qps_eco_metal.toml` and
-runs its checks. The sign-off and the testbench runs take the locked testbench from
-`make bench-source`, a copy with the expected base field at 2, so they need `BUILD=build`.
+runs its checks. The sign-off and the testbench runs take the testbench from
+`make bench-source`, a copy with the expected base field at 3, so they need `BUILD=build`.
 To sign a release off again, run `make signoff` in a clone of its commit.
-`make release-<release>` rebuilds release 1.0 to 1.5 from its commit in
+`make release-<release>` rebuilds release 1.0 to 1.6 from its commit in
 `build/release-<release>`, byte for byte. `build/` is never committed.
 
 The flow's make targets are `synth`, `place`, `route`, `spares`, `final` and `views`,
@@ -115,12 +111,12 @@ and the others are `timing_map`, `output_ports`, `sim-checks`, `figures`, `fpche
 `base_revision_check`, `congestion_map`, `hold_cells`,
 `power_breakdown`, `power_map`, `picture`,
 `pin_order`, `spare_map`, `counter-sim-rtl`, `counter-sim-netlist`, `counter-mutants`,
-`gating-test`, `gating-mutants`, `bench-run-<test>`, `bench-runs-mutants`,
+`gating-test`, `gating-mutants`, `bench-run-<test>`, `bench-runs-mutants`, `completion-unit`,
 `revision-sim`, `revision-sim-netlist`, `revision-mutants`, `liberty_check`,
 `liberty_check_mutant`, `gds_compare`, `eco-metal-final`, `eco-metal-checks` and
 `release-1.2-power`. Outside CI, `model` runs the protocol models, `formal` the intake
-proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with release
-1.5.
+proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with a release
+(release 1.7's scheduler and completion unit differ by design).
 
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Yosys, Verilator,
 KLayout and Python 3, SymbiYosys with Yices for `make formal` and `make unit-equiv`, and
