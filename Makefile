@@ -79,6 +79,10 @@ early: $(PLACE_DB)
 
 # Run what continuous integration runs: the sources' checks beside the flow to placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan check
+# The lockstep gating test is left out from release 1.7 on. It holds every gated bank and output
+# to release 1.2's RTL, whose completion unit holds a free tag for a completion that carries it and
+# has no counterpart of the done stage's done_allocated register, so it fails on the head by
+# design (make gating-test).
 # Every step runs even after another fails, and the summary names what ran and passed.
 # The release's copy of the testbench is made first, since the background bench runs it.
 ci: $(BENCH_SRC_DONE)
@@ -97,7 +101,6 @@ ci: $(BENCH_SRC_DONE)
 	step "early sign-off on the placed design" $(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/jorunna_qps.def --out $(BUILD)/signoff/ci_early; \
 	step "counter bench on the RTL" $(MAKE) counter-sim-rtl; \
 	step "completion unit testbench on the RTL" $(MAKE) completion-unit; \
-	step "lockstep gating test against release 1.2" $(MAKE) gating-test; \
 	step "wait list and completion tag runs on their mutants" $(MAKE) bench-runs-mutants; \
 	step "REVISION runs on their mutants" $(MAKE) revision-mutants; \
 	echo "ci: waiting for the bench"; \

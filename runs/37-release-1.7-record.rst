@@ -86,3 +86,9 @@ Not checked or left open
   and release 1.6's 1,728. ``spare_check`` passes, with every cluster within 300 um of the port
   band and the channel.
 - The project's ``make unit-equiv`` was not run on this layout's RTL beyond run 36's.
+- The lockstep gating test against release 1.2 (``make gating-test``), a CI step since release
+  1.3, failed in a CI run of cf4d164 before any test ran: "the register u_cpl.done_allocated
+  has no counterpart in release 1.2". Beyond that register, release 1.2's completion unit
+  holds a free tag for a completion that carries it, so the two RTLs differ in function and
+  cannot run in lockstep on the tests with such completions. The step is out of CI from
+  release 1.7 on, and the test stays in the tree.

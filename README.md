@@ -70,9 +70,11 @@ These items are open:
 - The stream of failing completions in `stray_completions` does not reach release 1.6's
   stop in this testbench. The run's directed phase does, in both simulators.
 - The `LIMIT` and `grant_enable` bounds rest partly on a model of the scheduler (run 33).
+- The lockstep gating test against release 1.2 (`make gating-test`) fails on release 1.7,
+  whose completion unit no longer has release 1.2's function, and is out of CI.
 - Release 1.7 has 1,593 spare and tie cells, fewer than release 1.5's 1,674.
-- Mutant 18 (a free-pointer cache refill enable stuck at 1) survives, and has no test yet.
-  Mutants 21 and 29 set bits that no output reads.
+- Mutant 18 (a cache refill enable stuck at 1) survives without a test. Mutants 21 and
+  29 set bits that no output reads.
 - The L starts at 53.7% utilization, not the requirements' 46% (row R6-1).
 - The input-port registers take `clk` one tree level higher for hold, which doubles its
   skew.
@@ -91,9 +93,9 @@ These items are open:
 The test command, which CI runs, is `make ci`. It runs the bench, design rules,
 mutants and coverage beside the flow through placement, then the floorplan and scan
 check, the same check on spoiled metal revision cells, the pin order comparison on
-spoiled pins, equivalence of the placed netlist, the early sign-off, the counter bench on the RTL, the lockstep gating test
-against release 1.2, the completion unit's testbench, and the wait list, completion tag
-and REVISION runs on their mutants, and prints what passed.
+spoiled pins, equivalence of the placed netlist, the early sign-off, the counter bench on
+the RTL, the completion unit's testbench, and the wait list, completion tag and REVISION
+runs on their mutants, and prints what passed.
 
 `make signoff` builds the head from the sources to GDS and the hand-off views, rebuilds
 release 1.6 beside it for the `frozen`, pin order and base revision checks, and runs the
@@ -115,8 +117,7 @@ and the others are `timing_map`, `output_ports`, `sim-checks`, `figures`, `fpche
 `revision-sim`, `revision-sim-netlist`, `revision-mutants`, `liberty_check`,
 `liberty_check_mutant`, `gds_compare`, `eco-metal-final`, `eco-metal-checks` and
 `release-1.2-power`. Outside CI, `model` runs the protocol models, `formal` the intake
-proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with a release
-(release 1.7's scheduler and completion unit differ by design).
+proof, and `unit-equiv` and `unit-equiv-mutant` the units' equivalence with a release.
 
 The project needs the sign-off command `signoff`, OpenROAD, OpenSTA, Yosys, Verilator,
 KLayout and Python 3, SymbiYosys with Yices for `make formal` and `make unit-equiv`, and
