@@ -268,7 +268,7 @@ models and spare map are new.
   leaves room, and gives 1,593 spare and tie cells in 59 clusters
   (``doc/spare_map.csv``), against release 1.6's 1,728 in 64. The mode
   SDC files hold the same budgets, with each port's delays counted from a
-  register of the new layout.
+  register of the new layout. The LEF is release 1.6's, byte for byte.
 
 The models' figures move with the new layout. At SS in ``func``, against
 release 1.6's models, taking each arc's first table point and the larger

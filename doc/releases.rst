@@ -51,6 +51,11 @@ the block's sign-off ended in SIGNOFF PASS with nothing pending, and ``frozen`` 
 release 1.6's ports, pin shapes, pin order and outline, so the pin order tool row of
 release 1.6 is gone.
 
+Release 1.7 is commit 7c6c2e0 (runs 33 to 38), whose layout is that of cf4d164. Run 38
+built 7c6c2e0 with ``make signoff`` from a clean clone, with the same layout byte for byte,
+and the block's sign-off ended in SIGNOFF PASS with ``record`` matching run 37's rows. The
+LEF is release 1.6's. ``signoff run --release`` was not run for release 1.7.
+
 .. list-table:: Figures of release 1.7 (run 37)
    :header-rows: 1
    :widths: 34 33 33

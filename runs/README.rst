@@ -46,6 +46,7 @@ Run Record                        Stage       WNS (ps)   TNS    Hold    Overflow
 35  34-completion-fix-layout      placement   -12.3      -      -       -        -    47,222 cells
 36  36-release-1.7-layout         sign-off    +37.3      0      +8.2    0        0    50,827 inst.
 37  37-release-1.7-record         sign-off    +29.2      0      +8.6    0        0    51,015 inst.
+38  38-release-1.7                release     +29.2      0      +8.6    0        0    51,015 inst.
 === ============================= =========== ========== ====== ======= ======== ==== ==============
 
 Run 1 gives the depth-6 row of its four depths, run 2 the depth-6 row of its three.
@@ -81,7 +82,8 @@ ran ``make signoff`` on a clean clone of 9d64695, which failed only on release 1
 rows, and recorded release 1.6's. Run 32 built release 1.6's commit 5c716ca from a clean
 clone, with every check passing but the sign-off's pin order, which stands on a tool row.
 Runs 34 to 37 laid out release 1.7's corrected completion unit on release 1.6's floorplan,
-moved each grant ready's logic to its pin, and recorded release 1.7's rows.
+moved each grant ready's logic to its pin, and recorded release 1.7's rows. Run 38 built
+release 1.7's commit 7c6c2e0 from a clean clone, with the block's sign-off in SIGNOFF PASS.
 Run 33 rebuilt that layout, timed the paths between its two clocks and measured its clock
 trees and stalled-engine rate, and derived the RTL bounds that the interface gives.
 From run 19 on, timing is at the 1.000 ns clock. DRC counts markers outside the rules that

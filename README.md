@@ -19,7 +19,7 @@ descriptor cache.
 
 | Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.7 | cf4d164 (layout) | completions that carry free tags can no longer stop the completion path, base field 3 | 33 to 37 |
+| 1.7 | 7c6c2e0 | completions that carry free tags can no longer stop the completion path, base field 3 | 33 to 38 |
 | 1.6 | 5c716ca | release 1.5's function on an L of 85% of its area, base field 2 | 29 to 32 |
 | 1.5 | 2749c39 | the REVISION register, laid out again | 26 to 28 |
 | 1.4.1 | 2623ee1 | release 1.4 laid out again with a buffer at every port pin, and checked Liberty models | 24, 25 |
@@ -61,17 +61,19 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.7's layout is that of commit cf4d164, and its figures are run 37's unless a row
-names another run. Run 37 ran `make signoff`'s steps on it with `--record`: the block's
-sign-off ended SIGNOFF PASS with nothing pending, `frozen` included, and every project
-check passed. It closes review rows VF-2, VF-3 and R7-1 to R7-3.
+Release 1.7 is commit 7c6c2e0, with the layout of cf4d164. Run 37 ran `make signoff`'s
+steps on that layout with `--record`: both sign-offs ended SIGNOFF PASS with nothing
+pending, `frozen` included, and every project check passed. Run 38 rebuilt 7c6c2e0 from a
+clean clone byte for byte, with the block's sign-off in SIGNOFF PASS and every project
+check passing. The figures are run 37's unless a row names another run. Release 1.7 closes review rows VF-2,
+VF-3 and R7-1 to R7-3. Later commits change only documents.
 
 These items are open:
-- The stream of failing completions in `stray_completions` does not reach release 1.6's
-  stop in this testbench. The run's directed phase does, in both simulators.
+- The random stream of `stray_completions` does not reach release 1.6's stop. Its directed
+  phase does.
 - The `LIMIT` and `grant_enable` bounds rest partly on a model of the scheduler (run 33).
-- The lockstep gating test against release 1.2 (`make gating-test`) fails on release 1.7,
-  whose completion unit no longer has release 1.2's function, and is out of CI.
+- `make gating-test` fails on release 1.7, whose completion unit no longer has release
+  1.2's function, and is out of CI.
 - Release 1.7 has 1,593 spare and tie cells, fewer than release 1.5's 1,674.
 - Mutant 18 (a cache refill enable stuck at 1) survives without a test. Mutants 21 and
   29 set bits that no output reads.
@@ -79,13 +81,12 @@ These items are open:
 - The input-port registers take `clk` one tree level higher for hold, which doubles its
   skew.
 - Releases 1.0 to 1.4.1 cannot be told apart by their registers.
-- `liberty_check` compares one table point per arc, and the Liberty arcs carry no
-  derate (*Jorunna-QPS Integration Notes*, Timing models).
+- `liberty_check` compares one table point per arc, and the arcs carry no derate.
 - The equivalence holds with `scan_en` at 0 and an ideal gate, with the macros cut at
   their wrappers and the top level left out.
-- About 600 scheduler flops are ungated. 667 hold cells stand on scan inputs.
-- DRC ran on the sign-off's windows only. The spares' reach of 300 um is an estimate,
-  and unused spares cannot be tested.
+- About 600 scheduler flops are ungated, and 667 hold cells stand on scan inputs.
+- DRC ran on the sign-off's windows only. The spares' 300 um reach is an estimate, and
+  unused spares cannot be tested.
 - The counter bench cannot show in which cycle a counter stops (run 12).
 
 ## Building and testing
