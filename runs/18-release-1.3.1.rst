@@ -152,7 +152,7 @@ The project's own checks passed on the same layout:
 Liberty models
 --------------
 
-``make views`` now writes a model of each mode at SS and FF, each in a laypnr session
+``make views`` now writes a model of each mode at SS and FF, each in a place-and-route session
 of its own. ``make liberty_check``, part of ``make signoff``, times the final database
 and SPEF in each mode and corner with a zero delay on each port and compares every
 port arc of the model with it:
