@@ -27,12 +27,13 @@ checks), ``spare_check``, ``floorplan_compare``, ``pin_order_compare``, ``libert
 ``revision-sim-netlist`` and ``base_revision_check`` (base 3 against release 1.6's 2, metal 0,
 560 s).
 
-The trial metal revision's sign-off and ``eco-metal-checks`` were still running when this
-record was written. Run 37 had signed the same trial off (SIGNOFF PASS, its rows recorded),
-and its checks had passed there.
+The trial metal revision's sign-off also ended in SIGNOFF PASS with ``record`` 21 of 21, and
+``eco-metal-checks`` passed (its GDS differs from the head's only on M1, M2, M3, V1 and V2).
+``make signoff`` exited 0 in 104 minutes, longer than release 1.6's 50 because continuous
+integration ran beside it for its first ten.
 
 Continuous integration (``.ci/run`` on a clean clone of 7c6c2e0 with an empty ``HOME``) passed
 11 steps with none failed, in 621 s, while the clean build ran beside it.
 
-Not run: ``signoff run --release``. Run 37's sign-off had nothing open, and the release bars
-were left for lack of time in this run.
+Not run: ``signoff run --release``. The sign-offs had nothing open, and the release bars were
+stopped at their start for lack of time.

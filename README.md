@@ -64,8 +64,7 @@ typical-only views and are estimates.
 Release 1.7 is commit 7c6c2e0, with the layout of cf4d164. Run 37 ran `make signoff`'s
 steps on that layout with `--record`: both sign-offs ended SIGNOFF PASS with nothing
 pending, `frozen` included, and every project check passed. Run 38 rebuilt 7c6c2e0 from a
-clean clone byte for byte, with the block's sign-off in SIGNOFF PASS and every project
-check passing. The figures are run 37's unless a row names another run. Release 1.7 closes review rows VF-2,
+clean clone byte for byte: `make signoff` exited 0, both sign-offs in SIGNOFF PASS. The figures are run 37's unless a row names another run. Release 1.7 closes review rows VF-2,
 VF-3 and R7-1 to R7-3. Later commits change only documents.
 
 These items are open:
