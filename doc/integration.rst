@@ -33,8 +33,8 @@ Clocks
      - divided from ``clk`` at its source, rising together with every
        other rising edge of ``clk`` at the block's pins
 
-These are the clocks of releases 1.4 to 1.6, the 1 GHz grade. Release 1.3.1 and
-earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
+These are the clocks from release 1.4 on, the 1 GHz grade. Release 1.3.1
+and earlier run ``clk`` at 850 MHz (1.176 ns) and ``axi_clk`` at 425 MHz
 (2.352 ns).
 
 The block has no synchronizer between the two domains. Paths from one to
@@ -152,8 +152,8 @@ Pin order
 
 The grant and completion pins, 158 for each engine and 1,264 in all, lie
 along the south edge on M5 and M7 in engine order, engine 0 at the west
-end and engine 7 at the east end. Each engine's pins take 31.198 um in
-release 1.6 (33.777 um up to release 1.5), with its completion pins after
+end and engine 7 at the east end. Each engine's pins take 31.198 um from
+release 1.6 on (33.777 um up to release 1.5), with its completion pins after
 its grant pins. Place each engine so that
 its wires to the block run to its own group of pins.
 
